@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# script.py  Bench command scripts, checked at both timing corners
+# ----------------------------------------------------------------------------
+
+import math
+
+from world import World, FAST, SLOW, HOST_CYCLE, ScenarioError
+from packets import status_packet
+
+
+class Script:
+    def __init__(self, timing, choices=None):
+        self.timing = timing
+        self.replay = list(choices) if choices is not None else None
+        self.choices = []
+        self.world = World(timing)
+        self.lines = []
+        self.now = 20
+        self.reports = []
+
+    def choose(self, least):
+        """A time chosen from the slow corner, reused at the fast one."""
+        if self.replay is None:
+            self.choices.append(least)
+            return least
+        value = self.replay.pop(0)
+        if value < least:
+            raise ScenarioError("a chosen time is early at the fast corner")
+        return value
+
+    def emit(self, *words):
+        self.lines.append(" ".join(str(word) for word in words))
+
+    # ------------------------------------------------------------------------
+    # Time
+    # ------------------------------------------------------------------------
+
+    def at(self, cycle):
+        if cycle < self.now + 2:
+            raise ScenarioError(f"at {cycle} is not ahead of {self.now}")
+        self.now = cycle
+        self.world.advance(cycle)
+        self.emit("at", cycle)
+
+    def wait(self, cycles):
+        self.now += cycles
+        self.world.advance(self.now)
+        self.emit("wait", cycles)
+
+    def figure(self, name):
+        self.emit("figure", name)
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+
+    def signal(self, signal):
+        self.world.signal = signal
+        self.emit(signal.command())
+
+    def strobe(self, cycle):
+        self.at(cycle)
+        self.emit("strobe")
+        self.world.advance(cycle + 3)
+        self.world.strobe(cycle + 3)
+
+    def _last_byte(self, count):
+        if self.timing is FAST:
+            return self.now + math.floor(count * HOST_CYCLE)
+        return self.now + math.ceil((count + 1) * HOST_CYCLE) + 1
+
+    def send(self, data, command="send"):
+        last = self._last_byte(len(data))
+        self.emit(command, " ".join(f"{value:02x}" for value in data))
+        self.world.advance(last)
+        self.world.parse(list(data), last + self.timing.latency)
+        self.now = last
+        return last
+
+    def send_reset(self, data, delay_ns, kind, length):
+        """Send, then assert a reset delay_ns after the last byte was taken."""
+        last = self._last_byte(len(data))
+        self.emit("send_reset", delay_ns, kind, length, " ".join(f"{value:02x}" for value in data))
+        moment = last + delay_ns / 8.4771
+        handled = last + self.timing.latency
+        if handled < moment:
+            self.world.advance(handled)
+            self.world.parse(list(data), handled)
+        self.world.advance(math.ceil(moment))
+        self.now = math.ceil(moment)
+        self._reset(kind, length)
+
+    def _reset(self, kind, length):
+        if kind == "rst":
+            self.world.reset_core()
+            self.now += length + 4
+        else:
+            self.world.reset_host()
+            self.now += math.ceil(length * HOST_CYCLE) + 4
+        self.world.advance(self.now)
+
+    def reset(self, kind, length):
+        self.emit(kind, length)
+        self._reset(kind, length)
+
+    def both(self, core_length, host_length):
+        self.emit("both", core_length, host_length)
+        self.world.reset_core()
+        self.now += max(core_length, math.ceil(host_length * HOST_CYCLE)) + 4
+        self.world.advance(self.now)
+
+    # ------------------------------------------------------------------------
+    # Replies
+    # ------------------------------------------------------------------------
+
+    def _next_reply(self, limit):
+        world = self.world
+        end = self.now + limit
+        while not world.replies:
+            step = min(world.now + 2000, end)
+            if world.now >= end:
+                raise ScenarioError(f"no reply within {limit} cycles of {self.now}")
+            world.advance(step)
+        return world.replies.popleft()
+
+    def expect(self, limit=2_000_000, fast=False):
+        time, tokens = self._next_reply(limit)
+        self.now = max(self.now, time + self.timing.reply)
+        self.emit("expect_fast" if fast else "expect", " ".join(tokens))
+        if tokens[0] == "81":
+            self.reports.append(self.world.finished)
+        return tokens
+
+    def tx_cut(self, after, kind, length):
+        """The next reply is cut by a reset after some bytes."""
+        time, tokens = self._next_reply(2_000_000)
+        self.emit("tx_cut", after, kind, length)
+        self.now = max(self.now, time + math.ceil(after * HOST_CYCLE) + 60)
+        self.world.advance(self.now)
+        self._reset(kind, length)
+        return tokens
+
+    def maybe(self):
+        """A reply that may have been lost to the reset just asserted."""
+        self.world.replies.clear()
+        self.now += 400
+        self.world.advance(self.now)
+        self.emit("maybe")
+
+    def quiet(self, cycles):
+        self.world.advance(self.now + cycles)
+        if self.world.replies:
+            raise ScenarioError("a reply falls in a quiet window")
+        self.now += cycles
+        self.emit("quiet", cycles)
+
+    def status(self, fast=True):
+        self.send(status_packet())
+        return self.expect(fast=fast)
+
+    def adc_start(self):
+        world = self.world
+        if not world.capture_on:
+            raise ScenarioError("capture is not on")
+        self.emit("adc_start", world.grid)
+
+    def pass_cycles(self, passes):
+        self.emit("pass_cycles", passes)
+
+
+def build(scenario):
+    """The scenario's lines; they must agree at both timing corners."""
+    results = []
+    choices = None
+    for timing in (SLOW, FAST):
+        script = Script(timing, choices)
+        scenario(script)
+        choices = script.choices
+        decisions = [text for time, text in script.world.log if not text.startswith("reply")]
+        results.append((script, decisions))
+    (slow, slow_log), (fast, fast_log) = results
+    if fast.lines != slow.lines or fast_log != slow_log:
+        for index, (one, two) in enumerate(zip(fast.lines + fast_log, slow.lines + slow_log)):
+            if one != two:
+                raise ScenarioError(f"timing corners disagree at {index}: {one!r} / {two!r}")
+        raise ScenarioError("timing corners disagree in length")
+    return fast
