@@ -213,12 +213,13 @@ The STATUS reply holds the fields below.
    ===========  ====================================================================
    dropped      dropped-packet count, saturating at 255
    queue        number of searches queued, not counting the running one
-   flags        bit 0 search running, bit 1 capture enabled, bit 2 buffer 0 ready,
+   flags        bit 0 search running (also while it waits for a snapshot), bit 1 capture enabled, bit 2 buffer 0 ready,
                 bit 3 buffer 1 ready, other bits 0
    agc          AGC shift that the next snapshot will use (0 to 10)
    pass_cycles  longest interval, in clk cycles, between the starts of consecutive
-                passes that replayed one snapshot in the last search that ended
-                (0 before any such pair), saturating at 65535
+                passes that replayed one snapshot in the last search that ended,
+                with a REPORT or a REJECT code 4 (0 when it had no such pair),
+                saturating at 65535
    ===========  ====================================================================
 
 3.3 Order of replies
@@ -229,7 +230,12 @@ STATUS in the order of the packets that caused them, and a REPORT when its
 search ends. The parser handles one packet at a time. While a reply of the
 parser cannot be handed to the builder, the parser stops reading the RX
 FIFO, which fills and lowers ``host_rx_ready``; no packet is ever lost to
-back pressure. A search end that finds the builder busy waits for it, and
+back pressure. A REPORT that is waiting goes ahead of a parser reply that
+arises later; when both arise in one cycle the order is free (the chip
+sends the parser's reply first). A packet that is complete in the RX FIFO
+when host_rst_n falls may still take effect in the two or three clk cycles
+before the clear; the order of the two is free. A search end that finds
+the builder busy waits for it, and
 the next search does not start until the previous search's entries have
 been handed over.
 
@@ -238,7 +244,9 @@ been handed over.
 
 The CONFIG packet writes the 16-bit capture configuration below. Reset
 value is 0x0000. A new value is taken by capture at the next snapshot
-boundary (section 6.5), never inside a snapshot. Search settings travel in
+boundary (section 6.5), never inside a snapshot. Two cases act at once: a
+configuration that clears enable, and any configuration written while
+capture is off. Search settings travel in
 each SEARCH packet and are copied into the queue with it.
 
 .. table:: Capture configuration
@@ -307,10 +315,12 @@ bits 8b+7 to 8b of word w.
 In automatic mode the shift for the next snapshot follows from the
 snapshot just taken. Of its 2 x L parts (I and Q of every sample, L the
 length), ``over`` counts parts with floor(d / 2^s) outside -7..+7 and
-``small`` counts parts with |v| below 2. If over > L / 8 and s < 10, the
+``small`` counts parts with a magnitude of v below 2. If over > L / 8 and s < 10, the
 shift rises by 1. Otherwise, if small > L and s > 0, it falls by 1. A
-discarded snapshot leaves the shift unchanged. Writing a CONFIG packet with
-agc_auto set loads agc_shift as the starting value.
+discarded snapshot leaves the shift unchanged. A configuration that differs
+from the one in force and has agc_auto set loads agc_shift as the starting
+value when it is taken, and the snapshot that ends at that boundary then
+makes no step. A CONFIG equal to the configuration in force changes nothing.
 
 6.4 Stamps and phase
 --------------------
@@ -333,7 +343,7 @@ that buffer is free at the slot's first edge; otherwise the slot is skipped.
 A slot is discarded, and its buffer stays free, when the sample-phase
 counter jumps during it or capture is turned off. A new capture
 configuration is taken at a slot boundary, and a new length starts the grid
-afresh at that boundary. A buffer holds its snapshot, with its stamp,
+afresh at that boundary with buffer 0. A buffer holds its snapshot, with its stamp,
 length and phase, until the search that used it releases it.
 
 7. Searches
@@ -360,7 +370,9 @@ each with its own copy. They run in the order in which they were accepted.
    =========  ======  ====================================================
 
 A search is checked when parsed: settings (code 2), then the capture length
-in force (code 3), then room in the queue (code 1). One interval needs
+of the configuration register, that is the last CONFIG accepted (code 3),
+then room in the queue (code 1). The queue holds 4 waiting searches beside
+the running one. One interval needs
 span = 24 x SLICES x M + 1,023 samples, so at 4,096 samples M is at most 16
 with 8 slices.
 
@@ -375,7 +387,10 @@ snapshot floor(k / P) at slot i = k mod P, and releases each snapshot after
 its last interval; the next window starts on the next snapshot. Snapshots
 are taken oldest first from those ready. Each snapshot is checked against
 the span before its first pass; one that is too short ends the search with
-REJECT code 4 and releases every buffer that the search holds.
+REJECT code 4 and releases every buffer that the search holds. The REJECT
+is sent once the passes already started have drained, and the sorter's
+list is discarded. Each snapshot of a search uses its own P; whether the
+whole search uses one snapshot is decided on its first snapshot.
 
 7.3 Passes
 ----------

@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings of the plan and how each is covered
+.. ----------------------------------------------------------------------------
+
+=================================
+Pilot PN Scanner: Design Review
+=================================
+
+The plan was read against the requirements by reviewers who had no part in
+it, each working concrete cases through it. Every finding that could be
+shown with a failing case is listed below with its fix and the test or run
+that covers it. A second reading of the plan (rows C1 to C6) worked cases
+through the search limits, the strobe, the resets, the window schedule, the
+sorter and test mode. Run names are those of the top-level testbench
+(``+test=NAME``) or of the project's own scripts. Rows marked open are
+listed in the pending files with their reason.
+
+1. Findings
+===========
+
+The findings of the first review are given below.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - M = 16 at 10 slices, or M = 3 at 8 slices on a 1,536-sample capture, reads past the snapshot and reports wrong energies with no error.
+     - An interval needs 24 x SLICES x M + 1,023 samples, and a search that breaks this is rejected with REJECT code 3.
+     - ``framing``: accepted just under the limit, code 3 one past it, at several lengths
+   * - R2
+     - high
+     - A stamp counter in the gated capture clock freezes during idle, so every offset after an idle period is wrong.
+     - A free-running 22-bit sample-phase counter in the ungated clock logic, cleared by the synchronized strobe.
+     - ``strobe``: an idle period across a strobe at a nonzero count
+   * - R3
+     - high
+     - host_rst_n in mid-packet leaves the parser out of step with the byte stream until rst_n.
+     - Packets are framed by valid. Either reset clears both FIFOs, the parser and the builder. The receiver discards until valid is low, and malformed packets are dropped and counted.
+     - ``resets_host``, ``resets_core``, ``framing``
+   * - R4
+     - high
+     - pass_cycles measured across snapshots includes the wait for capture, so the 1,300-cycle goal can never pass.
+     - pass_cycles counts only consecutive passes on one snapshot and is reported in STATUS.
+     - ``workload``: FIGURE pass_cycles
+   * - R5
+     - medium
+     - A capture length sent for the next search shortens the running search's later snapshots.
+     - Each search carries a copy of its settings, and capture settings change only at slot boundaries.
+     - ``queue``: CONFIG changing the length during a search
+   * - R6
+     - medium
+     - One pilot fills three entries, so six equal pilots push out a weaker seventh.
+     - A local-peak test ahead of the sorter, with the held entry winning a tie.
+     - ``pilots``: six equal pilots and one 5 dB weaker
+   * - R7
+     - medium
+     - Outputs that straddle two passes look valid, and offsets near 1,023 get the next pass's handling.
+     - A pass-start tag travels with the samples through the filter, and the code swap and the accumulator follow it.
+     - ``workload``: back-to-back passes of different segments against the model
+   * - R8
+     - medium
+     - Two intervals of a strong pilot at shift 0 wrap the 24-bit energy to 0.
+     - The noncoherent add saturates at 2^24 - 1.
+     - ``saturation``
+   * - R9
+     - medium
+     - Scan shift passes through the reset synchronizers and resets the domain in mid-shift.
+     - In test mode the resets come from the rst_n pad through a reset mux.
+     - Open: the scan shift simulation comes with the scan insertion
+   * - R10
+     - low
+     - The test clock mux gives the converter 25 MHz.
+     - The converter's clock pin is held low in test mode.
+     - Converter model clock check in every run; the test-mode case is open until the scan shift simulation
+   * - R11
+     - low
+     - The fifth west converter pad lies above the converter's 300 um west edge.
+     - Five pads on the south face; the fifth west pad is a supply with a jog in the pad-to-core gap.
+     - Floorplan check script
+   * - R12
+     - low
+     - The 3.2 ns insertion plan leaves 0.14 ns after derate.
+     - A budget of 2.9 ns before derate.
+     - Open: insertion-delay script after the first clock tree
+   * - R13
+     - low
+     - The core ring crosses the converter keep-out.
+     - No cell or Metal1 to Metal4 signal in the keep-out, and no core strap or fill over the converter.
+     - Floorplan check script
+   * - R14
+     - low
+     - No core VDD pad on the east side beside the partition.
+     - VDD and VSS pads on every side.
+     - Open: IR drop at the first full sign-off run
+
+2. Suspected items
+==================
+
+The items below were suspected but not shown. Each has a check.
+
+.. list-table:: Suspected items
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - ID
+     - Suspicion
+     - Check
+   * - S1
+     - Density windows over the converter corner fail with no fill over the converter.
+     - Open: density deck on the first GDS
+   * - S2
+     - The next search overwrites the sorter before its report leaves.
+     - ``queue``: back-to-back searches; the list is cleared only when the builder has read it
+   * - S3
+     - The last pass drains after the search clock gate closes.
+     - ``workload``: the gate stays open until the sorter and builder are done
+   * - S4
+     - The 1.0 ns clock budget inside the partition.
+     - Open: measured at the partition's first clock tree
+
+3. Second reading
+=================
+
+Each case below held for the plan and was settled in the interface
+specification.
+
+.. list-table:: Second reading
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A search accepted at 4,096 samples hangs, or reads stale words, when the capture length is then cut to 1,536.
+     - Every snapshot keeps its length and is checked against the span before its first pass. A search that cannot fit ends with REJECT code 4.
+     - ``queue``: code 4 on each buffer with its release
+   * - C2
+     - high
+     - A strobe during capture restarts the divider, giving the converter a short low phase, or leaves samples off the half-chip grid.
+     - The divider never restarts while capture runs. Stamps count clk cycles and carry a phase field, and a slot that spans a phase jump is discarded.
+     - ``strobe``; the converter model's clock check
+   * - C3
+     - high
+     - host_rst_n alone clears clk registers asynchronously while search control samples them.
+     - host_rst_n reaches the clk domain only through a synchronizer, as a synchronous clear. The clk side's pointer synchronizers have three stages.
+     - ``resets_host``; the crossings check at layout
+   * - C4
+     - medium
+     - Whether the next window reuses the snapshot is open, a tenfold difference in search time.
+     - When K intervals fit one snapshot every window replays it. Otherwise each window takes its own snapshots in turn.
+     - ``workload`` (three windows on one snapshot), ``saturation`` (K > P)
+   * - C5
+     - medium
+     - A pilot on a window edge takes two entries or none.
+     - The last offset of a window and the first of the next are neighbours, and missing neighbours count as zero only at the search's two ends.
+     - ``workload``: a pilot across a window edge
+   * - C6
+     - medium
+     - The scan capture cycle is timed in no mode, so a hold miss between clock branches passes sign-off.
+     - A capture mode (test_mode 1, scan_en 0, every branch on clk at 25 MHz) closed at both corners.
+     - Open: added with the scan insertion

@@ -1,0 +1,737 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Architecture, floorplan, clocking, power and test
+.. ----------------------------------------------------------------------------
+
+=================================
+Pilot PN Scanner: Specification
+=================================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The pilot PN scanner is a full chip in IHP SG13G2 that searches the IS-95
+short PN code for every pilot in range. It captures the dual converter's I/Q,
+stores snapshots of up to 4,096 samples in ping-pong buffers, and replays a snapshot
+through a segmented matched filter at one sample per cycle. Each correlation
+is added coherently over segments and noncoherently over intervals, and the
+16 strongest offsets are reported to the host over a byte-wide link. All
+behaviour at the pins, with the packet formats and the rules that predict a
+report exactly, is given in *Pilot PN Scanner: Interface and Rules*. This
+document describes how the chip is built to meet it.
+
+The standard cells, I/O cells and SRAM macros are the kit's own. The
+converter is a black box from another team, placed as an abstract (section 7.4).
+
+1.2 Units
+---------
+
+The units are listed below in data-flow order. Every unit is one
+SystemVerilog module, and SRAMs, clock gates, clock muxes and synchronizers
+sit behind wrappers of their own. The clock names are those of section 4.
+
+.. table:: Units
+
+   ===============  =====================  ===============  ==============================================
+   Unit             Module                 Clock            Function
+   ===============  =====================  ===============  ==============================================
+   Converter        ``dual_adc``           ``adc_clk``      10-bit I and Q at 4 samples per chip (black box)
+   Capture          ``capture``            ``adc_clk``,     boundary registers, decimation to 2 samples per
+                                           ``clk_capture``  chip, AGC to 4-bit I/Q, snapshot stamp, packing
+                                                            of 8 samples per word
+   Sample buffers   ``sample_buffer`` x2   ``clk_core``     ping-pong snapshots, one filled while the other
+                                                            is replayed
+   Replay           ``replay``             ``clk_search``   one sample per cycle into the filter from any
+                                                            start sample, with the pass-start tag
+   PN generator     ``pn_generator``       ``clk_pn``       I and Q short codes, jump to any offset, next
+                                                            segment into the filter's shadow code
+   Matched filter   ``matched_filter``     ``clk_search``   ``SLICES`` slices of 12 chips, systolic partial
+                                                            sum, one correlation per cycle (hardened)
+   Accumulator      ``accumulator``        ``clk_search``   coherent adder over four partial-sum banks,
+                                                            squared magnitude, noncoherent adder over two
+                                                            energy stores
+   Sorter           ``sorter``             ``clk_search``   local-peak test, 16 entries, one
+                                                            compare-and-insert per cycle
+   Search control   ``search_control``     ``clk_core``     search queue, snapshot choice, pass sequencing,
+                                                            clock enables
+   Packet unit      ``packet_unit``        ``clk_host``,    link FIFOs across clocks, parser, report
+                                           ``clk_core``     builder, capture configuration
+   Clocks, resets   ``clock_reset``        all              sample-phase counter, strobe synchronizer,
+                                                            converter divider, gates, test muxes, reset
+                                                            synchronizers
+   ===============  =====================  ===============  ==============================================
+
+1.3 Sizing parameter
+--------------------
+
+``SLICES`` sets the matched filter's length and with it most of the chip's
+size. Correlation length is 12 x ``SLICES`` chips. Eight slices are planned,
+giving 96-chip correlations and a chip of about 30,000 cells with nearly half
+of them in the filter. Six to ten slices are accepted after trial synthesis.
+The value is fixed at 8, and every module that needs it takes it as a
+parameter default that the top never overrides.
+
+2. Pipeline
+===========
+
+2.1 Number formats
+------------------
+
+Samples are 4-bit two's complement I and Q within plus or minus 7, packed as
+one {Q, I} byte, eight to a 64-bit buffer word. Offsets are counted in half
+chips with 16 bits, 65,536 to the PN period, and a window is 1,024
+consecutive offsets. One half chip lasts 48 ``clk`` cycles and one converter
+sample 24, so a decimated sample arrives every 48 cycles.
+
+The widths below follow from the sample range. Each bound is the sum of the
+largest terms, so no stage can overflow.
+
+.. table:: Widths along the data path
+
+   =======================  ================================  ===================  =======
+   Quantity                 Largest magnitude                 At 8 (10) slices     Bits
+   =======================  ================================  ===================  =======
+   slice tree sum           12 chips x 2 products x 7         168                  9
+   correlation I or Q       12 x ``SLICES`` x 2 x 7           1,344 (1,680)        12
+   coherent sum I or Q      M x correlation, M at most 16     21,504 (20,160)      16
+                            (12 at 10 slices)
+   I^2 + Q^2                2 x coherent sum squared          9.25 (8.13) x 10^8   30
+   energy after shift       saturated                         2^24 - 1             24
+   interval count           K at most 255                     255                  8
+   =======================  ================================  ===================  =======
+
+2.2 Replay and PN generator
+---------------------------
+
+Replay reads one 64-bit word from the buffer that holds the snapshot and
+unpacks it to one sample per cycle, starting at any sample index. A pass
+replays 24 x ``SLICES`` + 1,022 samples, and the first sample of each pass
+carries the pass-start tag. The next pass's samples follow the last sample of
+the current one. Replay lets a tag enter only after the PN generator reports
+that the next segment's code is complete in the filter's shadow registers.
+
+The PN generator keeps the I and Q short-code states. It jumps to the first
+chip of the next segment by squaring, which takes a few tens of cycles, and
+shifts that segment's 12 x ``SLICES`` chips into the shadow registers during
+the current pass. The shadow is refilled only after the current pass's tag has
+left the filter, so every correlation of a pass sees one code.
+
+2.3 Matched filter
+------------------
+
+The filter is a direct-form systolic array. Each slice holds 25 samples of
+the delay line, its 12 chips of active I and Q code, and 12 chips of shadow
+code. Taps sit on the even positions 0 to 22, which are the on-time half-chip
+positions. Position 23 is the half chip between slices and position 24 is one
+register of skew, which matches the one cycle that the partial sum spends in
+each slice.
+
+A slice forms its 24 despread products (sample times conjugate code), sums
+them in a tree and registers the tree sum. In the next cycle it adds the
+partial sum from the slice before and registers the result. That add is a
+single cycle in every slice, because the partial sum must keep pace with the
+samples. Every connection in the filter runs between neighbouring slices: the
+delay line, the partial sum, the tag and the shadow code chain. The
+correlation leaves the last slice as 12-bit signed I and Q.
+
+The pass-start tag moves down the delay line with the first sample of its
+pass. Each slice copies its shadow code into its active code as the tag
+enters it, so the code swap moves slice to slice in step with the samples.
+The tag leaves with offset 0 of the pass as ``corr_start``, and
+``corr_valid`` is high for exactly 1,024 cycles from there. Correlation
+validity and the accumulator's handling of each pass follow the tag, never
+search control's current state. Every port of the filter is registered.
+
+2.4 Pass budget
+---------------
+
+A pass correlates one segment against 1,024 offsets and needs
+24 x ``SLICES`` + 1,022 samples at one sample per cycle. The filter and the
+accumulator drain the end of a pass while the next pass fills, so the pass
+rate is set by the samples alone plus the time replay needs to restart. The
+budget below holds a pass within 1,300 cycles. The drain gap is the number of
+cycles between offset 1,023 of one pass and offset 0 of the next when passes
+run back to back, and it keeps the passes apart in the accumulator.
+
+.. table:: Pass budget
+
+   ==========  ==============  ============  ===================  ===========  ===================
+   ``SLICES``  Correlation     Samples per   Restart allowance    Drain gap    Largest M at 4,096
+               length (chips)  pass          in 1,300 cycles      (cycles)     samples
+   ==========  ==============  ============  ===================  ===========  ===================
+   8           96              1,214         86                   190          16
+   10          120             1,262         38                   238          12
+   ==========  ==============  ============  ===================  ===========  ===================
+
+Segment m of an interval starts 24 x ``SLICES`` x m samples after the
+interval's first sample, so an interval spans 24 x ``SLICES`` x M + 1,023
+samples. The largest M is therefore floor((L - 1,023) / (24 x ``SLICES``))
+for a capture length L. A search that breaks the limit is rejected as the
+interface document states in section 7.1.
+
+2.5 Accumulator
+---------------
+
+The accumulator takes each correlation from the partition's output
+registers and pops one pass descriptor from search control at each
+``corr_start``. The descriptor says whether the pass is the first or last
+segment, the first or last interval, and the first or last window, and it
+carries the energy shift, the window's first offset and the snapshot phase.
+
+Coherent sums are kept in four two-port banks. Offset k uses bank k[1:0] at
+word k[9:2], so consecutive offsets take the banks in turn. Port A reads and
+port B writes. On segment 0 the correlation is written and the bank is not
+read. On a later segment the stored sum is read, the correlation is added,
+and the sum is written back a fixed number of cycles after its read. With
+M = 1 the first segment is also the last, and the correlation goes straight
+to the energy path.
+
+On the last segment the accumulator forms I^2 + Q^2 in a multiplier
+pipelined over two or three stages, shifts it by the descriptor's energy
+shift and saturates it to 24 bits. Energies are kept in two single-port
+stores. Offset k uses store k[0] at word k[9:1], so each store receives one
+offset every second cycle. Each store reads on the cycles of one parity and
+writes on the other, so the read-to-write latency of the read-modify-write is
+odd. It is at least 3, since the read data is registered in the wrapper and
+valid two cycles after the read, and the sum must be registered before it
+drives the macro. On interval 0 the energy is written with a count of 1 and
+nothing is read. On later intervals the stored energy is read and the sum is
+written, saturated at 2^24 - 1, with the count increased by 1. On the last
+interval each final energy also goes to the sorter, one per cycle in offset
+order. With K = 1 interval 0 is also the last.
+
+The schedules avoid the hazards listed below by construction.
+
+.. table:: Accumulator hazards
+
+   ===========================================  =================================================
+   Hazard                                       Why it cannot occur
+   ===========================================  =================================================
+   read and write of one bank word in one       a word is read once and written once per pass,
+   cycle                                        and read again only in the next pass, at least
+                                                1,214 cycles later
+   read and write of one energy store in one    reads and writes of a store fall on opposite
+   cycle                                        cycle parities, because the latency is odd
+   a sum read before its previous write lands   the read-to-write latency is a few cycles, far
+                                                below the 1,214 cycles between passes
+   the end of one pass handled as the next      handling follows the descriptor popped at the
+                                                tag, and passes are at least 190 cycles apart
+   energy wrapping after many intervals         the noncoherent add saturates at 2^24 - 1
+   ===========================================  =================================================
+
+2.6 Sorter
+----------
+
+The sorter sees the final energies of a search in offset order. It keeps
+the previous and current energies and decides whether the current offset is a
+peak when the next one arrives, or at the search's last offset, where the
+missing neighbour counts as 0. The last offset of one window and the first of
+the next are neighbours, so the held energies survive the gap between
+windows. Two peaks are never adjacent, since a peak is greater than its
+successor.
+
+A peak is compared with all 16 entries in one cycle and inserted below every
+entry of equal or greater energy. The entries below it move down by one, and
+the last entry falls out when the list is full. The compare and the insert
+take one cycle together, because each insert must see the result of the one
+before. Each new energy therefore fans out to all 16 comparators. The
+sorter sits beside the energy channel, where the final energies leave the
+stores. After the last insert of a search the sorter signals the end of the
+search, and the report builder reads the entries through an index port. The list is cleared
+when the builder has taken them, and search control starts no later search
+before that.
+
+2.7 Search time
+---------------
+
+A snapshot of L samples holds P = floor(L / span) intervals, where the span
+is 24 x ``SLICES`` x M + 1,023 samples. When K is at most P, the search
+runs W x K x M passes back to back on one snapshot, at most 1,300 cycles each,
+after the first ready snapshot is taken. When K exceeds P, each window needs
+ceil(K / P) snapshots. Capture fills one buffer per slot of 48 x L cycles
+while the other is replayed, and the passes on one snapshot take far less
+than a slot, so such a search is paced by capture and takes about
+48 x L x W x ceil(K / P) cycles. A 4,096-sample snapshot takes 196,608 cycles
+(1.667 ms), so a search with M = 16 and K = 3 over one window takes about
+5 ms. ``pass_cycles`` in the status reply measures only passes on one
+snapshot and never includes the wait for capture.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+All eight memories are kit macros, listed below with their use and
+addressing. Every macro sits at the top level of the chip inside its wrapper,
+which registers the read data. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are held inactive, and every memory is disabled while ``test_mode``
+is high.
+
+.. table:: Memory macros
+
+   ======================  ================================  =========  ===========================  ==============================
+   Instances               Macro                             Words      Use                          Addressing
+   ======================  ================================  =========  ===========================  ==============================
+   ``u_sample_buffer0``,   RM_IHPSG13_1P_512x64_c2_bm_bist   512 x 64   snapshots of up to 4,096     word = sample index / 8
+   ``u_sample_buffer1``                                                 samples
+   ``u_psum_bank0`` to     RM_IHPSG13_2P_256x32_c2_bm_bist   256 x 32   coherent sums {I, Q},        bank = offset[1:0],
+   ``u_psum_bank3``                                                     16 bits each                 word = offset[9:2],
+                                                                                                     port A reads, port B writes
+   ``u_energy_store0``,    RM_IHPSG13_1P_512x32_c2_bm_bist   512 x 32   {count[7:0], energy[23:0]}   store = offset[0],
+   ``u_energy_store1``                                                                               word = offset[9:1]
+   ======================  ================================  =========  ===========================  ==============================
+
+The sample buffers run on the ungated ``clk_core``, because capture writes
+one while replay reads the other. Their chip enables are low whenever neither
+side accesses them, so they draw little power when idle. The banks and stores
+run on ``clk_search``.
+
+3.2 Registered reads
+--------------------
+
+The kit's clock-to-output at the slow corner leaves little of the cycle
+after a read. The slack below is the period of 8.477 ns less the setup
+uncertainty of 0.25 ns and the macro's clock-to-output raised by the 5% late
+derate. The receiving flip-flop's setup time, about 0.2 ns at the slow
+corner, comes out of this slack too.
+
+.. table:: Read slack at the slow corner
+
+   ================================  =================  ==================  ====================
+   Macro                             Clock-to-output    With 5% derate      Slack before setup
+   ================================  =================  ==================  ====================
+   RM_IHPSG13_1P_512x64_c2_bm_bist   6.42 ns            6.74 ns             1.49 ns
+   RM_IHPSG13_1P_512x32_c2_bm_bist   6.38 ns            6.70 ns             1.53 ns
+   RM_IHPSG13_2P_256x32_c2_bm_bist   5.25 ns            5.51 ns             2.71 ns
+   ================================  =================  ==================  ====================
+
+About 1.3 ns remains after a single-port macro for wire and logic, which is
+too little for any arithmetic or for a long route to the unit that uses the
+data. Every read output
+therefore goes straight into a register in its wrapper, with no logic before
+it, and that register is placed at the macro's pins. The two-port banks have
+more slack but are registered in the same way, so that every memory has a
+read latency of two cycles and the accumulator's schedules of section 2.5
+hold for every bank and store alike.
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. The pin-level periods and duty are those of
+the interface document, section 2.1. Uncertainty is 0.25 ns for setup and
+50 ps for hold on every clock.
+
+.. table:: Clocks
+
+   ===============  ======================================  =============  ================================================
+   Clock            Source                                  Period         Use
+   ===============  ======================================  =============  ================================================
+   ``clk``          pad ``clk``                             8.4771 ns      main clock, 96 times the chip rate
+   ``clk_core``     ``clk`` through the test mux            8.4771 ns      packet unit's clk side, search control, sample
+                                                                           buffers, sample-phase counter, clock logic
+   ``clk_search``   gate on ``clk_core``                    8.4771 ns      replay, matched filter, accumulator, sorter,
+                                                                           banks and stores
+   ``clk_capture``  gate on ``clk_core``                    8.4771 ns      capture's clk side and the converter divider
+   ``clk_pn``       gate on ``clk_core``                    8.4771 ns      PN generator
+   ``adc_clk``      divide-by-24 of ``clk_capture``         203.45 ns      converter and capture boundary registers
+   ``clk_host``     pad ``host_clk`` through the test mux   20 ns          host side of the packet unit, asynchronous
+   ``clk`` (shift)  pad ``clk``                             40 ns          scan shift at 25 MHz in every branch
+   ===============  ======================================  =============  ================================================
+
+``adc_clk`` comes from a register in ``clock_reset`` through one kit cell
+with a fixed instance name, and is declared there as a generated clock of
+``clk`` divided by 24. It is high for 12 ``clk`` cycles and low for 12, and
+it starts at a phase count that is a multiple of 48. Because it is a
+generated clock of ``clk``, the capture boundary registers hand each sample to
+``clk_capture`` registers as a synchronous transfer at a fixed divider phase.
+The converter's data window is timed against the converter's Liberty view
+(section 7.4 and *Pilot PN Scanner: Integration Notes*, section 1.5).
+
+4.2 Clock gating
+----------------
+
+Idle standard-cell power must be at most 15% of its value during sustained
+search, because handheld scanners idle on battery. The clock is therefore
+gated near the root, with three gates on ``clk_core``. The search gate is
+enabled while a search is queued, running or draining, and it stays on until
+the sorter has finished and the builder has read the entries. The capture
+gate follows the capture enable and also stops the divider. The PN gate is
+enabled by search control while the generator has work. Each enable rises one
+cycle before the first action of the logic that it clocks. When the chip is
+idle only the packet unit, search control, the sample-phase counter and the
+clock logic are clocked. The sample-phase counter is never gated, so the PN
+phase is kept through idle periods.
+
+Every gate is the kit's latch-based gate ``sg13g2_slgcp_1`` inside the
+``clock_gate`` wrapper, with its test-enable input driven by ``test_mode``.
+
+4.3 Modes
+---------
+
+The chip is timed in two modes. In ``func``, ``test_mode`` and ``scan_en``
+are 0 by case analysis. In ``shift``, both are 1 and every clock branch runs
+from the ``clk`` pad at 40 ns through a wrapped clock mux. The rules of test
+mode are given in section 9.
+
+4.4 Clock crossings
+-------------------
+
+The host link crosses between ``clk_host`` and ``clk_core`` only through two
+asynchronous FIFOs with Gray-coded pointers. The GPS strobe enters through a
+two-stage synchronizer. Every single-bit crossing and every pointer bit passes
+through the ``synchronizer`` wrapper. The crossing paths are bounded with
+``set_max_delay -ignore_clock_latency`` of 8.0 ns, less than one main-clock
+period, with ``set_false_path -hold``. The bits of a Gray pointer then arrive
+within one period of each other, so the far side never samples two changed
+bits at once. No clock groups are declared.
+
+4.5 Resets
+----------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The minimum length of each reset and its outcome are given in
+the interface document, section 2.2. The resets made inside the chip are
+listed below.
+
+.. table:: Internal resets and clears
+
+   ===============  ==============================  ===============================================
+   Signal           Source                          Use
+   ===============  ==============================  ===============================================
+   ``rst_core_n``   ``rst_n``, two-stage release    every ``clk`` domain register and the converter
+                    in ``clk_core``                 boundary registers
+   ``rst_host_n``   ``rst_n`` and ``host_rst_n``,   every ``clk_host`` register
+                    two-stage release in
+                    ``clk_host``
+   ``host_clear``   ``host_rst_n`` through a        synchronous clear of the packet unit's clk side
+                    two-stage synchronizer in       (FIFO halves, parser, report builder)
+                    ``clk_core``
+   ===============  ==============================  ===============================================
+
+``host_clear`` is a level, high while ``host_rst_n`` is low, and it is the
+only path by which ``host_rst_n`` reaches the ``clk`` domain. The clk side of
+each link FIFO synchronizes the far pointer through three stages, one more
+than the clear, so the clear always takes effect no later than the pointer
+jump that the reset causes. ``host_rx_ready`` stays low while either domain
+is in reset. In test mode every asynchronous reset comes straight from the
+``rst_n`` pad through the ``reset_mux`` wrapper, bypassing the synchronizers.
+
+5. Hierarchy and budgets
+========================
+
+5.1 Levels
+----------
+
+There are two levels. ``pilot_scanner`` is the chip, with the pad ring, the
+converter abstract, the eight memories and all logic except the filter.
+``matched_filter`` is a hardened partition, instantiated once as
+``u_matched_filter`` with no parameter override. Its ports are grouped by
+interface as listed below.
+
+.. table:: Partition ports
+
+   ============  ================================================  =====================================
+   Group         Ports                                             Peer
+   ============  ================================================  =====================================
+   clock, reset  ``clk``, ``rst_n``                                ``clk_search``, ``rst_core_n``
+   samples       ``sample_data[7:0]``, ``sample_valid``,           replay
+                 ``sample_start``
+   code          ``pn_data[1:0]``, ``pn_shift``                    PN generator
+   correlations  ``corr_i[11:0]``, ``corr_q[11:0]``,               accumulator
+                 ``corr_valid``, ``corr_start``
+   scan          ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``  top scan chains 0 and 1
+   ============  ================================================  =====================================
+
+Every input is registered at the boundary and every output comes straight
+from a register. A path across the boundary therefore holds only wire and
+buffers between two registers, and the partition's port budgets are a share
+of one period with no logic in it.
+
+5.2 IR-drop split
+-----------------
+
+The static IR-drop limit of 3% per core rail is 36 mV at 1.2 V. The
+partition's drop is measured from its own supply pins, which sit on the top
+grid, so the two drops add. The limit is split as 2% (24 mV) at the top and
+1% (12 mV) inside the partition.
+
+5.3 Main-clock insertion delay
+------------------------------
+
+The main-clock insertion delay must be at most 3.5 ns from the ``clk`` pad,
+measured at the slow corner with 5% derate. The budget below leaves 0.45 ns.
+Top-level registers are balanced to the same total as the partition's.
+
+.. table:: Insertion budget at the slow corner
+
+   ========================================================  ===========
+   Stage                                                     Delay
+   ========================================================  ===========
+   input pad                                                 0.4 ns
+   top trunk, test mux and clock gate to the partition pin   1.5 ns
+   tree inside the partition                                 1.0 ns
+   total before derate                                       2.9 ns
+   total after 5% derate                                     3.05 ns
+   margin against 3.5 ns                                     0.45 ns
+   ========================================================  ===========
+
+6. Pads
+=======
+
+The die is square with 64 pads, 16 a side, a seal ring and fill. Every pad
+cell is 80 um wide and 180 um deep. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut16mA``, the converter's pads ``sg13g2_IOPadAnalog``, and the
+supplies ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``. A 4 mA output cell alone needs 8.6 ns into 10 pF at
+the slow corner, which leaves too little of the output window of the interface
+document, section 3.1, for the host clock's insertion delay and the register,
+so every output uses the 16 mA cell.
+
+The pads are placed by side as listed below. The 12 core supply pads and the
+8 I/O supply pads are spread over every side, so that each side has at least
+one VDD and one VSS pad.
+
+.. table:: Pads by side
+
+   ======  ==================================================  =============================  =====
+   Side    Signals                                             Supplies                       Pads
+   ======  ==================================================  =============================  =====
+   North   ``host_rx_data[7:0]``, ``host_rx_valid``,           VDD x2, VSS, IOVDD, IOVSS      16
+           ``host_rx_ready``, ``gps_strobe``
+   East    ``host_tx_data[7:0]``, ``host_tx_valid``,           VDD, VSS, IOVDD                16
+           ``clk``, ``host_clk``, ``rst_n``, ``host_rst_n``
+   South   from the corner ``adc_vin_i_p``,                    VDD, VSS x2, IOVDD, IOVSS x2   16
+           ``adc_vin_i_n``, ``adc_vin_q_p``, ``adc_vin_q_n``,
+           ``adc_avdd[0]``, then ``scan_in[3:0]``,
+           ``scan_en``
+   West    from the corner ``adc_vref_p``,                     VDD x2, VSS x2, IOVDD, IOVSS   16
+           ``adc_vref_n``, ``adc_avss[0]``, ``adc_avdd[1]``,
+           ``adc_avss[1]``, then ``test_mode``,
+           ``scan_out[3:0]``
+   ======  ==================================================  =============================  =====
+
+The ten converter pads are abutted at 80 um pitch next to the southwest
+corner. Each pad row starts 30 um outside the core edge, so in core
+coordinates the pad centres lie at 10, 90, 170, 250 and 330 um along each
+side. On the south side all five pads face the converter's 400 um edge. On
+the west side the fifth pad, at 330 um, lies above the converter's 300 um
+edge. That pad is the supply ``adc_avss[1]``, whose pin takes the top of the
+west edge (270 to 290 um) and whose route jogs 50 um south in the gap between
+the pads and the core.
+
+The scan outputs are gated by ``test_mode``, so they are constant in
+functional use.
+
+7. Floorplan
+============
+
+7.1 Core and die
+----------------
+
+The core is sized so that standard cells, memories and the converter fill
+52% of it at RTL freeze. The areas below come from the kit's LEF sizes and
+the converter's outline. The standard-cell area is an estimate for about
+30,000 cells, taking one cell in five as a flip-flop with reset of 52.6 um^2
+and the rest at about 12 um^2, which gives a mean of 20 um^2.
+
+.. table:: Area at 52% utilization
+
+   ===========================  ======================  ========  ==================
+   Item                         Size                    Count     Area
+   ===========================  ======================  ========  ==================
+   sample buffer                784.48 x 191.34 um      2         300,205 um^2
+   partial-sum bank             702.83 x 136.97 um      4         385,067 um^2
+   energy store                 416.64 x 191.34 um      2         159,440 um^2
+   converter                    400 x 300 um            1         120,000 um^2
+   standard cells (estimate)    20 um^2 mean            30,000    600,000 um^2
+   total                                                          1,564,711 um^2
+   core at 52%                                                    3,009,060 um^2
+   ===========================  ======================  ========  ==================
+
+The core side is therefore about 1,735 um, and it is planned at 1,800 um
+square, which holds a west column with 150 um channels (section 7.2). The die
+is the core plus about 350 um a side: a 30 um gap for the ring, the 180 um
+pads, the 70 um bond pads and the 70 um seal-ring offset, which gives a die of
+about 2,500 um square. Sixteen pads take 1,280 um of each 1,860 um pad row.
+The final core and die sizes are set at RTL freeze from the synthesized cell
+area and are given in the README.
+
+7.2 West column
+---------------
+
+The partial-sum banks and energy stores stand in one column at the west edge
+above the converter's keep-out, which ends 330 um from the south edge. IHP
+macros have all their pins on one long edge, so each channel is faced by two
+macros, one in R0 and one in MX, and the macros between channels stand back
+to back. The heights below are added from the south.
+
+.. table:: West column from the south
+
+   ==============================  ===========  ===========  ================
+   Item                            Orientation  Height       Top edge
+   ==============================  ===========  ===========  ================
+   converter and keep-out                       330.00 um    330.00 um
+   ``u_psum_bank3``                MX           136.97 um    466.97 um
+   channel B                                    150.00 um    616.97 um
+   ``u_psum_bank2``                R0           136.97 um    753.94 um
+   ``u_psum_bank1``                MX           136.97 um    890.91 um
+   channel A                                    150.00 um    1,040.91 um
+   ``u_psum_bank0``                R0           136.97 um    1,177.88 um
+   ``u_energy_store1``             MX           191.34 um    1,369.22 um
+   energy channel                               150.00 um    1,519.22 um
+   ``u_energy_store0``             R0           191.34 um    1,710.56 um
+   ==============================  ===========  ===========  ================
+
+The column needs 1,260.56 um plus its three channels. With 150 um channels it
+ends at 1,710.56 um, which leaves 89 um below the north edge of a
+1,800 um core. A core smaller than 1,711 um needs narrower channels, and at
+100 um each the column ends at 1,560.56 um. The column is 702.83 um wide,
+set by the banks.
+
+7.3 Regions
+-----------
+
+The regions are listed below in core coordinates, with the origin at the
+southwest corner. Memories keep R0 or MX only, with their pins facing the
+logic that uses them, and the north and east edges stay free for the host
+and clock pads.
+
+.. table:: Regions
+
+   ==================================  ===================================================
+   Region                              Contents
+   ==================================  ===================================================
+   southwest corner, 400 x 300 um      converter abstract at the origin, with a 30 um
+                                       keep-out for cells and Metal1 to Metal4 signals
+   south, east of the keep-out         capture logic beside the converter's digital pins
+   south edge, x from about 720 um     ``u_sample_buffer0`` at the edge (MX) and
+                                       ``u_sample_buffer1`` above it (R0), pins facing a
+                                       150 um channel that holds the buffer wrappers and
+                                       replay, the pair reaching 532.68 um
+   west edge, above the keep-out       the column of section 7.2, channels open to the east
+   east side of the west column        accumulator spine joining channels A and B and the
+                                       energy channel, sorter beside the energy channel
+   centre and east                     ``u_matched_filter``, slices in two rows with the
+                                       partial sum turning at the east end, samples
+                                       entering and correlations leaving at its west edge
+   north and northeast                 packet unit between the receive pads (north) and the
+                                       transmit pads (east)
+   ==================================  ===================================================
+
+Channel B opens to the east between 466.97 um and 616.97 um, and the sample
+buffer pair reaches 532.68 um at x from 720 um. The accumulator spine
+therefore starts above the buffer pair and reaches channel B through its
+upper 84 um.
+
+7.4 Converter corner
+--------------------
+
+The converter abstract is placed at the core origin in R0. Its digital pins
+(``clk``, ``i_data[9:0]``, ``q_data[9:0]``) are on Metal5 at its east edge and
+are reached across the keep-out on Metal5. Its analog and supply pins are on
+Metal3 and Metal4 at its south and west edges, centred on the pads of
+section 6, and are joined to them by short routes across the pad-to-core gap.
+No cell, core strap or fill is placed over the converter, and no cell or
+Metal1 to Metal4 signal within its keep-out. Fill reaches the edge of the
+keep-out. The density windows over that corner are checked at the first GDS,
+since the converter's own layout is absent from it.
+
+8. Power
+========
+
+Core VDD and VSS at 1.2 V come from the 12 core supply pads into a ring on
+TopMetal1 and TopMetal2 with straps on both layers. The ring lies in the gap
+between the pads and the core, so it passes beside the converter and never
+over it. Standard-cell rails are on Metal1. Metal5 straps cross the memories'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and run through the
+partition, whose supply pins are on TopMetal1 and are joined to the top grid.
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power alone.
+
+The converter's supplies come only from its own analog pads ``adc_avdd[1:0]``
+and ``adc_avss[1:0]``, and they are never tied to the core grid. No core strap
+crosses the converter.
+
+Static IR drop is held to the split of section 5.2 at each level. DC current
+density in the grid is checked against the limits of the technology LEF by
+the project's own current-density script.
+
+9. Test
+=======
+
+Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]`` with shift
+at 25 MHz. Chains 0 and 1 pass through the partition's own two chains, and
+chains 2 and 3 hold only top-level flip-flops. In test mode the following
+rules hold.
+
+- Every clock branch is driven by ``clk`` through a ``clock_mux`` wrapper.
+- Every clock gate is enabled through its test-enable input.
+- Every asynchronous reset comes from the ``rst_n`` pad through a
+  ``reset_mux`` wrapper, so a shifted pattern can never reset a domain through
+  a synchronizer.
+- The converter's clock pin is held low.
+- Every memory is disabled.
+- A lockup latch is placed wherever a chain passes from one clock branch to
+  another.
+- No chain ends on the first stage of a synchronizer.
+
+``scan_out`` is gated by ``test_mode`` and reads 0 in functional use. Both
+resets are required after ``test_mode`` is released, as the interface
+document states in section 2.2.
+
+10. Verification and sign-off
+=============================
+
+10.1 Reference model and testbench
+----------------------------------
+
+A Python model, written from the interface document, gives the expected
+report for every search from the same stimulus as the testbench. The
+self-checking top-level testbench is written from the interface document
+independently of the RTL, and compares every packet that the chip sends with
+the model's. Its runs cover each reset alone and together, in mid-traffic and
+at the minimum length, an access in the first cycle after each reset, and a
+test for each failing case of the design review.
+
+One run is a sustained-search workload. It prints ``FIGURE pass_cycles N``,
+the longest interval between the starts of consecutive passes that replay one
+snapshot, which is held to the pass budget of section 2.4. It also marks an
+idle window and a window of back-to-back passes, whose activity gives the idle
+and search power.
+
+10.2 Sign-off
+-------------
+
+The installed ``signoff`` command is configured for both levels. The
+partition ``matched_filter`` is run whole first, and then ``pilot_scanner``,
+whose levels check needs the partition's run to pass on the same GDS and RTL.
+Each level is held to the specification's limits, which are locked.
+
+The project's own scripts cover what the command does not measure, listed
+below.
+
+- A scan shift simulation with random patterns through every chain.
+- A short four-state simulation in Icarus in which no control output is
+  unknown after reset.
+- Flat timing across both levels from each level's final netlist and
+  parasitics.
+- Main-clock insertion delay at the slow corner with derate.
+- Idle standard-cell power against sustained search.
+- Core utilization, DC current density, and the floorplan and scan targets
+  (keep-outs, pin sides, macro orientation, chains and routing layers).
+
+Continuous integration runs the design and bench checks of ``signoff`` with
+mutants, and coverage from RTL freeze on. It also takes the partition through
+global placement, fails on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply, and runs the early
+check of each level. ``make signoff`` rebuilds both levels from a clean
+checkout to GDS and runs the command and the scripts above. A target that is
+not yet met stands in the pending list with its figure.
+
+Figures that rest on the converter abstract or on a typical-only model are
+estimates and are marked as such wherever they are reported.

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# matched_filter.toml  Sign-off configuration of the filter partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/matched_filter.limits.toml"
+design  = "designs/matched_filter.json"
+
+[files]
+synth = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/1_synth.v"
+odb   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.odb"
+gds   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Corners: the kit's, with the pad library beside the cells
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Macros seen by the chip bench
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name  = "dual_adc"
+lef   = "views/dual_adc.lef"
+lib   = { slow = "views/dual_adc_slow.lib", typical = "views/dual_adc_typ.lib", fast = "views/dual_adc_fast.lib" }
+model = ["tb/dual_adc_model.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/matched_filter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/matched_filter_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the two scan chains are stitched after placement; the RTL ties scan_out low"
