@@ -144,6 +144,13 @@ The tag leaves with offset 0 of the pass as ``corr_start``, and
 validity and the accumulator's handling of each pass follow the tag, never
 search control's current state. Every port of the filter is registered.
 
+Offset 0 of a pass leaves the filter 25 x ``SLICES`` + 2 cycles after its
+tag is at the ``sample_start`` pin, which is 202 cycles at 8 slices, and
+offset k leaves k cycles later. The shadow code may be shifted from the
+cycle after ``corr_start`` has left until the cycle before the next tag
+enters, so the PN generator has about 1,000 cycles for its jump and the
+96 shifts of the next segment.
+
 2.4 Pass budget
 ---------------
 

@@ -69,3 +69,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the two scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port is registered on both sides, so half the period is left to the
+# top's wiring and half to the partition's own.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.3, 4.239]
+output_ns = [0.0, 4.239]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.3, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0

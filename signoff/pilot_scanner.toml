@@ -75,3 +75,11 @@ sdc  = ["constraints/pilot_scanner_shift.sdc"]
 workload = "test=workload"
 from_ns  = "search_start_ns"
 to_ns    = "search_end_ns"
+
+# ----------------------------------------------------------------------------
+# Analog ports
+# ----------------------------------------------------------------------------
+
+[[timing.analog_port]]
+name   = ["adc_vin_i_p", "adc_vin_i_n", "adc_vin_q_p", "adc_vin_q_n", "adc_vref_p", "adc_vref_n", "adc_avdd*", "adc_avss*"]
+reason = "the converter's inputs, reference and own supplies go straight from their analog pads to the converter and carry no digital timing"

@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# Makefile  Flow, views and checks of the pilot scanner
+# ----------------------------------------------------------------------------
+
+BLOCKS     := matched_filter pilot_scanner
+NUM_CORES  ?= 4
+OR_SEED    ?= 7
+PYTHON     ?= python3
+OPENROAD   ?= openroad
+BUILD      := $(CURDIR)/build
+
+export PROJECT_ROOT := $(CURDIR)
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+       NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED)
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+.PHONY: help views ci-flow clean-flow $(BLOCKS)
+help:
+	@echo "make views | synth-BLOCK floorplan-BLOCK place-BLOCK cts-BLOCK route-BLOCK gds-BLOCK abstract-BLOCK | ci-flow"
+	@echo "BLOCK is one of: $(BLOCKS)"
+
+# ----------------------------------------------------------------------------
+# Converter views
+# ----------------------------------------------------------------------------
+
+CONVERTER_VIEWS := views/dual_adc.lef views/dual_adc_slow.lib views/dual_adc_typ.lib views/dual_adc_fast.lib
+
+views: $(CONVERTER_VIEWS)
+
+$(CONVERTER_VIEWS) &: scripts/make_converter_views.py
+	$(PYTHON) scripts/make_converter_views.py --out views
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its own inputs changes: the section of
+# config.mk that carries its settings, its scripts and its sources. ORFS then
+# redoes every later stage from its file dates.
+rtl_matched_filter  = rtl/matched_filter.sv rtl/filter_slice.sv
+rtl_pilot_scanner   = $(wildcard rtl/*.sv)
+
+inputs_synth     = $(rtl_$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/setup.tcl \
+                   flow/lib/procs.tcl $(if $(filter pilot_scanner,$(1)),$(CONVERTER_VIEWS))
+inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) \
+                   flow/lib/tracks.tcl flow/lib/routing.tcl
+inputs_place     = $(wildcard flow/$(1)/place.tcl)
+inputs_cts       = $(wildcard flow/$(1)/clock.tcl)
+inputs_route     = $(wildcard flow/$(1)/route.tcl) flow/lib/global_route.tcl
+inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
+
+section_synth     = Setup,Synthesis
+section_floorplan = Floorplan
+section_place     = Placement
+section_cts       = Clock tree
+section_route     = Routing
+section_finish    = Finishing
+
+# $(1) block, $(2) ORFS stage
+define stamp
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@sh scripts/stage_digest.sh flow/$(1)/config.mk "$(section_$(2))" $(sort $(inputs_$(2))) \
+	   > $(BUILD)/$(1)/stamps/$(2).new
+	@if cmp -s $(BUILD)/$(1)/stamps/$(2).new $(BUILD)/$(1)/stamps/$(2); then \
+	   rm $(BUILD)/$(1)/stamps/$(2).new; \
+	 else \
+	   echo "$(1): inputs of $(2) changed, redoing it"; \
+	   $(call orfs,$(1)) clean_$(2) >/dev/null; \
+	   mv $(BUILD)/$(1)/stamps/$(2).new $(BUILD)/$(1)/stamps/$(2); \
+	 fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+define block_rules
+.PHONY: check-floorplan-$(1) inputs-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) abstract-$(1)
+
+inputs-$(1): $(if $(filter pilot_scanner,$(1)),views)
+	$(call stamp,$(1),synth)
+	$(call stamp,$(1),floorplan)
+	$(call stamp,$(1),place)
+	$(call stamp,$(1),cts)
+	$(call stamp,$(1),route)
+	$(call stamp,$(1),finish)
+
+synth-$(1): inputs-$(1)
+	$(call orfs,$(1)) synth
+
+floorplan-$(1): inputs-$(1)
+	$(call orfs,$(1)) floorplan
+
+place-$(1): inputs-$(1)
+	$(call orfs,$(1)) place
+
+cts-$(1): inputs-$(1)
+	$(call orfs,$(1)) cts
+
+route-$(1): inputs-$(1)
+	$(call orfs,$(1)) route
+
+gds-$(1): inputs-$(1)
+	$(call orfs,$(1)) finish
+
+# One session per corner, so that each view keeps its own clock-to-output.
+# Each view's library takes its corner's name, since a session that loads two
+# libraries of one name keeps only the first.
+abstract-$(1): gds-$(1)
+	for corner in fast typ slow; do \
+	  $(call orfs,$(1)) do-generate_abstract CORNERS=$$$$corner && \
+	  mkdir -p $(BUILD)/$(1)/abstract/$$$$corner && \
+	  sed '1s/^library ($(1))/library ($(1)_'$$$$corner')/' $(call results,$(1))/$(1)_$$$$corner.lib \
+	    > $(BUILD)/$(1)/abstract/$$$$corner/$(1).lib || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed database
+check-floorplan-$(1):
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(1) \
+	  $(call results,$(1))/3_place.odb flow/$(1)/config.mk
+
+$(1): gds-$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+synth: synth-matched_filter synth-pilot_scanner
+floorplan: floorplan-matched_filter floorplan-pilot_scanner
+place: place-matched_filter place-pilot_scanner
+cts: cts-matched_filter cts-pilot_scanner
+route: route-matched_filter route-pilot_scanner
+gds: gds-matched_filter gds-pilot_scanner
+abstract: abstract-matched_filter
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The partition through placement, then the placed database against its
+# constraints, macros and supplies
+ci-flow: place-matched_filter
+	cd $(call results,matched_filter) && \
+	  BLOCK=matched_filter SDC=$(CURDIR)/constraints/matched_filter_func.sdc \
+	  LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/check_placed.tcl \
+	  2>&1 | tee $(BUILD)/matched_filter/check_placed.log
+	@! grep -E "WARNING STA-[0-9]+.*not found" $(BUILD)/matched_filter/check_placed.log
+	@grep -q "^CHECK PASS" $(BUILD)/matched_filter/check_placed.log
+	$(MAKE) --no-print-directory check-floorplan-matched_filter
+
+# The chip's synthesis reads the partition's abstract views
+synth-pilot_scanner: abstract-matched_filter
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
+
+# ----------------------------------------------------------------------------
+# Tests run by continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one fails; the summary line counts them.
+CI_OUT    := $(BUILD)/ci
+CI_PLACED := $(call results,matched_filter)/3_place.odb
+CI_TOP    := $(call results,pilot_scanner)/3_place.odb
+
+comma := ,
+FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+
+ci_step = { echo "=== $(1)"; if $(2); then echo "PASS $(1)"; echo pass >> $(CI_OUT)/tally; \
+            else echo "FAIL $(1)"; echo fail >> $(CI_OUT)/tally; fi; }
+
+.PHONY: test
+test:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(call ci_step,lock,signoff lock)
+	@$(call ci_step,function-matched_filter,signoff run signoff/matched_filter.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/matched_filter)
+	@$(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner)
+	@$(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow)
+	@$(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter)
+	@$(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory place-pilot_scanner check-floorplan-pilot_scanner)
+	@$(call ci_step,early-pilot_scanner,signoff run signoff/pilot_scanner.toml --early $(CI_TOP) -j $(NUM_CORES) --out $(CI_OUT)/early_pilot_scanner)
+	@echo "$$(grep -c pass $(CI_OUT)/tally) passed, $$(grep -c fail $(CI_OUT)/tally) failed"
+	@! grep -q fail $(CI_OUT)/tally

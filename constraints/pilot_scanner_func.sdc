@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# pilot_scanner_func.sdc  Pilot scanner chip, functional mode
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Sign-off names the mode, and the shift file names it before reading this
+# one. The flow names none and closes the functional clocks with scan_en
+# free, so that the shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::sdc_mode]} {
+    set mode $::sdc_mode
+}
+set shift [expr {$mode eq "shift"}]
+
+# ----------------------------------------------------------------------------
+# Main clock
+# ----------------------------------------------------------------------------
+
+set main_period [expr {$shift ? 40.0 : 8.4771}]
+create_clock -name clk -period $main_period [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Converter clock
+# ----------------------------------------------------------------------------
+
+# The divider's register feeds an AND gate that holds the converter's pin low
+# in test mode. The clock is defined on the gate, since one on the divider's
+# own output stops the tree builder.
+if {!$shift} {
+    create_generated_clock -name adc_clk -source [get_ports clk] -divide_by 24 \
+        [get_pins u_clock_reset/u_adc_clk_and/X]
+}
+
+# ----------------------------------------------------------------------------
+# Host clock
+# ----------------------------------------------------------------------------
+
+# In shift mode the host branch runs from clk through its test clock mux.
+if {!$shift} {
+    create_clock -name host_clk -period 20.0 [get_ports host_clk]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The converter's views and the analog pad's share one set of figures at every
+# corner, so they count as typical-only and take 10% each way.
+set single_view [get_lib_cells {*/dual_adc */sg13g2_IOPadAnalog}]
+set_timing_derate -early 0.90 -cell_delay $single_view
+set_timing_derate -late  1.10 -cell_delay $single_view
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Functional mode: test clock and reset muxes pass the functional branches,
+# and memories and the converter clock run.
+if {!$shift} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Functional mode at sign-off: scan shift is off.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift mode: every branch runs from clk and every flip-flop takes its scan
+# input.
+if {$shift} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Board drive and load
+# ----------------------------------------------------------------------------
+
+set digital_inputs [get_ports {clk host_clk rst_n host_rst_n host_rx_data[*] host_rx_valid
+                               gps_strobe test_mode scan_en scan_in[*]}]
+set digital_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid scan_out[*]}]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
+set_load 10.0 $digital_outputs
+
+# ----------------------------------------------------------------------------
+# Host link
+# ----------------------------------------------------------------------------
+
+# System-synchronous at the pins: inputs valid 12 ns after the host_clk edge
+# and held 2 ns, outputs valid within 12 ns, that is 8 ns before the next edge.
+if {!$shift} {
+    set host_inputs  [get_ports {host_rx_data[*] host_rx_valid}]
+    set host_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
+
+    set_input_delay  -clock host_clk -max 12.0 $host_inputs
+    set_input_delay  -clock host_clk -min 2.0  $host_inputs
+    set_output_delay -clock host_clk -max 8.0  $host_outputs
+    set_output_delay -clock host_clk -min 0.0  $host_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Main clock ports
+# ----------------------------------------------------------------------------
+
+# Half the period outside the chip, counted from the registers' mean arrival.
+# In shift mode every other digital pin is timed on clk as well.
+set outside [at_mean_arrival clk]
+set budget  [expr {0.5 * $main_period}]
+
+set main_inputs [get_ports {rst_n scan_en scan_in[*] test_mode}]
+set main_outputs [get_ports {scan_out[*]}]
+if {$shift} {
+    set main_inputs [get_ports {rst_n host_rst_n gps_strobe host_rx_data[*] host_rx_valid
+                                scan_en scan_in[*] test_mode}]
+    set main_outputs $digital_outputs
+}
+set_input_delay  {*}$outside -max $budget $main_inputs
+set_input_delay  {*}$outside -min 0.0     $main_inputs
+set_output_delay {*}$outside -max $budget $main_outputs
+set_output_delay {*}$outside -min 0.0     $main_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# The strobe and the host reset keep no phase to any clock and enter through
+# two-stage synchronizers, so each is bounded from the pin to the first stage
+# and has no hold check.
+if {!$shift} {
+    set asynchronous_inputs [get_ports {gps_strobe host_rst_n}]
+    set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
+    set_false_path -hold -from $asynchronous_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and host_clk
+# ----------------------------------------------------------------------------
+
+# Only Gray-coded FIFO pointers and two-stage synchronizers cross. Each is
+# bounded to one main-clock period of wire and logic, whatever the phase of
+# the clocks, and a hold check has no meaning across asynchronous clocks.
+if {!$shift} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
+    set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
+}

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# config.mk  Pilot scanner chip settings by flow stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+export PLATFORM          = ihp-sg13g2
+export DESIGN_NAME       = pilot_scanner
+export DESIGN_NICKNAME   = pilot_scanner
+export FLOW              = $(PROJECT_ROOT)/flow
+export BLOCK_DIR         = $(FLOW)/pilot_scanner
+export PARTITION         = $(PROJECT_ROOT)/build/matched_filter
+export SRAM              = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PADS              = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+
+export VERILOG_FILES     = $(filter-out %/matched_filter.sv %/filter_slice.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/pilot_scanner_func.sdc
+export BLOCK_SDC         = $(SDC_FILE)
+export PLATFORM_TCL      = $(BLOCK_DIR)/setup.tcl
+
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# The kit's pad Liberty holds the analog pad, which the platform's copy lacks,
+# so the platform's own pad files stay unloaded and are named here.
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_GDS    = $(foreach name,$(MEMORIES),$(SRAM)/gds/$(name).gds) \
+                           $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                           $(foreach name,$(MEMORIES),$(SRAM)/lef/$(name).lef) \
+                           $(PROJECT_ROOT)/views/dual_adc.lef \
+                           $(PARTITION)/results/ihp-sg13g2/matched_filter/base/matched_filter.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(MEMORIES),$(SRAM)/lib/$(name)_slow_1p08V_125C.lib) \
+                           $(PROJECT_ROOT)/views/dual_adc_slow.lib \
+                           $(PARTITION)/abstract/slow/matched_filter.lib \
+                           $(PADS)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(MEMORIES),$(SRAM)/lib/$(name)_fast_1p32V_m55C.lib) \
+                           $(PROJECT_ROOT)/views/dual_adc_fast.lib \
+                           $(PARTITION)/abstract/fast/matched_filter.lib \
+                           $(PADS)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(MEMORIES),$(SRAM)/lib/$(name)_typ_1p20V_25C.lib) \
+                           $(PROJECT_ROOT)/views/dual_adc_typ.lib \
+                           $(PARTITION)/abstract/typ/matched_filter.lib \
+                           $(PADS)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+# Repair sees both corners; synthesis maps against the slow one, with the
+# macros and pads as black boxes from their Liberty.
+export CORNERS           = slow fast
+export ADDITIONAL_LIBS   = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export SKIP_REPORT_METRICS = 1
+
+# Pads are never logic: ABC would take input pads for buffers.
+export DONT_USE_CELLS    += sg13g2_IOPad*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_ARGS          = -noabc
+export SYNTH_HIERARCHICAL  = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA            = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8477
+export REMOVE_ABC_BUFFERS  = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Memories take 845,000 um2, the converter 120,000, the partition 591,000 and
+# the top's own cells 406,000 after synthesis, 1.962 mm2 in all, so a 52%
+# core is 1,943 um square. The die adds 350 um a side for the gap, ring, pads,
+# bond pads and seal ring, so a pad row starts 30 um outside the core edge.
+export DIE_AREA          = 0 0 2644.80 2644.80
+export CORE_AREA         = 350.40 351.54 2293.44 2294.46
+export MAKE_TRACKS       = $(FLOW)/lib/tracks.tcl
+export FASTROUTE_TCL     = $(FLOW)/lib/routing.tcl
+export FOOTPRINT_TCL     = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.60
+export DONT_BUFFER_PORTS = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.06
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(BLOCK_DIR)/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/global_route.tcl
