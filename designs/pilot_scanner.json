@@ -72,7 +72,8 @@
       "+test=saturation +seed=7",
       "+test=pn_wrap +seed=8",
       "+test=strobe +seed=9",
-      "+test=agc +seed=10"
+      "+test=agc +seed=10",
+      "+test=snapshots +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

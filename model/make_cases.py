@@ -261,6 +261,19 @@ def resets_host(script):
     script.maybe()
     script.status()
 
+    # back pressure after a host reset alone: queued STATUS replies hold the
+    # parser while an over-long packet fills the RX FIFO, and the packet grows
+    # by 3 bytes a burst to move the read pointer at which the FIFO is full
+    script.reset("hrst", 4)
+    for burst in range(3):
+        for count in range(20):
+            script.send(status_packet())
+        script.send(framed([0x03] + [0x55] * (38 + 3 * burst)))
+        for count in range(20):
+            script.expect()
+        script.quiet(300)
+        script.status()
+
     script.both(8, 4)
     script.status()
 
@@ -441,6 +454,57 @@ def strobe(script):
 
 
 # ----------------------------------------------------------------------------
+# Snapshots per window: both buffers ready at the start, a phase step
+# ----------------------------------------------------------------------------
+
+SNAPSHOT_BASE = 24000
+SNAPSHOT_SIGNAL = 33
+
+
+def snapshots(script):
+    script.both(8, 4)
+    base = SNAPSHOT_BASE
+    script.signal(Signal(seed=SNAPSHOT_SIGNAL, noise=170, pilots=[
+        pilot(base + 200, 30, 12), pilot(base + 640, -18, 22, 21),
+        pilot(base + 1300, 26, -16, 7), pilot(base + 1850, 14, 24, 40)]))
+    script.strobe(100)
+    grid = turn_on(script, config_value(agc_shift=5, length_code=L1536), 10)
+    slot = 48 * 1536
+
+    # K above P with both buffers ready: window 0 takes them in turn, and a
+    # strobe at a nonzero count gives window 1 snapshots of another phase
+    script.at(grid + 2 * slot + 1000)
+    require(script.status()[3] == "0e", "snapshot case starts without both buffers ready")
+    search(script, 0x91, base, 2, 1, 2, 3)
+    script.strobe(script.choose(grid + 2 * slot + 20000))
+    script.at(grid + 3 * slot + 1000)
+    script.status()
+    script.expect()
+    report = script.reports[-1]
+    entries = report.entries
+    phases = sorted({entry[3] for entry in entries})
+    require(len(entries) == 16 and len(phases) == 2, f"snapshot case has one phase or a short list: {phases}")
+    require(entries[14][3] != entries[15][3], "snapshot case ends its list on one phase")
+    offsets = entry_offsets(script)
+    for target in (base + 200, base + 640, base + 1300, base + 1850):
+        require(len(near(offsets, target)) == 1, f"snapshot pilot {target} not reported once: {offsets}")
+    script.status()
+
+    # a search whose last pass still holds buffer 1 when that buffer's slot
+    # begins, so the slot is skipped and buffer 1 stays free for two slots
+    boundary = grid + 7 * slot
+    script.at(boundary - 2025)
+    search(script, 0x92, base, 1, 2, 1, 3)
+    script.expect()
+    timing = script.timing
+    taken = [time for time, text in script.world.log if text == f"search {0x92} takes buffer 1"]
+    require(len(taken) == 1 and taken[0] + timing.overhead + timing.pass_cycles < boundary
+            < taken[0] + timing.overhead + 2 * timing.pass_cycles, "snapshot case misses the last pass")
+    script.at(boundary + slot + 1000)
+    script.status()
+
+
+# ----------------------------------------------------------------------------
 # AGC thresholds at exactly L/8 parts over range and L parts small
 # ----------------------------------------------------------------------------
 
@@ -479,7 +543,8 @@ def agc(script):
     script.status()
 
 
-SCENARIOS = [workload, framing, queue, resets_host, resets_core, pilots, saturation, pn_wrap, strobe, agc]
+SCENARIOS = [workload, framing, queue, resets_host, resets_core, pilots, saturation, pn_wrap, strobe, agc,
+             snapshots]
 
 
 def main():
