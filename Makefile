@@ -151,9 +151,6 @@ ci-flow: place-matched_filter
 	@grep -q "^CHECK PASS" $(BUILD)/matched_filter/check_placed.log
 	$(MAKE) --no-print-directory check-floorplan-matched_filter
 
-# The chip's synthesis reads the partition's abstract views
-synth-pilot_scanner: abstract-matched_filter
-
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
 
@@ -180,7 +177,7 @@ test:
 	@$(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner)
 	@$(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow)
 	@$(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter)
-	@$(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory place-pilot_scanner check-floorplan-pilot_scanner)
+	@$(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-matched_filter place-pilot_scanner check-floorplan-pilot_scanner)
 	@$(call ci_step,early-pilot_scanner,signoff run signoff/pilot_scanner.toml --early $(CI_TOP) -j $(NUM_CORES) --out $(CI_OUT)/early_pilot_scanner)
 	@echo "$$(grep -c pass $(CI_OUT)/tally) passed, $$(grep -c fail $(CI_OUT)/tally) failed"
 	@! grep -q fail $(CI_OUT)/tally
