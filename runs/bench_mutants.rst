@@ -26,7 +26,7 @@ The table below gives the figures before and after the new tests.
    chip mutants, all modules    26 of 30       27 of 30
    chip mutants, control        18 of 20       20 of 20
    partition mutants            passed bars    passed bars
-   line / branch coverage       99.6% / 98.6%  passed (90%)
+   line / branch coverage       99.6% / 99.0%  99.6% / 99.0%
    bench_pass_cycles            1214           1214
    ===========================  =============  =============
 

@@ -33,7 +33,7 @@ Each figure names the run that made it; runs are listed in
 | Cells | about 30,000 | 31,235 mapped at trial synthesis (filter 45%) | T1 |
 | Core utilization at RTL freeze | 52% | 52.5% placed (core 1,943 um square, die 2,644.8 um) | P2 |
 | Partition IR drop (flow's estimate) | 1% | 0.99% VSS, 0.34% VDD | P1 |
-| Testbench | pass | 11 runs pass on both levels; coverage 99.6% lines, 98.6% branches | bench, a769235 |
+| Testbench | pass | 11 runs pass on both levels; coverage 99.6% lines, 99.0% branches | bench, a769235 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (chip) | mutants, a769235 |
 | Host link timing, converter window, insertion delay 3.5 ns, idle power 15%, chip IR drop 2%, EM, DRC, LVS | see doc | open: the chip has no clock tree or routing yet | |
 
