@@ -154,6 +154,8 @@ ci-flow: place-matched_filter
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
 
+include checks.mk
+
 # ----------------------------------------------------------------------------
 # Tests run by continuous integration
 # ----------------------------------------------------------------------------
@@ -175,6 +177,7 @@ test:
 	@$(call ci_step,lock,signoff lock)
 	@$(call ci_step,function-matched_filter,signoff run signoff/matched_filter.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/matched_filter)
 	@$(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner)
+	@$(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck)
 	@$(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow)
 	@$(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter)
 	@$(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-matched_filter place-pilot_scanner check-floorplan-pilot_scanner)
