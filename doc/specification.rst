@@ -566,8 +566,12 @@ square, which holds a west column with 150 um channels (section 7.2). The die
 is the core plus about 350 um a side: a 30 um gap for the ring, the 180 um
 pads, the 70 um bond pads and the 70 um seal-ring offset, which gives a die of
 about 2,500 um square. Sixteen pads take 1,280 um of each 1,860 um pad row.
-The final core and die sizes are set at RTL freeze from the synthesized cell
-area and are given in the README.
+The first synthesis (run P2 in the run table) gave about 1.96 mm^2 of cells,
+memories, converter and partition outline, since the partition is placed at
+its own density inside its 1,071.36 x 551.88 um outline. A 52% core then
+needs 1,943 um a side, so the core is 1,943 um square and the die
+2,644.8 um square; placement read 52% utilization. The final sizes are set
+at RTL freeze and given in the README.
 
 7.2 West column
 ---------------
