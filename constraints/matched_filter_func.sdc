@@ -48,6 +48,15 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Flow mode leaves scan_en free so that the shift paths get hold repair. The
+# enable only changes between shift and capture, far inside the 40 ns test
+# period, so its setup gets a second functional cycle; repair would otherwise
+# size the enable tree of every flop for a change that never comes at speed.
+if {$mode eq "flow"} {
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold  -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------

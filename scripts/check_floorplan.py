@@ -170,9 +170,14 @@ def check_chains(block):
     for term in block.getBTerms():
         if not fnmatch.fnmatchcase(term.getName(), "scan_in*"):
             continue
+        # through the port's input buffer, if it has one
         net = term.getNet()
-        reaches = net is not None and any(
-            iterm.getMTerm().getName() == "SCD" for iterm in net.getITerms())
+        loads = list(net.getITerms()) if net is not None else []
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            buffered = [iterm for iterm in loads[0].getInst().getITerms()
+                        if iterm.isOutputSignal() and iterm.getNet() is not None]
+            loads = list(buffered[0].getNet().getITerms()) if buffered else []
+        reaches = any(iterm.getMTerm().getName() == "SCD" for iterm in loads)
         if not reaches:
             fail(f"{term.getName()} reaches no scan input")
 

@@ -6,7 +6,7 @@ include = "signoff/matched_filter.limits.toml"
 design  = "designs/matched_filter.json"
 
 [files]
-synth = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/1_synth.v"
+synth = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/1_2_yosys.v"
 odb   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.odb"
 gds   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds"
 
