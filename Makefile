@@ -45,10 +45,12 @@ rtl_pilot_scanner   = $(wildcard rtl/*.sv)
 
 inputs_synth     = $(rtl_$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/setup.tcl \
                    flow/lib/procs.tcl $(if $(filter pilot_scanner,$(1)),$(CONVERTER_VIEWS))
-inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl) \
+inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl \
+                   flow/$(1)/scan_replace.tcl flow/$(1)/scan_cells.tcl) \
                    flow/lib/tracks.tcl flow/lib/routing.tcl
-inputs_place     = $(wildcard flow/$(1)/place.tcl)
-inputs_cts       = $(wildcard flow/$(1)/clock.tcl)
+inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/scan_chains.tcl \
+                   flow/$(1)/clock_root.tcl)
+inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_sram.tcl)
 inputs_route     = $(wildcard flow/$(1)/route.tcl) flow/lib/global_route.tcl
 inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
 

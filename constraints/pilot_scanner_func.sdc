@@ -4,9 +4,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the mode, and the shift file names it before reading this
-# one. The flow names none and closes the functional clocks with scan_en
-# free, so that the shift paths get hold repair too.
+# Sign-off names the mode, and the shift and capture files name it before
+# reading this one. The flow names none and closes the functional clocks with
+# scan_en free, so that the shift paths get hold repair too.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -15,12 +15,13 @@ if {[info exists ::sdc_mode]} {
     set mode $::sdc_mode
 }
 set shift [expr {$mode eq "shift"}]
+set test  [expr {$mode in {shift capture}}]
 
 # ----------------------------------------------------------------------------
 # Main clock
 # ----------------------------------------------------------------------------
 
-set main_period [expr {$shift ? 40.0 : 8.4771}]
+set main_period [expr {$test ? 40.0 : 8.4771}]
 create_clock -name clk -period $main_period [get_ports clk]
 
 # ----------------------------------------------------------------------------
@@ -30,7 +31,7 @@ create_clock -name clk -period $main_period [get_ports clk]
 # The divider's register feeds an AND gate that holds the converter's pin low
 # in test mode. The clock is defined on the gate, since one on the divider's
 # own output stops the tree builder.
-if {!$shift} {
+if {!$test} {
     create_generated_clock -name adc_clk -source [get_ports clk] -divide_by 24 \
         [get_pins u_clock_reset/u_adc_clk_and/X]
 }
@@ -39,8 +40,8 @@ if {!$shift} {
 # Host clock
 # ----------------------------------------------------------------------------
 
-# In shift mode the host branch runs from clk through its test clock mux.
-if {!$shift} {
+# In both test modes the host branch runs from clk through its test clock mux.
+if {!$test} {
     create_clock -name host_clk -period 20.0 [get_ports host_clk]
 }
 
@@ -68,12 +69,19 @@ set_timing_derate -late  1.10 -cell_delay $single_view
 
 # Functional mode: test clock and reset muxes pass the functional branches,
 # and memories and the converter clock run.
-if {!$shift} {
+if {!$test} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
 # Functional mode at sign-off: scan shift is off.
 if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Capture mode: every branch runs from clk as in shift, and every flip-flop
+# takes its functional input, so the capture cycle between branches is timed.
+if {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -101,7 +109,7 @@ set_load 10.0 $digital_outputs
 
 # System-synchronous at the pins: inputs valid 12 ns after the host_clk edge
 # and held 2 ns, outputs valid within 12 ns, that is 8 ns before the next edge.
-if {!$shift} {
+if {!$test} {
     set host_inputs  [get_ports {host_rx_data[*] host_rx_valid}]
     set host_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
 
@@ -115,14 +123,15 @@ if {!$shift} {
 # Main clock ports
 # ----------------------------------------------------------------------------
 
-# Half the period outside the chip, counted from the registers' mean arrival.
-# In shift mode every other digital pin is timed on clk as well.
-set outside [at_mean_arrival clk]
+# Half the period outside the chip, counted from the clk pin's edge as every
+# pad budget is. In both test modes every other digital pin is timed on clk
+# as well.
+set outside [list -clock clk]
 set budget  [expr {0.5 * $main_period}]
 
-set main_inputs [get_ports {rst_n scan_en scan_in[*] test_mode}]
+set main_inputs [get_ports {scan_en scan_in[*] test_mode}]
 set main_outputs [get_ports {scan_out[*]}]
-if {$shift} {
+if {$test} {
     set main_inputs [get_ports {rst_n host_rst_n gps_strobe host_rx_data[*] host_rx_valid
                                 scan_en scan_in[*] test_mode}]
     set main_outputs $digital_outputs
@@ -132,15 +141,24 @@ set_input_delay  {*}$outside -min 0.0     $main_inputs
 set_output_delay {*}$outside -max $budget $main_outputs
 set_output_delay {*}$outside -min 0.0     $main_outputs
 
+# The flow's own mode leaves scan_en free so that shift paths get hold
+# repair. The enable itself changes only at the 25 MHz test clock and is timed
+# there in shift mode at sign-off, so the flow does not size its tree to one
+# main-clock period. Slew and fanout repair still reach it.
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The strobe and the host reset keep no phase to any clock and enter through
+# The strobe and both resets keep no phase to any clock and enter through
 # two-stage synchronizers, so each is bounded from the pin to the first stage
-# and has no hold check.
-if {!$shift} {
-    set asynchronous_inputs [get_ports {gps_strobe host_rst_n}]
+# and has no hold check. In the test modes rst_n bypasses the synchronizers
+# and is timed on clk with the other pins.
+if {!$test} {
+    set asynchronous_inputs [get_ports {gps_strobe rst_n host_rst_n}]
     set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
     set_false_path -hold -from $asynchronous_inputs
 }
@@ -152,7 +170,7 @@ if {!$shift} {
 # Only Gray-coded FIFO pointers and two-stage synchronizers cross. Each is
 # bounded to one main-clock period of wire and logic, whatever the phase of
 # the clocks, and a hold check has no meaning across asynchronous clocks.
-if {!$shift} {
+if {!$test} {
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]

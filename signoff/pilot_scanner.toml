@@ -7,9 +7,9 @@ design  = "designs/pilot_scanner.json"
 patience = 4
 
 [files]
-synth = "build/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/1_synth.v"
+synth = "build/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/1_2_yosys.v"
 odb   = "build/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/6_final.odb"
-gds   = "build/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/6_final.gds"
+gds   = "build/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/6_final_sealed.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
@@ -67,6 +67,44 @@ sdc  = ["constraints/pilot_scanner_func.sdc"]
 name = "shift"
 sdc  = ["constraints/pilot_scanner_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pilot_scanner_capture.sdc"]
+
+# The capture cycle runs at the test clock of shift mode.
+[[timing.clock]]
+name      = ["clk"]
+modes     = ["capture"]
+period_ns = 40.0
+
+# Pins in capture mode take the budgets of shift, at the same test clock.
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [2.0, 12.0]
+output_ns = [0.0, 20.0]
+
+# The board's 10 pF lies above the output pads' own Liberty limits, inside
+# the range of their tables.
+[[timing.macro_pin]]
+name   = ["u_pad_host_tx_data_*/pad", "u_pad_host_tx_valid/pad", "u_pad_host_rx_ready/pad", "u_pad_scan_out_*/pad"]
+reason = "the outside pins of the output pads drive the board's 10 pF, which their tables cover and their Liberty limits do not"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace plain ones at the floorplan and the four chains are stitched after global placement; chains 0 and 1 run through the partition's chains and end on the test-mode gates of the RTL, chains 2 and 3 get their own gates ahead of the scan_out pads"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves from one clock branch to another, open while the launching branch's clock is low"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
@@ -83,3 +121,56 @@ to_ns    = "search_end_ns"
 [[timing.analog_port]]
 name   = ["adc_vin_i_p", "adc_vin_i_n", "adc_vin_q_p", "adc_vin_q_n", "adc_vref_p", "adc_vref_n", "adc_avdd*", "adc_avss*"]
 reason = "the converter's inputs, reference and own supplies go straight from their analog pads to the converter and carry no digital timing"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gps_strobe"]
+to     = ["u_clock_reset.u_strobe_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "the GPS strobe is asynchronous and enters through the two-stage strobe synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["host_rst_n"]
+to     = ["u_clock_reset.u_host_clear_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "the host reset reaches the clk side of the link only as a synchronous clear, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet_unit.u_rx_fifo.rd_binary[4]", "u_packet_unit.u_rx_fifo.rd_gray", "u_packet_unit.u_rx_fifo.wr_binary[4]", "u_packet_unit.u_rx_fifo.wr_gray", "u_packet_unit.u_tx_fifo.rd_binary[4]", "u_packet_unit.u_tx_fifo.rd_gray", "u_packet_unit.u_tx_fifo.wr_binary[4]", "u_packet_unit.u_tx_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, whose top bit is shared with the binary count, cross through the pointer synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_reset_sync.g_bit[*].g_stage[*].u_flop", "u_clock_reset.u_host_reset_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "the chip reset is asserted asynchronously and released through the core and host reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["host_rst_n"]
+to     = ["u_clock_reset.u_host_reset_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "the host reset is asserted asynchronously and released through the host reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["capture"]
+from   = ["host_rst_n"]
+to     = ["u_clock_reset.u_host_reset_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "in capture the host branch runs from clk and the host reset still enters through its own synchronizer, whose output the test reset mux then bypasses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packet_unit.u_rx_fifo.storage", "u_packet_unit.u_tx_fifo.storage"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and are held until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet_unit.u_packet_parser.link_open"]
+to     = ["u_packet_unit.u_link_receiver.u_open_sync.g_bit[*].g_stage[*].u_flop"]
+reason = "the parser's link-open level reaches the host side through a two-stage synchronizer, which lets host_rx_ready rise"

@@ -26,7 +26,8 @@ MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IH
 # so the platform's own pad files stay unloaded and are named here.
 export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_GDS    = $(foreach name,$(MEMORIES),$(SRAM)/gds/$(name).gds) \
-                           $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+                           $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                           $(PARTITION)/results/ihp-sg13g2/matched_filter/base/6_final.gds
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                            $(foreach name,$(MEMORIES),$(SRAM)/lef/$(name).lef) \
                            $(PROJECT_ROOT)/views/dual_adc.lef \
@@ -81,15 +82,18 @@ export FASTROUTE_TCL     = $(FLOW)/lib/routing.tcl
 export FOOTPRINT_TCL     = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY     = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 export DONT_BUFFER_PORTS = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.06
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/clock_root.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -99,6 +103,7 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL       = $(BLOCK_DIR)/clock_sram.tcl
 export POST_CTS_TCL      = $(BLOCK_DIR)/clock.tcl
 
 # ----------------------------------------------------------------------------
@@ -108,3 +113,15 @@ export POST_CTS_TCL      = $(BLOCK_DIR)/clock.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/global_route.tcl
+
+# Plain fill only: the kit's decap cells break Metal1 spacing once routed.
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The converter is an abstract: its layout is dropped in by its own team.
+# The platform sets this list after the design, so it is kept by override
+# with the platform's memory cells beside the converter.
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|dual_adc
