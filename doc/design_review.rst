@@ -73,7 +73,7 @@ The findings of the first review are given below.
      - medium
      - Scan shift passes through the reset synchronizers and resets the domain in mid-shift.
      - In test mode the resets come from the rst_n pad through a reset mux.
-     - Open: the scan shift simulation comes with the scan insertion
+     - Open: chains are inserted at both levels, and the scan shift simulation through them is still to be written
    * - R10
      - low
      - The test clock mux gives the converter 25 MHz.
@@ -88,7 +88,7 @@ The findings of the first review are given below.
      - low
      - The 3.2 ns insertion plan leaves 0.14 ns after derate.
      - A budget of 2.9 ns before derate.
-     - Open: insertion-delay script after the first clock tree
+     - scripts/check_insertion.tcl: open, the chip's first tree reads 2.27 to 4.75 ns from the pad against 3.5 ns (signoff/pending)
    * - R13
      - low
      - The core ring crosses the converter keep-out.
@@ -98,7 +98,7 @@ The findings of the first review are given below.
      - low
      - No core VDD pad on the east side beside the partition.
      - VDD and VSS pads on every side.
-     - Open: IR drop at the first full sign-off run
+     - Open: the chip's ir check cannot run until the converter abstract has supply pins (signoff/pending); the partition drops 0.006%
 
 2. Suspected items
 ==================
@@ -123,7 +123,7 @@ The items below were suspected but not shown. Each has a check.
      - ``workload``: the gate stays open until the sorter and builder are done
    * - S4
      - The 1.0 ns clock budget inside the partition.
-     - Open: measured at the partition's first clock tree
+     - scripts/check_insertion.tcl on the routed partition: 0.69 to 0.87 ns from its clk pin at the slow corner (run P3)
 
 3. Second reading
 =================
@@ -168,5 +168,5 @@ specification.
    * - C6
      - medium
      - The scan capture cycle is timed in no mode, so a hold miss between clock branches passes sign-off.
-     - A capture mode (test_mode 1, scan_en 0, every branch on clk at 25 MHz) closed at both corners.
-     - Open: added with the scan insertion
+     - A capture mode (test_mode 1, scan_en 0, every branch on clk at 25 MHz) timed at both corners.
+     - The capture mode is in the chip's sign-off configuration; its hold misses are open in signoff/pending

@@ -10,47 +10,56 @@ byte-wide host link. The matched filter is a hardened partition; the chip
 holds the pad ring, the converter abstract, the eight SRAMs and the rest of
 the logic.
 
-![Chip after placement](runs/pictures/pilot_scanner_placed.png)
+![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip after placement (run P2): pads on four sides, the converter in the
+The chip after routing (run P4): pads on four sides, the converter in the
 southwest corner, the partial-sum banks and energy stores up the west edge,
 the sample buffers on the south edge and the filter partition in the centre
 and east.
 
-The design is **not signed off**. No full `signoff run` has been made on
-either level yet, and the items below marked open are still to be closed.
+The chip is **not signed off**. The matched filter partition passes every
+signoff check (run P3, `signoff run signoff/matched_filter.toml`); the
+chip's first routed database misses setup, hold, insertion delay and clock
+skew from an unbalanced clock tree, and its DRC and LVS have not been run.
+Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in
-[runs/runs.rst](runs/runs.rst) with their commits.
+[runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
+something have a record in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4771 ns | placed WNS +0.569 ns (partition), +1.266 ns (chip, ideal clocks) | P1, P2 |
-| Partition routed setup / hold (flow's extraction) | >= 0 | +0.976 ns slow / +0.047 ns fast, 0 DRC, 0 antenna | P1 |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns uncertainty | WNS >= 0 | partition +1.504 ns; chip -3.418 ns (open) | P3, P4 |
+| Hold, fast and slow corners | >= 0 | partition +0.114 ns; chip -2.167 ns (open) | P3, P4 |
 | Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (FIGURE pass_cycles) | bench workload, a769235 |
 | Cells | about 30,000 | 31,235 mapped at trial synthesis (filter 45%) | T1 |
-| Core utilization at RTL freeze | 52% | 52.5% placed (core 1,943 um square, die 2,644.8 um) | P2 |
-| Partition IR drop (flow's estimate) | 1% | 0.99% VSS, 0.34% VDD | P1 |
+| Core utilization | 52% | 52.5% placed, before scan (core 1,943 um square, die 2,644.8 um) | P2 |
+| Main-clock insertion from the pad | 3.5 ns | chip 2.27 to 4.75 ns (open); partition 0.69 to 0.87 ns of its 1.0 ns share | P4, P3 |
+| Partition IR drop | 1% | 0.006% (signoff ir) | P3 |
+| Chip IR drop | 2% | not computed: the converter abstract has no supply pins (open) | P4 |
+| Idle power against search | 15% | 13.2%, an estimate on the placed netlist without clock tree or parasitics, from a simulation set up outside the repository | own check, P2 |
+| Host link, converter window, scan shift | see doc/interface.rst | not yet judged on a passing chip database (open) | |
+| DRC, LVS, antennas | 0 | partition 0, 0, 0; chip router 0 and antennas 0, DRC and LVS not run | P3, P4 |
 | Testbench | pass | 11 runs pass on both levels; coverage 99.6% lines, 99.0% branches | bench, a769235 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (chip) | mutants, a769235 |
-| Host link timing, converter window, insertion delay 3.5 ns, idle power 15%, chip IR drop 2%, EM, DRC, LVS | see doc | open: the chip has no clock tree or routing yet | |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst and doc/specification.rst), the
+Closed: the specification (doc/interface.rst, doc/specification.rst), the
 reference model, the full RTL, the self-checking testbench with its
 sustained workload, the converter's abstract and Liberty, constraints for
-the functional and shift modes of both levels, and placement of both levels
-on the designed floorplans with placed timing met at the slow corner.
+the functional, shift and capture modes, placement of both levels on the
+designed floorplans, and the partition's sign-off.
 
-Open: scan insertion and the scan shift simulation, the capture mode of
-test, the chip's clock tree, routing, seal ring and fill, the partition's
-clock insertion (1.28 ns measured against its 1.0 ns share), the full
-sign-off of both levels, and the project's own checks for four-state reset,
-idle power, current density and insertion delay. Mutant survivors that no
-pin can reveal are listed in [runs/bench_mutants.rst](runs/bench_mutants.rst).
+Open: the chip's clock tree (balance of the gated branches, insertion under
+3.5 ns), and with it its setup, hold, skew and slew; supply pins in the
+converter abstract; the bond-pad terminals on TopMetal2; the chip's DRC,
+density and LVS; the scan shift simulation through every chain; flat timing
+across both levels; a reproducible netlist simulation for the idle-power
+check; and RTL freeze. Mutant survivors that no pin can reveal are listed
+in [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## Running
 
@@ -59,8 +68,12 @@ The test command, which CI runs from a clean checkout:
     make test
 
 It runs `signoff` for lock, design, bench, coverage and mutants on both
-levels, the partition through global placement with its check, signoff's
-early run on both placed levels, and the floorplan check on both. Other
+levels, the four-state reset simulation, the partition through placement
+with its check, the partition's timing views, the chip through placement,
+signoff's early run on both placed levels, and the floorplan check on both.
+`make check-own` runs the project's own checks of the targets that signoff
+does not measure (checks.mk), each of which fails on its bad input in
+tests/cases. Other
 targets: `make place-pilot_scanner`, `make gds-matched_filter`,
 `make abstract-matched_filter`, `make views` (converter views), and
 `scripts/trial_synthesis.sh OUT 6 8 10` (cell counts by unit).
