@@ -46,8 +46,12 @@ mean with signoff's buf_4 driver on the pin. Port skew is 0.141 ns.
 ===========
 
 The first full run failed only ``record``, since runs/signoff.csv held no row
-for the partition. A run with ``--record`` wrote the figures, and the run
-after it is the one named in the README.
+for the partition. A run with ``--record`` wrote the figures to
+runs/signoff.csv, and the full run after it, on the same database, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS matched_filter: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
 .. code-block:: text
 

@@ -170,14 +170,28 @@ def check_chains(block):
     for term in block.getBTerms():
         if not fnmatch.fnmatchcase(term.getName(), "scan_in*"):
             continue
-        # through the port's input buffer, if it has one
-        net = term.getNet()
-        loads = list(net.getITerms()) if net is not None else []
-        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
-            buffered = [iterm for iterm in loads[0].getInst().getITerms()
-                        if iterm.isOutputSignal() and iterm.getNet() is not None]
-            loads = list(buffered[0].getNet().getITerms()) if buffered else []
-        reaches = any(iterm.getMTerm().getName() == "SCD" for iterm in loads)
+        # through the port's pad and input buffers, to a scan flop or to the
+        # scan input of the hardened partition
+        def signal_loads(net):
+            if net is None:
+                return []
+            return [iterm for iterm in net.getITerms()
+                    if not iterm.getInst().getMaster().getName().startswith("bondpad")]
+
+        loads = signal_loads(term.getNet())
+        for _ in range(4):
+            if len(loads) != 1:
+                break
+            master = loads[0].getInst().getMaster().getName()
+            if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_IOPad")):
+                break
+            driven = [iterm for iterm in loads[0].getInst().getITerms()
+                      if iterm.isOutputSignal() and iterm.getNet() is not None]
+            loads = signal_loads(driven[0].getNet()) if driven else []
+        reaches = any(iterm.getMTerm().getName() == "SCD"
+                      or (iterm.getInst().getMaster().getName() == "matched_filter"
+                          and iterm.getMTerm().getName().startswith("scan_in"))
+                      for iterm in loads)
         if not reaches:
             fail(f"{term.getName()} reaches no scan input")
 

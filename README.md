@@ -17,8 +17,9 @@ southwest corner, the partial-sum banks and energy stores up the west edge,
 the sample buffers on the south edge and the filter partition in the centre
 and east.
 
-The chip is **not signed off**. The matched filter partition passes every
-signoff check (run P3, `signoff run signoff/matched_filter.toml`); the
+The chip is **not signed off**. The matched filter partition is signed off:
+`signoff run signoff/matched_filter.toml` ended SIGNOFF PASS with 28 checks
+passed (run P3, runs/partition_signoff.rst). The
 chip's first routed database misses setup, hold, insertion delay and clock
 skew from an unbalanced clock tree, and its DRC and LVS have not been run.
 Every miss stands in signoff/pending with its figure.
