@@ -123,4 +123,4 @@ check-own-bad-cases:
 	@$(call expect_fail,$(PYTHON) scripts/check_idle_power.py --netlist tests/cases/idle_power_bad/toggle.v \
 	  --top toggle --clock clk 8.4771 \
 	  --libs $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --vcd tests/cases/idle_power_bad/toggle.vcd \
-	  --log tests/cases/idle_power_bad/workload.log --scope tb/dut --out build/own_checks/idle_power_bad,idle_power_bad)
+	  --log tests/cases/idle_power_bad/workload_output.txt --scope tb/dut --out build/own_checks/idle_power_bad,idle_power_bad)
