@@ -88,3 +88,9 @@ density = true
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 1300
+
+# Outline at RTL freeze: a 1,981.92 x 1,980.72 um core at 52% utilization
+# inside a square die of 2,683.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7202139
