@@ -73,7 +73,8 @@
       "+test=pn_wrap +seed=8",
       "+test=strobe +seed=9",
       "+test=agc +seed=10",
-      "+test=snapshots +seed=11"
+      "+test=snapshots +seed=11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

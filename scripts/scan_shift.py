@@ -35,6 +35,7 @@ PARTITION = "matched_filter"
 CONVERTER = "dual_adc"
 CONVERTER_PORTS = "rtl/dual_adc.sv"
 SHIFT_HIGH = ("test_mode", "scan_en")
+MEMORY_ENABLE = re.compile(r"[AB]_(BIST_)?MEN")
 
 # The kit's flip-flop models switch Q with no delay, and Icarus runs the clock
 # tree's buffers in zero time one after another, so a flop deeper in the tree
@@ -895,22 +896,30 @@ def trace_design(chip, partition, cells):
     converters = [instance for instance in chip.instances if instance.master == CONVERTER]
     if len(converters) != 1 or "clk" not in converters[0].pins:
         raise Broken(f"the chip holds {len(converters)} connected instances of {CONVERTER}, not one")
+    enables = [(instance, pin) for instance in chip.instances for pin, bits in instance.connections
+               if MEMORY_ENABLE.fullmatch(pin) and bits]
+    if not enables:
+        raise Broken("the chip holds no memory with a connected enable pin")
 
     print(f"trace: {len(on_chain)} flip-flops, every one on a chain; reset muxes "
-          f"{', '.join(plain(mux.name) for mux in muxes)}; no asynchronous reset comes from a register in shift")
-    return lengths, inverted, muxes, converters[0]
+          f"{', '.join(plain(mux.name) for mux in muxes)}; no asynchronous reset comes from a register in shift; "
+          f"{len(enables)} enable pins on {len(set(instance.name for instance, _ in enables))} memories")
+    return lengths, inverted, muxes, converters[0], enables
 
 
 # ----------------------------------------------------------------------------
 # Shift
 # ----------------------------------------------------------------------------
 
-def run_bench(args, out, files, modules, muxes, converter, bits):
+def run_bench(args, out, files, modules, muxes, converter, enables, bits):
     files = [simulation_netlist(path, module, out) for path, module in zip(files, modules)]
     probes = out / "scan_shift_probes.svh"
     lines = [f"wire converter_clock = {probe(converter, 'clk')};",
-             f"wire [{len(muxes) - 1}:0] reset_n;"]
+             f"wire [{len(muxes) - 1}:0] reset_n;",
+             f"wire [{len(enables) - 1}:0] memory_enable;"]
     lines += [f"assign reset_n[{index}] = {probe(mux, 'X')};" for index, mux in enumerate(muxes)]
+    lines += [f"assign memory_enable[{index}] = {probe(instance, pin)};"
+              for index, (instance, pin) in enumerate(enables)]
     probes.write_text("\n".join(lines) + "\n")
 
     models = delayed_cell_models(out)
@@ -1016,7 +1025,7 @@ def main():
         partition = read_netlist(files[1]).get(PARTITION)
         if chip is None or partition is None:
             raise Broken(f"no module pilot_scanner in {files[0]} or no module {PARTITION} in {files[1]}")
-        lengths, inverted, muxes, converter = trace_design(chip, partition, cells)
+        lengths, inverted, muxes, converter, enables = trace_design(chip, partition, cells)
     except (Broken, ValueError) as error:
         fail(str(error))
 
@@ -1024,14 +1033,14 @@ def main():
     bits = args.bits or max(3000, 2 * max(lengths) + 500)
     if bits <= 2 * max(lengths):
         fail(f"{bits} bits do not exceed twice the longest chain ({max(lengths)})")
-    lines, sent, seen = run_bench(args, out, files, [chip, partition], muxes, converter, bits)
+    lines, sent, seen = run_bench(args, out, files, [chip, partition], muxes, converter, enables, bits)
     failures = compare_chains(lengths, inverted, sent, seen, bits)
 
-    # Converter clock and resets, as the bench judged them
+    # Converter clock, memory enables and resets, as the bench judged them
     if any(line.startswith("SCAN_SHIFT FAIL") for line in lines):
         failures.append(next(line for line in lines if line.startswith("SCAN_SHIFT FAIL"))[len("SCAN_SHIFT FAIL "):])
     elif not any(line.startswith("SCAN_SHIFT PASS") for line in lines):
-        failures.append("the bench gave no verdict on the converter clock and resets")
+        failures.append("the bench gave no verdict on the converter clock, memory enables and resets")
     if failures:
         fail(", ".join(failures))
     print(f"PASS check_scan_shift: {CHAINS} chains of {', '.join(map(str, lengths))} flip-flops, "

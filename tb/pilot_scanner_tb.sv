@@ -99,6 +99,12 @@ module pilot_scanner_tb;
     end
   end
 
+  // In test mode the chip takes its host side from clk, so the bench drives
+  // and samples the link on clk while host_clk keeps running at the pin.
+  bit  link_on_clk    = 1'b0;
+  real link_period_ns = HOST_PERIOD_NS;
+  wire link_clk       = link_on_clk ? clk : host_clk;
+
   // ----------------------------------------------------------------------------
   // Errors
   // ----------------------------------------------------------------------------
@@ -122,15 +128,15 @@ module pilot_scanner_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Host link: values just before each host_clk edge
+  // Host link: values just before each link clock edge
   // ----------------------------------------------------------------------------
 
   logic       ready_before;
   logic       tx_valid_before;
   logic [7:0] tx_data_before;
 
-  always @(negedge host_clk) begin
-    #(HOST_PERIOD_NS / 2.0 - 1.0);
+  always @(negedge link_clk) begin
+    #(link_period_ns / 2.0 - 1.0);
     ready_before    = host_rx_ready;
     tx_valid_before = host_tx_valid;
     tx_data_before  = host_tx_data;
@@ -209,7 +215,7 @@ module pilot_scanner_tb;
   endtask
 
   // No port may accept a transfer while its logic is in reset
-  always @(posedge host_clk) begin
+  always @(posedge link_clk) begin
     if (in_reset() && started && $realtime - asserted_time > 2.0) begin
       if (ready_before) fail("host_rx_ready high during a reset");
       if (tx_valid_before) fail("host_tx_valid high during a reset");
@@ -230,7 +236,7 @@ module pilot_scanner_tb;
   int           packets_seen  = 0;
   int           packets_begun = 0;
 
-  always @(posedge host_clk) begin
+  always @(posedge link_clk) begin
     if (!started || in_reset()) begin
       if (receiving) $display("NOTE: a chip packet of %0d bytes was cut by a reset at %0t", partial.size(), $realtime);
       receiving = 1'b0;
@@ -270,7 +276,7 @@ module pilot_scanner_tb;
     int index;
     bytes_taken = 0;
     if (!already_valid) begin
-      @(posedge host_clk);
+      @(posedge link_clk);
       #(DRIVE_NS);
       host_rx_valid = 1'b1;
       host_rx_data  = data[0];
@@ -278,7 +284,7 @@ module pilot_scanner_tb;
     index = 0;
     bytes_taken = 0;
     while (index < data.size()) begin
-      @(posedge host_clk);
+      @(posedge link_clk);
       if (ready_before) begin
         index++;
         bytes_taken = index;
@@ -566,6 +572,102 @@ module pilot_scanner_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Test mode
+  // ----------------------------------------------------------------------------
+
+  function automatic void add_check(ref byte unsigned data[$]);
+    byte unsigned total;
+    total = 8'h00;
+    foreach (data[index]) total += data[index];
+    data.push_back(8'(9'h100 - 9'(total)));
+  endfunction
+
+  task automatic send_body(input byte unsigned body[$]);
+    add_check(body);
+    send_packet(body);
+  endtask
+
+  task automatic expect_status(input byte unsigned flags, input byte unsigned agc, input string when);
+    byte unsigned expected[$];
+    byte unsigned data[$];
+    longint       first;
+    longint       done;
+    expected = '{8'h83, 8'h00, 8'h00, flags, agc, 8'h00, 8'h00};
+    add_check(expected);
+    wait_packet(REPLY_TIMEOUT);
+    if (received_length.size() == 0) begin
+      fail($sformatf("no STATUS reply %s", when));
+      return;
+    end
+    pop_packet(data, first, done);
+    checked++;
+    if (show(data) != show(expected))
+      fail($sformatf("STATUS %s mismatch\n  expected %s\n  received %s", when, show(expected), show(data)));
+    if (first - last_taken > FAST_REPLY)
+      fail($sformatf("STATUS %s came %0d cycles after the request, over %0d", when, first - last_taken, FAST_REPLY));
+  endtask
+
+  // Both resets are held while test_mode changes, and are at least their
+  // minimum length in either mode.
+  task automatic change_test_mode(input bit value);
+    @(posedge clk);
+    #(DRIVE_NS);
+    assert_resets(1'b1, 1'b1);
+    repeat (2) @(posedge clk);
+    test_mode      = value;
+    link_on_clk    = value;
+    link_period_ns = value ? clk_period_ns : HOST_PERIOD_NS;
+    repeat (12) @(posedge clk);
+    #(DRIVE_NS);
+    release_core();
+    release_host();
+    repeat (20) @(posedge clk);
+  endtask
+
+  // With its clock held low the converter keeps its last sample, and in test
+  // mode the capture boundary registers load it on every clk edge. One pilot
+  // of gain 300 and no noise makes every sample +300 or -300 on I and Q, so a
+  // pair sums to +-600: at shift 6 every part is over range and the AGC rises
+  // to 7, where +-600 / 2^7 lies inside -7..+7 and the shift stays.
+  task automatic run_test_mode();
+    int     starts_seen;
+    longint deadline;
+    longint configured;
+
+    // Converter sample taken in functional mode
+    pulse_reset(1'b1, 8, 1'b1, 4);
+    repeat (100) @(posedge clk);
+    signal_seed     = 1;
+    signal_noise    = 0;
+    pilot_count     = 1;
+    pilot_delay[0]  = 0;
+    pilot_gain_i[0] = 300;
+    pilot_gain_q[0] = 0;
+    starts_seen = adc_starts;
+    send_body('{8'h01, 8'h00, 8'h01});
+    deadline = cycle + 4000;
+    while (adc_starts == starts_seen && cycle < deadline) @(posedge clk);
+    if (adc_starts == starts_seen) fail("adc_clk did not start after capture was enabled");
+    repeat (100) @(posedge clk);
+
+    // One snapshot in test mode, automatic AGC from shift 6, length 1,536
+    change_test_mode(1'b1);
+    send_body('{8'h01, 8'h00, 8'h1b});
+    configured = last_taken;
+    send_body('{8'h03});
+    expect_status(8'h02, 8'h06, "after CONFIG in test mode");
+    while (cycle < configured + 76000) @(posedge clk);
+    send_body('{8'h03});
+    expect_status(8'h06, 8'h07, "after one snapshot in test mode");
+
+    // Functional mode again after both resets
+    change_test_mode(1'b0);
+    send_body('{8'h03});
+    expect_status(8'h00, 8'h00, "after leaving test mode");
+    quiet(3000);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Script
   // ----------------------------------------------------------------------------
 
@@ -579,11 +681,17 @@ module pilot_scanner_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $readmemh("tests/cases/pn_codes.hex", pn_chip);
     path = {"tests/cases/", test, ".txt"};
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $display("ERROR: cannot open %s", path);
-      $display("BENCH FAIL");
-      $finish;
+
+    // The test-mode run has no case script, since the reference model has no
+    // test mode.
+    file = 0;
+    if (test != "test_mode") begin
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        $display("ERROR: cannot open %s", path);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
     $display("run %s, clk %0.4f ns, host_clk offset %0.4f ns", test, clk_period_ns, host_offset_ns);
 
@@ -591,7 +699,9 @@ module pilot_scanner_tb;
     // reset synchronizers release and the first reset reaches every register.
     repeat (20) @(posedge clk);
 
-    while (!$feof(file)) begin
+    if (test == "test_mode") run_test_mode();
+
+    while (file != 0 && !$feof(file)) begin
       line = "";
       void'($fgets(line, file));
       split(line);
@@ -644,7 +754,7 @@ module pilot_scanner_tb;
         default:       fail($sformatf("unknown command %s", words[0]));
       endcase
     end
-    $fclose(file);
+    if (file != 0) $fclose(file);
 
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d replies, %0d converter clock faults", checked, adc_errors);

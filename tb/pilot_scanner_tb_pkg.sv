@@ -31,7 +31,9 @@ package pilot_scanner_tb_pkg;
   // Converter clock record
   // ----------------------------------------------------------------------------
 
-  bit     adc_checks_paused = 1'b0;
+  // Paused until the first core reset has ended, because from a random start
+  // the netlist's converter clock can rise and fall at time 0.
+  bit     adc_checks_paused = 1'b1;
   int     adc_starts        = 0;
   longint adc_start_cycle   = 0;
   int     adc_errors        = 0;

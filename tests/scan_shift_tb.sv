@@ -64,7 +64,8 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // Netlist probes: converter_clock and reset_n, one bit per reset mux
+  // Netlist probes: converter_clock, reset_n (one bit per reset mux) and
+  // memory_enable (one bit per memory enable pin)
   `include "scan_shift_probes.svh"
 
   // ----------------------------------------------------------------------------
@@ -81,10 +82,11 @@ module scan_shift_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Converter clock and reset watch
+  // Converter clock, memory enable and reset watch
   // ----------------------------------------------------------------------------
 
   int converter_faults = 0;
+  int memory_faults    = 0;
   int reset_faults     = 0;
   bit released         = 1'b0;
   bit watching         = 1'b0;
@@ -97,6 +99,14 @@ module scan_shift_tb;
     end
   endtask
 
+  task automatic look_memories();
+    if (watching && memory_enable !== '0) begin
+      if (memory_faults < 5)
+        $display("SCAN_SHIFT ERROR memory enable pins are %b at %0.1f ns", memory_enable, $realtime);
+      memory_faults++;
+    end
+  endtask
+
   task automatic look_resets();
     if (released && reset_n !== '1) begin
       if (reset_faults < 5)
@@ -106,10 +116,12 @@ module scan_shift_tb;
   endtask
 
   always @(converter_clock) look_converter();
+  always @(memory_enable) look_memories();
   always @(reset_n) look_resets();
 
   always @(negedge clk) begin
     look_converter();
+    look_memories();
     look_resets();
   end
 
@@ -159,11 +171,12 @@ module scan_shift_tb;
     end
     $fclose(file);
 
-    if (converter_faults == 0 && reset_faults == 0) begin
-      $display("SCAN_SHIFT PASS converter clock held low and resets released for %0d cycles", bits);
+    if (converter_faults == 0 && memory_faults == 0 && reset_faults == 0) begin
+      $display("SCAN_SHIFT PASS converter clock held low, memories disabled and resets released for %0d cycles",
+               bits);
     end else begin
-      $display("SCAN_SHIFT FAIL converter clock pin not 0 at %0d checks, resets wrong at %0d checks",
-               converter_faults, reset_faults);
+      $display("SCAN_SHIFT FAIL converter clock pin not 0 at %0d checks, memory enables not 0 at %0d checks, resets wrong at %0d checks",
+               converter_faults, memory_faults, reset_faults);
     end
     $display("SCAN_SHIFT DONE %0d cycles", bits);
     $finish;

@@ -59,6 +59,7 @@ module pilot_scanner (clk,
  wire filter_scan_out_1;
  wire host_reset_raw_n;
  wire host_state;
+ wire memory_enable;
  wire pad_clk;
  wire pad_host_clk;
  wire pad_host_rst_n;
@@ -122,6 +123,8 @@ module pilot_scanner (clk,
  sg13g2_and2_1 scan_out_gate_0 (.A(search_state_0), .B(pad_test_mode), .X(scan_out_gate_0_x));
  sg13g2_sdfrbpq_1 \u_search_control.state[1]$_DFF_PN0_  (.Q(search_state_1), .CLK(clk_search), .RESET_B(rst_core_n), .SCD(filter_scan_out_1), .D(search_state_1), .SCE(scan_enable));
  sg13g2_and2_1 scan_out_gate_1 (.A(search_state_1), .B(pad_test_mode), .X(scan_out_gate_1_x));
+ sg13g2_and2_1 \u_energy_store0.u_enable_gate  (.A(search_state_0), .B(test_mode_n), .X(memory_enable));
+ RM_IHPSG13_1P_512x32_c2_bm_bist \u_energy_store0.u_macro  (.A_CLK(clk_search), .A_MEN(memory_enable), .A_WEN(search_state_1), .A_REN(search_state_0), .A_ADDR(9'h000), .A_DIN(32'h00000000), .A_DLY(tie_hi), .A_BM(32'hffffffff), .A_BIST_CLK(tie_lo), .A_BIST_EN(tie_lo), .A_BIST_MEN(tie_lo), .A_BIST_WEN(tie_lo), .A_BIST_REN(tie_lo), .A_BIST_ADDR(9'h000), .A_BIST_DIN(32'h00000000), .A_BIST_BM(32'h00000000));
  sg13g2_buf_1 scan_in_2_buffer (.A(pad_scan_in_2), .X(chain2_in));
  sg13g2_dllrq_1 scan_lockup_2_1 (.Q(scan_lockup_2_1_q), .D(adc_clk_q), .GATE_N(pad_clk), .RESET_B(tie_hi));
  sg13g2_sdfrbpq_1 \u_packet_unit.rx_state$_DFF_PN0_  (.Q(host_state), .CLK(clk_host), .RESET_B(rst_host_n), .SCD(adc_clk_q), .D(host_state), .SCE(scan_enable));
