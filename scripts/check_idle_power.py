@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import collections
 import os
 import pathlib
 import re
@@ -12,6 +13,7 @@ import sys
 
 LIMIT_PCT = 15.0
 WINDOWS   = {"idle": ("idle_start_ns", "idle_end_ns"), "search": ("search_start_ns", "search_end_ns")}
+CAPTURE   = ("capture_start_ns", "capture_end_ns")
 GROUPS    = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 
@@ -171,6 +173,9 @@ def window_power(args, vcd, folder, name):
         lines += ["report_parasitic_annotation"]
     reader = "read_saif" if str(vcd).endswith(".saif") else "read_vcd"
     lines += [f"{reader} -scope {args.scope} {vcd}", f"report_power -digits 6 > {report}"]
+    cells_path = folder / f"{name}.cells"
+    cells_path.unlink(missing_ok=True)
+    lines += [CELLS_TCL.replace("@PATH@", str(cells_path))]
     script.write_text("\n".join(lines) + "\n")
     result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
                             capture_output=True, text=True)
@@ -196,7 +201,344 @@ def window_power(args, vcd, folder, name):
           f"macros {1e3 * watts['Macro']:.4f} mW"
           + f", {annotated.group(1)} pins annotated"
           + (f", {unparasitic.group(1)} drivers without parasitics" if unparasitic else ""))
-    return cells
+    return cells, cells_path
+
+
+# ----------------------------------------------------------------------------
+# Breakdown by unit and clock stage
+# ----------------------------------------------------------------------------
+
+# Every leaf cell's power and library, the top level's connections, the
+# activity at each register's outputs, and each register's power again with
+# all of its pins but the clock pins held still. A held pin keeps its duty,
+# to two places, because a cell's clock-pin power depends on its state.
+CELLS_TCL = """\
+set scene  [sta::cmd_scene]
+set stream [open @PATH@ w]
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    set library [get_name [get_property [get_lib_cells -of_objects $cell] library]]
+    puts $stream "cell [get_full_name $cell] [get_property $cell ref_name] $library [lrange [sta::instance_power $cell $scene] 0 2]"
+}
+foreach cell [get_cells *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction!=internal"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
+            puts $stream "pin [get_full_name $pin] [get_property $pin direction] [get_full_name $net]"
+        }
+    }
+}
+set registers  [all_registers -cells]
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+}
+set still [dict create]
+foreach pin [get_pins -of_objects $registers -filter "direction!=internal"] {
+    set name [get_full_name $pin]
+    if {[dict exists $clock_pins $name]} {
+        puts $stream "clock_pin $name"
+        continue
+    }
+    set activity [get_property $pin activity]
+    dict lappend still [format %.2f [lindex $activity 1]] $pin
+    if {[get_property $pin direction] eq "output"} {
+        puts $stream "output $name [lrange $activity 0 1]"
+    }
+}
+dict for {duty pins} $still {
+    set_power_activity -pins $pins -activity 0 -duty $duty
+}
+foreach cell $registers {
+    puts $stream "clock_only [get_full_name $cell] [lrange [sta::instance_power $cell $scene] 0 1]"
+}
+puts $stream "end"
+close $stream
+"""
+
+# Clock cells by the names that the chip's clock scripts and the tree
+# builder give them
+STAGES = [(re.compile(pattern), stage) for pattern, stage in (
+    (r"^clock_trunk_buffer_", "trunk repeaters"),
+    (r"_gate__u_cell$", "clock gate"),
+    (r"_clock_mux__u_cell$|__u_adc_clk_and$", "clock mux"),
+    (r"^clock_core_root$", "root buffer"),
+    (r"_fanout_buffer_", "root fanout stages"),
+    (r"^clock_line_", "repeater lines"),
+    (r"^clock_partition_buffer_", "partition feed"),
+    (r"^clock_delay_buffer_", "balance stages"),
+    (r"^clock_tap_", "taps"),
+    (r"^clock_memory_buffer_", "memory clock buffers"),
+    (r"^(clkbuf_|clock_split_buffer_|clock_leaf_|clock_far_buffer_)", "leaf trees"),
+    (r"^[^/]+/clkbuf_", "partition tree"),
+)]
+TEST_STAGES = "test-mode balance stages"
+REGISTER_CLOCK, REGISTER_DATA, LOGIC = "register clock pins", "registers, data and leakage", "logic"
+
+# A branch is named by the first of these cells above it; a walk that ends
+# at a pin of the chip ends in the trunk
+BRANCHES = [(re.compile(pattern), branch) for pattern, branch in (
+    (r"^clock_core_root$", "core"),
+    (r"u_search_gate__u_cell$", "search"),
+    (r"u_pn_gate__u_cell$", "PN"),
+    (r"u_capture_gate__u_cell$", "capture"),
+    (r"u_host_clock_mux__u_cell$", "host"),
+    (r"u_adc_clock_mux__u_cell$|u_adc_clk_and$|adc_clk_q", "converter"),
+)]
+
+STAGE_ORDER  = [stage for _, stage in STAGES] + [TEST_STAGES, "other clock cells", REGISTER_CLOCK, REGISTER_DATA, LOGIC]
+BRANCH_ORDER = ["trunk", *(branch for _, branch in BRANCHES), "other", ""]
+SHOWN_GROUPS = 25
+
+
+class Window:
+    def __init__(self, name, path, span_ns, cells_watts):
+        self.name, self.span_s, self.cells_watts = name, span_ns * 1e-9, cells_watts
+        self.cells, self.clock_only, self.outputs = {}, {}, {}
+        self.clock_pins, self.pins = [], []
+        complete = False
+        for line in open(path):
+            words = line.split()
+            try:
+                if words[0] == "cell" and len(words) == 7:
+                    self.cells[words[1]] = (words[2], words[3], sum(map(float, words[4:])))
+                elif words[0] == "pin" and len(words) == 4:
+                    self.pins.append(words[1:])
+                elif words[0] == "output" and len(words) == 4:
+                    self.outputs[words[1]] = (float(words[2]), float(words[3]))
+                elif words[0] == "clock_pin" and len(words) == 2:
+                    self.clock_pins.append(words[1])
+                elif words[0] == "clock_only" and len(words) == 4:
+                    self.clock_only[words[1]] = float(words[2]) + float(words[3])
+                elif words == ["end"]:
+                    complete = True
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                fail(f"unreadable line in {path}: {line.strip()[:120]}")
+        if not complete or not self.cells:
+            fail(f"{path} is incomplete")
+        self.changing = collections.Counter()
+        for pin, (density, duty) in self.outputs.items():
+            toggles = round(density * self.span_s)
+            # Verilator's SAIF counts one toggle on a net that stays at 1
+            # through the window, so one toggle at a duty of 1 is no change
+            if toggles >= 2 or (toggles == 1 and 0.0 < duty < 1.0):
+                cell = pin.rsplit("/", 1)[0]
+                self.changing[cell] = max(self.changing[cell], toggles)
+
+
+class Design:
+    def __init__(self, window):
+        self.net_at, self.drivers = {}, {}
+        self.inputs, self.outputs, self.loads = (collections.defaultdict(list) for _ in range(3))
+        for pin, direction, net in window.pins:
+            cell, port = pin.rsplit("/", 1)
+            self.net_at[cell, port] = net
+            if direction == "output":
+                self.drivers[net] = cell
+                self.outputs[cell].append(net)
+            elif direction == "input":
+                self.inputs[cell].append(net)
+                self.loads[net].append((cell, port))
+        self.clocked_by = collections.defaultdict(list)
+        for pin in window.clock_pins:
+            cell, port = pin.rsplit("/", 1)
+            self.clocked_by[cell].append(port)
+        self.clock_cells = set()
+        for cell, ports in self.clocked_by.items():
+            for port in ports:
+                if (cell, port) in self.net_at:
+                    self.clock_cells.update(self.upstream(self.net_at[cell, port]))
+
+    # Cells above a net through single-input cells, up to a branch's root
+    def upstream(self, net):
+        found = []
+        while net in self.drivers and len(found) < 200:
+            cell = self.drivers[net]
+            found.append(cell)
+            if any(pattern.search(cell) for pattern, _ in BRANCHES) or len(self.inputs[cell]) != 1:
+                break
+            net = self.inputs[cell][0]
+        return found
+
+    def branch_of_net(self, net):
+        cells = self.upstream(net)
+        if not cells:
+            return "trunk"
+        last = cells[-1]
+        branch = next((branch for pattern, branch in BRANCHES if pattern.search(last)), None)
+        if branch:
+            return branch
+        if len(self.inputs[last]) == 1 and self.inputs[last][0] not in self.drivers:
+            return "trunk"
+        return "other"
+
+    # A partition's cells take the branch at its clk pin
+    def branch_of(self, cell):
+        if "/" in cell:
+            net = self.net_at.get((cell.split("/")[0], "clk"))
+            return self.branch_of_net(net) if net else "other"
+        if cell in self.clocked_by:
+            port = self.clocked_by[cell][0]
+            return self.branch_of_net(self.net_at[cell, port]) if (cell, port) in self.net_at else "other"
+        return self.branch_of_net(self.outputs[cell][0]) if self.outputs[cell] else "other"
+
+    # Balance stages that end at a clock mux's test input serve test mode alone
+    def feeds_test_input(self, cell):
+        for _ in range(200):
+            loads = self.loads[self.outputs[cell][0]] if self.outputs[cell] else []
+            if len(loads) != 1:
+                return False
+            cell, port = loads[0]
+            if not cell.startswith("clock_delay_buffer_"):
+                return port == "A1" and cell.endswith("_clock_mux__u_cell")
+        return False
+
+
+# Standard cells are those of the standard-cell library, which the report
+# counts as sequential, combinational and clock cells
+def standard(cell):
+    return "stdcell" in cell[1]
+
+
+# Units are the top level's instances (u_*); the tree builder's own names
+# hold "__" too
+def unit_of(cell, stage):
+    head = re.split(r"/|__", cell)[0]
+    if head != cell and head.startswith("u_"):
+        return head
+    return "top level" if stage in (LOGIC, REGISTER_CLOCK) else "clock tree"
+
+
+def classify(design, window):
+    kinds = {}
+    for cell, described in window.cells.items():
+        if not standard(described):
+            continue
+        if cell in window.clock_only:
+            stage = REGISTER_CLOCK
+        else:
+            stage = next((stage for pattern, stage in STAGES if pattern.search(cell)), None)
+            if stage == "balance stages" and design.feeds_test_input(cell):
+                stage = TEST_STAGES
+            if stage is None:
+                stage = "other clock cells" if cell in design.clock_cells else LOGIC
+        branch = "" if stage == LOGIC else design.branch_of(cell)
+        kinds[cell] = (unit_of(cell, stage), stage, branch)
+    return kinds
+
+
+def split(window, kinds):
+    if set(kinds) - set(window.cells):
+        fail(f"the {window.name} window lacks cells of the others")
+    units, stages, counts = collections.Counter(), collections.Counter(), collections.Counter()
+    for cell, (unit, stage, branch) in kinds.items():
+        watts = window.cells[cell][2]
+        units[unit] += watts
+        counts[unit] += 1
+        if stage == REGISTER_CLOCK:
+            clock = window.clock_only[cell]
+            stages[stage, branch] += clock
+            stages[REGISTER_DATA, ""] += watts - clock
+        else:
+            stages[stage, branch] += watts
+    total = sum(units.values())
+    if abs(total - window.cells_watts) > 5e-4 * window.cells_watts + 1e-9:
+        fail(f"the {window.name} window's cells add up to {1e3 * total:.4f} mW, "
+             f"not the report's {1e3 * window.cells_watts:.4f} mW")
+    return units, stages, counts
+
+
+# Numbered siblings (the memory wrappers) share a line
+def unit_label(unit, members):
+    numbers = sorted(int(re.search(r"\d+$", name).group()) for name in members if re.search(r"\d+$", name))
+    return f"{unit}{numbers[0]}-{numbers[-1]}" if len(members) > 1 else next(iter(members))
+
+
+def register_group(cell):
+    head = re.split(r"/|__", cell)[0]
+    name = cell[len(head):].lstrip("_/") if head != cell else cell
+    enable = re.search(r"\$_S?DFFC?E_", name) is not None
+    name = re.sub(r"\[\d+\]", "", re.sub(r"\$_\w+$", "", name)).replace("__", "/")
+    return f"{head}/{name}" if head != cell else name, enable
+
+
+def report_breakdown(windows, folder):
+    design = Design(windows[0])
+    kinds = classify(design, windows[0])
+    splits = [split(window, kinds) for window in windows]
+    names = "".join(f"{window.name:>17s}" for window in windows)
+
+    def columns(values):
+        return "".join(f"{1e3 * value:9.4f} {100 * value / window.cells_watts:5.1f}%  "
+                       for value, window in zip(values, windows))
+
+    # Units
+    members = collections.defaultdict(set)
+    for unit in splits[0][0]:
+        members[re.sub(r"\d+$", "", unit)].add(unit)
+    print(f"\nStandard-cell power by unit (mW and share of the window)\n  {'unit':28s} {'cells':>6s}{names}")
+    merged = {base: [sum(split_[0][unit] for unit in group) for split_ in splits] for base, group in members.items()}
+    for base in sorted(merged, key=lambda base: -merged[base][0]):
+        count = sum(splits[0][2][unit] for unit in members[base])
+        print(f"  {unit_label(base, members[base]):28s} {count:6d} {columns(merged[base])}")
+    print(f"  {'total':28s} {sum(splits[0][2].values()):6d} {columns([window.cells_watts for window in windows])}")
+
+    # Clock stages
+    print(f"\nStandard-cell power by clock stage (mW and share of the window), each register's clock pins "
+          f"with its other pins held still\n  {'branch':10s} {'stage':28s} {'cells':>6s}{names}")
+    counts = collections.Counter((stage, branch) for _, stage, branch in kinds.values())
+    counts[REGISTER_DATA, ""] = sum(count for (stage, _), count in counts.items() if stage == REGISTER_CLOCK)
+    keys = sorted({key for split_ in splits for key in split_[1]},
+                  key=lambda key: (STAGE_ORDER.index(key[0]) >= STAGE_ORDER.index(REGISTER_CLOCK),
+                                   BRANCH_ORDER.index(key[1]), STAGE_ORDER.index(key[0])))
+    for stage, branch in keys:
+        print(f"  {branch:10s} {stage:28s} {counts[stage, branch]:6d} "
+              f"{columns([split_[1][stage, branch] for split_ in splits])}")
+
+    # Registers clocked at idle
+    idle = windows[0]
+    groups = {}
+    for cell, (unit, stage, branch) in kinds.items():
+        if stage != REGISTER_CLOCK or idle.clock_only[cell] <= 0.0:
+            continue
+        name, enable = register_group(cell)
+        group = groups.setdefault(name, {"branch": set(), "bits": 0, "enable": 0, "changing": 0, "toggles": 0,
+                                         "clock": 0.0, "data": 0.0})
+        group["branch"].add(branch)
+        group["bits"] += 1
+        group["enable"] += enable
+        group["changing"] += cell in idle.changing
+        group["toggles"] = max(group["toggles"], idle.changing[cell])
+        group["clock"] += idle.clock_only[cell]
+        group["data"] += idle.cells[cell][2] - idle.clock_only[cell]
+    if not groups:
+        print(f"\nNo register is clocked in the {idle.name} window")
+        return
+    ranked = sorted(groups, key=lambda name: -(groups[name]["clock"] + groups[name]["data"]))
+    shown = ranked[:SHOWN_GROUPS] + [name for name in ranked[SHOWN_GROUPS:] if groups[name]["changing"]]
+    bits = sum(group["bits"] for group in groups.values())
+    held = sum(group["clock"] for group in groups.values() if group["enable"] == group["bits"] and not group["changing"])
+    print(f"\nRegisters clocked in the {idle.name} window: {bits} bits in {len(groups)} groups, "
+          f"{1e3 * sum(group['clock'] for group in groups.values()):.4f} mW at their clock pins, "
+          f"{1e3 * held:.4f} mW of it in enable registers that hold their value")
+    lines = [f"  {'register':60s} {'branch':9s} {'bits':>5s} {'enable':>6s} {'changing':>8s} {'toggles':>7s} "
+             f"{'clock uW':>9s} {'data uW':>8s}"]
+    for name in ranked:
+        group = groups[name]
+        lines.append(f"  {name[:60]:60s} {','.join(sorted(group['branch'])):9s} {group['bits']:5d} "
+                     f"{group['enable']:6d} {group['changing']:8d} {group['toggles']:7d} "
+                     f"{1e6 * group['clock']:9.2f} {1e6 * group['data']:8.2f}")
+    (folder / f"{idle.name}.registers").write_text("\n".join(lines) + "\n")
+    print("\n".join([lines[0]] + [lines[1 + ranked.index(name)] for name in shown]))
+    rest = [groups[name] for name in ranked if name not in shown]
+    if rest:
+        print(f"  {len(rest)} more groups of {sum(group['bits'] for group in rest)} bits, "
+              f"{1e6 * sum(group['clock'] + group['data'] for group in rest):.2f} uW, none changing "
+              f"(all in {folder / (idle.name + '.registers')})")
 
 
 def main():
@@ -211,6 +553,9 @@ def main():
     parser.add_argument("--vcd", help="the workload run's dump of the netlist, cut into its windows here")
     parser.add_argument("--idle-saif", help="activity of the idle window alone, instead of --vcd")
     parser.add_argument("--search-saif", help="activity of the search window alone, instead of --vcd")
+    parser.add_argument("--capture-window", nargs=2, type=float, metavar=("START_NS", "END_NS"),
+                        help="a window with capture running and no search, reported and not judged")
+    parser.add_argument("--capture-saif", help="activity of the capture window alone, instead of --vcd")
     parser.add_argument("--log", required=True, help="the workload run's output, with its FIGURE lines")
     parser.add_argument("--scope", required=True)
     parser.add_argument("--out", default="build/own_checks/idle_power")
@@ -219,6 +564,9 @@ def main():
     given = {"idle": args.idle_saif, "search": args.search_saif}
     if not args.vcd and not all(given.values()):
         fail("give --vcd, or --idle-saif and --search-saif")
+    if args.capture_window and not (args.vcd or args.capture_saif):
+        fail("--capture-window needs --vcd or --capture-saif")
+    given["capture"] = args.capture_saif
     if args.block_spef and not args.spef:
         fail("--block-spef needs --spef")
     blocks = [path for _, path in args.block_spef]
@@ -234,24 +582,42 @@ def main():
 
     # Windows
     found = figures(args.log)
-    power = {}
+    bounds = {}
     for name, (first, last) in WINDOWS.items():
         if first not in found or last not in found:
             fail(f"{args.log} gives no FIGURE {first} and {last}")
-        if found[last] <= found[first]:
+        bounds[name] = (found[first], found[last])
+    # The capture window is reported and not judged; without --capture-window
+    # it takes the log's marks, where the bench gives them
+    capture = tuple(args.capture_window or ())
+    if not capture and all(mark in found for mark in CAPTURE) and (args.vcd or args.capture_saif):
+        capture = (found[CAPTURE[0]], found[CAPTURE[1]])
+    if args.capture_saif and not capture:
+        fail(f"--capture-saif needs --capture-window, or FIGURE {CAPTURE[0]} and {CAPTURE[1]} in {args.log}")
+    if capture:
+        bounds = {"idle": bounds["idle"], "capture": capture, "search": bounds["search"]}
+    power, windows = {}, []
+    for name, (start, end) in bounds.items():
+        if end <= start:
             fail(f"the {name} window is empty")
         if args.vcd:
             activity = folder / f"{name}.vcd"
-            cut_window(args.vcd, activity, found[first], found[last])
+            cut_window(args.vcd, activity, start, end)
         else:
             activity = (folder / f"{name}.saif").resolve()
-            trim_saif(given[name], activity, found[last] - found[first], re.split(r"[./]", args.scope)[0])
-        print(f"{name:7s} window {found[first]:.1f} to {found[last]:.1f} ns, activity {activity}")
-        power[name] = window_power(args, activity, folder, name)
+            trim_saif(given[name], activity, end - start, re.split(r"[./]", args.scope)[0])
+        print(f"{name:7s} window {start:.1f} to {end:.1f} ns, activity {activity}")
+        power[name], cells = window_power(args, activity, folder, name)
+        windows.append(Window(name, cells, end - start, power[name]))
+
+    # Breakdown
+    report_breakdown(windows, folder)
 
     # Verdict
     if power["search"] <= 0:
         fail("no standard-cell power in the search window")
+    if "capture" in power:
+        print(f"\ncapture {100.0 * power['capture'] / power['search']:.2f}% of sustained search (reported, not judged)")
     ratio = 100.0 * power["idle"] / power["search"]
     print(f"ratio   {ratio:.2f}% of sustained search (at most {LIMIT_PCT:g}%)")
     if ratio > LIMIT_PCT:

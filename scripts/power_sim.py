@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# power_sim.py  Workload run on the chip netlist for idle power
+# power_sim.py  Workload runs on the chip netlist for power windows
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -24,6 +24,7 @@ LATCH_CELLS     = ROOT / "tests/power_cells.sv"
 CONVERTER_MODEL = ROOT / "tb/dual_adc_model.sv"
 WRAPPER         = ROOT / "tests/power_tb.sv"
 WINDOWS         = {"idle": ("idle_start_ns", "idle_end_ns"), "search": ("search_start_ns", "search_end_ns")}
+CAPTURE_MARKS   = ("capture_start_ns", "capture_end_ns")
 RUN_TIMEOUT_S   = 3600
 
 
@@ -266,6 +267,66 @@ def window_run(simulator, plusargs, folder, name, start_ns, end_ns, expected):
 
 
 # ----------------------------------------------------------------------------
+# Capture window
+# ----------------------------------------------------------------------------
+
+# Cycles at which the bench's script places its marks, its sends and the
+# start of adc_clk; a command that takes an unknown time leaves the cycle
+# unknown until the next "at"
+def script_cycles(text):
+    cycle, marks, sends, started = None, {}, [], None
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "at":
+            cycle = int(words[1])
+        elif words[0] == "wait":
+            cycle = None if cycle is None else cycle + int(words[1])
+        elif words[0] == "figure":
+            marks[words[1]] = cycle
+        elif words[0] == "mark_search" and sends:
+            marks.setdefault("search_sent", sends[-1])
+        elif words[0] == "adc_start":
+            started = int(words[1])
+            cycle = None
+        elif words[0] == "send":
+            sends.append(cycle)
+            cycle = None
+        elif words[0] not in ("strobe", "signal"):
+            cycle = None
+    return marks, started
+
+
+# The workload marks no window with capture running and no search. Its
+# script starts capture, checks the cycle at which adc_clk starts, and sends
+# the first search a snapshot later, so the window ends where that search's
+# packet begins and is as long as the search window. The script's cycles
+# become times through the two idle marks, which it places by cycle too.
+def capture_window(found, script):
+    if all(mark in found for mark in CAPTURE_MARKS):
+        return float(found[CAPTURE_MARKS[0]]), float(found[CAPTURE_MARKS[1]]), "the bench's marks"
+    marks, started = script_cycles(script.read_text())
+    first, last = WINDOWS["idle"]
+    needed = {first: marks.get(first), last: marks.get(last), "search packet": marks.get("search_sent"),
+              "adc_clk start": started}
+    unknown = [name for name, cycle in needed.items() if cycle is None]
+    if unknown:
+        fail(f"{shown(script)} places no {', '.join(unknown)} at a known cycle, so no capture window can be taken")
+    period = (float(found[last]) - float(found[first])) / (marks[last] - marks[first])
+
+    def time_of(cycle):
+        return float(found[first]) + (cycle - marks[first]) * period
+
+    end = time_of(marks["search_sent"])
+    start = end - (float(found[WINDOWS["search"][1]]) - float(found[WINDOWS["search"][0]]))
+    if start <= time_of(started):
+        fail(f"capture runs for less than the search window before the search in {shown(script)}")
+    return round(start, 1), round(end, 1), (f"cycles {started} (adc_clk starts) to {marks['search_sent']} (search "
+                                            f"packet) of {shown(script)}, {period:.4f} ns a cycle")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -343,19 +404,27 @@ def main():
     for first, last in WINDOWS.values():
         if first not in found or last not in found:
             fail(f"{shown(log)} gives no FIGURE {first} and {last}")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = {name: pool.submit(window_run, simulator, plusargs, folder, name, found[first], found[last], found)
-                for name, (first, last) in WINDOWS.items()}
+    bounds = {name: (found[first], found[last]) for name, (first, last) in WINDOWS.items()}
+    test = re.search(r"[+]test=(\S+)", workload[0]).group(1)
+    capture_start, capture_end, source = capture_window(found, ROOT / "tests/cases" / f"{test}.txt")
+    bounds["capture"] = (f"{capture_start:.1f}", f"{capture_end:.1f}")
+    write(folder / "capture.window", f"{capture_start:.1f} {capture_end:.1f}\n")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        jobs = {name: pool.submit(window_run, simulator, plusargs, folder, name, start, end, found)
+                for name, (start, end) in bounds.items()}
         activity = {name: job.result() for name, job in jobs.items()}
-    for name, (first, last) in WINDOWS.items():
-        print(f"{name:7s} window {found[first]} to {found[last]} ns: {shown(activity[name])}")
+    for name, (start, end) in bounds.items():
+        print(f"{name:7s} window {start} to {end} ns: {shown(activity[name])}")
+    print(f"capture window from {source}")
     if args.simulate_only:
         return
 
     # Power check
     check = [sys.executable, str(ROOT / "scripts/check_idle_power.py"), "--netlist", *map(str, netlists),
              "--top", design["top"], "--libs", *map(str, libs), "--idle-saif", str(activity["idle"]),
-             "--search-saif", str(activity["search"]), "--log", str(log), "--scope", f"{bench['top']}/dut",
+             "--search-saif", str(activity["search"]), "--capture-saif", str(activity["capture"]),
+             "--capture-window", bounds["capture"][0], bounds["capture"][1],
+             "--log", str(log), "--scope", f"{bench['top']}/dut",
              "--out", str(folder / "check")]
     for clock in design["clocks"]:
         check += ["--clock", clock["port"], str(clock["period_ns"])]
