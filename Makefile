@@ -51,7 +51,8 @@ inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1
 inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/scan_chains.tcl \
                    flow/$(1)/global_place.tcl)
 inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/test_hold.tcl)
-inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/eco.tcl) flow/lib/global_route.tcl
+inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/route_repair.tcl \
+                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl) flow/lib/global_route.tcl
 inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
 
 section_synth     = Setup,Synthesis
@@ -115,12 +116,16 @@ route-$(1): cts-$(1)
 	$(call orfs,$(1)) route
 
 # A block with eco.tcl repairs its routed database once for each new route,
-# before the finishing stages.
+# before the finishing stages: with the flow's constraints first, then the
+# hold of each test mode.
 eco-$(1): route-$(1)
 	$(if $(wildcard flow/$(1)/eco.tcl),@if [ ! $(BUILD)/$(1)/stamps/eco -nt $(call results,$(1))/5_3_fillcell.odb ]; then \
-	  $(call orfs,$(1)) do-5_route && \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  touch $(BUILD)/$(1)/stamps/eco || exit 1; \
+	  $(call orfs,$(1)) do-5_route || exit 1; \
+	  for mode in flow shift capture; do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
+	      ECO_MODE=$$$$mode || exit 1; \
+	  done; \
+	  touch $(BUILD)/$(1)/stamps/eco; \
 	fi)
 
 gds-$(1): eco-$(1)
@@ -198,6 +203,16 @@ handoff: abstract-matched_filter abstract-pilot_scanner seal
 	cp $(CONVERTER_VIEWS) $(HANDOFF)/pilot_scanner/
 	ls -l $(HANDOFF)/*
 
+# Timing and power summary for the instrument team, from the sign-off run of
+# the chip and the own checks' output that make signoff leaves
+SUMMARY := $(BUILD)/signoff_run/instrument_summary.rst
+
+.PHONY: summary
+summary:
+	$(PYTHON) scripts/instrument_summary.py --run $(SIGNOFF_DIR)/pilot_scanner_full --own $(BUILD)/own_checks \
+	  --own-log $(SIGNOFF_RUN)/own-checks.log --run-name "$(RUN_NAME)" --out $(SUMMARY)
+	mkdir -p $(HANDOFF) && cp $(SUMMARY) $(HANDOFF)/
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -242,6 +257,7 @@ ci_step = { echo "=== $(1)"; if $(2); then echo "PASS $(1)"; echo pass >> $(CI_O
 # the project's own checks. Each step runs even when an earlier one fails,
 # and the summary line counts them. It takes hours and runs outside CI.
 SIGNOFF_RUN := $(BUILD)/signoff_run
+RUN_NAME    ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: signoff
 signoff:
@@ -253,22 +269,27 @@ signoff:
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
 	@echo "$$(grep -c pass $(SIGNOFF_RUN)/tally) passed, $$(grep -c fail $(SIGNOFF_RUN)/tally) failed"
 	@! grep -q fail $(SIGNOFF_RUN)/tally
 
 signoff_step = { echo "=== $(1)"; if $(2) > $(SIGNOFF_RUN)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(SIGNOFF_RUN)/tally; \
                  else echo "FAIL $(1), see $(SIGNOFF_RUN)/$(1).log"; tail -3 $(SIGNOFF_RUN)/$(1).log; echo fail >> $(SIGNOFF_RUN)/tally; fi; }
 
+# The function checks run beside the flow, whose tools use one thread for
+# most of their time; their lines are printed once both are done.
 .PHONY: test
 test:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@$(call ci_step,lock,signoff lock)
-	@$(call ci_step,function-matched_filter,signoff run signoff/matched_filter.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/matched_filter)
-	@$(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner)
-	@$(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck)
-	@$(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow)
-	@$(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter)
-	@$(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-matched_filter place-pilot_scanner check-floorplan-pilot_scanner)
-	@$(call ci_step,early-pilot_scanner,signoff run signoff/pilot_scanner.toml --early $(CI_TOP) -j $(NUM_CORES) --out $(CI_OUT)/early_pilot_scanner)
+	@{ $(call ci_step,function-matched_filter,signoff run signoff/matched_filter.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/matched_filter); \
+	   $(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner); \
+	   $(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck); \
+	 } > $(CI_OUT)/function.log 2>&1 & \
+	 $(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow); \
+	 $(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter); \
+	 $(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-matched_filter place-pilot_scanner check-floorplan-pilot_scanner); \
+	 $(call ci_step,early-pilot_scanner,signoff run signoff/pilot_scanner.toml --early $(CI_TOP) -j $(NUM_CORES) --out $(CI_OUT)/early_pilot_scanner); \
+	 wait; cat $(CI_OUT)/function.log
 	@echo "$$(grep -c pass $(CI_OUT)/tally) passed, $$(grep -c fail $(CI_OUT)/tally) failed"
 	@! grep -q fail $(CI_OUT)/tally

@@ -445,8 +445,13 @@ buffer at the middle of its registers, fed from the branch root by a line of
 its own, first along y and then along x, so that no line crosses the
 partition. The partition and the memories block the core's middle, and a
 tree built over a whole branch had its nodes moved to their edges, which
-left unbuffered wires of 400 to 700 um. Only the small trees under the taps
-are left to the tree builder. The partition's clock pin is fed from the
+left unbuffered wires of 400 to 700 um. Under each tap the registers are
+split by halving the longer side of their spread until at most 8 remain, and
+each group gets a ``buf_4`` leaf at its middle. The tree builder builds only
+the levels between a tap and its leaves, with ``buf_8`` stages. Left to
+build down to the registers, it made H-trees of ``buf_16`` stages with 4
+registers to a leaf, about 0.6 buffers a register. A register more than
+100 um from its leaf gets a sibling of that leaf beside it. The partition's clock pin is fed from the
 search gate and counts with the 0.99 ns mean arrival at its registers that
 its own sign-off measures. Each memory is clocked by a sibling of the leaf
 buffer that clocks the registers at its pins.
@@ -500,21 +505,32 @@ grid, so the two drops add. The limit is split as 2% (24 mV) at the top and
 ------------------------------
 
 The main-clock insertion delay must be at most 3.5 ns from the ``clk`` pad,
-measured at the slow corner with 5% derate. The budget below leaves 0.45 ns.
-Top-level registers are balanced to the same total as the partition's.
+measured at the slow corner with the 5% late derate, as the insertion checks
+measure it. The shares below are stated with that derate included.
 
-.. table:: Insertion budget at the slow corner
+The first plan gave 0.4 ns to the pad, 1.5 ns to the top and 1.0 ns to the
+partition before derate, 3.05 ns after it. The partition's tree then
+measured 1.020 ns from its pin with derate, and 1.043 ns as the chip's
+check counts it, against a share of 1.05 ns after derate. The pad, trunk,
+gate and line to the partition's pin measured 1.758 ns, 0.24 ns under their
+1.995 ns. The split was therefore set again from these figures of run P9,
+so that the partition keeps a margin of its own and the total keeps 0.4 ns.
 
-   ========================================================  ===========
-   Stage                                                     Delay
-   ========================================================  ===========
-   input pad                                                 0.4 ns
-   top trunk, test mux and clock gate to the partition pin   1.5 ns
-   tree inside the partition                                 1.0 ns
-   total before derate                                       2.9 ns
-   total after 5% derate                                     3.05 ns
-   margin against 3.5 ns                                     0.45 ns
-   ========================================================  ===========
+.. table:: Insertion split at the slow corner, 5% derate included
+
+   ======================================================  ===========  ===========
+   Stage                                                   Share        Run P9
+   ======================================================  ===========  ===========
+   input pad, trunk, gate and line to the partition pin    2.0 ns       1.758 ns
+   tree inside the partition                               1.1 ns       1.043 ns
+   total through the partition                             3.1 ns       2.801 ns
+   margin against 3.5 ns                                   0.4 ns
+   ======================================================  ===========  ===========
+
+Top-level registers are balanced to the partition's registers by delay
+stages ahead of their taps. Their latest arrival counts against the same
+3.5 ns, and the chip's insertion check reads every main-clock register of
+both levels.
 
 6. Pads
 =======
@@ -692,6 +708,18 @@ No cell, core strap or fill is placed over the converter, and no cell or
 Metal1 to Metal4 signal within its keep-out. Fill reaches the edge of the
 keep-out. The density windows over that corner are checked at the first GDS,
 since the converter's own layout is absent from it.
+
+7.5 Memory halos
+----------------
+
+No cell row may stand closer to a memory than the kit's NWell rule allows.
+NW.b1 asks for 1.8 um of PWell between two NWells. A memory's NWell reaches
+0.225 um beyond its outline, and a standard cell's NWell reaches 0.39 um
+beyond its row (0.24 um beyond its sides), so the nearest row must stand
+2.415 um from the memory. Every memory therefore gets a 4 um placement halo,
+which keeps that distance wherever the 3.78 um rows fall. A 2 um halo left a
+row 2.37 um from partial-sum banks 0 and 1 and two NW.b1 markers on the
+routed chip.
 
 8. Power
 ========

@@ -53,11 +53,49 @@ foreach entry $::memory_clock_pins {
     set iterm [[$block findInst $memory] findITerm $pin]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set output [new_clock_net clock_memory_$count]
-    new_buffer [[$leaf getMaster] getName] clock_memory_buffer_$count $pin_x $pin_y \
-        [[$leaf findITerm A] getNet] $output
+    new_buffer sg13g2_buf_8 clock_memory_buffer_$count $pin_x $pin_y [[$leaf findITerm A] getNet] $output
     $iterm connect $output
     puts "clock: $memory/$pin beside [$leaf getName]"
     incr count
+}
+
+# ----------------------------------------------------------------------------
+# Distant registers
+# ----------------------------------------------------------------------------
+
+# Placement can pull a register far from its leaf's group: the divider's
+# register sits 180 um from its leaf, towards the converter that its output
+# clocks, and its clock pin saw a 246 ps edge. Every register more than 100 um
+# from its leaf gets a buf_4 sibling of that leaf beside it.
+set far 0
+foreach cell [$block getInsts] {
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        set iterm [$cell findITerm CLK]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+        set iterm [$cell findITerm GATE_N]
+    } else {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} {
+        continue
+    }
+    set output [new_clock_net clock_far_$far]
+    $iterm disconnect
+    new_buffer sg13g2_buf_4 clock_far_buffer_$far $x $y [[[$driver getInst] findITerm A] getNet] $output
+    $iterm connect $output
+    puts "clock: [$cell getName] beside its own sibling of [[$driver getInst] getName]"
+    incr far
 }
 
 # ----------------------------------------------------------------------------
@@ -186,20 +224,34 @@ proc branch_means {} {
     return $means
 }
 
-# Each group's delay goes in front of its tap, or of the gate or root buffer
-# of a branch that has no taps
+# Each group's delay goes in front of its tap or root buffer, or behind the
+# gate of a gated branch that has no taps
 proc delay_pin {name} {
     set cell [[ord::get_db_block] findInst $name]
     if {$name eq "partition"} {
         return [[[ord::get_db_block] findInst clock_partition_buffer_0] findITerm A]
     }
-    if {[string match *_gate/u_cell $name]} {
-        return [$cell findITerm CLK]
-    }
     return [$cell findITerm A]
 }
 
+# A gated branch takes its stages behind the gate, so that they stop with it.
 proc add_delay {name stages} {
+    if {[string match *_gate/u_cell $name]} {
+        set gate_output [[[ord::get_db_block] findInst $name] findITerm GCLK]
+        lassign [$gate_output getAvgXY] found x y
+        set branch [$gate_output getNet]
+        set input  [new_clock_net clock_delay_[incr ::delay_count]]
+        $gate_output disconnect
+        $gate_output connect $input
+        for {set index 1} {$index <= $stages} {incr index} {
+            set serial [incr ::delay_count]
+            set master [expr {$index == $stages ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+            set output [expr {$index == $stages ? $branch : [new_clock_net clock_delay_$serial]}]
+            new_buffer $master clock_delay_buffer_$serial $x $y $input $output
+            set input $output
+        }
+        return
+    }
     set iterm [delay_pin $name]
     lassign [$iterm getAvgXY] found x y
     set input [$iterm getNet]

@@ -219,6 +219,59 @@ proc fanout_stage {net x y {level 0}} {
     fanout_stage $net $x $y [expr {$level + 1}]
 }
 
+# Below each tap the registers are grouped by halving the longer side of
+# their spread until at most 8 remain, and each group gets a buf_4 leaf at its
+# middle. Left to itself, the tree builder grew an H-tree of buf_16 stages down
+# to 4 registers a leaf, about 0.6 buffers a register, most of the core
+# branch's idle clock power. It now builds only the levels above the leaves.
+proc halve {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 0 : 1}] $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+proc leaf_buffers {net name} {
+    set block  [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    set items  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $x $y $iterm]
+        }
+    }
+    set count 0
+    foreach group [halve $items 8] {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set leaf [odb::dbInst_create $block $buffer clock_leaf_${name}_$count]
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_leaf_$count]
+        $output setSigType CLOCK
+        foreach item $group {
+            [lindex $item 2] disconnect
+            [lindex $item 2] connect $output
+        }
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $output
+        incr count
+    }
+    return $count
+}
+
+set leaf_count 0
 foreach {branch root} {
     clk_core_tree clock_core_root
     clk_search    u_clock_reset/u_search_gate/u_cell
@@ -267,13 +320,15 @@ foreach {branch root} {
             $iterm disconnect
             $iterm connect $output
         }
+        incr leaf_count [leaf_buffers $output ${branch}_$key]
         lappend ::clock_taps $name
         lappend tree_nets [$output getName]
     }
     fanout_stage $net $root_x $root_y
 }
+incr leaf_count [leaf_buffers [$block findNet clk_host] clk_host]
 detailed_placement
-puts "clock: [llength $::clock_taps] taps"
+puts "clock: [llength $::clock_taps] taps, $leaf_count leaves"
 
 # The converter clock leaves the divider's register through an AND gate that
 # holds it low in test mode. No repair reaches the register's output, since

@@ -100,12 +100,12 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# clock_prepare.tcl adds the list of branch and tap nets that get a tree.
-# The trees under the taps span 400 um at most, so buf_8 drives them, and
-# no dummy loads are added: the ungated core branch's clock power counts
-# against the specification's idle limit.
+# clock_prepare.tcl adds the list of branch and tap nets that get a tree,
+# whose sinks are its own buf_4 leaves. The trees under the taps span 400 um
+# at most, so buf_8 drives them, and no dummy loads are added: the ungated
+# core branch's clock power counts against the specification's idle limit.
 export CTS_ARGS          = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
-                           -repair_clock_nets -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -dont_use_dummy_load
+                           -repair_clock_nets -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(BLOCK_DIR)/clock_prepare.tcl
 export POST_CTS_TCL      = $(BLOCK_DIR)/clock.tcl
@@ -117,6 +117,7 @@ export POST_CTS_TCL      = $(BLOCK_DIR)/clock.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
 
 # Plain fill only: the kit's decap cells break Metal1 spacing once routed.
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

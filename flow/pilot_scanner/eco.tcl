@@ -29,16 +29,28 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 
-constrain_after_tree
+# One session a mode: the flow's own constraints repair everything, and each
+# test mode's constraints then repair that mode's hold alone.
+set mode $::env(ECO_MODE)
+if {$mode eq "flow"} {
+    constrain_after_tree
+} else {
+    set ::clock_tree_built 1
+    set ::sdc_mode $mode
+    read_sdc $::env(PROJECT_ROOT)/constraints/pilot_scanner_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BLOCK_DIR)/wire_rc.tcl
 
 # Both corners share this session, where the converter clock takes the slow
 # corner's latency up to its divider at the fast corner too. The core reset's
 # removal at the converter boundary registers then reads about 1.4 ns short at
 # the fast corner, while sign-off, one corner at a time, finds it met. Hold
-# repair leaves those pins alone.
-set_false_path -hold -from [get_clocks clk] -to [get_pins u_capture/boundary_*/RESET_B]
+# repair leaves those pins alone. The test modes have no converter clock.
+if {$mode eq "flow"} {
+    set_false_path -hold -from [get_clocks clk] -to [get_pins u_capture/boundary_*/RESET_B]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -76,9 +88,9 @@ proc report_electrical {stage} {
 estimate_parasitics -global_routing
 read_corner_parasitics $spef
 
-report_slack_summary eco_before slow
-report_slack_summary eco_before fast
-report_electrical eco_before
+report_slack_summary eco_before_$mode slow
+report_slack_summary eco_before_$mode fast
+report_electrical eco_before_$mode
 
 # ----------------------------------------------------------------------------
 # Starting point
@@ -129,17 +141,41 @@ remove_fillers
 # around the memories and the partition carry three times that wire or more.
 # The 30% margins and a second pass, which sees the first pass's nets through
 # their own global routes, cover the difference.
-unset_case_analysis [get_ports test_mode]
+#
+# The repaired nets' new routes took up to 60 ps of hold from the estimate
+# after extraction (run P10), so 120 ps of margin is asked for in every mode.
+# The test modes repair slew and load under their own case analysis too,
+# which also leaves the parasitics in the state that the hold repair needs.
+set hold_margin 0.12
+if {$mode eq "flow"} {
+    unset_case_analysis [get_ports test_mode]
+}
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_design -slew_margin 30 -cap_margin 30 -verbose
-set_case_analysis 0 [get_ports test_mode]
-report_electrical eco_design
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+report_electrical eco_design_$mode
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-report_slack_summary eco_repair slow
-report_slack_summary eco_repair fast
-report_electrical eco_repair
+if {$mode eq "flow"} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_slack_summary eco_repair_$mode slow
+report_slack_summary eco_repair_$mode fast
+report_electrical eco_repair_$mode
+
+set changed 0
+foreach cell [$block getInsts] {
+    if {[$cell getPlacementStatus] eq "PLACED" && (![dict exists $placed_before [$cell getName]]
+        || [dict get $placed_before [$cell getName]] ne [list [[$cell getMaster] getName] {*}[$cell getLocation]])} {
+        incr changed
+    }
+}
+if {$changed == 0} {
+    puts "eco: $mode needs no change"
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -223,6 +259,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_corner_parasitics $spef
-report_slack_summary eco_after slow
-report_slack_summary eco_after fast
-report_electrical eco_after
+report_slack_summary eco_after_$mode slow
+report_slack_summary eco_after_$mode fast
+report_electrical eco_after_$mode

@@ -86,10 +86,11 @@ place_at $partition [expr {$core_width - [[[[ord::get_db_block] findInst $partit
 # Memory halos
 # ----------------------------------------------------------------------------
 
-# A cell row that abuts a memory leaves less than the 1.8 um of PWell that
-# the kit wants between the memory's NWell and the cell's (NW.b1), so no cell
-# stands within 2 um of a memory.
-set halo 2.0
+# The memories' NWell reaches 0.225 um beyond their outline and a cell's NWell
+# 0.39 um beyond its row, so NW.b1's 1.8 um of PWell between the two needs
+# 2.415 um between a memory and the nearest row. A halo of 4 um keeps that
+# wherever the rows fall.
+set halo 4.0
 foreach cell [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$cell getMaster] getName]]} {
         continue
