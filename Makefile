@@ -201,6 +201,8 @@ handoff: abstract-matched_filter abstract-pilot_scanner seal
 	cp $(call results,matched_filter)/6_final.gds $(HANDOFF)/matched_filter/matched_filter.gds
 	cp $(SEALED_GDS) $(HANDOFF)/pilot_scanner/pilot_scanner.gds
 	cp $(CONVERTER_VIEWS) $(HANDOFF)/pilot_scanner/
+	$(OPENROAD) -python -exit scripts/pad_list.py --database $(call results,pilot_scanner)/6_final.odb \
+	  --out $(HANDOFF)/pilot_scanner/pad_list.rst
 	ls -l $(HANDOFF)/*
 
 # Timing and power summary for the instrument team, from the sign-off run of
@@ -211,7 +213,7 @@ SUMMARY := $(BUILD)/signoff_run/instrument_summary.rst
 summary:
 	$(PYTHON) scripts/instrument_summary.py --run $(SIGNOFF_DIR)/pilot_scanner_full --own $(BUILD)/own_checks \
 	  --own-log $(SIGNOFF_RUN)/own-checks.log --run-name "$(RUN_NAME)" --out $(SUMMARY)
-	mkdir -p $(HANDOFF) && cp $(SUMMARY) $(HANDOFF)/
+	mkdir -p $(HANDOFF)/pilot_scanner && cp $(SUMMARY) $(HANDOFF)/pilot_scanner/
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -44,10 +44,11 @@ after_tree = $(firstword $(wildcard $(call results,$(1))/6_final.odb $(call resu
 spef_of    = $(if $(filter %6_final.odb,$(call after_tree,$(1))),$(wildcard $(call results,$(1))/6_final.spef))
 
 .PHONY: check-own check-reset-xcheck check-utilization check-current-density check-idle-power \
-        check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing
+        check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
+        check-converter-dropin
 
 check-own: check-reset-xcheck check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
-           check-current-density check-idle-power check-scan-shift check-flat-timing
+           check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -145,6 +146,17 @@ check-idle-power: $(if $(POWER_VCD),,power-sim)
 	  --log $(POWER_LOG) --scope $(POWER_SCOPE) --out build/own_checks/idle_power
 
 # ----------------------------------------------------------------------------
+# Converter drop-in
+# ----------------------------------------------------------------------------
+
+# A stand-in of the converter drawn from its abstract replaces the empty
+# abstract in the sealed GDS, and the kit's deck runs on the window around
+# it; the pads' routes to its pins are traced in the database.
+check-converter-dropin:
+	$(OPENROAD) -python -exit scripts/converter_dropin.py --database $(call results,pilot_scanner)/6_final.odb \
+	  --gds $(call results,pilot_scanner)/6_final_sealed.gds --lef views/dual_adc.lef --out $(CHECK_OUT)/converter_dropin
+
+# ----------------------------------------------------------------------------
 # Bad cases: each check must fail on its own
 # ----------------------------------------------------------------------------
 
@@ -164,6 +176,12 @@ check-own-bad-cases:
 	  tests/cases/current_density_bad/grid.def tests/cases/current_density_bad/VDD.current.csv,current_density_bad)
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_current_density.py \
 	  tests/cases/current_density_bad/grid.def tests/cases/current_density_bad/unmatched/VDD.current.csv,current_density_unmatched)
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/converter_dropin.py \
+	  --database tests/cases/converter_dropin_bad/corner.def --gds tests/cases/converter_dropin_bad/corner.def \
+	  --lef tests/cases/converter_dropin_bad/dual_adc_moved.lef --lefs $(PLATFORM_LEFS) $(PLATFORM)/lef/sg13g2_io.lef \
+	  --out $(CHECK_OUT)/converter_dropin_bad,converter_dropin_bad)
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/pad_list.py --database tests/cases/pad_list_bad/ring.def \
+	  --out $(CHECK_OUT)/pad_list_bad.rst,pad_list_bad)
 	@$(call expect_fail,$(PYTHON) scripts/instrument_summary.py --run tests/cases/instrument_summary_bad/run \
 	  --own tests/cases/instrument_summary_bad/own_checks --own-log tests/cases/instrument_summary_bad/own_checks_output.txt \
 	  --out $(CHECK_OUT)/instrument_summary_bad/summary.rst,instrument_summary_bad)

@@ -131,6 +131,181 @@ placed position. The mixed-signal team's cell of the same name replaces it,
 and the chip is then checked again for DRC and LVS with the converter in
 place.
 
+1.7 Pin shapes
+--------------
+
+Every pin of the abstract is listed below with its rectangle in the
+converter's own coordinates, in um from its southwest corner. The
+converter's layout draws each pin at exactly this rectangle on each layer
+named, as drawn metal with a pin shape over it and a label of the pin's name.
+The two ports of ``avdd``, and the two of ``avss``, are joined only inside the
+converter.
+
+.. table:: Pin rectangles of the abstract
+
+   =============  ======  =================  ======  ======  ======  ======
+   Pin            Use     Layers             x0      y0      x1      y1
+   =============  ======  =================  ======  ======  ======  ======
+   ``vin_i_p``    analog  Metal3 and Metal4  7.50    0.00    12.50   1.00
+   ``vin_i_n``    analog  Metal3 and Metal4  87.50   0.00    92.50   1.00
+   ``vin_q_p``    analog  Metal3 and Metal4  167.50  0.00    172.50  1.00
+   ``vin_q_n``    analog  Metal3 and Metal4  247.50  0.00    252.50  1.00
+   ``avdd``       power   Metal3 and Metal4  320.00  0.00    340.00  1.00
+   ``avdd``       power   Metal3 and Metal4  0.00    240.00  1.00    260.00
+   ``vref_p``     analog  Metal3 and Metal4  0.00    7.50    1.00    12.50
+   ``vref_n``     analog  Metal3 and Metal4  0.00    87.50   1.00    92.50
+   ``avss``       ground  Metal3 and Metal4  0.00    160.00  1.00    180.00
+   ``avss``       ground  Metal3 and Metal4  0.00    270.00  1.00    290.00
+   ``i_data[0]``  signal  Metal5             399.00  65.79   400.00  66.09
+   ``i_data[1]``  signal  Metal5             399.00  74.19   400.00  74.49
+   ``i_data[2]``  signal  Metal5             399.00  82.59   400.00  82.89
+   ``i_data[3]``  signal  Metal5             399.00  90.99   400.00  91.29
+   ``i_data[4]``  signal  Metal5             399.00  99.39   400.00  99.69
+   ``i_data[5]``  signal  Metal5             399.00  107.79  400.00  108.09
+   ``i_data[6]``  signal  Metal5             399.00  116.19  400.00  116.49
+   ``i_data[7]``  signal  Metal5             399.00  124.59  400.00  124.89
+   ``i_data[8]``  signal  Metal5             399.00  132.99  400.00  133.29
+   ``i_data[9]``  signal  Metal5             399.00  141.39  400.00  141.69
+   ``clk``        clock   Metal5             399.00  149.79  400.00  150.09
+   ``q_data[0]``  signal  Metal5             399.00  158.19  400.00  158.49
+   ``q_data[1]``  signal  Metal5             399.00  166.59  400.00  166.89
+   ``q_data[2]``  signal  Metal5             399.00  174.99  400.00  175.29
+   ``q_data[3]``  signal  Metal5             399.00  183.39  400.00  183.69
+   ``q_data[4]``  signal  Metal5             399.00  191.79  400.00  192.09
+   ``q_data[5]``  signal  Metal5             399.00  200.19  400.00  200.49
+   ``q_data[6]``  signal  Metal5             399.00  208.59  400.00  208.89
+   ``q_data[7]``  signal  Metal5             399.00  216.99  400.00  217.29
+   ``q_data[8]``  signal  Metal5             399.00  225.39  400.00  225.69
+   ``q_data[9]``  signal  Metal5             399.00  233.79  400.00  234.09
+   =============  ======  =================  ======  ======  ======  ======
+
+1.8 Layers at the edge
+----------------------
+
+The chip draws nothing inside the outline except the ends of its wires on the
+pins (section 1.9). Outside the outline it keeps the distances below, each
+the gap from the outline to the nearest chip shape on that layer in the chip
+GDS of run P9. The last column gives what the converter's layout may draw at
+its own edge.
+
+.. table:: Chip shapes beside the outline
+
+   ================  ======================================  ===========================================
+   Layer             Nearest chip shape (um)                 Converter layout at its edge
+   ================  ======================================  ===========================================
+   Metal1            fill 0.425, supply rails 2.18           up to the outline
+   Metal2            fill 0.42, signal wires 1.955           up to the outline
+   Metal3, Metal4    wires on the pins 0, fill 0.425         up to the outline, with nothing but the
+                                                             pins in the 1 um strip along the south and
+                                                             west edges
+   Metal5            wires on the pins 0, fill 0.425         up to the outline, with nothing but the
+                                                             pins in the 1 um strip along the east edge
+   TopMetal1         fill 0.96, ring 4.0                     3 um inside the outline
+   TopMetal2         ring 4.0, fill 6.3                      up to the outline
+   Via2 to TopVia2   1.825 (Via3) and more                   up to the outline
+   Activ, GatPoly    fill 1.40 (Activ), 1.20 (GatPoly)       up to the outline
+   NWell             29.84                                   up to the outline
+   ================  ======================================  ===========================================
+
+Metal fill stops 0.42 um from the outline, which is the kit's spacing from
+fill to drawn metal (MFil.c). Its squares are at most 2 um wide, so the
+0.6 um spacing that the kit asks beside wide metal over runs of more than
+10 um (Mn.f) never applies to them, and converter metal may reach the outline
+on Metal1 to Metal5. The chip's TopMetal1 fill stands 0.96 um above the north
+edge, where the kit asks 3 um between fill and drawn TopMetal1 (TM1Fil.c), so
+converter TopMetal1 must stay 3 um inside the outline. The front-end fill
+keeps more than the kit's fill spacings of 1.0 to 1.1 um (AFil.c, AFil.d,
+GFil.d, GFil.e) from the outline. Front-end layers are not covered by the
+drop-in check of section 1.10, since its stand-in holds metal alone.
+
+Around the outline the keep-out of the specification, 30 um, holds no cell
+and no Metal1 to Metal4 signal. Within it the chip places fill, the Metal5
+wires to the digital pins, Metal1 supply rails, and north of the converter
+the TopMetal1 and TopMetal2 straps of the core grid. The density windows over
+the corner count the converter's own metal, so the kit's density rules are
+judged again with the layout in place.
+
+1.9 Chip wires at the pins
+--------------------------
+
+Each analog and supply pin is joined to its pads by one route of the chip and
+by nothing else, and each digital pin by one signal wire. The wires that
+reach the pins in run P9 are listed below, with positions in the converter's
+coordinates.
+
+.. table:: Chip wires at the pins
+
+   ==================================  =================================  ================================================
+   Pins                                Chip wire                          Where it meets the pin
+   ==================================  =================================  ================================================
+   ``vin_i_p``, ``vin_i_n``,           Metal3, 0.2 um wide                ends on the south edge at x = 12.00, 92.16,
+   ``vin_q_p``, ``vin_q_n``                                               172.32 and 252.00
+   ``vref_p``, ``vref_n``              Metal4, 0.2 um wide                ends on the west edge at y = 12.18 and 92.40
+   ``avdd``, ``avss``, four ports      Metal3 strap as wide as the port   covers the port to its inner edge, 1 um inside
+                                                                          the outline
+   ``i_data``, ``clk``, ``q_data``     Metal5, 0.2 um wide                ends 0.5 um inside the east edge on the pin's
+                                                                          centre line
+   ==================================  =================================  ================================================
+
+The supply nets ``pad_adc_avdd`` and ``pad_adc_avss`` reach the converter at
+its four supply ports alone. Its layout must join ``avdd`` and ``avss`` to no
+other supply, because the chip's VDD, VSS, IOVDD and IOVSS never come near it,
+and LVS of the merged chip would report such a join as a short.
+
+1.10 Drop-in check
+------------------
+
+The rules of sections 1.7 to 1.9 are checked on the routed chip by
+``scripts/converter_dropin.py``, which reads the routed database, its GDS with
+seal ring and fill, and the abstract, and writes into a folder of its own.
+
+::
+
+   openroad -python -exit scripts/converter_dropin.py --database DATABASE \
+     --gds GDS --lef views/dual_adc.lef --out FOLDER [--window 0 --mode deep]
+
+The script first checks each analog and supply pin in the database. Its net
+must hold the pin and its pads alone, and its wires and special wires must
+join every pad to a port of the pin with no shape of another net or pin
+touching them. It then draws a stand-in of the converter from the abstract:
+the outline, every pin on its layers as drawn metal with a pin shape and a
+label, and drawn metal over the whole of every obstruction, kept 0.6 um from
+the pins of its layer. The stand-in replaces the empty ``dual_adc`` cell at
+the placement that the database gives, and no chip shape may lie inside the
+outline or on its edge except a wire that ends on a pin of its layer. Last,
+the kit's KLayout deck runs on the merged layout with its back-end, pin,
+forbidden-layer and geometry tables and the recommended rules, in four
+parallel runs. The check fails on any deck marker within 30 um of the
+outline on any side, which takes in the keep-out and the pad straps. By default the deck sees the converter and 100 um around
+it, in flat mode as the sign-off command runs it, and the markers where that
+window cuts shapes are reported apart. On the whole chip the deck keeps the
+cell hierarchy (``--mode deep``), because in flat mode the Metal1 spacing rules
+alone ran for more than 50 minutes.
+
+The results on run P9 are listed below.
+
+.. table:: Drop-in check on run P9
+
+   =============================  =========  ==================================================================
+   Step                           Result     Figures
+   =============================  =========  ==================================================================
+   pads and routes in the         pass       8 pins, 10 pads, each route of 6 or 7 shapes joins its pads to
+   database                                  its ports, no other net or pin touches them
+   chip shapes at the outline     pass       only the 8 Metal3 and 2 Metal4 pad wires and the 21 Metal5
+                                             data wires meet the outline, each on its pin
+   deck, window of 100 um, flat   fail       36 markers of TM1Fil.c along the north edge, where TopMetal1
+                                             fill stands 0.96 um from the outline, in 49 s
+   deck, whole chip, deep         fail       the same 36 markers, and 900 away from the converter: 884 of
+                                             Pad.fR where the kit's bond pads meet its I/O cells, and 16 of
+                                             metal1_pin_Offgrid inside the kit's memory cell
+                                             ``RM_IHPSG13_1P_BLDRV``, in 20 minutes
+   =============================  =========  ==================================================================
+
+A stand-in whose TopMetal1 stays 3 um inside the outline, as section 1.8
+asks, passes the check in the same window on run P9 with no marker at the
+converter. The TM1Fil.c markers go away on the chip's side only when its
+TopMetal1 fill keeps 3 um from the outline.
+
 2. Hand-off views
 =================
 
@@ -157,7 +332,15 @@ partition's folder holds the same set under its own name.
    ``_capture.sdc``                               capture modes
    ``dual_adc.lef``, ``dual_adc_slow.lib``,       converter abstract and timing views
    ``_typ.lib``, ``_fast.lib``
+   ``pad_list.rst``                               pad list from the routed database, checked
+                                                  against the package rules (section 3.1)
+   ``instrument_summary.rst``                     timing and power summary of the sign-off run
+                                                  for the instrument team (section 5)
    =============================================  ===============================================
+
+The GDS, LEF, netlist and SPEF serve chip integration and the mixed-signal
+team's drop-in, the Liberty and SDC files timing at the board and in any
+higher level, and the pad list and summary the board design.
 
 The partition's SPEF files annotate the instance ``u_matched_filter``.
 
@@ -200,6 +383,38 @@ ring (4 each).
 
 On the board ``test_mode`` and ``scan_en`` must be held low in functional use.
 ``scan_out`` then reads 0.
+
+3.1 Pad list from the routed database
+-------------------------------------
+
+The pad list that goes to the instrument team is written from the routed
+database by ``scripts/pad_list.py``.
+
+::
+
+   openroad -python -exit scripts/pad_list.py --database DATABASE --out FILE.rst
+
+For every pad it gives the side, the pad's centre along that side, the
+instance, the cell, the net, the direction and the function. A signal pad's
+net is its chip port and a supply pad's net is the supply that it feeds. The
+first line of the file names the script and the database, and the file ends
+with the package rules below and the result of each. The script prints
+``PAD LIST PASS`` or ``PAD LIST FAIL`` and fails on any broken rule.
+
+- 64 pads, 16 on each side.
+- The host receive pads and the strobe on the north side.
+- The host transmit, clock and reset pads on the east side.
+- The converter's analog and supply pads on the south and west sides, five
+  on each, abutted from the southwest corner cell, each a
+  ``sg13g2_IOPadAnalog``.
+- The 10 test pads on the south and west sides.
+- 6 core VDD, 6 core VSS, 4 IOVDD and 4 IOVSS pads, with a core VDD, a core
+  VSS and an I/O supply pad on every side.
+- Every signal port on exactly one pad, whose cell serves the port's
+  direction.
+
+On run P9 every rule is met, and the list agrees with the table of this
+section.
 
 4. Resets after test mode and power-up
 ======================================

@@ -33,6 +33,7 @@ decided something follow the table.
    P9     pilot_scanner   89f447c  make signoff    +0.187  0.000  -0.050  0         2      die 2683.68 square, 52.06%, 532,846 um2 cells
    P9     matched_filter  89f447c  make signoff    +1.433  0.000  +0.114  0         0      as P5, signed off again after the RTL change
    E1     pilot_scanner   (tree)   ECO on P8, timing +0.469  0.000  +0.022  0         0      copy of P8 through eco.tcl; router 0
+   P10    pilot_scanner   (tree)   routed, ECO     +0.099  0.000  +0.022  0         0      buf_4 leaves, 4 um halos; flow-mode ECO only
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -61,3 +62,9 @@ tree before it was committed) on a copy of P8's work folder, then the
 finishing stages and ``signoff run --only timing``; its DRC column is the
 detailed router's. The ECO is part of the flow from the commit that adds it,
 and has not yet run inside ``make signoff``.
+
+P10 was built at 8 threads from the working tree on the way to commit
+5878bde, through the flow's ECO in its functional mode and the finishing
+stages; its WNS and hold are the ECO's own figures with extracted
+parasitics, and its DRC column is the detailed router's (record in
+runs/chip_closure.rst).

@@ -36,6 +36,8 @@ start = time.monotonic()
 # the general metal fill blocker
 NOFILL_LAYERS = [(1, 23), (5, 23), (8, 23), (10, 23), (30, 23), (50, 23), (67, 23),
                  (126, 23), (134, 23), (160, 0)]
+TOP_METAL_NOFILL       = {126, 134}
+TOP_METAL_FILL_SPACING = 3.0
 
 # Activ and GatPoly fill, in um. The GatPoly bar crosses the Activ square
 # with 0.2 um end caps (GFil.j asks 0.18), so that both reach their global
@@ -132,10 +134,15 @@ with tempfile.TemporaryDirectory(dir=pathlib.Path(arguments.output).parent) as s
                 outlines.append(extent.transformed(instance.trans))
         if not outlines:
             sys.exit(f"no instance of {arguments.converter} in the top cell")
+        # The kit's top-metal filler keeps TM1Fil.c and TM2Fil.c (3 um) from
+        # drawn top metal but not from a no-fill area, and the converter's
+        # own top metal may reach its outline, so those no-fill areas stand
+        # 3 um beyond it.
         for layer, datatype in NOFILL_LAYERS:
             index = layout.layer(layer, datatype)
+            grow = round(TOP_METAL_FILL_SPACING / layout.dbu) if layer in TOP_METAL_NOFILL else 0
             for outline in outlines:
-                top.shapes(index).insert(outline)
+                top.shapes(index).insert(outline.enlarged(grow, grow))
         print(f"fill blocked over {len(outlines)} {arguments.converter} outline(s): "
               + ", ".join(str(outline.to_dtype(layout.dbu)) for outline in outlines))
 
