@@ -117,13 +117,18 @@ route-$(1): cts-$(1)
 
 # A block with eco.tcl repairs its routed database once for each new route,
 # before the finishing stages: with the flow's constraints first, then the
-# hold of each test mode.
+# hold of each test mode. A test-mode session that stops writes nothing, so
+# the build goes on from the database before it; the stopped modes are listed
+# in eco_failed and make signoff reports them.
 eco-$(1): route-$(1)
 	$(if $(wildcard flow/$(1)/eco.tcl),@if [ ! $(BUILD)/$(1)/stamps/eco -nt $(call results,$(1))/5_3_fillcell.odb ]; then \
 	  $(call orfs,$(1)) do-5_route || exit 1; \
-	  for mode in flow shift capture; do \
+	  rm -f $(BUILD)/$(1)/stamps/eco_failed; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_flow ECO_MODE=flow || exit 1; \
+	  for mode in shift capture; do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
-	      ECO_MODE=$$$$mode || exit 1; \
+	      ECO_MODE=$$$$mode || { echo "eco: the $$$$mode session stopped and its hold is repaired only at the tree"; \
+	                             echo $$$$mode >> $(BUILD)/$(1)/stamps/eco_failed; }; \
 	  done; \
 	  touch $(BUILD)/$(1)/stamps/eco; \
 	fi)
@@ -267,6 +272,7 @@ signoff:
 	@$(call signoff_step,build-matched_filter,$(MAKE) --no-print-directory abstract-matched_filter)
 	@{ $(call signoff_step,signoff-matched_filter,signoff run signoff/matched_filter.toml -j 4 --out $(SIGNOFF_DIR)/matched_filter_full); } & \
 	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
+	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
 	@$(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases)
