@@ -29,6 +29,12 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 
+# Fillers go before any estimate. An earlier ECO session joined its fillers
+# to the supplies, and removing them afterwards left the supply nets'
+# parasitics invalid, so that the next repair stopped with EST-0104 (run
+# P11, shift mode).
+remove_fillers
+
 # One session a mode: the flow's own constraints repair everything, and each
 # test mode's constraints then repair that mode's hold alone.
 set mode $::env(ECO_MODE)
@@ -84,8 +90,15 @@ proc report_electrical {stage} {
 }
 
 # Nets that the repairs change are estimated from their incremental global
-# routes, and every other net keeps its extracted parasitics.
-estimate_parasitics -global_routing
+# routes, and every other net keeps its extracted parasitics. An earlier ECO
+# session writes some rerouted nets without global routes, on which the
+# test-mode repair stopped (RSZ-0074, run P11), so the test-mode sessions
+# estimate from placement.
+if {$mode eq "flow"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 read_corner_parasitics $spef
 
 report_slack_summary eco_before_$mode slow
@@ -126,8 +139,6 @@ foreach cell [$block getInsts] {
         dict set placed_before [$cell getName] [list [[$cell getMaster] getName] {*}[$cell getLocation]]
     }
 }
-
-remove_fillers
 
 # ----------------------------------------------------------------------------
 # Repair
