@@ -112,3 +112,139 @@ rejects and which a parasitics reader takes for an instance pin. The nets
 are now named after the tap (``clk_capture_1_0_leaf_0``). P10's timing and
 netlist checks are therefore not recorded, and its idle power was not
 measured.
+
+2. Run P11
+==========
+
+P11 is ``make signoff`` at 8 threads in a clean clone with an empty build
+folder. It was started at commit bbe458b and went through synthesis, the
+tree and routing there. Its shift-mode ECO session then stopped, the build
+step failed, and the commit that follows it (47e2691) changed only the
+Makefile's ECO loop, so ``make signoff`` was run again in the same folder
+at that commit. Every stage up to detailed routing was kept, since the
+content of its inputs had not changed, and the run went on from the ECO.
+
+2.1 Clock tree and routing
+--------------------------
+
+The tree's latest group came to 2.993 ns at the slow corner after
+balancing, as in P10. The table gives the pins over their slew and
+capacitance limits through the flow, slow corner, counted by the flow, and
+the slacks that the flow read at each step.
+
+.. table:: Slew, capacitance and slack through the flow, P11
+
+   ======================================  =====  ===========  ==============  ==============
+   Step                                    Slew   Capacitance  Setup (slow)    Hold (fast)
+   ======================================  =====  ===========  ==============  ==============
+   clock tree                              n/a    n/a          +0.066 ns       -1.361 ns
+   global routing, flow's repair           32     11           n/a             n/a
+   global routing, second pass             18     10           +0.146 ns       +0.064 ns
+   detailed routing, extracted             16     11           +0.358 ns       -0.043 ns
+   ECO, after repair                       14     10           +0.475 ns       +0.121 ns
+   ECO, new routes extracted               14     10           +0.514 ns       +0.008 ns
+   ======================================  =====  ===========  ==============  ==============
+
+With Metal5 at its fitted capacitance (``wire_rc.tcl``), detailed routing
+left 16 slew and 11 capacitance pins, against 109 and 46 in P10, and the
+residue is the output pads' board load, which signoff judges against the
+pads' table limits. The hold figure after the tree is the two-corner
+session's reading, in which the converter clock takes the slow corner's
+latency up to its divider at the fast corner too. The repair at global
+routing took 4,306 s, most of the chip's build time.
+
+2.2 Test-mode ECO
+-----------------
+
+The shift session stopped at its first repair:
+
+.. code-block:: text
+
+   SLACK eco_before_shift fast   setup   15.397 ns  tns      0.000 ns  hold   -0.086 ns
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 153 EST-0104
+
+Its estimate from global routes had found no route for six nets that the
+functional session had rerouted (``[WARNING EST-0026] Missing route to pin
+u_psum_bank0/u_macro_242/L_LO in net net241``), and a repair does not start
+while nets are left unestimated. The functional session's database was
+complete, so the Makefile now goes on from it, lists the stopped modes and
+fails the ``eco-test-modes`` step of ``make signoff``.
+
+The functional session asked for 0.12 ns of hold margin and read +0.121 ns
+before its new routes, and 654 rerouted nets took 113 ps of it, so the
+functional mode's hold at the fast corner stands 8 ps above its limit.
+
+2.3 Run E2
+----------
+
+The corrected ``eco.tcl`` removes the fillers before any estimate, since
+removing fillers that an earlier session had joined to the supplies left the
+supply nets' parasitics invalid (EST-0104). With that alone, the shift
+session stopped on a net without global routes:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_accumulator/stage_corr_i\[36\]$_DFF_P_/Q' ... found route to 1 pins, expected 3
+
+The test-mode sessions now estimate from placement, and every routed net
+keeps its extracted parasitics. Run by hand on a copy of P11's database
+after its functional ECO, the shift session repaired the strobe's hold and
+routed 6 nets:
+
+.. table:: Shift-mode ECO on P11's database, fast corner
+
+   ===========================  ==========  ==========
+   Step                         Setup       Hold
+   ===========================  ==========  ==========
+   before (signoff reads same)  +15.397 ns  -0.086 ns
+   after repair                 +15.397 ns  +0.121 ns
+   after new routes, extracted  +15.397 ns  +0.120 ns
+   ===========================  ==========  ==========
+
+The detailed router ended with 0 violations. The capture session, which
+shares the strobe's path, was not run by hand, and E2 was not signed off.
+
+
+2.4 Sign-off and own checks of P11
+----------------------------------
+
+The partition passed (SIGNOFF PASS, 28 checks). The chip ended with 29
+checks passed, slack failed and record open:
+
+.. code-block:: text
+
+   FAIL  slack   hold/shift/fast_1p32V_m40C: -0.086108 ns, gps_strobe to
+                 u_clock_reset/u_strobe_sync/g_bit[0].g_stage[0].u_flop/D; 1 of 7679 endpoints
+                 hold/capture/fast_1p32V_m40C: the same
+   PASS  electrical   28 of 28 items passed
+   PASS  drc          3 of 3 items passed, 4670 s
+   SIGNOFF FAIL pilot_scanner (not signed off): 29 passed; failed: slack; open: record
+
+The own checks were run with ``make -k -j3 check-own`` beside the chip's
+DRC, on the sign-off run's parasitics, and the ``make signoff`` run was
+stopped at its own serial copy of that step. Bad cases passed in the same
+run's first invocation at bbe458b, whose check scripts are unchanged.
+
+.. table:: Own checks, P11
+
+   =====================  ======  ===================================================================
+   Check                  Result  Figure
+   =====================  ======  ===================================================================
+   reset X                pass    every control output known after each reset
+   utilization            pass    52.07%
+   insertion, partition   pass    1.020 ns within its 1.1 ns share
+   insertion, chip        pass    3.224 ns within 3.5 ns
+   current density        pass    515,993 segments, worst 74.3% of its limit on Metal1
+   idle power             pass    13.89% of search: 9.67 mW idle, 69.62 mW search; capture 17.55%
+   scan shift             pass    4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops
+   flat timing            fail    -0.086 ns at gps_strobe in shift and capture, as signoff
+   converter drop-in      pass    no marker at the converter, every pad joined by its own route
+   =====================  ======  ===================================================================
+
+Idle power fell from 12.93 to 9.67 mW against P9, the clock tree's share
+from 6.96 to 3.74 mW, with the ``buf_4`` leaves of section 1.1. ``make
+handoff`` wrote every view, and the pad list passed every package rule.
+The instrument summary stopped on this run's own-check log, in which it
+found no per-layer lines of the current-density check, and was not written.

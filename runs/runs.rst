@@ -34,6 +34,9 @@ decided something follow the table.
    P9     matched_filter  89f447c  make signoff    +1.433  0.000  +0.114  0         0      as P5, signed off again after the RTL change
    E1     pilot_scanner   (tree)   ECO on P8, timing +0.469  0.000  +0.022  0         0      copy of P8 through eco.tcl; router 0
    P10    pilot_scanner   (tree)   routed, ECO     +0.099  0.000  +0.022  0         0      buf_4 leaves, 4 um halos; flow-mode ECO only
+   P11    matched_filter  bbe458b  make signoff    +1.433  0.000  +0.114  0         0      rebuilt from an empty build folder, SIGNOFF PASS
+   P11    pilot_scanner   47e2691  make signoff    +0.514  0.000  -0.086  0         0      die 2683.68 square, 52.07%; test-mode ECO stopped
+   E2     pilot_scanner   (tree)   ECO, shift      +9.630  0.000  +0.120  0         0      copy of P11's ECO database, shift session of d8c0450
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -68,3 +71,14 @@ P10 was built at 8 threads from the working tree on the way to commit
 stages; its WNS and hold are the ECO's own figures with extracted
 parasitics, and its DRC column is the detailed router's (record in
 runs/chip_closure.rst).
+
+P11 is ``make signoff`` at 8 threads in a clean clone with an empty build
+folder, started at bbe458b. Its shift-mode ECO session stopped, and the run
+was made again at 47e2691, which changed only the Makefile's ECO loop, in
+the same folder, so that every stage up to detailed routing was kept. Its
+chip figures are signoff's, and its DRC column is signoff's KLayout deck
+(record in runs/chip_closure.rst, section 2). E2 ran the shift session of
+the corrected ``eco.tcl`` by hand on a copy of P11's database after its
+functional ECO; its figures are the session's own with extracted
+parasitics and its DRC column is the detailed router's.
+

@@ -12,45 +12,59 @@ the logic.
 
 ![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip after routing (run P9): pads on four sides, the converter in the
+The chip after routing (run P11): pads on four sides, the converter in the
 southwest corner, the partial-sum banks and energy stores up the west edge,
 the sample buffers on the south edge with capture and replay in the channel
 between them, and the filter partition against the east edge.
 
-The chip is **not signed off**. The matched filter partition is signed off
-(SIGNOFF PASS, run P9). The chip's full sign-off (run P9, `make signoff`)
-ends SIGNOFF FAIL with 23 checks passed: setup is met in every mode and
-corner (+0.187 ns), IR drop is 0.61%, LVS, equivalence, antennas, crossings,
-power grid and routing pass, and the density rules pass with the project's
-own fill. It misses hold by up to 0.050 ns at the fast corner on 15
-endpoints, slew and capacitance on long routed nets from the capture
-channel, one clock pin's slew (246 ps at typical), two NW.b1 markers beside
-two memories, and the record of its figures.
-Every miss stands in signoff/pending with its figure.
+## Status
+
+The chip is **not signed off**, and release 1.0 is not yet made. The latest
+complete run is P11, `make signoff` from a clean clone, started at commit
+bbe458b and finished at commit 47e2691 in the same build folder (the second
+commit changed only the Makefile's ECO loop, so every stage up to detailed
+routing was kept). The matched filter partition is signed off in P11
+(SIGNOFF PASS, 28 checks). The chip's sign-off in P11 fails on one
+endpoint: the hold of `gps_strobe` into its synchronizer in the shift and
+capture modes at the fast corner (-0.086 ns), which the test-mode sessions
+of the ECO were to repair. Both stopped on a fault in the ECO script, which
+is corrected in the commit after the run (runs/chip_closure.rst, sections
+2.2 and 2.3).
+Every other timing check, electrical limits, clock slew, IR drop, LVS,
+equivalence, antennas, routing and the power grid pass. DRC passes, the NW.b1 markers of earlier runs gone with the 4 um memory halos.
+The misses stand in signoff/pending with their figures.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
-something have a record in runs/.
+something have a record in runs/. Figures that rest on the converter's
+abstract or on the kit's typical-only timing of the analog pads are
+estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns uncertainty | WNS >= 0 | chip +0.187 ns in every mode; partition +1.433 ns; flat across both levels +0.187 ns, with flat insertion 2.54 to 3.24 ns (own check) | P9 |
-| Hold, fast and slow corners | >= 0 | chip -0.050 ns at the fast corner, 15 endpoints (open), the same flat; partition +0.114 ns | P9 |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (FIGURE pass_cycles) | P9 bench |
-| Cells | about 30,000 | 28,522 synthesized at the chip (signoff synth_cells), 35,065 placed with scan, tree and repair | P9 |
-| Core utilization | 52% | 52.06% placed (own check), 53.2% by signoff's count with taps and fill rules | P9 |
-| Main-clock insertion from the pad | 3.5 ns | 3.138 ns, slow corner with derates, the partition's latest 1.043 ns inside counted | P9, own check |
-| Partition share of the insertion | 1.0 ns | 1.020 ns (open) | P9, own check |
-| Chip IR drop | 2% | 0.61% (7.4 mV) | P9 |
-| Partition IR drop | 1% | 0.006% | P9 |
-| DC current density | technology LEF | every judged segment within its limit, worst Metal1 at 30.2%; 2,925 and 2,821 small segments of VDD and VSS matched to no shape (open) | P9, own check |
-| Idle power against search | 15% | 16.88% (open): 12.93 mW idle against 76.58 mW in sustained search, typical corner, sign-off parasitics, netlist simulation | P9, own check |
-| Scan shift, four chains | every bit after its chain's length | 4 chains of 1,593, 1,592, 1,616 and 1,591 flops, 3,732 random bits each, every bit after its chain's length; converter clock held at 0 | P9, own check |
-| DRC, LVS, antennas | 0 | DRC 2 (NW.b1, open), LVS clean, antennas 0; partition 0, clean, 0 | P9 |
-| Testbench | pass | 11 runs pass on RTL and netlists; coverage above 90% of lines and branches | P9 |
-| Mutants | 26 of 30, 14 of 20 | pass (chip and partition) | P9 |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.514 ns in the functional mode, +9.630 ns in shift and capture at 40 ns; partition +1.433 ns; flat across both levels +0.514 ns (own check) | P11 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip: functional mode met; shift and capture -0.086 ns at `gps_strobe` (1 endpoint, open); partition met | P11 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P11 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met in the functional mode at both corners, timed at the pins by signoff's slack check; the slack by port group is not yet summarized (open) | P11 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P11 |
+| Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P11 bench |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup met, hold open above); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P11, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.224 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P11, own check |
+| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.89%: 9.67 mW idle against 69.62 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.55% (not a target) | P11, own check |
+| Core utilization at RTL freeze | 52% | 52.07% placed | P11, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | signoff's routing check passes; no signal above Metal5 | P11 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.42% (5.04 mV); partition 0.006% | P11 |
+| DC electromigration | technology LEF | all 515,993 supply segments that ir solves within their limits, worst 74.3% of the limit on Metal1 | P11, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P11 bench |
+| Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P11 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P11 |
+| DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), LVS clean, antennas 0; partition 0, clean, 0 | P11 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P11, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P11 |
+| Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P11 |
+| Flat timing across both levels | every mode and corner | setup +0.514 ns; hold +0.008 ns in the functional mode at the fast corner, -0.086 ns at `gps_strobe` in shift and capture (open) | P11, own check |
 
 ## What is closed and what is open
 
@@ -58,22 +72,23 @@ Closed: the specification (doc/interface.rst, doc/specification.rst), the
 reference model, the full RTL, the self-checking testbench with its
 sustained workload, the converter's abstract and Liberty, constraints for
 the functional, shift and capture modes, both levels through scan, clock
-tree, routing, seal ring and fill, the partition's sign-off, and the chip's
-setup, IR drop, LVS, equivalence, grid, density and insertion delay.
+tree, routing, ECO, seal ring and fill, the partition's sign-off, and at
+the chip setup in every mode, functional hold, slew and capacitance, clock
+slew, IR drop, LVS, equivalence, antennas, grid and routing.
 
-Open, each in signoff/pending or listed below: the chip's hold misses at
-memory inputs and at the strobe pin in the test modes, slew and capacitance
-on routed nets from the capture channel to search control, the divider
-register's clock slew, two NW.b1 markers where a cell row stands 2.37 um
-from a memory (the halo must grow to one row), the first record of the
-chip's figures, the partition's insertion 0.020 ns over its 1.0 ns share,
-and 2,925 supply segments that the current-density script cannot match to a
-shape. A scripted ECO stage on the routed database
-(flow/pilot_scanner/eco.tcl) cleared every slew, capacitance, hold and
-clock-slew miss on a copy of run P8, with setup at +0.469 ns (run E1); it is
-now part of the flow but has not yet run inside `make signoff`, and the
-hand-off views of `make handoff` have not yet been written by a complete
-run (runs/chip_signoff.rst, section 6). Mutant survivors that no pin can reveal are listed in
+Open, each in signoff/pending: the hold of `gps_strobe` into its synchronizer in shift and
+capture (-0.086 ns at the fast corner, one endpoint), whose repair by the
+corrected ECO script (commit d8c0450) was shown by hand on a copy of P11's
+database (run E2, +0.120 ns) but has not yet run inside `make signoff`;
+the same endpoint in the flat timing check; the first record of the chip's
+figures in runs/signoff.csv, which is taken from the first run that passes;
+and the timing and power summary for the instrument team, whose script
+failed on P11's own-check log (it found no per-layer current-density
+lines). The functional mode's hold at the fast corner is met by only 8 ps.
+Release 1.0 waits for a `make signoff` run that passes at both levels.
+The hand-off views of `make handoff` were written from P11
+(build/handoff), and the converter drop-in check and the pad list pass on
+it. Mutant survivors that no pin can reveal are listed in
 [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## RTL freeze
