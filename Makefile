@@ -133,8 +133,17 @@ eco-$(1): route-$(1)
 	  touch $(BUILD)/$(1)/stamps/eco; \
 	fi)
 
+# The flow's GDS rule has a phony prerequisite, so every call of its finish
+# target streams the GDS again, and a GDS written after a sign-off run is no
+# longer the one that the run judged (levels compares them). Finishing runs
+# only when the GDS is missing or older than the routed or final database.
 gds-$(1): eco-$(1)
-	$(call orfs,$(1)) finish
+	@if [ -f $(call results,$(1))/6_final.gds ] && [ $(call results,$(1))/6_final.gds -nt $(call results,$(1))/5_route.odb ] && \
+	    [ $(call results,$(1))/6_final.gds -nt $(call results,$(1))/6_final.odb ]; then \
+	  echo "$(1): 6_final.gds is newer than its routed and final databases, finishing not run again"; \
+	else \
+	  $(call orfs,$(1)) finish; \
+	fi
 
 # One session per corner, so that each view keeps its own clock-to-output.
 # Each view's library takes its corner's name, since a session that loads two
@@ -274,7 +283,7 @@ signoff:
 	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
 	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
 	@$(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full)
-	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
+	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)

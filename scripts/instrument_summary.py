@@ -317,42 +317,59 @@ def read_flat_insertion(summary, own, run):
 
 
 def read_current_density(summary, lines, run):
+    """Reads the current-density check's table: one row a layer, the worst segment over every rail.
+
+    The own checks may run side by side (make -j), so the check's lines can be interleaved with other
+    checks' output: every line after the check's command is read, and only the check's own row formats
+    (rail lines, layer rows and verdicts) are taken, up to its verdict.
+    """
     starts = [index for index, line in enumerate(lines) if "scripts/check_current_density.py" in line]
     if not starts:
         summary.fail("the own checks' output holds no current-density check")
         return None
-    section = []
-    for line in lines[starts[-1]:]:
-        if section and re.match(r"(python3|openroad|make|DATABASE=)", line) and "check_current_density" not in line:
-            break
-        section.append(line)
-    command = " ".join(line.strip().rstrip("\\") for line in section[:3])
+    section = lines[starts[-1]:]
+    command = " ".join(line.strip().rstrip("\\") for line in section[:2])
     files = re.findall(r"(\S+\.current\.csv)", command)
     if not files or not all(same_file(Path(name).parent, run / "ir") for name in files):
         summary.fail("the current-density check did not read the run's ir/*.current.csv")
-    layers, verdicts = {}, []
-    net = None
-    for line in section:
-        match = re.match(r"(\S+): (\d+) segments judged", line)
-        if match:
-            net = match.group(1)
+    rails = {Path(name).name[:-len(".current.csv")] for name in files}
+    row_format = re.compile(r"(\S+)\s+(\S+)\s+\(([^)]*)\)\s+\(([^)]*)\)\s+([0-9.]+) mA\s+([0-9.]+ (?:um|cuts?))\s+"
+                            r"([0-9.]+) (mA/um|mA/cut)\s+([0-9.eE+-]+)\s+([0-9.]+)%$")
+    layers, verdicts, judged, header = {}, [], {}, False
+    for line in section[2:]:
+        line = line.rstrip()
+        match = re.match(r"(\S+): (\d+) segments, (\d+) judged, (\d+) on no conductor of the net$", line)
+        if match and match.group(1) in rails:
+            judged[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))
             continue
-        match = re.match(r"\s+(\S+)\s+([0-9.]+) (mA/um|mA/cut)\s+limit\s+([0-9.]+)\s+([0-9.]+)%\s+at \(([^)]*)\)", line)
-        if match and net:
+        if re.match(r"Layer\s+Net\s+From \(um\)\s+To \(um\)\s+Current\s+Width\s+Density\s+Limit\s+Share$", line):
+            header = True
+            continue
+        match = row_format.match(line)
+        if match and header and match.group(2) in rails:
             layer = match.group(1)
-            entry = {"density": float(match.group(2)), "unit": match.group(3), "limit": float(match.group(4)),
-                     "share": float(match.group(5)), "net": net, "where": match.group(6)}
-            if layer not in layers or entry["share"] > layers[layer]["share"]:
-                layers[layer] = entry
+            if layer in layers:
+                summary.fail(f"the current-density check printed {layer} twice")
+            layers[layer] = {"density": float(match.group(7)), "unit": match.group(8),
+                             "limit": float(match.group(9)), "share": float(match.group(10)),
+                             "net": match.group(2), "where": f"({match.group(3)}) to ({match.group(4)})"}
             continue
         match = re.match(r"(PASS|FAIL) check_current_density: (.*)", line)
         if match:
             verdicts.append((match.group(1), match.group(2)))
+            if match.group(1) == "PASS":
+                break
+            continue
+        if verdicts:
+            break
+    missing = sorted(rails - set(judged))
+    if missing:
+        summary.fail(f"the current-density check printed no segment count for {', '.join(missing)}")
     if not layers:
         summary.fail("the current-density check printed no layer line")
     if not verdicts:
         summary.fail("the current-density check printed no verdict")
-    return {"layers": layers, "verdicts": verdicts}
+    return {"layers": layers, "verdicts": verdicts, "rails": judged}
 
 
 def read_scan(summary, lines):
@@ -712,7 +729,7 @@ def write_document(arguments, report, data):
     rows = []
     for layer, entry in sorted(density["layers"].items(), key=lambda item: -item[1]["share"]):
         rows.append([layer, f"{entry['density']:.4f}", entry["unit"], f"{entry['limit']:g}",
-                     f"{entry['share']:.1f}", status(entry["share"] <= 100), entry["net"], f"({entry['where']})"])
+                     f"{entry['share']:.1f}", status(entry["share"] <= 100), entry["net"], entry["where"]])
     add(table(["Layer", "Worst", "Unit", "Limit", "Share (%)", "Status", "Rail", "At (um)"], rows))
     reasons = [text for verdict, text in density["verdicts"] if verdict == "FAIL"]
     if reasons:
