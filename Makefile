@@ -52,7 +52,8 @@ inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow
                    flow/$(1)/global_place.tcl)
 inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/test_hold.tcl)
 inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/route_repair.tcl \
-                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl) flow/lib/global_route.tcl
+                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl flow/$(1)/partition_diodes.tcl) \
+                   flow/lib/global_route.tcl
 inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
 
 section_synth     = Setup,Synthesis

@@ -24,3 +24,7 @@ source $::env(BLOCK_DIR)/wire_rc.tcl
 # the fast corner, while sign-off, one corner at a time, finds it met. Hold
 # repair leaves those pins alone, as in the ECO.
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_capture/boundary_*/RESET_B]
+
+# The partition's inputs get antenna diodes before the routes exist, so that
+# the router and repair see them.
+source $::env(BLOCK_DIR)/partition_diodes.tcl
