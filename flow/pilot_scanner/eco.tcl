@@ -158,6 +158,16 @@ foreach cell [$block getInsts] {
 # The test modes repair slew and load under their own case analysis too,
 # which also leaves the parasitics in the state that the hold repair needs.
 set hold_margin 0.12
+
+# The functional session's repairs route the nets that they make through the
+# global router, which estimates them. The test-mode sessions estimate from
+# placement, so the router learns of their new nets only if its incremental
+# round is open before they are made: a round opened after the repairs gave
+# the three nets of run P12's new hold buffers no guides, and the detailed
+# router left them open.
+if {$mode ne "flow"} {
+    global_route -start_incremental
+}
 if {$mode eq "flow"} {
     unset_case_analysis [get_ports test_mode]
 }
@@ -192,11 +202,14 @@ if {$changed == 0} {
 # Legalization
 # ----------------------------------------------------------------------------
 
-# The repairs route their own nets incrementally, so the session's own
-# incremental round opens only here. Cells that kept their master and place
-# are locked while the new and resized ones are legalized, so that only their
-# own nets need new wires.
-global_route -start_incremental
+# The functional session's repairs route their own nets incrementally, so
+# its own incremental round opens only here; a test-mode session opened it
+# before its repairs. Cells that kept their master and place are locked while
+# the new and resized ones are legalized, so that only their own nets need
+# new wires.
+if {$mode eq "flow"} {
+    global_route -start_incremental
+}
 
 set locked {}
 foreach cell [$block getInsts] {
