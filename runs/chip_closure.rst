@@ -248,3 +248,197 @@ from 6.96 to 3.74 mW, with the ``buf_4`` leaves of section 1.1. ``make
 handoff`` wrote every view, and the pad list passed every package rule.
 The instrument summary stopped on this run's own-check log, in which it
 found no per-layer lines of the current-density check, and was not written.
+
+3. Between P11 and the release run
+==================================
+
+3.1 Instrument summary
+----------------------
+
+The current-density check prints one table row per layer since it judges
+every segment, while the summary still read the per-rail lines of its
+earlier form, and P11's own-check log had been written by three checks side
+by side. The summary now reads the rail counts, the table and the verdict,
+and only those line formats. ``make signoff`` runs the own checks one at a
+time (``-j1``), since two insertion checks that run together cannot be told
+apart in the log. The own checks were run again one at a time on P11's
+database (all passed but flat timing, as in section 2.4), and the summary
+was written from that log: section 8 lists the 13 layers, Metal1 worst at
+74.3% of its limit. The bad case's current-density lines are now in the
+table form, with a Metal1 segment at 120% of its limit and a FAIL line.
+
+3.2 GDS streamed again after sign-off
+-------------------------------------
+
+The flow's GDS rule has a phony prerequisite (its KLayout check), so every
+call of its finishing target streams the GDS again. ``make handoff`` had
+done so for both levels after P11's sign-off runs (the partition's GDS at
+12:38, after its run at 11:08), and a later chip run with the levels check
+then found no partition run that had judged that GDS:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail matched_filter: no run of its own has judged this GDS
+
+The Makefile now runs the finishing stage only when the GDS is missing or
+older than the routed or final database, so the hand-off views are the
+files that sign-off judged.
+
+3.3 Record baseline
+-------------------
+
+The record check compares a run's main figures with runs/signoff.csv, which
+held only the partition's rows. The chip's 21 rows were written by
+``signoff run signoff/pilot_scanner.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on P11's
+database (run R1). Without the levels check, power counted the partition
+as zero (39.412 mW), so the partition's GDS was judged again by a full run
+of its own (SIGNOFF PASS matched_filter, 28 passed, figures as P11), and
+``--record --only power,levels`` renewed the power row to 45.188 mW, P11's
+figure. The hold row is P11's -0.086 ns; a slack is compared within 2% of
+the 8.477 ns period, so a release run with P11's functional hold of
++0.008 ns lies within it. The baseline is renewed from the release run.
+
+3.4 Antennas at the partition's inputs
+--------------------------------------
+
+The partition's abstract has no antenna values, so signoff's antenna check
+lists its inputs as not checked, and neither the chip's check nor its
+repair sees the gates inside the partition that a top-level net feeds. The
+kit's antenna deck counts a net's driver as a diode and passes them. The
+same deck without that credit, so that only diodes protect a gate, was run
+by hand with KLayout on P11's sealed GDS (52 minutes). It found 68 markers
+(Ant.b on Metal3, Metal4, Metal5, TopMetal1 and TopMetal2) on 16 gates 10
+to 18 um inside the partition's west edge, on the nets from replay
+(``sample_data``) and the PN generator (``pn_data``, ``pn_shift``):
+
+.. code-block:: text
+
+   Ant.b_Metal4  (1278.30, 1217.92)  m3_ratio 699.7  m4_ratio 367.1  has_diode 0
+   Ant.b_Metal4  (1274.46, 1208.29)  m3_ratio  34.9  m4_ratio 633.4  has_diode 0
+
+The limit is 200. The stricter reading counts every metal joined to the
+gate at each layer's etch, even where the driver already joins it through a
+lower layer, so it is an upper bound. These nets are open as an antenna
+risk that sign-off does not judge: run P12's database has them as P11 had
+(section 4), and the strict reading was not run on it.
+
+``flow/pilot_scanner/partition_diodes.tcl``, sourced by the chip's
+global-route hook from commit ee22cc2, puts one ``sg13g2_antennanp`` (2.0
+um2 of diffusion, above the deck's 0.16 um2 for a diode) outside the
+partition beside each input pin except the clock, legalizes the diodes
+alone and checks that each lies outside the partition within 30 um of its
+pin. On P11's clock-tree database it placed 17 diodes, 4.5 to 11.7 um from
+their pins, and no other cell moved. That commit follows run P12's commit,
+so P12 does not hold the diodes.
+
+Run D1 took a copy of P11's work folder through global and detailed
+routing with the diodes, at 4 threads. Global routing placed the 17 diodes
+and its repair left 20 slew and 10 capacitance pins (P11: 18 and 10), with
+setup +0.093 ns at the slow corner and hold -0.062 ns at the fast corner
+before the ECO (P11: +0.146 and +0.064 ns). Detailed routing ended with 0
+violations in 62 minutes. The run was stopped in its functional ECO
+session to free the cores for run E3, so neither the strict antenna
+reading nor sign-off has judged a database with the diodes.
+
+4. Run P12
+==========
+
+P12 is ``make signoff`` at 8 threads in a clean clone of commit d6dc28d
+with an empty build folder, started at 15:04 and meant as the release run.
+Every stage up to the ECO gave P11's figures to the last digit: global
+routing 32 and 11, then 18 and 10 slew and capacitance pins, +0.146 ns
+setup and +0.064 ns hold; detailed routing 0 violations; the functional
+ECO +0.514 ns setup and +0.008 ns hold after its 654 new routes. The
+shift session now ran, as in E2, and repaired the strobe's hold to
++0.121 ns (+0.120 ns after its new routes); capture then needed no change.
+
+4.1 Sign-off
+------------
+
+The partition passed (SIGNOFF PASS matched_filter, 28 passed, the figures
+of P11). The chip's timing passed in every mode and corner (slack, 66 of
+66 items), and so did electrical limits, clocks, IR drop, power, grid,
+equivalence, antennas and the bench at gate level, but three nets that the
+shift session made are open:
+
+.. code-block:: text
+
+   FAIL  routing      fail opens: 3 of 35874 signal nets open: u_replay/net13021
+         (u_replay/hold13022/X on Metal1 at 1551.815 660.533 um does not reach
+         u_replay/_2666_/A), u_pn_generator/net13019 (...), u_clock_reset/u_strobe_sync/net13020 (...)
+   FAIL  parasitics   fail slow_1p08V_125C: 3 of 35701 loaded nets have no or partial parasitics
+   FAIL  lvs          fail opens: 3 opens: u_pn_generator/net13019 is in 9 pieces, ...
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed
+   PASS  drc          3 of 3 items passed, 5571 s
+   FAIL  record       fail excepted_endpoints: 256, recorded as 250 (within 0.02)
+   SIGNOFF FAIL pilot_scanner (not signed off): 27 passed; failed: routing, lvs, parasitics, record
+
+The worst slacks were setup +0.513 ns (functional, slow corner), hold
++0.008 ns (functional, fast corner) and +0.120 ns in shift and capture at
+the fast corner; IR drop 0.42% (5.04 mV), power 45.19 mW, clock slew
+75.5 ps, 0 router violations and 1,810,573 um of wire. Every recorded
+figure but one lay within its 2% of the baseline of section 3.3: the
+shift session's three buffers brought 6 more excepted endpoints, where the
+record allows none. Why these endpoints come under an exception was not
+read before this record was written.
+
+Since the three nets have partial parasitics, the slack check's pass does
+not cover the paths through them.
+
+4.2 Cause and fix
+-----------------
+
+The test-mode sessions estimate from placement (section 2.3), so their
+repairs made the new buffers' nets without the global router, and the
+session's incremental round, opened after the repairs as in the functional
+session, gave them no guides. The detailed router then left them partly
+unrouted with no violation to report, and E2, which looked only at the
+router's violations and the slack, did not see it. From commit 270e835 a
+test-mode session opens the incremental round before its repairs.
+
+Run E3 ran the ECO stage again on a copy of P12's work folder at 8 threads
+with that change: the functional session as in P12, then the shift session,
+whose detailed route now started from 223 violations and ended with 0, and
+whose antenna repair added 2 diodes on the new nets; capture needed no
+change. Shift hold at the fast corner was +0.121 ns after the new routes.
+``signoff run signoff/pilot_scanner.toml --only routing`` on E3's routed
+database (in a scratch copy of the configuration that names that
+database) passed: 6 of 6 items, no open net. E3 was not taken through
+finishing or a full sign-off.
+
+4.3 Own checks
+--------------
+
+.. table:: Own checks, P12
+
+   =====================  ======  ===================================================================
+   Check                  Result  Figure
+   =====================  ======  ===================================================================
+   reset X                pass    every control output known after each reset
+   utilization            pass    52.07%
+   insertion, partition   pass    1.020 ns within its 1.1 ns share
+   insertion, chip        pass    3.224 ns within 3.5 ns
+   current density        pass    516,007 segments, worst 74.3% of its limit on Metal1
+   idle power             pass    13.89% of search; capture 17.55%
+   scan shift             pass    4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops
+   flat timing            fail    3 unannotated drivers, the buffers of the open nets
+   converter drop-in      pass    no marker at the converter, every pad joined by its own route
+   =====================  ======  ===================================================================
+
+The flat timing check stops where a driver has no parasitics:
+
+.. code-block:: text
+
+   FAIL check_flat_timing: func/slow: 3 unannotated and 0 partially annotated drivers,
+        first u_clock_reset\/u_strobe_sync\/hold13021/X
+
+The bad cases, ``make handoff`` and the timing and power summary passed,
+so ``make signoff`` ended with 7 steps passed and 2 failed (the chip's
+sign-off and the own checks). The summary's pin timing is met at every
+corner, the least slack +2.189 ns (``host_rx_ready`` hold at the fast
+corner). No record row was renewed from P12.

@@ -32,11 +32,17 @@ decided something follow the table.
    P8     pilot_scanner   7b8bd76  signoff, full   -0.594  -7.27  -0.059  0         2      halos, root stages, 532,920 um2 cells
    P9     pilot_scanner   89f447c  make signoff    +0.187  0.000  -0.050  0         2      die 2683.68 square, 52.06%, 532,846 um2 cells
    P9     matched_filter  89f447c  make signoff    +1.433  0.000  +0.114  0         0      as P5, signed off again after the RTL change
-   E1     pilot_scanner   (tree)   ECO on P8, timing +0.469  0.000  +0.022  0         0      copy of P8 through eco.tcl; router 0
+   E1     pilot_scanner   (tree)   ECO, timing     +0.469  0.000  +0.022  0         0      copy of P8 through eco.tcl; router 0
    P10    pilot_scanner   (tree)   routed, ECO     +0.099  0.000  +0.022  0         0      buf_4 leaves, 4 um halos; flow-mode ECO only
    P11    matched_filter  bbe458b  make signoff    +1.433  0.000  +0.114  0         0      rebuilt from an empty build folder, SIGNOFF PASS
    P11    pilot_scanner   47e2691  make signoff    +0.514  0.000  -0.086  0         0      die 2683.68 square, 52.07%; test-mode ECO stopped
    E2     pilot_scanner   (tree)   ECO, shift      +9.630  0.000  +0.120  0         0      copy of P11's ECO database, shift session of d8c0450
+   R1     pilot_scanner   47e2691  record, part    +0.514  0.000  -0.086  0         0      P11's database, --record of 8 checks, power again with levels
+   R2     matched_filter  47e2691  signoff, full   +1.433  0.000  +0.114  0         0      P11's GDS judged again after make handoff streamed it anew
+   P12    matched_filter  d6dc28d  make signoff    +1.433  0.000  +0.114  0         0      clean clone, empty build folder, SIGNOFF PASS
+   P12    pilot_scanner   d6dc28d  make signoff    +0.513  0.000  +0.008  0         0      as P11 to the ECO; 3 open ECO nets, SIGNOFF FAIL
+   D1     pilot_scanner   (tree)   routed          +0.093  0.000  -0.062  0         0      P11's tree with ee22cc2's 17 diodes; stopped in the ECO
+   E3     pilot_scanner   (tree)   ECO, routing    +9.630  0.000  +0.121  0         0      copy of P12's folder, ECO of 270e835; routing check passes
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -81,4 +87,20 @@ chip figures are signoff's, and its DRC column is signoff's KLayout deck
 the corrected ``eco.tcl`` by hand on a copy of P11's database after its
 functional ECO; its figures are the session's own with extracted
 parasitics and its DRC column is the detailed router's.
+
+R1 and R2 built nothing: R1 is ``signoff run --record --only`` on P11's
+database, which wrote the chip's baseline rows in runs/signoff.csv (its
+WNS and hold are P11's), and R2 a full sign-off run of the partition on
+P11's GDS, which ``make handoff`` had streamed again after P11's run
+(runs/chip_closure.rst, section 3). P12 is ``make signoff`` at 8 threads in
+a clean clone of d6dc28d with an empty build folder, meant as the release
+run; its figures are signoff's, its DRC column signoff's KLayout deck, and
+its hold the functional mode's at the fast corner (shift and capture
++0.120 ns). D1 took a copy of P11's work folder through routing at 4
+threads with the partition's input diodes of ee22cc2; its figures are the
+flow's after global routing and its DRC column the detailed router's. E3
+ran the ECO stage of commit 270e835 on a copy of P12's work folder; its
+slack is the shift session's own with extracted parasitics, and signoff's
+routing check passed on its routed database (runs/chip_closure.rst,
+sections 3.4 and 4).
 

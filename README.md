@@ -19,20 +19,19 @@ between them, and the filter partition against the east edge.
 
 ## Status
 
-The chip is **not signed off**, and release 1.0 is not yet made. The latest
-complete run is P11, `make signoff` from a clean clone, started at commit
-bbe458b and finished at commit 47e2691 in the same build folder (the second
-commit changed only the Makefile's ECO loop, so every stage up to detailed
-routing was kept). The matched filter partition is signed off in P11
-(SIGNOFF PASS, 28 checks). The chip's sign-off in P11 fails on one
-endpoint: the hold of `gps_strobe` into its synchronizer in the shift and
-capture modes at the fast corner (-0.086 ns), which the test-mode sessions
-of the ECO were to repair. Both stopped on a fault in the ECO script, which
-is corrected in the commit after the run (runs/chip_closure.rst, sections
-2.2 and 2.3).
-Every other timing check, electrical limits, clock slew, IR drop, LVS,
-equivalence, antennas, routing and the power grid pass. DRC passes, the NW.b1 markers of earlier runs gone with the 4 um memory halos.
-The misses stand in signoff/pending with their figures.
+The chip is **not signed off**, and release 1.0 is not made. Run P12,
+`make signoff` at 8 threads in a clean clone of commit d6dc28d with an
+empty build folder, was meant as the release run. The matched filter
+partition is signed off in it (SIGNOFF PASS, 28 checks). The chip passed
+timing in every mode and corner, DRC, electrical limits, clocks, IR drop,
+power, grid, equivalence and antennas (27 checks), but three nets that the
+shift-mode ECO session made for its new hold buffers are open, so the
+routing, parasitics and LVS checks fail; the record check fails on 6 more
+excepted endpoints than the baseline. The cause is found and fixed in the
+ECO script (commit 270e835), and a repeat of the ECO stage on a copy of
+P12's database (run E3) has no open net by signoff's routing check, but no
+full run has yet been made with it (runs/chip_closure.rst, section 4). The
+misses stand in signoff/pending with their figures.
 
 ## Targets and results
 
@@ -44,27 +43,27 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.514 ns in the functional mode, +9.630 ns in shift and capture at 40 ns; partition +1.433 ns; flat across both levels +0.514 ns (own check) | P11 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip: functional mode met; shift and capture -0.086 ns at `gps_strobe` (1 endpoint, open); partition met | P11 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P11 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met in the functional mode at both corners, timed at the pins by signoff's slack check; the slack by port group is not yet summarized (open) | P11 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P11 |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.513 ns in the functional mode, +9.630 ns in shift and capture at 40 ns; partition +1.433 ns | P12 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.008 ns in the functional mode and +0.120 ns in shift and capture at the fast corner; partition +0.114 ns; three ECO nets of P12 are open and have partial parasitics (open) | P12 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P12 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.189 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes | P12 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P12 |
 | Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P11 bench |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup met, hold open above); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P11, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.224 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P11, own check |
-| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.89%: 9.67 mW idle against 69.62 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.55% (not a target) | P11, own check |
-| Core utilization at RTL freeze | 52% | 52.07% placed | P11, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | signoff's routing check passes; no signal above Metal5 | P11 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.42% (5.04 mV); partition 0.006% | P11 |
-| DC electromigration | technology LEF | all 515,993 supply segments that ir solves within their limits, worst 74.3% of the limit on Metal1 | P11, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P11 bench |
-| Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P11 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P11 |
-| DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), LVS clean, antennas 0; partition 0, clean, 0 | P11 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P11, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P11 |
-| Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P11 |
-| Flat timing across both levels | every mode and corner | setup +0.514 ns; hold +0.008 ns in the functional mode at the fast corner, -0.086 ns at `gps_strobe` in shift and capture (open) | P11, own check |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P12, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.224 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P12, own check |
+| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.89%: 9.67 mW idle against 69.62 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.55% (not a target) | P12, own check |
+| Core utilization at RTL freeze | 52% | 52.07% placed | P12, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0; signoff's routing check fails on the 3 open ECO nets (open) | P12 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.42% (5.04 mV); partition 0.006% | P12 |
+| DC electromigration | technology LEF | all 516,007 supply segments that ir solves within their limits, worst 74.3% of the limit on Metal1 | P12, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P12 bench |
+| Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P12 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P12 |
+| DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), antennas 0 by signoff; LVS fails on the 3 open ECO nets (open); partition 0, clean, 0. A stricter antenna reading than the kit's finds 16 gates inside the partition over the limit on P11 (open, runs/chip_closure.rst, section 3.4) | P12; P11 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P12, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P12 |
+| Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P12 |
+| Flat timing across both levels | every mode and corner | not judged on P12: the check stops on the 3 open ECO nets, whose drivers have no parasitics (open); on P11 setup +0.514 ns, functional hold +0.008 ns, shift and capture hold -0.086 ns | P12, own check |
 
 ## What is closed and what is open
 
@@ -73,22 +72,20 @@ reference model, the full RTL, the self-checking testbench with its
 sustained workload, the converter's abstract and Liberty, constraints for
 the functional, shift and capture modes, both levels through scan, clock
 tree, routing, ECO, seal ring and fill, the partition's sign-off, and at
-the chip setup in every mode, functional hold, slew and capacitance, clock
-slew, IR drop, LVS, equivalence, antennas, grid and routing.
+the chip timing in every mode and corner, slew and capacitance, clock
+slew, IR drop, DRC, equivalence, antennas by signoff, grid and power.
 
-Open, each in signoff/pending: the hold of `gps_strobe` into its synchronizer in shift and
-capture (-0.086 ns at the fast corner, one endpoint), whose repair by the
-corrected ECO script (commit d8c0450) was shown by hand on a copy of P11's
-database (run E2, +0.120 ns) but has not yet run inside `make signoff`;
-the same endpoint in the flat timing check; the first record of the chip's
-figures in runs/signoff.csv, which is taken from the first run that passes;
-and the timing and power summary for the instrument team, whose script
-failed on P11's own-check log (it found no per-layer current-density
-lines). The functional mode's hold at the fast corner is met by only 8 ps.
+Open, each in signoff/pending: the three open nets of P12's shift-mode ECO
+(routing, parasitics and LVS), fixed in commit 270e835 and shown closed by
+the routing check on run E3 only; the chip's record, whose baseline from
+P11's database lacks the 6 excepted endpoints that the ECO's hold buffers
+add. The functional mode's hold at the fast corner is met by 8 ps. Gates
+inside the partition fed by long top-level nets exceed the antenna ratio
+under a stricter reading of the kit's deck, which signoff does not make
+(P11's GDS); commit ee22cc2 adds a diode at each of the partition's inputs
+before global routing, routed clean in run D1 but not yet signed off.
 Release 1.0 waits for a `make signoff` run that passes at both levels.
-The hand-off views of `make handoff` were written from P11
-(build/handoff), and the converter drop-in check and the pad list pass on
-it. Mutant survivors that no pin can reveal are listed in
+Of the own checks on P12, flat timing fails on the same three nets, and every other passes. Mutant survivors that no pin can reveal are listed in
 [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## RTL freeze
@@ -116,7 +113,7 @@ on each, then the project's own checks (`make check-own`: four-state reset,
 utilization, insertion delay, current density, idle power, scan shift and
 flat timing) and their bad cases, and writes the hand-off views with
 `make handoff` to build/handoff. Its summary line counts the steps that
-passed and failed; a run takes about two hours on 8 threads. Other targets:
+passed and failed; a run takes about five and a half hours on 8 threads (P12: partition 25 minutes, chip to GDS 3 hours 35 minutes, the chip's sign-off 1 hour 45 minutes, then the own checks). Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views), and
 `scripts/trial_synthesis.sh OUT 6 8 10` (cell counts by unit).
