@@ -442,3 +442,96 @@ so ``make signoff`` ended with 7 steps passed and 2 failed (the chip's
 sign-off and the own checks). The summary's pin timing is met at every
 corner, the least slack +2.189 ns (``host_rx_ready`` hold at the fast
 corner). No record row was renewed from P12.
+
+5. Run P13
+==========
+
+P13 is ``make signoff`` at 8 threads in a clean clone of commit 2ea16fe
+with an empty build folder, started at 21:50. It is the first run with the
+partition's input diodes (commit ee22cc2) and the test-mode sessions that
+open the router's incremental round before their repairs (commit 270e835).
+The partition was built in 21 minutes and signed off beside the chip's
+build; the chip took 3 hours 24 minutes to its sealed GDS (global routing
+1 hour 42 minutes, 84 minutes of it in the repair of slew and capacitance,
+detailed routing 36 minutes, ECO 37 minutes) and its sign-off 1 hour 35
+minutes.
+
+.. table:: Chip through the flow, P13 against P12
+
+   ===============================  ===========================  ===========================
+   Step                             P12                          P13
+   ===============================  ===========================  ===========================
+   diodes at the partition inputs   none                         17, 4.5 to 11.7 um from the pins
+   global route, slew and cap pins  32 and 11, then 18 and 10    29 and 10, then 20 and 10
+   global route, setup and hold     +0.146 and +0.064 ns         +0.093 and -0.062 ns
+   detailed route                   0 violations                 0 violations, 36 minutes
+   functional ECO                   +0.514 and +0.008 ns         +0.273 and +0.121 ns, 47 buffers,
+                                                                 18 hold buffers, 15 diodes, 604 nets
+   shift ECO, hold at fast corner   -0.086 to +0.120 ns,         -0.104 to +0.126 ns, 1 hold buffer,
+                                    3 nets left open             2 diodes, router 0
+   capture ECO                      no change                    no change
+   ===============================  ===========================  ===========================
+
+The ECO's figures are its own, with extracted parasitics; the functional
+session asks for 0.12 ns of hold margin, and P13 is the first run in which
+the routed result kept it (+0.121 ns). Its setup after the new routes,
++0.273 ns, is 0.24 ns below P12's: the worst path runs from
+``u_replay/read_pointer[0]`` through a fanout buffer and an ``inv_1``
+loaded with 208 fF (1.32 ns of slew) to ``u_replay/sample_data[4]``.
+
+5.1 Sign-off
+------------
+
+The partition passed (SIGNOFF PASS matched_filter, 28 passed, setup
++1.433 ns, hold +0.114 ns, the figures of P12). The chip passed every
+check but the record:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 500 s
+   PASS  parasitics   3 of 3 items passed, 215 s
+   PASS  slack        66 of 66 items passed, 220 s
+   PASS  lvs          28 of 28 items passed, 2306 s
+   PASS  drc          3 of 3 items passed, 5360 s
+   FAIL  record       20 of 23 items passed, 0 s
+         fail hold_slack_ns: 0.12083, recorded as -0.086108 (within 0.17)
+         fail setup_slack_ns: 0.27304, recorded as 0.51359 (within 0.17)
+         fail excepted_endpoints: 254, recorded as 250 (within 0.02) [open: ...]
+   SIGNOFF FAIL pilot_scanner (not signed off): 30 passed; failed: record;
+         not applicable: frozen, rebuilt, faults
+
+Setup +0.273 ns (functional, slow corner), hold +0.121 ns (functional,
+fast corner) and +0.126 ns in shift and capture at the fast corner; IR
+drop 0.40% (4.81 mV); power 45.12 mW; clock slew 69.0 ps; 0 router
+violations; 1,810,067 um of wire.
+
+The record's baseline was P11's database (section 3.3). Two of its
+figures moved by more than the 0.17 ns window, both for causes named
+above, and the third is the open row: the timer counts a diode's input as
+an endpoint, so each antenna diode on a net from ``gps_strobe``, ``rst_n``
+or ``host_rst_n`` adds an endpoint to both exceptions on those inputs. A
+timing session on P11's and P12's databases listed the endpoints reached
+from them: 11 on P11, and on P12 the same 11 with ``ANTENNA_63/A`` to
+``ANTENNA_65/A``, the ECO's diodes, which gives 250 and 256.
+
+5.2 Baseline renewed
+--------------------
+
+Run R3 is ``signoff run signoff/pilot_scanner.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,levels``
+on P13's database, in a second checkout of commit 2ea16fe whose build
+folder is P13's, at 4 threads beside P13's own sign-off. Its nine checks
+passed, and it wrote the chip's 21 rows of runs/signoff.csv with P13's
+figures (setup 0.273043 ns, hold 0.120831 ns, excepted endpoints 254,
+power 45.1235 mW, wire 1.81007e+06 um, 28,495 timed endpoints). The pending
+row of the record is removed with it. No full run has yet been judged
+against the renewed baseline.
+
+5.3 Antennas under the strict reading
+-------------------------------------
+
+The stricter copy of the kit's antenna deck (section 3.4) was run by hand
+with KLayout on P13's sealed GDS, one thread, in 53 minutes. Its report
+has the same 31 rule categories as P11's and no marker; P11's had 68
+markers on 16 gates inside the partition. The diodes at the partition's
+inputs close that risk on P13.

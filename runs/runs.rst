@@ -43,6 +43,9 @@ decided something follow the table.
    P12    pilot_scanner   d6dc28d  make signoff    +0.513  0.000  +0.008  0         0      as P11 to the ECO; 3 open ECO nets, SIGNOFF FAIL
    D1     pilot_scanner   (tree)   routed          +0.093  0.000  -0.062  0         0      P11's tree with ee22cc2's 17 diodes; stopped in the ECO
    E3     pilot_scanner   (tree)   ECO, routing    +9.630  0.000  +0.121  0         0      copy of P12's folder, ECO of 270e835; routing check passes
+   P13    matched_filter  2ea16fe  make signoff    +1.433  0.000  +0.114  0         0      clean clone, empty build folder, SIGNOFF PASS
+   P13    pilot_scanner   2ea16fe  make signoff    +0.273  0.000  +0.121  0         0      partition diodes, ECO of 270e835; fails only the record
+   R3     pilot_scanner   2ea16fe  record, part    +0.273  0.000  +0.121  0         0      P13's database, --record of 9 checks, baseline renewed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -104,3 +107,10 @@ slack is the shift session's own with extracted parasitics, and signoff's
 routing check passed on its routed database (runs/chip_closure.rst,
 sections 3.4 and 4).
 
+P13 is ``make signoff`` at 8 threads in a clean clone of 2ea16fe with an
+empty build folder, the first with the partition's input diodes and the
+ECO of 270e835; its figures are signoff's and its DRC column signoff's
+KLayout deck. The chip passed every check but the record, whose baseline
+was P11's. R3 built nothing: it is ``signoff run --record --only`` on
+P13's database, in a second checkout of the same commit, and wrote the
+chip's baseline rows from it (runs/chip_closure.rst, section 5).

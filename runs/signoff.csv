@@ -27,16 +27,16 @@ pilot_scanner,bench_search_cycles,36610
 pilot_scanner,bench_search_end_ns,2.09376e+06
 pilot_scanner,bench_search_passes,30
 pilot_scanner,bench_search_start_ns,1.8004e+06
-pilot_scanner,cell_area_um2,523977
+pilot_scanner,cell_area_um2,524382
 pilot_scanner,core_area_um2,3.92563e+06
 pilot_scanner,die_area_um2,7.20214e+06
-pilot_scanner,excepted_endpoints,250
+pilot_scanner,excepted_endpoints,254
 pilot_scanner,exceptions,12
-pilot_scanner,hold_slack_ns,-0.086108
+pilot_scanner,hold_slack_ns,0.120831
 pilot_scanner,max_delays_ns,8
 pilot_scanner,period_ns,8.4771
-pilot_scanner,power_mw,45.1884
-pilot_scanner,setup_slack_ns,0.513587
+pilot_scanner,power_mw,45.1235
+pilot_scanner,setup_slack_ns,0.273043
 pilot_scanner,synth_cells,28522
-pilot_scanner,timed_endpoints,28493
-pilot_scanner,wire_length_um,1.81103e+06
+pilot_scanner,timed_endpoints,28495
+pilot_scanner,wire_length_um,1.81007e+06

@@ -12,26 +12,27 @@ the logic.
 
 ![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip after routing (run P11): pads on four sides, the converter in the
+The chip after routing (run P13): pads on four sides, the converter in the
 southwest corner, the partial-sum banks and energy stores up the west edge,
 the sample buffers on the south edge with capture and replay in the channel
 between them, and the filter partition against the east edge.
 
 ## Status
 
-The chip is **not signed off**, and release 1.0 is not made. Run P12,
-`make signoff` at 8 threads in a clean clone of commit d6dc28d with an
-empty build folder, was meant as the release run. The matched filter
-partition is signed off in it (SIGNOFF PASS, 28 checks). The chip passed
-timing in every mode and corner, DRC, electrical limits, clocks, IR drop,
-power, grid, equivalence and antennas (27 checks), but three nets that the
-shift-mode ECO session made for its new hold buffers are open, so the
-routing, parasitics and LVS checks fail; the record check fails on 6 more
-excepted endpoints than the baseline. The cause is found and fixed in the
-ECO script (commit 270e835), and a repeat of the ECO stage on a copy of
-P12's database (run E3) has no open net by signoff's routing check, but no
-full run has yet been made with it (runs/chip_closure.rst, section 4). The
-misses stand in signoff/pending with their figures.
+The chip is **not signed off**, and release 1.0 is not made. Run P13,
+`make signoff` at 8 threads in a clean clone of commit 2ea16fe with an
+empty build folder, signed off the matched filter partition (SIGNOFF PASS,
+28 checks). The chip passed every check of its sign-off but the record
+(30 passed, among them timing in every mode and corner, DRC, LVS, routing,
+parasitics, IR drop and antennas). Of the own checks, reset X,
+utilization, insertion and current density have passed on P13; idle
+power, scan shift and flat timing were still running at this commit, and
+their rows below are P12's. The record failed because its baseline came from run P11's
+database: P13's setup and hold slacks lie more than 0.17 ns from P11's,
+and its ECO's antenna diodes change the count of excepted endpoints. The
+baseline is now renewed from P13's database (run R3), and release 1.0
+waits for a `make signoff` run that passes at both levels against it
+(runs/chip_closure.rst, section 5).
 
 ## Targets and results
 
@@ -43,26 +44,26 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.513 ns in the functional mode, +9.630 ns in shift and capture at 40 ns; partition +1.433 ns | P12 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.008 ns in the functional mode and +0.120 ns in shift and capture at the fast corner; partition +0.114 ns; three ECO nets of P12 are open and have partial parasitics (open) | P12 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P12 |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.273 ns in the functional mode, +9.323 ns in shift and capture at 40 ns; partition +1.433 ns | P13 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.121 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.114 ns | P13 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P13 |
 | Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.189 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes | P12 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P12 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P13 |
 | Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P11 bench |
 | Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P12, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.224 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P12, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.139 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P13, own check |
 | Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.89%: 9.67 mW idle against 69.62 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.55% (not a target) | P12, own check |
-| Core utilization at RTL freeze | 52% | 52.07% placed | P12, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0; signoff's routing check fails on the 3 open ECO nets (open) | P12 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.42% (5.04 mV); partition 0.006% | P12 |
-| DC electromigration | technology LEF | all 516,007 supply segments that ir solves within their limits, worst 74.3% of the limit on Metal1 | P12, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P12 bench |
-| Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P12 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P12 |
-| DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), antennas 0 by signoff; LVS fails on the 3 open ECO nets (open); partition 0, clean, 0. A stricter antenna reading than the kit's finds 16 gates inside the partition over the limit on P11 (open, runs/chip_closure.rst, section 3.4) | P12; P11 |
+| Core utilization at RTL freeze | 52% | 52.07% placed | P13, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P13 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.40% (4.81 mV); partition 0.006% | P13 |
+| DC electromigration | technology LEF | all 516,137 supply segments that ir solves within their limits, worst 71.7% of the limit on Metal1 | P13, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P13 bench |
+| Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P13 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P13 |
+| DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), LVS clean, antennas 0 by signoff; partition 0, clean, 0. A stricter antenna reading than the kit's, run by hand, finds no marker on P13 (P11: 16 gates inside the partition; runs/chip_closure.rst, sections 3.4 and 5.3) | P13 |
 | Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P12, own check |
 | Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P12 |
-| Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P12 |
+| Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P13 |
 | Flat timing across both levels | every mode and corner | not judged on P12: the check stops on the 3 open ECO nets, whose drivers have no parasitics (open); on P11 setup +0.514 ns, functional hold +0.008 ns, shift and capture hold -0.086 ns | P12, own check |
 
 ## What is closed and what is open
@@ -72,21 +73,18 @@ reference model, the full RTL, the self-checking testbench with its
 sustained workload, the converter's abstract and Liberty, constraints for
 the functional, shift and capture modes, both levels through scan, clock
 tree, routing, ECO, seal ring and fill, the partition's sign-off, and at
-the chip timing in every mode and corner, slew and capacitance, clock
-slew, IR drop, DRC, equivalence, antennas by signoff, grid and power.
+the chip every check of signoff but the record on run P13: timing in every
+mode and corner, slew and capacitance, clock slew, routing, parasitics,
+IR drop, DRC, LVS, equivalence, antennas, grid and power.
 
-Open, each in signoff/pending: the three open nets of P12's shift-mode ECO
-(routing, parasitics and LVS), fixed in commit 270e835 and shown closed by
-the routing check on run E3 only; the chip's record, whose baseline from
-P11's database lacks the 6 excepted endpoints that the ECO's hold buffers
-add. The functional mode's hold at the fast corner is met by 8 ps. Gates
-inside the partition fed by long top-level nets exceed the antenna ratio
-under a stricter reading of the kit's deck, which signoff does not make
-(P11's GDS); commit ee22cc2 adds a diode at each of the partition's inputs
-before global routing, routed clean in run D1 but not yet signed off.
-Release 1.0 waits for a `make signoff` run that passes at both levels.
-Of the own checks on P12, flat timing fails on the same three nets, and every other passes. Mutant survivors that no pin can reveal are listed in
-[runs/bench_mutants.rst](runs/bench_mutants.rst).
+Open: no row stands in signoff/pending. The chip's record has a baseline
+(run R3, from P13's database) that no `make signoff` run has yet been
+judged against, so neither level of release 1.0 is signed off by one run.
+The stricter antenna reading of the kit's deck, which signoff does not
+make, was run by hand on P13's GDS only. The worst setup path of P13
+(+0.273 ns) runs through a weak inverter loaded with 208 fF in the replay
+unit, which the repair left in place. Mutant survivors that no pin can
+reveal are listed in [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## RTL freeze
 
