@@ -24,10 +24,9 @@ The chip is **not signed off**, and release 1.0 is not made. Run P13,
 empty build folder, signed off the matched filter partition (SIGNOFF PASS,
 28 checks). The chip passed every check of its sign-off but the record
 (30 passed, among them timing in every mode and corner, DRC, LVS, routing,
-parasitics, IR drop and antennas). Of the own checks, reset X,
-utilization, insertion and current density have passed on P13; idle
-power, scan shift and flat timing were still running at this commit, and
-their rows below are P12's. The record failed because its baseline came from run P11's
+parasitics, IR drop and antennas). Every own check passed on P13
+(four-state reset, utilization, insertion, current density, idle power,
+scan shift and flat timing). The record failed because its baseline came from run P11's
 database: P13's setup and hold slacks lie more than 0.17 ns from P11's,
 and its ECO's antenna diodes change the count of excepted endpoints. The
 baseline is now renewed from P13's database (run R3), and release 1.0
@@ -47,12 +46,12 @@ estimates and are marked so.
 | Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.273 ns in the functional mode, +9.323 ns in shift and capture at 40 ns; partition +1.433 ns | P13 |
 | Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.121 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.114 ns | P13 |
 | Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P13 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.189 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes | P12 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.189 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes | P13 |
 | Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P13 |
 | Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P11 bench |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P12, own check |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,593, 1,592, 1,616 and 1,591 flip-flops flushed by the scan shift simulation | P13, own check |
 | Main-clock insertion from the pad | 3.5 ns | 3.139 ns, slow corner with derates, flat to the latest register; the partition's share 1.020 ns within its 1.1 ns (specification, section 5.3) | P13, own check |
-| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.89%: 9.67 mW idle against 69.62 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.55% (not a target) | P12, own check |
+| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 13.87%: 9.65 mW idle against 69.56 mW in sustained search, typical corner, sign-off parasitics, netlist simulation of the workload; capture 17.49% (not a target) | P13, own check |
 | Core utilization at RTL freeze | 52% | 52.07% placed | P13, own check |
 | Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P13 |
 | Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.40% (4.81 mV); partition 0.006% | P13 |
@@ -61,10 +60,10 @@ estimates and are marked so.
 | Cells | about 30,000 | 28,522 synthesized at the chip (synth_cells) and 21,484 in the partition | P13 |
 | Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P13 |
 | DRC, LVS, antennas | 0 | DRC 0 (884 Pad.fR markers where the kit's bond pads meet its I/O cells are inside the kit's cells and not counted), LVS clean, antennas 0 by signoff; partition 0, clean, 0. A stricter antenna reading than the kit's, run by hand, finds no marker on P13 (P11: 16 gates inside the partition; runs/chip_closure.rst, sections 3.4 and 5.3) | P13 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P12, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P12 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P13, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P13 |
 | Testbench, coverage, mutants | pass | 12 runs pass on RTL and netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P13 |
-| Flat timing across both levels | every mode and corner | not judged on P12: the check stops on the 3 open ECO nets, whose drivers have no parasitics (open); on P11 setup +0.514 ns, functional hold +0.008 ns, shift and capture hold -0.086 ns | P12, own check |
+| Flat timing across both levels | every mode and corner | both netlists with their sign-off parasitics in 6 sessions: setup +0.273 ns in the functional mode at the slow corner, hold +0.114 ns at the fast corner in every mode (inside the partition) | P13, own check |
 
 ## What is closed and what is open
 
@@ -75,7 +74,8 @@ the functional, shift and capture modes, both levels through scan, clock
 tree, routing, ECO, seal ring and fill, the partition's sign-off, and at
 the chip every check of signoff but the record on run P13: timing in every
 mode and corner, slew and capacitance, clock slew, routing, parasitics,
-IR drop, DRC, LVS, equivalence, antennas, grid and power.
+IR drop, DRC, LVS, equivalence, antennas, grid and power. Every own check
+passed on P13.
 
 Open: no row stands in signoff/pending. The chip's record has a baseline
 (run R3, from P13's database) that no `make signoff` run has yet been
@@ -111,7 +111,7 @@ on each, then the project's own checks (`make check-own`: four-state reset,
 utilization, insertion delay, current density, idle power, scan shift and
 flat timing) and their bad cases, and writes the hand-off views with
 `make handoff` to build/handoff. Its summary line counts the steps that
-passed and failed; a run takes about five and a half hours on 8 threads (P12: partition 25 minutes, chip to GDS 3 hours 35 minutes, the chip's sign-off 1 hour 45 minutes, then the own checks). Other targets:
+passed and failed; a run takes about six hours on 8 threads (P13: partition 21 minutes, chip to GDS 3 hours 24 minutes, the chip's sign-off 1 hour 35 minutes, then the own checks, bad cases, hand-off and summary in 32 minutes; 5 hours 52 minutes in all). Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views), and
 `scripts/trial_synthesis.sh OUT 6 8 10` (cell counts by unit).
