@@ -43,8 +43,13 @@ $(CONVERTER_VIEWS) &: scripts/make_converter_views.py
 rtl_matched_filter  = rtl/matched_filter.sv rtl/filter_slice.sv
 rtl_pilot_scanner   = $(wildcard rtl/*.sv)
 
+# The partition's views, which the chip reads from synthesis on: the chip is
+# built again when they change, from the routed or from the placed partition.
+PARTITION_VIEWS = $(call results,matched_filter)/matched_filter.lef \
+                  $(foreach corner,fast typ slow,$(BUILD)/matched_filter/abstract/$(corner)/matched_filter.lib)
+
 inputs_synth     = $(rtl_$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/setup.tcl \
-                   flow/lib/procs.tcl $(if $(filter pilot_scanner,$(1)),$(CONVERTER_VIEWS))
+                   flow/lib/procs.tcl $(if $(filter pilot_scanner,$(1)),$(CONVERTER_VIEWS) $(PARTITION_VIEWS))
 inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl \
                    flow/$(1)/scan_replace.tcl flow/$(1)/scan_cells.tcl) \
                    flow/lib/tracks.tcl flow/lib/routing.tcl
@@ -82,7 +87,7 @@ endef
 # ----------------------------------------------------------------------------
 
 define block_rules
-.PHONY: check-floorplan-$(1) inputs-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) gds-$(1) abstract-$(1)
+.PHONY: check-floorplan-$(1) inputs-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) gds-$(1) abstract-$(1) abstract-placed-$(1)
 
 inputs-$(1): $(if $(filter pilot_scanner,$(1)),views)
 	$(call stamp,$(1),synth)
@@ -152,7 +157,8 @@ gds-$(1): eco-$(1)
 # The views are written again only when the routed database is newer, since
 # new views make every stage of the chip that reads them stale.
 abstract-$(1): gds-$(1)
-	@if [ ! $(BUILD)/$(1)/abstract/slow/$(1).lib -nt $(call results,$(1))/6_final.odb ]; then \
+	@if [ -f $(BUILD)/$(1)/abstract/placed ] || [ ! $(BUILD)/$(1)/abstract/slow/$(1).lib -nt $(call results,$(1))/6_final.odb ]; then \
+	  rm -f $(BUILD)/$(1)/abstract/placed; \
 	  for corner in fast typ slow; do \
 	    $(call orfs,$(1)) do-generate_abstract CORNERS=$$$$corner && \
 	    mkdir -p $(BUILD)/$(1)/abstract/$$$$corner && \
@@ -160,6 +166,20 @@ abstract-$(1): gds-$(1)
 	      > $(BUILD)/$(1)/abstract/$$$$corner/$(1).lib || exit 1; \
 	  done; \
 	fi
+
+# Views of the placed block, for CI: the outline, pins and supply pins are
+# those of the routed block, while the timing has ideal clocks and placement
+# parasitics. CI places the chip against them and goes no further, so that it
+# neither routes nor finishes the partition. They are marked as placed, and
+# abstract-$(1) replaces them with the routed block's views.
+abstract-placed-$(1): place-$(1)
+	@for corner in fast typ slow; do \
+	  $(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$$$corner && \
+	  mkdir -p $(BUILD)/$(1)/abstract/$$$$corner && \
+	  sed '1s/^library ($(1))/library ($(1)_'$$$$corner')/' $(call results,$(1))/$(1)_$$$$corner.lib \
+	    > $(BUILD)/$(1)/abstract/$$$$corner/$(1).lib || exit 1; \
+	done
+	@touch $(BUILD)/$(1)/abstract/placed
 
 # Floorplan and scan targets on the placed database
 check-floorplan-$(1):
@@ -306,7 +326,7 @@ test:
 	 } > $(CI_OUT)/function.log 2>&1 & \
 	 $(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow); \
 	 $(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter); \
-	 $(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-matched_filter place-pilot_scanner check-floorplan-pilot_scanner); \
+	 $(call ci_step,floorplan-pilot_scanner,$(MAKE) --no-print-directory abstract-placed-matched_filter place-pilot_scanner check-floorplan-pilot_scanner); \
 	 $(call ci_step,early-pilot_scanner,signoff run signoff/pilot_scanner.toml --early $(CI_TOP) -j $(NUM_CORES) --out $(CI_OUT)/early_pilot_scanner); \
 	 wait; cat $(CI_OUT)/function.log
 	@echo "$$(grep -c pass $(CI_OUT)/tally) passed, $$(grep -c fail $(CI_OUT)/tally) failed"

@@ -102,7 +102,9 @@ The test command, which CI runs from a clean checkout:
 
 It runs `signoff` for lock, design, bench, coverage and mutants on both
 levels, the four-state reset simulation, the partition through placement
-with its check, the partition's timing views, the chip through placement,
+with its check, the partition's views from its placed database (the routed
+views' outline and pins, with ideal clocks; `make signoff` uses the routed
+views), the chip through placement against them,
 signoff's early run on both placed levels, and the floorplan check on both.
 
 `make signoff` rebuilds both levels from their sources to GDS (the
