@@ -305,7 +305,7 @@ A stand-in whose TopMetal1 stays 3 um inside the outline, as section 1.8
 asks, passes the check in the same window on run P9 with no marker at the
 converter. On run P11, whose fill keeps TopMetal1 and TopMetal2 3 um
 beyond the outline, the check in its default window passes, with every
-route of a pad alone on its net and no marker at the converter. Runs P12 and P13, from the same floorplan and fill, pass it in the same way. The TM1Fil.c markers go away on the chip's side only when its
+route of a pad alone on its net and no marker at the converter. Runs P12, P13 and P14, from the same floorplan and fill, pass it in the same way. The TM1Fil.c markers go away on the chip's side only when its
 TopMetal1 fill keeps 3 um from the outline.
 
 2. Hand-off views
@@ -345,6 +345,11 @@ team's drop-in, the Liberty and SDC files timing at the board and in any
 higher level, and the pad list and summary the board design.
 
 The partition's SPEF files annotate the instance ``u_matched_filter``.
+
+Release 1.0 is commit 7e57368, and its views come from run P14, the
+``make signoff`` run at that commit that signed off both levels. The pad
+list and the timing and power summary of P14 are committed as generated,
+in runs/release; the other views are rebuilt by ``make signoff``.
 
 3. Pad list
 ===========
@@ -415,7 +420,7 @@ with the package rules below and the result of each. The script prints
 - Every signal port on exactly one pad, whose cell serves the port's
   direction.
 
-On runs P9, P11, P12 and P13 every rule is met, and the list agrees with the table
+On runs P9, P11, P12, P13 and P14 every rule is met, and the list agrees with the table
 of this section.
 
 4. Resets after test mode and power-up

@@ -560,3 +560,80 @@ timing and power summary passed, so ``make signoff`` ended at 03:42 with 8
 steps passed and 1 failed, the chip's sign-off on its record. The
 summary's pin timing is met at every corner, the least slack +2.189 ns
 (``host_rx_ready`` hold at the fast corner).
+
+6. Run P14, the release run
+===========================
+
+P14 is ``make signoff`` at 8 threads in a clean clone of commit 7e57368
+with an empty build folder, started at 04:15. Its design inputs are those
+of P13; only documents, the pending list and the record's baseline
+(run R3) changed between the two commits. The partition was built in 20
+minutes and signed off beside the chip's build; the chip took 2 hours 55
+minutes to its sealed GDS (global routing 1 hour 35 minutes, detailed
+routing 26 minutes, ECO 30 minutes) and its sign-off 1 hour 27 minutes.
+
+6.1 Repeatability
+-----------------
+
+Each stage's log of the chip's flow, from synthesis to the ECO's three
+sessions, reads as P13's line for line, paths and times aside: the same
+repairs, the same counts and the same slacks. The databases' checksums
+that the flow prints agree at every stage but global routing, where the
+detailed router's result that follows agrees again. KLayout's ``strmcmp``
+finds no difference between P14's sealed GDS and P13's (it does report
+differences between the sealed and the unsealed GDS of the same run). Of
+the 117 figures in the chip's sign-off report, all but the RTL
+simulation's run time equal P13's; the partition's 100 figures agree in
+the same way.
+
+6.2 Sign-off
+------------
+
+Both levels are signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS matched_filter: 28 passed; not applicable: frozen, macros,
+         rebuilt, levels, goals, faults
+   PASS  antenna      1 of 1 items passed, 138 s
+   PASS  slack        66 of 66 items passed, 174 s
+   PASS  routing      6 of 6 items passed, 488 s
+   PASS  ir           4 of 4 items passed, 944 s
+   PASS  lvs          28 of 28 items passed, 1900 s
+   PASS  drc          3 of 3 items passed, 4017 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pilot_scanner: 31 passed; not applicable: frozen, rebuilt,
+         faults
+
+The chip's figures are P13's: setup +0.273 ns (functional, slow corner),
+hold +0.121 ns (functional, fast corner) and +0.126 ns in shift and
+capture at the fast corner, IR drop 0.40% (4.81 mV), power 45.12 mW, clock
+slew 69.0 ps, 0 router violations, 1,810,067 um of wire, 254 excepted
+endpoints. The record passed against the baseline of run R3 (section 5.2).
+The partition's are setup +1.433 ns and hold +0.114 ns.
+
+6.3 Antennas under the strict reading
+-------------------------------------
+
+The stricter copy of the kit's antenna deck (section 3.4) was run by hand
+with KLayout on P14's sealed GDS, one thread, in 41 minutes: 31 rule
+categories and no marker, as on P13.
+
+6.4 Own checks, hand-off and summary
+------------------------------------
+
+Every own check passed on P14 with P13's figures (section 5.4): reset X,
+utilization 52.07%, insertion 1.020 ns in the partition and 3.139 ns at
+the chip, current density on 516,137 segments with the worst at 71.7% of
+its limit on Metal1, idle power at 13.87% of search, scan shift on 4
+chains of 1,593, 1,592, 1,616 and 1,591 flip-flops, flat timing in 6
+sessions and the converter drop-in. Their printed output differs from
+P13's only in the deck's run times. The bad cases, ``make handoff`` (pad
+list: every package rule met) and the timing and power summary passed,
+and ``make signoff`` ended at 09:23 with 9 steps passed and none failed,
+5 hours 8 minutes after its start. The pad list and the summary of P14
+are committed as generated in runs/release; the summary reads the same
+routed database as P13's (sha256 beginning 155193e60029951b) and differs
+from it only in the run's name and verdict.

@@ -46,6 +46,8 @@ decided something follow the table.
    P13    matched_filter  2ea16fe  make signoff    +1.433  0.000  +0.114  0         0      clean clone, empty build folder, SIGNOFF PASS
    P13    pilot_scanner   2ea16fe  make signoff    +0.273  0.000  +0.121  0         0      partition diodes, ECO of 270e835; fails only the record
    R3     pilot_scanner   2ea16fe  record, part    +0.273  0.000  +0.121  0         0      P13's database, --record of 9 checks, baseline renewed
+   P14    matched_filter  7e57368  make signoff    +1.433  0.000  +0.114  0         0      release run, clean clone, empty build folder, SIGNOFF PASS
+   P14    pilot_scanner   7e57368  make signoff    +0.273  0.000  +0.121  0         0      release run, the figures of P13, SIGNOFF PASS
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -114,3 +116,15 @@ KLayout deck. The chip passed every check but the record, whose baseline
 was P11's. R3 built nothing: it is ``signoff run --record --only`` on
 P13's database, in a second checkout of the same commit, and wrote the
 chip's baseline rows from it (runs/chip_closure.rst, section 5).
+
+P14 is ``make signoff`` at 8 threads in a clean clone of 7e57368 with an
+empty build folder, the release run. Its figures are signoff's and its DRC
+column signoff's KLayout deck. Both levels passed, with figures equal to
+P13's, and so did every own check, the bad cases, the hand-off and the
+summary: 9 steps passed and none failed (runs/chip_closure.rst, section 6).
+
+CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
+a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
+steps in 52 minutes at 2ea16fe and in 19 minutes 34 seconds at aa8f5b2,
+which places the chip against the partition's views from its placed
+database instead of routing the partition.
