@@ -170,3 +170,47 @@ specification.
      - The scan capture cycle is timed in no mode, so a hold miss between clock branches passes sign-off.
      - A capture mode (test_mode 1, scan_en 0, every branch on clk at 25 MHz) timed at both corners.
      - The capture mode is in the chip's sign-off configuration; its hold misses are open in signoff/pending
+
+4. Releases 1.1 and 1.2
+=======================
+
+The plan for the revision that prepares the chip for metal-only changes,
+and for the first such change, was read against the requirements, the
+packet rules and release 1.0's figures by a reviewer with no part in it.
+Its findings are given below. E5 concerns release 1.2, which is not yet
+built.
+
+.. list-table:: Findings for releases 1.1 and 1.2
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Spare flops without a scan input fail the scan shift check, and the flop that a later change takes into use works outside every chain. A ``dont_touch`` spare flop stops the tree builder.
+     - Spare flops are ``sdfrbp_1``, outside the chains, with the clock tied low and the reset high. The scan shift check names them as unused spares. Gates and tie cells are ``dont_touch``; the flops are left free for the tree builder.
+     - ``check-scan-shift`` and ``check-spares`` in ``make signoff``
+   * - E2
+     - high
+     - Synthesis removes a revision bit's unused tie, and the flow's tie repair replaces each driving tie by a new one beside its load, so no bit keeps an opposite tie beside it.
+     - The tie pairs are kept through synthesis, marked ``dont_touch`` before the floorplan's own repairs, and fixed side by side beside their loads.
+     - ``check-revision`` in ``make signoff``, with its bad cases
+   * - E3
+     - high
+     - The frozen check reads the database and not the sealed GDS, so a rebuild of 1.1 with another thread count or other tool versions could change the base layers unseen.
+     - The release run records the tool versions, the thread count and a digest of every layer of both levels' sealed GDS. A later change rebuilds 1.1 and stops unless the layers below Metal1 match.
+     - ``eco-start`` record of the release run, and the compare mode's bad cases
+   * - E4
+     - medium
+     - A metal-only change cannot add cells, and the spare group had neither a delay cell nor a diode, so a new route that breaks fast-corner hold or an antenna rule has no remedy.
+     - Each spare group holds one ``dlygate4sd3_1`` and one ``antennanp``.
+     - ``check-spares`` counts the mix of every group
+   * - E5
+     - medium
+     - A STATUS reply takes and clears "strobe seen", and ``host_rst_n`` alone then cuts the reply, so the host never sees the strobe.
+     - For release 1.2. No claim that a strobe is never lost; the flag's value after each reset alone, a cut reply included, is specified.
+     - Open: release 1.2's bench run with ``host_rst_n`` in each cycle from the take to the reply's last byte

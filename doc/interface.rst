@@ -113,7 +113,8 @@ which case the report is lost. Searches still in the queue run normally.
 
 ``host_rx_ready`` is low while either domain is in reset and until the RX
 FIFO's clk side has left its clear. After either reset the receiver discards
-bytes until it has seen ``host_rx_valid`` low for at least one host_clk cycle,
+bytes until it has seen ``host_rx_valid`` low at a host_clk edge after the
+reset pin rises,
 so a packet cut by the reset is never taken as a new one. The first packet
 whose first byte arrives after that is accepted. Both resets are required
 after ``test_mode`` is released.
@@ -161,6 +162,7 @@ listed below.
    0x02    SEARCH     10      id, base[15:8], base[7:0], windows, coherent, intervals,
                               shift, reserved (sent as 0, ignored)
    0x03    STATUS     2       none
+   0x04    IDENT      2       none
    ======  =========  ======  =========================================================
 
 A packet is dropped, and the 8-bit saturating dropped-packet count in the
@@ -182,6 +184,7 @@ first; unused entries are all zero.
    0x82    REJECT       4       id, code
    0x83    STATUS       8       dropped, queue, flags, agc, pass_cycles[15:8],
                                 pass_cycles[7:0]
+   0x84    IDENT        5       part[15:8], part[7:0], revision
    ======  ===========  ======  ======================================================
 
 In a REPORT, ``stamp`` is the stamp of the first snapshot that the search
@@ -222,12 +225,50 @@ The STATUS reply holds the fields below.
                 saturating at 65535
    ===========  ====================================================================
 
+The IDENT reply names the part and its revision, which the host reads to
+learn which design it talks to.
+
+.. table:: IDENT fields
+
+   ===========  =========  ===========================================================
+   Field        Value      Meaning
+   ===========  =========  ===========================================================
+   part         0x5053     part number, fixed in the design
+   revision     0x11       revision of the layout, set by metal alone (release 1.1)
+   ===========  =========  ===========================================================
+
+The revision changes with every release that changes the layout, a change
+of metal alone included. Its check byte is formed from the bytes as sent,
+so it stays right for any revision. IDENT has no effect on searches,
+configuration, capture or the status counters.
+
+An IDENT meets the link's faults and resets as any other packet does. The
+outcomes below follow from the rules of sections 2.2 and 3.2.
+
+.. table:: IDENT outcomes
+
+   ==============================================  ===========================================================
+   Event                                           Outcome
+   ==============================================  ===========================================================
+   length other than 2, or a failing check          dropped and counted, no reply
+   rst_n alone while the packet is received         neither counted nor answered; the count restarts at 0
+   host_rst_n alone while the packet is received    neither counted nor answered; the count is kept
+   rst_n or host_rst_n alone while the reply is     the reply is lost; with host_rst_n, host_tx_valid falls at
+   built or sent                                    once; no later reply repeats it
+   host_rx_valid low at the first host_clk edge     held by the host until host_rx_ready rises, then taken and
+   after either reset pin rises, high from the      answered as usual
+   next cycle on
+   host_rx_valid high at every host_clk edge        discarded to its end as a packet cut by the reset; neither
+   after either reset pin rises                     counted nor answered
+   ==============================================  ===========================================================
+
 3.3 Order of replies
 --------------------
 
-Replies leave in the order in which their causes occurred: a REJECT or
-STATUS in the order of the packets that caused them, and a REPORT when its
-search ends. The parser handles one packet at a time. While a reply of the
+Replies leave in the order in which their causes occurred: a REJECT,
+STATUS or IDENT in the order of the packets that caused them, and a REPORT
+when its search ends. IDENT follows every rule below that is given for
+STATUS. The parser handles one packet at a time. While a reply of the
 parser cannot be handed to the builder, the parser stops reading the RX
 FIFO, which fills and lowers ``host_rx_ready``; no packet is ever lost to
 back pressure. A REPORT that is waiting goes ahead of a parser reply that
@@ -453,8 +494,8 @@ per clk cycle within a pass.
    =============================  ===================================================
    samples per pass               24 x SLICES + 1,022 = 1,214
    pass start to pass start       at most 1,300 clk cycles on one snapshot
-   reply to STATUS or REJECT      at most 200 clk cycles after the packet's last byte
-                                  has been taken, with the builder idle
+   reply to STATUS, IDENT or      at most 200 clk cycles after the packet's last byte
+   REJECT                         has been taken, with the builder idle
    =============================  ===================================================
 
 10. Test mode

@@ -814,3 +814,71 @@ not yet met stands in the pending list with its figure.
 
 Figures that rest on the converter abstract or on a typical-only model are
 estimates and are marked as such wherever they are reported.
+
+11. Metal-only changes
+======================
+
+Release 1.1 is an all-layer revision that lets later fixes be made in
+metal alone. It adds spare cells at both levels, a revision number that
+metal sets, and a record of the base layers that a later change must keep.
+The outline, pads, macros and floorplan of release 1.0 are unchanged.
+
+11.1 Spare groups
+-----------------
+
+A spare group holds the cells listed below, with the tie cells that hold
+their inputs. Every input is tied to a tie cell of its own group, no tie
+cell drives more than the kit's fanout limit of 8, and every output is
+left open. The flip-flops are scan flops, so that one taken into use can
+join a chain by a metal change. Their clock pins are tied low and their
+resets high, so they add no clock load and no power beyond leakage.
+
+.. table:: Cells of a spare group
+
+   ====================  =====  ==============================================
+   Cell                  Count  Use in a later change
+   ====================  =====  ==============================================
+   sg13g2_nand2_1        2      logic
+   sg13g2_nor2_1         2      logic
+   sg13g2_inv_2          2      logic, inversion
+   sg13g2_mux2_1         1      select
+   sg13g2_xor2_1         1      parity, compare
+   sg13g2_a21oi_1        1      logic
+   sg13g2_o21ai_1        1      logic
+   sg13g2_buf_2          1      repeater
+   sg13g2_dlygate4sd3_1  1      hold repair on a new route
+   sg13g2_antennanp      1      antenna repair on a new route
+   sg13g2_sdfrbp_1       2      register, joins a chain by metal
+   ====================  =====  ==============================================
+
+Groups are placed after global placement, on a grid over the
+standard-cell rows of each level, so that every register of the level lies
+within 150 um of the centre of a group. A grid of pitch p leaves no point
+farther than p / sqrt(2) from its nearest node, so a pitch of at most
+198 um keeps every register within 140 um and leaves 10 um for
+legalization. A grid node over a macro or a keep-out moves to the nearest
+row area, and a group is added beside any register still farther away.
+Spares stay out of the scan chains, and repair leaves the gates and tie
+cells alone (``dont_touch``). The flip-flops are left free, since the tree
+builder stops on a ``dont_touch`` flip-flop.
+
+11.2 Revision number
+--------------------
+
+The 8-bit revision of the IDENT reply comes from the ``revision_id``
+wrapper, which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each
+bit. Both are kept through synthesis, marked ``dont_touch`` before the
+floorplan's dead-logic and tie repairs, and placed side by side beside the
+bit's load, where they are fixed. The bit's net joins one of the two on
+Metal1 or Metal2 only, so a change of metal alone switches the bit. The
+revision is 0x11 in release 1.1. The part number, 0x5053, is fixed in the
+RTL.
+
+11.3 Start point of a change
+----------------------------
+
+The release run of 1.1 records the versions of the tools that built it, its
+thread count and seed, and a digest of every layer of both levels' sealed
+GDS. A metal-only change rebuilds 1.1 from its release commit with the same
+tools and thread count and stops unless every layer below Metal1 matches
+the record at both levels. It never starts from a build of newer sources.
