@@ -23,6 +23,7 @@
     "rtl/link_transmitter.sv",
     "rtl/packet_parser.sv",
     "rtl/report_builder.sv",
+    "rtl/revision_id.sv",
     "rtl/packet_unit.sv",
     "rtl/pilot_scanner.sv"
   ],

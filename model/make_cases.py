@@ -11,7 +11,8 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).parent))
 
 from converter import Pilot, Signal, PHASE_PERIOD, take_snapshot
-from packets import config_packet, config_value, search_packet, framed, status_packet
+from packets import (config_packet, config_value, search_packet, framed, status_packet, ident_packet,
+                     ident_reply)
 from pn_code import CODE_I, CODE_Q, self_check
 from script import build
 from search import Search, ENERGY_MAX
@@ -165,6 +166,8 @@ def framing(script):
         search(script, 0x48 + code, 0, 1, longest, 1, 0)
         script.quiet(300)
 
+    ident_framing(script)
+
 
 # ----------------------------------------------------------------------------
 # Queue full, settings arriving during a search, short snapshot (R5)
@@ -205,6 +208,8 @@ def queue(script):
     script.reset("rst", 8)
     script.status()
     script.quiet(2000)
+
+    ident_traffic(script)
 
 
 # ----------------------------------------------------------------------------
@@ -254,11 +259,10 @@ def resets_host(script):
         script.wait(20)
         script.status()
 
-    # an access in the first cycle after the reset
-    script.emit("first", "hrst", 4, " ".join(f"{value:02x}" for value in status_packet()))
-    script.world.reset_host()
-    script.now += 200
-    script.maybe()
+    # an access in the first cycle after the reset, valid rising with the
+    # pin: discarded, neither counted nor answered
+    script.first("hrst", 4, status_packet(), "rising")
+    script.quiet(400)
     script.status()
 
     # back pressure after a host reset alone: queued STATUS replies hold the
@@ -276,6 +280,8 @@ def resets_host(script):
 
     script.both(8, 4)
     script.status()
+
+    ident_resets(script, "hrst", 4)
 
 
 # ----------------------------------------------------------------------------
@@ -309,11 +315,10 @@ def resets_core(script):
         script.wait(20)
         script.status()
 
-    # an access in the first cycle after the reset
-    script.emit("first", "rst", 8, " ".join(f"{value:02x}" for value in status_packet()))
-    script.world.reset_core()
-    script.now += 200
-    script.maybe()
+    # an access in the first cycle after the reset, valid rising with the
+    # pin: discarded, neither counted nor answered
+    script.first("rst", 8, status_packet(), "rising")
+    script.quiet(400)
     script.status()
 
     # a REPORT cut by the main reset, then a clean search
@@ -331,6 +336,8 @@ def resets_core(script):
     require(len(near(entry_offsets(script), 30001)) == 1, "core reset pilot missing")
     script.both(8, 4)
     script.status()
+
+    ident_resets(script, "rst", 8)
 
 
 # ----------------------------------------------------------------------------
@@ -543,8 +550,222 @@ def agc(script):
     script.status()
 
 
+# ----------------------------------------------------------------------------
+# IDENT packet: framing, order among replies, back pressure, resets
+# ----------------------------------------------------------------------------
+
+IDENT_TOKENS = [f"{value:02x}" for value in ident_reply()]
+
+IDENT_FAULTS = [
+    [0x04, 0x00],                 # bad check
+    [0x04, 0xfd],                 # check off by one
+    [0x04],                       # one byte short
+    framed([0x04, 0x00]),         # one byte long, right check
+    ident_packet() + [0x00],      # a whole IDENT and one byte more
+]
+
+STREAM_GROUPS = 200
+
+
+def bad_settings(ident):
+    """A SEARCH with no windows: REJECT code 2 whatever the state."""
+    return search_packet(Search(ident & 0xFF, 0, 0, 1, 1, 0))
+
+
+def ident_framing(script):
+    script.reset("rst", 8)
+    before = script.status()
+    script.send(ident_packet())
+    require(script.expect(fast=True) == IDENT_TOKENS, "IDENT reply differs from its fields")
+    require(script.status() == before, "IDENT changed the status")
+
+    # malformed IDENT packets, each dropped and counted once
+    for data in IDENT_FAULTS:
+        script.send(data)
+    script.quiet(400)
+    require(script.status()[1] == f"{len(IDENT_FAULTS):02x}", "IDENT faults not counted once each")
+
+    # a short IDENT followed at once by a whole one
+    script.send([0x04])
+    script.send(ident_packet())
+    script.expect(fast=True)
+    script.quiet(300)
+    script.status()
+
+    # a burst held back by the builder: nothing lost, order kept
+    script.mark_pressure()
+    burst = []
+    for group in range(10):
+        burst += [ident_packet(), ident_packet(), status_packet(), ident_packet(), bad_settings(0x70 + group)]
+    for data in burst:
+        script.send(data)
+    for data in burst:
+        script.expect()
+    script.pressure(10)
+    script.quiet(300)
+    script.status()
+
+
+def ident_traffic(script):
+    script.strobe(script.choose(script.now + 1000))
+    grid = turn_on(script, config_value(agc_shift=6, length_code=L1536), 10)
+    slot = 48 * 1536
+
+    # replies in the order of their packets, the REPORT when its search
+    # ends, and a burst sent while that REPORT is under way
+    script.at(grid + slot + 1000)
+    mixed = [status_packet(), ident_packet(), bad_settings(0x11), ident_packet(),
+             search_packet(Search(0x12, 4500, 8, 1, 1, 3)), status_packet(), ident_packet(),
+             search_packet(Search(0x13, 0, 1, 4, 1, 0)), ident_packet(), status_packet()]
+    for data in mixed:
+        script.send(data)
+    script.hold(10)
+    script.mark_pressure()
+    burst = []
+    for group in range(12):
+        burst += [ident_packet()] * 3 + [bad_settings(0x40 + group)]
+    for data in burst:
+        script.send(data)
+    for count in range(len(mixed) - 1):
+        script.expect()
+    require(script.expect()[:2] == ["81", "12"], "REPORT not between the parser replies and the burst")
+    for target in (5000, 9100):
+        require(len(near(entry_offsets(script), target)) == 1, f"IDENT traffic pilot {target} missing")
+    for data in burst:
+        script.expect()
+    script.pressure(10)
+
+    # the REPORT of a search that ends inside a stream of parser replies
+    # held back by the builder; it may fall anywhere in the stream, but
+    # must not wait for the stream's end
+    script.at(grid + 2 * slot + 1000)
+    search(script, 0x14, 8800, 1, 1, 1, 5)
+    running = script.world.running
+    require(running is not None and running.state == "work", "IDENT stream search does not start at once")
+    deadline = script.choose(running.done_at + script.timing.drain + 600)
+    script.mark_pressure()
+    stream = []
+    for group in range(STREAM_GROUPS):
+        stream += [ident_packet()] * 5 + [bad_settings(0x80 + group)]
+    for data in stream:
+        script.send(data)
+    require(script.now > deadline + 1500, "IDENT stream ends before the REPORT's deadline")
+    script.expect_among("81")
+    require(len(near(entry_offsets(script), 9100)) == 1, "IDENT stream pilot missing")
+    for data in stream:
+        script.expect()
+    script.among_by(deadline)
+    script.pressure(100)
+    script.status()
+
+
+def ident_resets(script, kind, length):
+    kept = "02" if kind == "hrst" else "00"
+
+    # two dropped packets, which host_rst_n keeps in the count and rst_n clears
+    script.send([0x04, 0x01])
+    script.send([0x04])
+    script.quiet(300)
+    require(script.status()[1] == "02", "IDENT reset case starts from another count")
+
+    # cut between its two bytes
+    script.send_cut(1, kind, length, ident_packet())
+    script.quiet(300)
+    require(script.status()[1] == kept, "cut IDENT changed the count")
+    script.send(ident_packet())
+    script.expect(fast=True)
+
+    # reset swept across the crossing, the build and the sending of the reply
+    for delay in range(0, 1800, 9):
+        if kind == "rst":
+            script.send([0x04, 0x00])
+        script.send_reset(ident_packet(), delay, kind, length)
+        script.maybe(ident_reply())
+        script.wait(20)
+        script.status()
+
+    # reply cut while it is sent
+    for after in (1, 2, 3):
+        script.send(ident_packet())
+        script.tx_cut(after, kind, length)
+        script.quiet(2000)
+        script.status()
+
+    # valid low at the first host_clk edge after the reset pin rises is
+    # answered, and valid rising with the pin or held through the reset is
+    # discarded without being counted
+    script.first(kind, length, ident_packet(), "low")
+    script.expect(fast=True)
+    for valid in ("rising", "held"):
+        script.first(kind, length, ident_packet(), valid)
+        script.quiet(300)
+        require(script.status()[1] == kept, f"discarded IDENT ({valid}) changed the count")
+    script.send(ident_packet())
+    script.expect(fast=True)
+
+
+# ----------------------------------------------------------------------------
+# Bad case: each IDENT check of the bench meets one planted fault
+# ----------------------------------------------------------------------------
+
+def plant(script, line, reason):
+    script.lines[-1] = line
+    script.emit("#", "planted:", reason)
+
+
+def ident_bad(script):
+    script.both(8, 4)
+    script.signal(Signal(seed=21, noise=180, pilots=[pilot(5000, 35, 10)]))
+    script.strobe(100)
+
+    script.send(ident_packet())
+    script.expect(fast=True)
+    plant(script, "expect_fast 84 50 53 12 c7", "revision 0x12 expected")
+
+    script.send_reset(ident_packet(), 1800, "hrst", 4)
+    script.maybe(ident_reply(revision=0x10))
+    script.emit("#", "planted:", "revision 0x10 allowed before the reset")
+    script.send(ident_packet())
+    script.send_reset(ident_packet(), 1800, "hrst", 4)
+    script.maybe(ident_reply())
+    script.emit("#", "planted:", "two replies before the reset")
+
+    script.first("hrst", 4, ident_packet(), "low")
+    plant(script, "released_valid 1 1", "host_rx_valid high at the first edge after the pin rises")
+    script.expect(fast=True)
+
+    script.mark_pressure()
+    for count in range(3):
+        script.send(ident_packet())
+    for count in range(3):
+        script.expect()
+    script.pressure(1000)
+    script.emit("#", "planted:", "back pressure of 1000 cycles expected from three packets")
+
+    grid = turn_on(script, config_value(agc_shift=6, length_code=L1536), 10)
+    start = grid + 48 * 1536 + 1000
+    script.at(start)
+    search(script, 0x21, 4500, 1, 1, 1, 3)
+    for count in range(5):
+        script.send(ident_packet())
+    script.wait(12000)
+    script.expect_among("81")
+    plant(script, "expect_among " + script.lines[-1].split(" ", 1)[1].replace("81 21", "81 22", 1),
+          "REPORT id 0x22 expected")
+    for count in range(5):
+        script.expect()
+    script.among_by(start)
+    script.emit("#", "planted:", "REPORT due before its search could end, and it follows every other reply")
+
+    script.among_by(start)
+    script.emit("#", "planted:", "a deadline with no reply expected among others")
+
+    script.emit("hold", 10)
+    script.emit("#", "planted:", "a reply held with none to come")
+
+
 SCENARIOS = [workload, framing, queue, resets_host, resets_core, pilots, saturation, pn_wrap, strobe, agc,
-             snapshots]
+             snapshots, ident_bad]
 
 
 def main():

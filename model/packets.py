@@ -5,16 +5,21 @@
 CONFIG = 0x01
 SEARCH = 0x02
 STATUS = 0x03
+IDENT = 0x04
 REPORT = 0x81
 REJECT = 0x82
 STATUS_REPLY = 0x83
+IDENT_REPLY = 0x84
+
+PART = 0x5053
+REVISION = 0x11
 
 QUEUE_FULL = 1
 BAD_SETTING = 2
 TOO_LONG = 3
 SHORT_SNAPSHOT = 4
 
-REQUEST_LENGTH = {CONFIG: 4, SEARCH: 10, STATUS: 2}
+REQUEST_LENGTH = {CONFIG: 4, SEARCH: 10, STATUS: 2, IDENT: 2}
 
 
 def check_byte(body):
@@ -41,6 +46,14 @@ def search_packet(search, reserved=0):
 
 def status_packet():
     return framed([STATUS])
+
+
+def ident_packet():
+    return framed([IDENT])
+
+
+def ident_reply(part=PART, revision=REVISION):
+    return framed([IDENT_REPLY, (part >> 8) & 0xFF, part & 0xFF, revision & 0xFF])
 
 
 def reject_reply(ident, code):

@@ -140,12 +140,51 @@ class Script:
         self._reset(kind, length)
         return tokens
 
-    def maybe(self):
-        """A reply that may have been lost to the reset just asserted."""
+    def maybe(self, expected=None):
+        """A reply that may have been lost to the reset just asserted; if given, it is exactly expected."""
         self.world.replies.clear()
         self.now += 400
         self.world.advance(self.now)
-        self.emit("maybe")
+        if expected is None:
+            self.emit("maybe")
+        else:
+            self.emit("maybe", " ".join(f"{value:02x}" for value in expected))
+
+    def hold(self, after):
+        """Wait until the chip has sent after bytes of a reply longer than that, which stays expected."""
+        world = self.world
+        end = self.now + 2_000_000
+        while not any(len(tokens) > after for time, tokens in world.replies):
+            if world.now >= end:
+                raise ScenarioError(f"no reply of more than {after} bytes")
+            world.advance(min(world.now + 2000, end))
+        time = min(time for time, tokens in world.replies if len(tokens) > after)
+        self.emit("hold", after)
+        self.now = max(self.now, time + math.ceil(after * HOST_CYCLE))
+        self.world.advance(self.now)
+
+    def expect_among(self, kind):
+        """The first pending reply of a type, free to come anywhere among the replies expected next."""
+        for index, (time, tokens) in enumerate(self.world.replies):
+            if tokens[0] == kind:
+                del self.world.replies[index]
+                break
+        else:
+            raise ScenarioError(f"no pending reply of type {kind}")
+        self.emit("expect_among", " ".join(tokens))
+        if kind == "81":
+            self.reports.append(self.world.finished)
+        return time, tokens
+
+    def among_by(self, deadline):
+        self.emit("among_by", deadline)
+
+    def mark_pressure(self):
+        self.emit("pressure_mark")
+
+    def pressure(self, least):
+        """host_rx_ready held the host's bytes back for at least least cycles since the mark."""
+        self.emit("pressure", least)
 
     def quiet(self, cycles):
         self.world.advance(self.now + cycles)
@@ -153,6 +192,36 @@ class Script:
             raise ScenarioError("a reply falls in a quiet window")
         self.now += cycles
         self.emit("quiet", cycles)
+
+    def send_cut(self, after, kind, length, data):
+        """A packet cut by a reset after some of its bytes; the host goes on with the rest."""
+        self.emit("send_cut", after, kind, length, " ".join(f"{value:02x}" for value in data))
+        self.now += 60
+        if kind == "rst":
+            self.world.reset_core()
+        else:
+            self.world.reset_host()
+        self.world.advance(self.now)
+
+    def first(self, kind, length, data, valid):
+        """A packet offered as a reset ends, its first byte on the pins before the reset (held), with the pin's
+        release (rising) or one host_clk cycle after it (low). Only low is taken after host_rx_valid was seen low."""
+        if valid not in ("held", "rising", "low"):
+            raise ScenarioError(f"unknown first-cycle case {valid}")
+        self.emit("first", kind, length, valid, " ".join(f"{value:02x}" for value in data))
+        self.emit("released_valid", 0 if valid == "low" else 1, 1)
+        self._reset(kind, length)
+        self.now += 40
+        self.world.advance(self.now)
+        if valid != "low":
+            self.now += math.ceil(len(data) * HOST_CYCLE)
+            self.world.advance(self.now)
+            return
+        self.now += math.ceil(HOST_CYCLE)
+        last = self._last_byte(len(data))
+        self.world.advance(last)
+        self.world.parse(list(data), last + self.timing.latency)
+        self.now = last
 
     def status(self, fast=True):
         self.send(status_packet())

@@ -6,8 +6,8 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from converter import PHASE_PERIOD, Signal, take_snapshot, next_agc_shift
-from packets import (CONFIG, SEARCH, STATUS, REQUEST_LENGTH, QUEUE_FULL, BAD_SETTING, TOO_LONG, SHORT_SNAPSHOT,
-                     check_byte, reject_reply, report_reply, framed, STATUS_REPLY)
+from packets import (CONFIG, SEARCH, STATUS, IDENT, REQUEST_LENGTH, QUEUE_FULL, BAD_SETTING, TOO_LONG,
+                     SHORT_SNAPSHOT, check_byte, reject_reply, report_reply, ident_reply, framed, STATUS_REPLY)
 from search import Search, run_search
 
 CLK_NS = 8.4771
@@ -234,6 +234,8 @@ class World:
             self.write_config((data[1] << 8) | data[2], time)
         elif kind == STATUS:
             self.reply(self.status_reply(), time)
+        elif kind == IDENT:
+            self.reply(ident_reply(), time)
         else:
             search = Search(data[1], (data[2] << 8) | data[3], data[4], data[5], data[6], data[7])
             if not (1 <= search.windows <= 64 and 1 <= search.coherent <= 16 and search.intervals >= 1

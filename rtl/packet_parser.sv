@@ -30,6 +30,7 @@ module packet_parser #(
 
   output logic               reply_valid,
   output logic               reply_status,
+  output logic               reply_ident,
   output logic [7:0]         reply_id,
   output logic [1:0]         reply_code,
   input  logic               reply_take
@@ -42,10 +43,12 @@ module packet_parser #(
   localparam logic [7:0] TYPE_CONFIG   = 8'h01;
   localparam logic [7:0] TYPE_SEARCH   = 8'h02;
   localparam logic [7:0] TYPE_STATUS   = 8'h03;
+  localparam logic [7:0] TYPE_IDENT    = 8'h04;
 
   localparam logic [3:0] LENGTH_CONFIG = 4'd4;
   localparam logic [3:0] LENGTH_SEARCH = 4'd10;
   localparam logic [3:0] LENGTH_STATUS = 4'd2;
+  localparam logic [3:0] LENGTH_IDENT  = 4'd2;
 
   localparam logic [1:0] CODE_QUEUE_FULL  = 2'd1;
   localparam logic [1:0] CODE_BAD_SETTING = 2'd2;
@@ -135,7 +138,8 @@ module packet_parser #(
   assign well_formed = checksum == '0
                     && (packet_type == TYPE_CONFIG && byte_count == LENGTH_CONFIG
                      || packet_type == TYPE_SEARCH && byte_count == LENGTH_SEARCH
-                     || packet_type == TYPE_STATUS && byte_count == LENGTH_STATUS);
+                     || packet_type == TYPE_STATUS && byte_count == LENGTH_STATUS
+                     || packet_type == TYPE_IDENT  && byte_count == LENGTH_IDENT);
 
   assign bad_setting = windows_field == '0
                     || windows_field > 8'd64
@@ -167,6 +171,7 @@ module packet_parser #(
       state        <= RECEIVE;
       search_push  <= 1'b0;
       reply_status <= 1'b0;
+      reply_ident  <= 1'b0;
       reply_code   <= '0;
     end else if (clear) begin
       state        <= RECEIVE;
@@ -184,6 +189,12 @@ module packet_parser #(
           if (well_formed && packet_type == TYPE_STATUS) begin
             state        <= REPLY;
             reply_status <= 1'b1;
+            reply_ident  <= 1'b0;
+          end
+          if (well_formed && packet_type == TYPE_IDENT) begin
+            state        <= REPLY;
+            reply_status <= 1'b0;
+            reply_ident  <= 1'b1;
           end
           if (well_formed && packet_type == TYPE_SEARCH) begin
             if (reject_code == '0) begin
@@ -191,6 +202,7 @@ module packet_parser #(
             end else begin
               state        <= REPLY;
               reply_status <= 1'b0;
+              reply_ident  <= 1'b0;
               reply_code   <= reject_code;
             end
           end

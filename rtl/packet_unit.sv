@@ -106,6 +106,7 @@ module packet_unit #(
 
   logic       reply_valid;
   logic       reply_status;
+  logic       reply_ident;
   logic [7:0] reply_id;
   logic [1:0] reply_code;
   logic       reply_take;
@@ -134,9 +135,20 @@ module packet_unit #(
     .queue_full       (queue_full),
     .reply_valid      (reply_valid),
     .reply_status     (reply_status),
+    .reply_ident      (reply_ident),
     .reply_id         (reply_id),
     .reply_code       (reply_code),
     .reply_take       (reply_take)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Revision
+  // ----------------------------------------------------------------------------
+
+  logic [7:0] revision;
+
+  revision_id u_revision_id (
+    .revision (revision)
   );
 
   // ----------------------------------------------------------------------------
@@ -158,6 +170,7 @@ module packet_unit #(
     .clear           (host_clear),
     .reply_valid     (reply_valid),
     .reply_status    (reply_status),
+    .reply_ident     (reply_ident),
     .reply_id        (reply_id),
     .reply_code      (reply_code),
     .reply_take      (reply_take),
@@ -179,6 +192,7 @@ module packet_unit #(
     .buffer_ready    (buffer_ready),
     .agc_shift_next  (agc_shift_next),
     .pass_cycles     (pass_cycles),
+    .revision        (revision),
     .fifo_write      (tx_write),
     .fifo_data       (tx_write_data),
     .fifo_used       (tx_write_used)

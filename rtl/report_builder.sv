@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------------
-// report_builder.sv  REPORT, REJECT and STATUS packets into the TX FIFO
+// report_builder.sv  REPORT, REJECT, STATUS and IDENT packets into the TX FIFO
 // ----------------------------------------------------------------------------
 
 module report_builder #(
-  parameter int ADDR_BITS = 4
+  parameter int          ADDR_BITS   = 4,
+  parameter logic [15:0] PART_NUMBER = 16'h5053
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,6 +12,7 @@ module report_builder #(
 
   input  logic               reply_valid,
   input  logic               reply_status,
+  input  logic               reply_ident,
   input  logic [7:0]         reply_id,
   input  logic [1:0]         reply_code,
   output logic               reply_take,
@@ -35,6 +37,7 @@ module report_builder #(
   input  logic [1:0]         buffer_ready,
   input  logic [3:0]         agc_shift_next,
   input  logic [15:0]        pass_cycles,
+  input  logic [7:0]         revision,
 
   output logic               fifo_write,
   output logic [8:0]         fifo_data,
@@ -48,6 +51,7 @@ module report_builder #(
   localparam logic [7:0] TYPE_REPORT = 8'h81;
   localparam logic [7:0] TYPE_REJECT = 8'h82;
   localparam logic [7:0] TYPE_STATUS = 8'h83;
+  localparam logic [7:0] TYPE_IDENT  = 8'h84;
 
   localparam logic [7:0] CODE_SHORT_SNAPSHOT = 8'd4;
 
@@ -76,6 +80,7 @@ module report_builder #(
   logic [55:0] report_header;
   logic [55:0] reject_header;
   logic [55:0] status_frame;
+  logic [55:0] ident_frame;
   logic [55:0] reply_reject_frame;
   logic [55:0] entry_frame;
 
@@ -91,6 +96,10 @@ module report_builder #(
                          4'd0, agc_shift_next,
                          pass_cycles};
 
+  // Each revision bit feeds only the load of its frame flop, so that its
+  // tie pair can be placed beside one cell.
+  assign ident_frame = {TYPE_IDENT, PART_NUMBER, revision, 24'd0};
+
   // The sorter reads slots past its count as zeros.
   assign entry_frame = {entry_offset, entry_energy, entry_intervals, 2'd0, entry_phase};
 
@@ -104,6 +113,9 @@ module report_builder #(
   // The count's top bit is set only when every entry is taken.
   assign fifo_write = busy && !fifo_used[ADDR_BITS];
   assign frame_end  = frame_bytes == 3'd1 && entries_left != '0;
+
+  // The check is summed from the bytes as they leave, never folded from
+  // constants, so it stays right after a metal change of the revision.
   assign check_byte = 8'd0 - checksum;
   assign fifo_data  = frame_bytes != '0 ? {1'b0, frame[55:48]} : {1'b1, check_byte};
 
@@ -137,6 +149,9 @@ module report_builder #(
         if (reply_status) begin
           frame       <= status_frame;
           frame_bytes <= 3'd7;
+        end else if (reply_ident) begin
+          frame       <= ident_frame;
+          frame_bytes <= 3'd4;
         end else begin
           frame       <= reply_reject_frame;
           frame_bytes <= 3'd3;

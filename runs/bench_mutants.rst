@@ -150,3 +150,244 @@ can show it.
 
 The scan shift check was run on copies of the final netlists of run P9.
 The check and its bad cases were not run inside ``make signoff``.
+
+4. IDENT packet
+===============
+
+The IDENT packet of release 1.1 (*Pilot PN Scanner: Interface and Rules*,
+sections 3.2, 3.3 and 9) is tested by new parts of four existing runs,
+because the design description already holds the twelve runs that
+``signoff`` allows. ``model/make_cases.py`` appends each part to its run's
+script, and ``tests/cases/ident_bad.txt`` holds the bad case of the new
+checks. The earlier lines of every script are unchanged apart from the
+first-cycle STATUS parts of ``resets_host`` and ``resets_core``, whose
+expectation is now stated exactly (section 4.1).
+
+4.1 Tests
+---------
+
+The new parts are listed below. They run under the seeds of their runs
+(framing 2, queue 3, resets_host 4, resets_core 5). A rejected SEARCH is
+one with no windows, answered by REJECT code 2 in any state, so that
+replies with their own ids mark the order among the IDENT replies.
+
+.. table:: IDENT tests
+
+   ========================  =======================  ===========================================================
+   Run                       Part                     Checks
+   ========================  =======================  ===========================================================
+   framing                   IDENT alone              reply 84 50 53 11 c8 within 200 clk cycles, and STATUS
+                                                      the same before and after it
+   framing                   malformed                04 00 and 04 fd (bad check), 04 (one byte short),
+                                                      04 00 fc and 04 fc 00 (one byte long, right check): no
+                                                      reply, dropped count up by exactly 5; a short IDENT
+                                                      followed at once by a whole one gets one reply
+   framing                   burst                    10 groups of IDENT, IDENT, STATUS, IDENT and a rejected
+                                                      SEARCH: 50 replies in packet order, host_rx_ready low
+                                                      with a byte waiting for at least 10 host_clk cycles
+   queue                     order                    STATUS, IDENT, REJECT 2, IDENT, a SEARCH that starts at
+                                                      once, STATUS, IDENT, REJECT 3, IDENT and STATUS answered
+                                                      in packet order, then the REPORT
+   queue                     behind a REPORT          12 groups of three IDENTs and a rejected SEARCH, sent once
+                                                      10 bytes of that REPORT are out: the REPORT first, then
+                                                      48 replies in order, with back pressure
+   queue                     REPORT priority          a one-pass search ends inside a stream of 1,200 packets
+                                                      (five IDENTs and a rejected SEARCH, 200 times); the REPORT
+                                                      may fall anywhere among the replies, but must begin by the
+                                                      model's latest search end plus 600 clk cycles and be
+                                                      followed by other replies
+   resets_host, resets_core  cut while received       host_rst_n (4 host_clk cycles) or rst_n (8 clk cycles)
+                                                      between the two bytes: no reply, dropped count kept by
+                                                      host_rst_n and cleared by rst_n, next IDENT answered
+   resets_host, resets_core  swept reset              the reset 0 to 1,791 ns after the last byte in 9 ns steps
+                                                      (200 points): the reply is either whole and exact before
+                                                      the reset, once, or absent; none after it; count as above
+   resets_host, resets_core  cut while sent           the reset after 2, 3 and 4 bytes of the reply:
+                                                      host_tx_valid low within 0.5 ns, no reply for 2,000 cycles
+   resets_host, resets_core  first cycle, valid low   host_rx_valid low at the first host_clk edge after the
+                                                      reset pin rises and high from the next cycle on: held until
+                                                      host_rx_ready rises, then answered exactly within 200 clk
+                                                      cycles of its last byte being taken
+   resets_host, resets_core  first cycle, rising      host_rx_valid rising with the reset pin: no reply within
+                                                      300 clk cycles, and the next STATUS shows the dropped
+                                                      count kept by host_rst_n or cleared by rst_n
+   resets_host, resets_core  first cycle, held        host_rx_valid held high through the reset: as for rising,
+                                                      then a whole IDENT is answered
+   ========================  =======================  ===========================================================
+
+In every first-cycle part the reset pin is released, and the first byte is
+driven, 4 ns after a host_clk edge (``DRIVE_NS``). The bench samples
+``host_rx_valid`` at the first two host_clk edges after the pin rises and
+compares the samples with the part's case (0 and 1 for valid low, 1 and 1
+otherwise), so a change of the bench's timing cannot move a part across the
+boundary unnoticed. The first-cycle STATUS parts that release 1.0 already
+had are the rising case. Their ``maybe`` line failed on any reply completed
+after the reset and the next STATUS compared the dropped count, so they
+already required the packet to be discarded without being counted. They
+now state that outcome with a quiet window of 400 clk cycles before the
+same STATUS.
+
+The REPORT's deadline rests on the model's slow bounds for a search (400
+cycles of overhead, 1,300 cycles a pass and 4,000 of drain), since the
+specification gives no bound for a REPORT behind a busy builder. The
+back-pressure checks assume that the receive FIFO holds fewer bytes than
+each burst sends, which the specification does not state either.
+
+4.2 First run: a packet offered as the reset ends
+--------------------------------------------------
+
+The first-cycle IDENT parts were first written from the earlier wording of
+the IDENT outcomes table in *Pilot PN Scanner: Interface and Rules*, section
+3.2, under which a first byte offered in the first host_clk cycle after
+either reset ends, with valid low before it, was answered. The bench drove
+``host_rx_valid`` high with the first byte at the moment the reset pin was
+released and expected a reply. ``signoff run signoff/pilot_scanner.toml
+--only lock,design,bench,coverage,mutants -j 4`` passed lock and design,
+failed the bench on two runs, and could not judge coverage or mutants,
+which need every run to pass:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed, 52 s
+           fail run/test=resets_host,seed=4,verilator+rand+reset+2: BENCH FAIL: 1 errors, ...
+             ERROR: no reply within 500000 cycles; expected type 84 (cycle 820964, 6960128553)
+           fail run/test=resets_core,seed=5,verilator+rand+reset+2: BENCH FAIL: 1 errors, ...
+             ERROR: no reply within 500000 cycles; expected type 84 (cycle 943196, 7996411449)
+   ERROR coverage     1 of 2 items passed, 55 s
+   ERROR mutants      0 of 1 items passed, 88 s
+
+The same bench on the same sources gave the same two errors at the same
+cycles in run ``so_base`` (``--only design,bench``). The chip had discarded
+the packet without counting it. In ``resets_host``, ``host_rx_valid`` rose
+with the first byte (04) as ``host_rst_n`` was released, ``host_rx_ready``
+was high at the host_clk edge at 2,721,110 ns, both bytes were taken, and
+no reply came. ``resets_core`` showed the same with ``rst_n`` alone.
+
+Section 2.2 decides the case. After either reset the receiver discards
+bytes until it has seen ``host_rx_valid`` low at a host_clk edge after the
+reset pin rises. A valid that rises with the pin is high at every such
+edge, so the packet counts as one cut by the reset. The earlier wording of
+the outcomes table disagreed with section 2.2 and was corrected to it. Its
+last two rows now answer a packet whose valid is low at the first host_clk
+edge after either reset pin rises and high from the next cycle on, and
+discard, without counting or answering, one whose valid is high at every
+edge after the pin rises. The first-cycle parts were rewritten to that rule
+and test both sides of the boundary for each reset alone (section 4.1).
+
+4.3 Results
+-----------
+
+After the correction the same command passed every check on the chip (run
+``so_fn``) and on the partition (run ``so_mf``), whose bench files now
+include ``rtl/revision_id.sv``. The chip's lines follow:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 73 s
+   PASS  bench        16 of 16 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 536 s
+           note: survivor 4 (all): rtl/matched_filter.sv:38: u_matched_filter.sample_start_q is never reset
+           note: survivor 14 (all): rtl/energy_store.sv:26: '!test_mode' stuck at 1, in the logic of u_energy_store0.macro_dout
+
+The bench's notes give the timing of the first-cycle parts as simulated,
+measured from the rise of the reset pin. ``resets_host`` and ``resets_core``
+show the same timing (host_clk edges 16 ns and 36 ns after the pin), listed
+below.
+
+.. table:: First-cycle parts in simulation
+
+   ================  ==================  ===========  ==================  ===============  ==========
+   Case              host_rx_valid at    Valid rises  host_rx_ready high  Last byte taken  Outcome
+                     +16 ns and +36 ns                at the edge at
+   ================  ==================  ===========  ==================  ===============  ==========
+   low               0, 1                +20 ns       +116 ns             +136 ns          answered
+   rising            1, 1                0 ns         +116 ns             +136 ns          discarded
+   held, rst_n       1, 1                -80 ns       +116 ns             +136 ns          discarded
+   held, host_rst_n  1, 1                -100 ns      +116 ns             +136 ns          discarded
+   ================  ==================  ===========  ==================  ===============  ==========
+
+In ``resets_host`` the valid-low part's pin rose at 2,720,994.211 ns and
+its IDENT was answered, and ``resets_core`` released ``rst_n`` at
+3,755,996.085 ns with the same result. The rising case of the STATUS
+parts of release 1.0 shows the same edges and times.
+
+The table below compares the figures with release 1.0 (section 1) and with
+the first run. Run times were measured one run after another on one
+machine. The twelve runs of ``so_fn`` took 20.6 s and 21.3 s in two
+repeats at a load average of about 13 on 15 cores, so they compare only
+loosely with the earlier times.
+
+.. table:: Release 1.0, the first run and the corrected tests
+
+   =============================  =====================  =====================  ==============================================
+   Figure                         Release 1.0            First run              so_fn, so_mf
+   =============================  =====================  =====================  ==============================================
+   bench runs                     12, all pass           12, 10 pass            12, all pass (16 of 16 items)
+   line / branch coverage         99.6% / 99.0%          not judged             99.616% / 99.045% (1039 of 1043, 415 of 419)
+   chip mutants, all / control    28 of 30 / 20 of 20    not judged             28 of 30 / 20 of 20, survivors 4 and 14 as in
+                                                                                section 3
+   partition                      passed bars            not run                bench 14 of 14 items, coverage 100% / 100%
+                                                                                (76 of 76, 28 of 28), mutants 28 of 30 / 20
+                                                                                of 20, survivors 10 and 31 as in section 3
+   chip check times               not recorded           bench 52 s, coverage   bench 75 s, coverage 73 s, mutants 536 s,
+                                                         55 s, mutants 88 s     538 s in all at 4 cores
+   partition check times          not recorded           not run                bench 61 s, coverage 63 s, mutants 262 s,
+                                                                                263 s in all at 4 cores
+   twelve runs one after another  17.8 s                 24.5 s, of which 3.5   20.6 s and 21.3 s
+                                                         s are the two waits
+   bench_pass_cycles              1214                   1214                   1214
+   =============================  =====================  =====================  ==============================================
+
+While the first run failed, the same checks were run on a copy of the
+sources in which only the two failing expectations were left out, the
+partition's with ``rtl/revision_id.sv`` added to its bench files. That copy
+gave the same coverage and mutant figures as ``so_fn`` and ``so_mf``.
+
+No mutant of the default draw falls in the IDENT logic. Two more draws
+were run on that copy. With ``--seed 2`` the chip
+passed at 29 of 30 and 18 of 20 (survivors in search control, the sorter's
+list count and the parser's configuration register). With ``--seed 3`` it
+failed the bar of all modules at 23 of 30, with seven survivors in clock
+and reset logic, the sorter, the filter's tag tree and the builder's report
+end, and passed control at 17 of 20. None of these survivors lies in the
+IDENT logic. Those draws are not the ones that ``signoff`` judges by
+default, were not repeated after the correction, and their survivors are
+left for later tests.
+
+4.4 Bad case
+------------
+
+``tests/cases/ident_bad.txt`` plants one fault for each new check. Run by
+hand with ``+test=ident_bad +seed=13`` on the bench that ``so_fn`` built,
+it ends in ``BENCH FAIL: 10 errors`` with one message for each planted
+fault:
+
+.. code-block:: text
+
+   ERROR: reply 0 mismatch
+     expected 84 50 53 12 c7
+     received 84 50 53 11 c8  (cycle 137, 1157247)
+   ERROR: reply before the reset mismatch
+     expected 84 50 53 10 c9
+     received 84 50 53 11 c8  (cycle 765, 6481431)
+   ERROR: more than one reply before the reset: 84 50 53 11 c8  (cycle 1400, 11864961)
+   ERROR: host_rx_valid 0 and 1 at the first two edges after the reset pin rose at 11977.675 ns, expected 1 and 1 (cycle 1429, 12117675)
+   ERROR: host_rx_ready held a byte back for 0 cycles, expected at least 1000 (cycle 1527, 12941667)
+   ERROR: reply among others mismatch
+     expected 81 22 00 0a 50 10 13 87 ...
+     received 81 21 00 0a 50 10 13 87 ...  (cycle 89532, 759048057)
+   ERROR: reply of type 81 began at cycle 78900, after its deadline 77471 (cycle 89532, 759048057)
+   ERROR: reply of type 81 followed every other reply (cycle 89532, 759048057)
+   ERROR: no reply was expected among others (cycle 89532, 759048057)
+   ERROR: no chip packet reached 10 bytes to hold on (cycle 589532, 4998053675)
+
+The first-cycle outcomes themselves are judged by checks that already
+failed once. A missing reply to a valid-low packet fails as in section 4.2,
+and a reply to a discarded packet, or a count that rose, fails the quiet
+window or the STATUS comparison.
+
+Before the RTL had the packet, the new parts of all four runs failed: no
+IDENT was answered, and each was counted as a dropped packet of unknown
+type. The netlist runs (gatesim) were not run with the new tests.

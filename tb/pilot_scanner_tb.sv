@@ -132,12 +132,14 @@ module pilot_scanner_tb;
   // ----------------------------------------------------------------------------
 
   logic       ready_before;
+  logic       rx_valid_before;
   logic       tx_valid_before;
   logic [7:0] tx_data_before;
 
   always @(negedge link_clk) begin
     #(link_period_ns / 2.0 - 1.0);
     ready_before    = host_rx_ready;
+    rx_valid_before = host_rx_valid;
     tx_valid_before = host_tx_valid;
     tx_data_before  = host_tx_data;
   end
@@ -173,10 +175,33 @@ module pilot_scanner_tb;
     if (host_rx_ready) fail("host_rx_ready is high after a reset was asserted");
   endtask
 
+  // host_rx_valid at the first two link clock edges after a reset pin rises
+  realtime released_time   = 0;
+  int      released_edges  = 2;
+  logic    released_valid  [2];
+  realtime released_edge   [2];
+  realtime released_ready  = 0;
+
+  function automatic void mark_release();
+    released_time  = $realtime;
+    released_edges = 0;
+    released_ready = 0;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (released_edges < 2 && $realtime > released_time) begin
+      released_valid[released_edges] = rx_valid_before;
+      released_edge[released_edges]  = $realtime;
+      released_edges++;
+    end
+    if (released_edges > 0 && released_ready == 0 && !in_reset() && ready_before) released_ready = $realtime;
+  end
+
   task automatic release_core();
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     started = 1'b1;
+    mark_release();
     fork
       begin
         repeat (30) @(posedge clk);
@@ -189,6 +214,7 @@ module pilot_scanner_tb;
     host_rst_n = 1'b1;
     host_in_reset = 1'b0;
     started = 1'b1;
+    mark_release();
   endtask
 
   task automatic pulse_reset(input bit core, input int core_cycles, input bit host, input int host_cycles);
@@ -297,6 +323,14 @@ module pilot_scanner_tb;
     host_rx_valid = 1'b0;
     host_rx_data  = 8'h00;
   endtask
+
+  // Cycles in which the host holds a byte while host_rx_ready is low
+  longint held_cycles = 0;
+  longint held_mark   = 0;
+
+  always @(posedge link_clk) begin
+    if (started && !in_reset() && rx_valid_before && !ready_before) held_cycles++;
+  end
 
   // ----------------------------------------------------------------------------
   // Script parsing
@@ -415,6 +449,30 @@ module pilot_scanner_tb;
     end
   endfunction
 
+  // A reply that may come anywhere among the replies expected after it
+  string  among_words[$];
+  bit     among_pending = 1'b0;
+  bit     among_seen    = 1'b0;
+  longint among_first   = 0;
+  int     among_after   = 0;
+
+  function automatic void take_among(input byte unsigned data[$], input longint first);
+    string saved[$];
+    saved = words;
+    words = among_words;
+    compare(data, "reply among others");
+    words = saved;
+    checked++;
+    among_pending = 1'b0;
+    among_seen    = 1'b1;
+    among_first   = first;
+    among_after   = 0;
+  endfunction
+
+  function automatic bit is_among(input byte unsigned data[$]);
+    return among_pending && data.size() > 0 && data[0] == 8'(hex_of(among_words[1])) && words[1] != among_words[1];
+  endfunction
+
   task automatic expect_packet(input bit fast);
     byte unsigned data[$];
     longint       first;
@@ -425,11 +483,49 @@ module pilot_scanner_tb;
       return;
     end
     pop_packet(data, first, done);
+    if (is_among(data)) begin
+      take_among(data, first);
+      wait_packet(REPLY_TIMEOUT);
+      if (received_length.size() == 0) begin
+        fail($sformatf("no reply within %0d cycles; expected type %s", REPLY_TIMEOUT, words[1]));
+        return;
+      end
+      pop_packet(data, first, done);
+    end else if (among_seen) begin
+      among_after++;
+    end
     compare(data, $sformatf("reply %0d", checked));
     checked++;
     if (data[0] == 8'h81) report_first = first;
     if (fast && first - last_taken > FAST_REPLY)
       fail($sformatf("reply came %0d cycles after the request, over %0d", first - last_taken, FAST_REPLY));
+  endtask
+
+  // The reply among others began by a deadline, and others followed it
+  task automatic check_among(input longint deadline);
+    byte unsigned data[$];
+    longint       first;
+    longint       done;
+    if (!among_pending && !among_seen) fail("no reply was expected among others");
+    if (among_pending) begin
+      wait_packet(REPLY_TIMEOUT);
+      if (received_length.size() == 0) begin
+        fail($sformatf("no reply of type %s within %0d cycles", among_words[1], REPLY_TIMEOUT));
+      end else begin
+        pop_packet(data, first, done);
+        if (data.size() > 0 && data[0] == 8'(hex_of(among_words[1]))) take_among(data, first);
+        else fail($sformatf("unexpected packet instead of type %s: %s", among_words[1], show(data)));
+      end
+    end
+    if (among_seen) begin
+      $display("NOTE: reply of type %s began at cycle %0d, deadline %0d, %0d replies after it", among_words[1], among_first, deadline, among_after);
+      if (among_first > deadline)
+        fail($sformatf("reply of type %s began at cycle %0d, after its deadline %0d", among_words[1], among_first, deadline));
+      if (among_after == 0)
+        fail($sformatf("reply of type %s followed every other reply", among_words[1]));
+    end
+    among_pending = 1'b0;
+    among_seen    = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -501,10 +597,30 @@ module pilot_scanner_tb;
     reset_by_name(kind, length);
   endtask
 
-  // Request presented on the first host_clk cycle after the reset ends
-  task automatic first_after(input string kind, input int length, input byte unsigned data[$]);
+  // Go on once the chip has sent some bytes of a packet longer than that
+  task automatic hold_reply(input int after);
+    longint deadline;
+    deadline = cycle + REPLY_TIMEOUT;
+    while (!(receiving && partial.size() >= after) && cycle < deadline) @(posedge link_clk);
+    if (!(receiving && partial.size() >= after)) fail($sformatf("no chip packet reached %0d bytes to hold on", after));
+  endtask
+
+  // A packet offered as one reset ends. The first byte goes on the pins
+  // before the reset (held), together with the pin's release (rising), or
+  // one host_clk cycle after it (low), always DRIVE_NS after an edge.
+  task automatic first_after(input string kind, input int length, input string valid, input byte unsigned data[$]);
+    realtime rose;
+    if (valid != "held" && valid != "rising" && valid != "low") begin
+      fail($sformatf("unknown first-cycle case %s", valid));
+      return;
+    end
     @(posedge host_clk);
     #(DRIVE_NS);
+    if (valid == "held") begin
+      host_rx_valid = 1'b1;
+      host_rx_data  = data[0];
+      rose = $realtime;
+    end
     if (kind == "rst") begin
       assert_resets(1'b1, 1'b0);
       #(real'(length) * clk_period_ns);
@@ -514,23 +630,55 @@ module pilot_scanner_tb;
     end
     @(posedge host_clk);
     #(DRIVE_NS);
-    host_rx_valid = 1'b1;
-    host_rx_data  = data[0];
+    if (valid == "rising") begin
+      host_rx_valid = 1'b1;
+      host_rx_data  = data[0];
+      rose = $realtime;
+    end
     if (kind == "rst") release_core();
     else release_host();
+    if (valid == "low") begin
+      @(posedge host_clk);
+      #(DRIVE_NS);
+      host_rx_valid = 1'b1;
+      host_rx_data  = data[0];
+      rose = $realtime;
+    end
     send_packet(data, 1'b1);
+    $display("NOTE: %s %s: pin rose at %0.3f ns, host_rx_valid %0b at the edge at %0.3f ns and %0b at %0.3f ns, rose at %0.3f ns, host_rx_ready high at %0.3f ns, last byte taken at %0.3f ns (cycle %0d)",
+             kind, valid, released_time, released_valid[0], released_edge[0], released_valid[1], released_edge[1],
+             rose, released_ready, taken_time, last_taken);
   endtask
 
-  // A reply may be complete before the reset; a later one is a fault
+  // host_rx_valid as sampled at the first two edges after the last release
+  task automatic check_released(input string first_value, input string second_value);
+    if (released_edges < 2) begin
+      fail($sformatf("only %0d link clock edges seen since the last reset release", released_edges));
+      return;
+    end
+    if (released_valid[0] !== 1'(hex_of(first_value)) || released_valid[1] !== 1'(hex_of(second_value)))
+      fail($sformatf("host_rx_valid %0b and %0b at the first two edges after the reset pin rose at %0.3f ns, expected %s and %s",
+                     released_valid[0], released_valid[1], released_time, first_value, second_value));
+  endtask
+
+  // A reply may be complete before the reset; a later one is a fault. With
+  // bytes given, the reply must be exactly those, and come at most once.
   task automatic maybe_reply();
+    int count;
+    count = 0;
     repeat (400) @(posedge clk);
     while (received_length.size() > 0) begin
       byte unsigned data[$];
       longint       first;
       longint       done;
       pop_packet(data, first, done);
+      count++;
       if (done > last_reset + 1)
         fail($sformatf("a reply completed %0d cycles after the reset: %s", done - last_reset, show(data)));
+      else if (words.size() > 1 && count > 1)
+        fail($sformatf("more than one reply before the reset: %s", show(data)));
+      else if (words.size() > 1)
+        compare(data, "reply before the reset");
       else if (data.size() != 8 || data[0] != 8'h83)
         fail($sformatf("unexpected packet before the reset: %s", show(data)));
     end
@@ -737,8 +885,22 @@ module pilot_scanner_tb;
         end
         "tx_cut":      tx_cut(int'(number(words[1])), words[2], int'(number(words[3])));
         "first": begin
-          bytes_from(3, data);
-          first_after(words[1], int'(number(words[2])), data);
+          bytes_from(4, data);
+          first_after(words[1], int'(number(words[2])), words[3], data);
+        end
+        "released_valid": check_released(words[1], words[2]);
+        "hold":        hold_reply(int'(number(words[1])));
+        "expect_among": begin
+          among_words   = words;
+          among_pending = 1'b1;
+          among_seen    = 1'b0;
+        end
+        "among_by":    check_among(number(words[1]));
+        "pressure_mark": held_mark = held_cycles;
+        "pressure": begin
+          $display("NOTE: host_rx_ready held a byte back for %0d cycles", held_cycles - held_mark);
+          if (held_cycles - held_mark < number(words[1]))
+            fail($sformatf("host_rx_ready held a byte back for %0d cycles, expected at least %0d", held_cycles - held_mark, number(words[1])));
         end
         "expect":      expect_packet(1'b0);
         "expect_fast": expect_packet(1'b1);
