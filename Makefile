@@ -51,13 +51,15 @@ PARTITION_VIEWS = $(call results,matched_filter)/matched_filter.lef \
 inputs_synth     = $(rtl_$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/setup.tcl \
                    flow/lib/procs.tcl $(if $(filter pilot_scanner,$(1)),$(CONVERTER_VIEWS) $(PARTITION_VIEWS))
 inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/macros.tcl \
-                   flow/$(1)/scan_replace.tcl flow/$(1)/scan_cells.tcl) \
+                   flow/$(1)/scan_replace.tcl flow/$(1)/scan_cells.tcl flow/$(1)/revision_keep.tcl) \
                    flow/lib/tracks.tcl flow/lib/routing.tcl
 inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/scan_chains.tcl \
-                   flow/$(1)/global_place.tcl)
+                   flow/$(1)/global_place.tcl flow/$(1)/revision_place.tcl) \
+                   flow/lib/spares.tcl
 inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/test_hold.tcl)
 inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/route_repair.tcl \
-                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl flow/$(1)/partition_diodes.tcl) \
+                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl flow/$(1)/partition_diodes.tcl \
+                     flow/$(1)/revision_route.tcl) \
                    flow/lib/global_route.tcl
 inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
 
@@ -269,6 +271,31 @@ ci-flow: place-matched_filter
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
 
+# ----------------------------------------------------------------------------
+# Start point for metal-only ECOs
+# ----------------------------------------------------------------------------
+
+# The record holds the tool versions, NUM_CORES, OR_SEED, the commit and a
+# digest of every layer of the partition's GDS and the chip's sealed GDS.
+# make signoff writes it into runs/release, where the release commits it.
+ECO_START       ?= runs/release/eco_start.txt
+ECO_START_CACHE := $(BUILD)/eco_start_cache
+eco_start        = $(PYTHON) scripts/eco_start.py $(1) --threads $(2) --seed $(OR_SEED) --cache $(ECO_START_CACHE)
+
+# An ECO starts from a rebuild of the recorded commit in a checkout of its
+# own (ECO_BASE), built there with make seal abstract-matched_filter at the
+# recorded NUM_CORES and OR_SEED. Its layers below Metal1 must match the
+# record at both levels.
+ECO_BASE ?= $(BUILD)/eco_base
+
+.PHONY: eco-start-record eco-start-compare
+eco-start-record:
+	$(call eco_start,record --out $(ECO_START),$(NUM_CORES)) \
+	  --partition $(call results,matched_filter)/6_final.gds --chip $(SEALED_GDS)
+
+eco-start-compare:
+	$(call eco_start,compare --record $(ECO_START) --checkout $(ECO_BASE),$(NUM_CORES))
+
 include checks.mk
 
 # ----------------------------------------------------------------------------
@@ -304,6 +331,7 @@ signoff:
 	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
 	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
 	@$(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full)
+	@$(call signoff_step,eco-start,$(MAKE) --no-print-directory eco-start-record)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)

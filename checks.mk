@@ -45,10 +45,32 @@ spef_of    = $(if $(filter %6_final.odb,$(call after_tree,$(1))),$(wildcard $(ca
 
 .PHONY: check-own check-reset-xcheck check-utilization check-current-density check-idle-power \
         check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
-        check-converter-dropin
+        check-converter-dropin check-spares-matched_filter check-spares-pilot_scanner check-revision
 
 check-own: check-reset-xcheck check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
-           check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin
+           check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin \
+           check-spares-matched_filter check-spares-pilot_scanner check-revision
+
+# ----------------------------------------------------------------------------
+# Spare groups and revision ties
+# ----------------------------------------------------------------------------
+
+# Every register of a level within 150 um of a complete spare group
+define spares_rule
+check-spares-$(1):
+	@mkdir -p $(CHECK_OUT)
+	$(OPENROAD) -python -exit scripts/check_spares.py $(call results,$(1))/6_final.odb \
+	  > $(CHECK_OUT)/spares_$(1).log 2>&1; status=$$$$?; cat $(CHECK_OUT)/spares_$(1).log; exit $$$$status
+endef
+$(foreach block,$(BLOCKS),$(eval $(call spares_rule,$(block))))
+
+# Each revision bit's tie pair side by side, its net on Metal1 and Metal2
+REVISION ?= 0x11
+
+check-revision:
+	@mkdir -p $(CHECK_OUT)
+	$(OPENROAD) -python -exit scripts/check_revision.py $(call results,pilot_scanner)/6_final.odb $(REVISION) \
+	  > $(CHECK_OUT)/revision.log 2>&1; status=$$?; cat $(CHECK_OUT)/revision.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -67,6 +89,7 @@ check-scan-shift:
 
 SCAN_SHIFT_BAD := short_chain broken_chain plain_flop lockup_missing reset_from_chain gate_closed \
                   converter_clock reset_inverted memory_enabled
+SCAN_SHIFT_BAD += spare_clocked spare_driving
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -162,6 +185,16 @@ check-converter-dropin:
 
 expect_fail = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1; then echo "FAIL $(2): passed a bad case"; exit 1; fi; \
                 grep "^FAIL" $(CHECK_OUT)/$(2).log | head -3; echo "PASS $(2): the bad case fails"; }
+expect_pass = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1 && grep -q "$(3)" $(CHECK_OUT)/$(2).log; then \
+                  echo "PASS $(2): $(4)"; else echo "FAIL $(2): $(4) not seen"; tail -3 $(CHECK_OUT)/$(2).log; exit 1; fi; }
+
+# The build's partition GDS, copied with new cell names and one instance
+# flattened, then with one Activ or one Metal2 shape moved by 0.1 um
+ECO_START_BAD  := $(CHECK_OUT)/eco_start_bad
+ECO_START_GDS  := $(call results,matched_filter)/6_final.gds
+eco_start_edit = $(PYTHON) tests/cases/eco_start_bad/edit_gds.py $(ECO_START_GDS) $(ECO_START_BAD)/$(1).gds $(2) \
+                   > $(ECO_START_BAD)/$(1).log 2>&1 || { echo "FAIL eco_start_$(1): no copy"; tail -3 $(ECO_START_BAD)/$(1).log; exit 1; }
+eco_start_bad  = $(call eco_start,compare --record $(ECO_START_BAD)/record.txt $(1),$(2))
 
 check-own-bad-cases:
 	@mkdir -p $(CHECK_OUT)
@@ -197,3 +230,28 @@ check-own-bad-cases:
 	  --top toggle --clock clk 8.4771 \
 	  --libs $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --vcd tests/cases/idle_power_bad/toggle.vcd \
 	  --log tests/cases/idle_power_bad/workload_output.txt --scope tb/dut --out build/own_checks/idle_power_bad,idle_power_bad)
+	@$(foreach case,$(basename $(notdir $(wildcard tests/cases/spares_bad/*.def))),$(call expect_fail,$(OPENROAD) -python -exit \
+	  scripts/check_spares.py tests/cases/spares_bad/$(case).def,spares_$(case));)
+	@DATABASE=$(call results,matched_filter)/6_final.odb OUT=$(CHECK_OUT)/spares_untouched.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/spares_bad/untouched.tcl > $(CHECK_OUT)/spares_untouched_copy.log 2>&1 || \
+	  { echo "FAIL spares_untouched: no copy"; tail -3 $(CHECK_OUT)/spares_untouched_copy.log; exit 1; }
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHECK_OUT)/spares_untouched.odb,spares_untouched)
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_revision.py tests/cases/revision_bad/pairs.def $(REVISION),revision_pairs)
+	@$(OPENROAD) -python -exit tests/cases/revision_bad/damage.py $(call results,pilot_scanner)/6_final.odb \
+	  $(CHECK_OUT)/revision_damaged.odb > $(CHECK_OUT)/revision_damage.log 2>&1 || \
+	  { echo "FAIL revision_damaged: no copy"; tail -3 $(CHECK_OUT)/revision_damage.log; exit 1; }
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_revision.py $(CHECK_OUT)/revision_damaged.odb $(REVISION),revision_damaged)
+	@mkdir -p $(ECO_START_BAD)
+	@$(call eco_start,record --out $(ECO_START_BAD)/record.txt,$(NUM_CORES)) --partition $(ECO_START_GDS) \
+	  --chip $(SEALED_GDS) > $(ECO_START_BAD)/record.log 2>&1 || \
+	  { echo "FAIL eco_start_record: no record of the build"; tail -3 $(ECO_START_BAD)/record.log; exit 1; }
+	@$(call eco_start_edit,copy,)
+	@$(call eco_start_edit,base,--move 1/0)
+	@$(call eco_start_edit,metal,--move 10/0)
+	@sed 's/^tool openroad .*/tool openroad 0.0/' $(ECO_START_BAD)/record.txt > $(ECO_START_BAD)/other_tools.txt
+	@$(call expect_pass,$(call eco_start_bad,--partition $(ECO_START_BAD)/copy.gds --chip $(SEALED_GDS),$(NUM_CORES)),eco_start_copy,^partition: [0-9]* base layers match. 0 differ; [0-9]* metal layers match. 0 differ,every layer of a renamed copy matches)
+	@$(call expect_pass,$(call eco_start_bad,--partition $(ECO_START_BAD)/metal.gds --chip $(SEALED_GDS),$(NUM_CORES)),eco_start_metal,^DIFF metal partition layer 10/0,a moved Metal2 shape is reported and passes)
+	@$(call expect_fail,$(call eco_start_bad,--partition $(ECO_START_BAD)/base.gds --chip $(SEALED_GDS),$(NUM_CORES)),eco_start_base)
+	@$(call expect_fail,$(call eco_start_bad,--partition $(ECO_START_GDS) --chip $(SEALED_GDS),$(shell expr $(NUM_CORES) + 1)),eco_start_threads)
+	@$(call expect_fail,$(call eco_start_bad,--against $(ECO_START_BAD)/other_tools.txt,$(NUM_CORES)),eco_start_tools)
+	@$(call expect_fail,$(call eco_start_bad,--against $(ECO_START_BAD)/record.txt --layer-map tests/cases/eco_start_bad/layer_map_via1.map,$(NUM_CORES)),eco_start_layer_map)

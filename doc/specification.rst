@@ -851,16 +851,35 @@ resets high, so they add no clock load and no power beyond leakage.
    sg13g2_sdfrbp_1       2      register, joins a chain by metal
    ====================  =====  ==============================================
 
-Groups are placed after global placement, on a grid over the
-standard-cell rows of each level, so that every register of the level lies
-within 150 um of the centre of a group. A grid of pitch p leaves no point
-farther than p / sqrt(2) from its nearest node, so a pitch of at most
-198 um keeps every register within 140 um and leaves 10 um for
-legalization. A grid node over a macro or a keep-out moves to the nearest
-row area, and a group is added beside any register still farther away.
-Spares stay out of the scan chains, and repair leaves the gates and tie
-cells alone (``dont_touch``). The flip-flops are left free, since the tree
-builder stops on a ``dont_touch`` flip-flop.
+Groups are placed after global placement, one at the centre of each tile
+of a grid over the level's core, so that every register of the level lies
+within 150 um of the centre of a group. A register is farthest from its
+tile's centre at a corner, so tiles whose half-diagonal is at most 140 um
+leave 10 um for legalization. A group whose tile centre falls on a macro or
+a keep-out moves to the nearest free rows, a group that serves no register
+that another group does not also serve is dropped, and a group is added
+beside any register still farther away. Spares stay out of the scan chains,
+and repair leaves the gates and tie cells alone (``dont_touch``). The
+flip-flops are marked ``dont_touch`` once the clock tree is built, since
+their clock pins sit on tie nets and the tree never meets them.
+
+The grid of each level is given below. The number of groups depends on
+where the registers are placed, and check_spares.py reports it with the
+cells, area and worst distance of every run.
+
+.. table:: Spare grids by level
+
+   ==============  ===========================  ====================  ===========
+   Level           Tiles                        Half-diagonal         Group area
+   ==============  ===========================  ====================  ===========
+   matched_filter  5 x 3 of 210.2 x 176.4 um    137.2 um              299.4 um^2
+   pilot_scanner   9 x 12 of 220.2 x 165.1 um   137.6 um              299.4 um^2
+   ==============  ===========================  ====================  ===========
+
+In the first placements the partition held 15 groups (1.2% of its
+standard-cell area) and the chip 45 to 48 (about 2.7%). The chip's share is
+above the 1% first estimated, because its registers are spread over a core
+that is half memory, and the 150 um rule needs a group near each of them.
 
 11.2 Revision number
 --------------------

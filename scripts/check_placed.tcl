@@ -33,6 +33,40 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set stream [open $report]
 set findings [string trim [read $stream]]
 close $stream
+
+# A spare flop's clock pin is tied low, so the timer lists it as unclocked.
+# Such a pin is noted, and any other unclocked pin still fails.
+proc tied_low {pin_name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {[llength $net] != 1} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    return [expr {[llength $drivers] == 1
+                  && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"}]
+}
+
+set kept {}
+set section ""
+foreach line [split $findings "\n"] {
+    if {![string match " *" $line]} {
+        set section $line
+    } elseif {[string match "*unclocked register/latch pins*" $section] && [tied_low [string trim $line]]} {
+        puts "note: [string trim $line] is tied low (spare flop, never clocked)"
+        continue
+    }
+    lappend kept $line
+}
+
+# A heading whose pins were all tied low goes with them
+set filtered {}
+foreach line $kept next [lrange $kept 1 end] {
+    if {[string match "*unclocked register/latch pins*" $line] && ![string match " *" $next]} {
+        continue
+    }
+    lappend filtered $line
+}
+set findings [string trim [join $filtered "\n"]]
 if {$findings ne ""} {
     fail "timing setup:\n$findings"
 }

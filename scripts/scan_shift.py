@@ -37,6 +37,10 @@ CONVERTER_PORTS = "rtl/dual_adc.sv"
 SHIFT_HIGH = ("test_mode", "scan_en")
 MEMORY_ENABLE = re.compile(r"[AB]_(BIST_)?MEN")
 
+# Spare groups keep scan flops outside every chain for a metal-only change.
+SPARE = re.compile(r"spare_\d+_\w+")
+SPARE_REASON = "unused spare scan flop outside every chain, clock tied low, kept for a metal-only change"
+
 # The kit's flip-flop models switch Q with no delay, and Icarus runs the clock
 # tree's buffers in zero time one after another, so a flop deeper in the tree
 # could take its neighbour's new Q. Every flip-flop Q gets this delay instead.
@@ -528,6 +532,24 @@ class Design:
                 else:
                     self.plain_flops.append(self.label(view_name, instance))
 
+    def spare_fault(self, view_name, instance):
+        """Why a flop named as a spare is not an unused one: clock low, reset high, inputs tied, outputs open."""
+        view = self.views[view_name]
+        held = {pin: view.value.get(instance.pins.get(pin)) for pin in ("CLK", "RESET_B", "D", "SCD", "SCE")}
+        if held["CLK"] != 0:
+            return "its clock is not tied low"
+        if held["RESET_B"] != 1:
+            return "its reset is not tied high"
+        for pin in ("D", "SCD", "SCE"):
+            if held[pin] is None:
+                return f"its {pin} is not tied"
+        for pin in ("Q", "Q_N"):
+            loads = view.loads.get(instance.pins.get(pin), [])
+            if loads:
+                load = loads[0][0]
+                return f"its {pin} drives {'a net' if load == 'assign' else self.label(view_name, load)}"
+        return None
+
     def label(self, view_name, instance):
         name = plain(instance.name)
         return f"{plain(self.boundary.name)}/{name}" if view_name == "partition" else name
@@ -881,10 +903,23 @@ def trace_design(chip, partition, cells):
         lengths.append(len(flops))
         inverted.append(inversions)
 
-    left_out = [design.label(view, instance) for (view, _), instance in design.flops.items()
-                if design.label(view, instance) not in on_chain]
+    left_out = []
+    spares = []
+    for (view, _), instance in design.flops.items():
+        label = design.label(view, instance)
+        if label in on_chain:
+            continue
+        if not SPARE.fullmatch(plain(instance.name)):
+            left_out.append(label)
+            continue
+        fault = design.spare_fault(view, instance)
+        if fault:
+            raise Broken(f"spare flip-flop {label} is on no chain and is no unused spare: {fault}")
+        spares.append(label)
     if left_out:
         raise Broken(f"{len(left_out)} scan flip-flops are on no chain, first {left_out[0]}")
+    for label in sorted(spares):
+        print(f"spare {label}: {SPARE_REASON}")
     if design.plain_flops:
         raise Broken(f"{len(design.plain_flops)} flip-flops have no scan input, first {design.plain_flops[0]}")
     faults = design.reset_sources()
@@ -901,10 +936,10 @@ def trace_design(chip, partition, cells):
     if not enables:
         raise Broken("the chip holds no memory with a connected enable pin")
 
-    print(f"trace: {len(on_chain)} flip-flops, every one on a chain; reset muxes "
+    print(f"trace: {len(on_chain)} flip-flops, every one on a chain but {len(spares)} unused spares; reset muxes "
           f"{', '.join(plain(mux.name) for mux in muxes)}; no asynchronous reset comes from a register in shift; "
           f"{len(enables)} enable pins on {len(set(instance.name for instance, _ in enables))} memories")
-    return lengths, inverted, muxes, converters[0], enables
+    return lengths, inverted, muxes, converters[0], enables, len(spares)
 
 
 # ----------------------------------------------------------------------------
@@ -1025,7 +1060,7 @@ def main():
         partition = read_netlist(files[1]).get(PARTITION)
         if chip is None or partition is None:
             raise Broken(f"no module pilot_scanner in {files[0]} or no module {PARTITION} in {files[1]}")
-        lengths, inverted, muxes, converter, enables = trace_design(chip, partition, cells)
+        lengths, inverted, muxes, converter, enables, spares = trace_design(chip, partition, cells)
     except (Broken, ValueError) as error:
         fail(str(error))
 
@@ -1044,7 +1079,7 @@ def main():
     if failures:
         fail(", ".join(failures))
     print(f"PASS check_scan_shift: {CHAINS} chains of {', '.join(map(str, lengths))} flip-flops, "
-          f"{bits} random bits each (seed {args.seed})")
+          f"{bits} random bits each (seed {args.seed}); {spares} unused spare flops outside the chains")
 
 
 if __name__ == "__main__":

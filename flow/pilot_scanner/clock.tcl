@@ -5,6 +5,14 @@
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# The tree is built, so the spare flops are held from repair too. The tree
+# builder itself never meets them, since their clock pins sit on tie nets.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -85,6 +85,10 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan_cells.tcl
 
+# The revision's tie pairs are held before the floorplan removes dead logic
+# and repairs tie fanout, either of which would take a pair apart.
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/revision_keep.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -118,6 +122,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/revision_route.tcl
 
 # Plain fill only: the kit's decap cells break Metal1 spacing once routed.
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

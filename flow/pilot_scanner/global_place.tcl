@@ -15,3 +15,9 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Spare groups, outside every chain
+source $::env(FLOW)/lib/spares.tcl
+
+# Revision tie pairs beside their loads
+source $::env(BLOCK_DIR)/revision_place.tcl
