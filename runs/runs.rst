@@ -48,6 +48,10 @@ decided something follow the table.
    R3     pilot_scanner   2ea16fe  record, part    +0.273  0.000  +0.121  0         0      P13's database, --record of 9 checks, baseline renewed
    P14    matched_filter  7e57368  make signoff    +1.433  0.000  +0.114  0         0      release run, clean clone, empty build folder, SIGNOFF PASS
    P14    pilot_scanner   7e57368  make signoff    +0.273  0.000  +0.121  0         0      release run, the figures of P13, SIGNOFF PASS
+   S1     matched_filter  (tree)   routed, GDS     +1.600  0.000  +0.140  0         0      P14's copy from global placement with spare groups
+   S1     pilot_scanner   (tree)   routed, ECO     +0.561  0.000  +0.092  0         0      P14's copy with spares, release 1.0 RTL, 4 threads
+   P15    matched_filter  3d9bac4  make signoff    +1.504  0.000  +0.140  0         0      release 1.1 sources, spares, SIGNOFF PASS
+   W1     pilot_scanner   (tree)   signoff, part   +0.477  0.000  +0.094  n/a       n/a    P14's copy, 0.75 ns edge limit at placement; insertion 3.650 ns
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -122,6 +126,19 @@ empty build folder, the release run. Its figures are signoff's and its DRC
 column signoff's KLayout deck. Both levels passed, with figures equal to
 P13's, and so did every own check, the bad cases, the hand-off and the
 summary: 9 steps passed and none failed (runs/chip_closure.rst, section 6).
+
+S1 took copies of P14's work folders from global placement on with the
+spare groups of flow/lib/spares.tcl, at 4 threads, the chip on the release
+1.0 RTL; its figures are the flow's own, the partition's from a timing
+session without derate and the chip's after its ECO, and its DRC column the
+detailed router's. P15 is ``make signoff`` at 8 threads in
+a clean clone of 3d9bac4 with an empty build folder, the first run of the
+release 1.1 sources; its partition figures are signoff's, and its chip had
+not finished when this table was written. W1 took copies of P14's folders
+from detailed placement on with a 0.75 ns transition limit in the placement
+repair, at 4 threads, through ``signoff run --only timing``; its figures are
+signoff's for the functional mode, and its DRC and overflow were not read
+(runs/release_1_1.rst, section 5).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8

@@ -19,6 +19,16 @@ between them, and the filter partition against the east edge.
 
 ## Status
 
+**Release 1.1** is in preparation and is not signed off. It is an all-layer
+revision that makes later fixes possible in metal alone (specification,
+section 11): spare cell groups at both levels, an 8-bit revision set by
+metal (0x11) that the new IDENT packet reports with the part number, and a
+record of the tool versions, thread count and layer digests that a later
+metal-only change must match below Metal1. The RTL, model, bench, flow and
+own checks for it are in place; `make test` passes, and no `make signoff`
+has yet completed at these commits. The release 1.0 figures below stand
+until then.
+
 **Release 1.0** is commit 7e57368, signed off by run P14: `make signoff`
 at 8 threads in a clean clone of that commit with an empty build folder.
 Both levels ended SIGNOFF PASS, the matched filter partition with 28
@@ -76,6 +86,17 @@ one `make signoff` run (P14), every own check, the hand-off views, the
 converter drop-in check, the pad list and the timing and power summary.
 No row stands in signoff/pending.
 
+Open for release 1.1: no `make signoff` of its sources has completed.
+Run P15 (commit 3d9bac4) signed off the partition with its spare groups
+(SIGNOFF PASS, 28 checks, runs/release_1_1.rst); the chip was still being
+built. The spare check has passed on trial databases of both levels (run
+S1); the revision check fails on its bad cases but has not yet read a
+routed chip that holds the revision. The weak setup path of release 1.0 is
+not yet fixed in the flow: a 0.75 ns transition limit in the placement
+repair removed it (+0.477 ns at sign-off) but detoured a clock line, and
+the insertion delay rose to 3.650 ns against its 3.5 ns limit (run W1). The
+ECO start record is written only by a release run.
+
 Open: the stricter antenna reading of the kit's deck, which signoff does
 not make, is run by hand (no marker on P13's and P14's GDS) and is not
 part of `make signoff`. The worst setup path (+0.273 ns) runs through a
@@ -84,6 +105,18 @@ left in place. Mutant survivors that no pin can reveal are listed in
 [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that rest on
 the converter's abstract stay estimates until its layout and views are
 dropped in.
+
+## Rebuilding release 1.0
+
+Release 1.0 is rebuilt from its own commit, never from newer sources, in a
+clean clone with an empty build folder:
+
+    git clone REPOSITORY pilot_scanner_1_0 && cd pilot_scanner_1_0
+    git checkout 7e57368
+    make signoff NUM_CORES=8 OR_SEED=7
+
+The same tools give the same databases at the same thread count (run P14
+repeated P13 figure for figure).
 
 ## RTL freeze
 
@@ -112,14 +145,19 @@ minutes.
 
 `make signoff` rebuilds both levels from their sources to GDS (the
 partition's sign-off runs while the chip is built), runs the full `signoff`
-on each, then the project's own checks (`make check-own`: four-state reset,
-utilization, insertion delay, current density, idle power, scan shift and
-flat timing) and their bad cases, and writes the hand-off views with
+on each, writes the ECO start record (runs/release/eco_start.txt: tool
+versions, thread count, seed and a digest of every layer of both levels'
+GDS), then the project's own checks (`make check-own`: four-state reset,
+utilization, insertion delay, current density, idle power, scan shift, flat
+timing, spare groups and revision ties) and their bad cases, and writes the hand-off views with
 `make handoff` to build/handoff. Its summary line counts the steps that
 passed and failed; a run takes five to six hours on 8 threads (P14: partition 20 minutes, chip to GDS 2 hours 55 minutes, the chip's sign-off 1 hour 27 minutes, then the own checks, bad cases, hand-off and summary in 26 minutes; 5 hours 8 minutes in all, against 5 hours 52 minutes for P13). Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
-`make abstract-matched_filter`, `make views` (converter views), and
-`scripts/trial_synthesis.sh OUT 6 8 10` (cell counts by unit).
+`make abstract-matched_filter`, `make views` (converter views),
+`make eco-start-compare ECO_BASE=DIR` (a rebuild of the recorded commit in
+DIR against the ECO start record, which fails unless every layer below
+Metal1 matches at both levels), and `scripts/trial_synthesis.sh OUT 6 8 10`
+(cell counts by unit).
 
 ## Tools
 
