@@ -60,14 +60,18 @@ def wire_shapes(net):
         decoder.begin(wire)
         layer = None
         last = None
+        points = {}
         while True:
             opcode = decoder.next()
             if opcode == odb.dbWireDecoder.END_DECODE:
                 break
-            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                          odb.dbWireDecoder.VWIRE):
+            if opcode == odb.dbWireDecoder.PATH:
                 layer = decoder.getLayer()
                 last = None
+            elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                # A branch starts at an earlier point of the wire
+                layer = decoder.getLayer()
+                last = points.get(decoder.getJunctionValue())
             elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
                 point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
                 x, y = point[0], point[1]
@@ -78,6 +82,7 @@ def wire_shapes(net):
                     shapes.append((layer.getName(), (min(x, last[0]) - half, min(y, last[1]) - half,
                                                      max(x, last[0]) + half, max(y, last[1]) + half)))
                 last = (x, y)
+                points[decoder.getJunctionId()] = last
             elif opcode == odb.dbWireDecoder.VIA:
                 via = decoder.getVia()
                 shapes += via_shapes(via, *last)

@@ -247,6 +247,9 @@ puts "eco: $rerouted nets to route"
 
 global_route -end_incremental
 
+# Revision bit nets rerouted by the repairs keep to Metal1 and Metal2.
+source $::env(BLOCK_DIR)/revision_route.tcl
+
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args

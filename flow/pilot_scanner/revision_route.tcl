@@ -4,10 +4,11 @@
 
 # Sourced before every detailed route that may route a revision bit's net.
 # The global router has no layer range for one net, and a net whose pins
-# fall in two gcells gets a Metal3 guide, which the detailed router then
-# uses for the jog. Each bit's guides are replaced by one Metal1 and one
-# Metal2 guide over the same gcells. The detailed router can still leave its
-# guides, so check_revision.py reads the routed wires.
+# fall in two gcells side by side gets a Metal3 guide. Each bit's guides are
+# replaced by one Metal1 and one Metal2 guide over the same gcells. The
+# detailed router can still leave its guides: what keeps the net on Metal2 is
+# the straight wire that revision_place.tcl sets up, and check_revision.py
+# reads the routed wires.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set pattern {(^|/)u_revision_id/g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$}
@@ -16,6 +17,7 @@ set metal1 [$tech findLayer Metal1]
 set metal2 [$tech findLayer Metal2]
 
 set guided 0
+set relocked 0
 foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName] -> prefix bit side]} {
         continue
@@ -49,8 +51,19 @@ foreach inst [$block getInsts] {
     $pins setIsConnectedToTerm 1
     odb::dbGuide_create $net $metal2 $metal2 [odb::new_Rect $x0 $y0 $x1 $y1] 0
     incr guided
+
+    # After the ECO's repairs one load was PLACED again (bit 3's, beside a
+    # diode that antenna repair put on another of its inputs), so the loads
+    # that revision_place.tcl locked are locked again before each route.
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [$load getPlacementStatus] eq "PLACED"} {
+            $load setPlacementStatus LOCKED
+            incr relocked
+        }
+    }
 }
 if {$guided != 8} {
     error "revision: $guided bit nets guided, 8 expected"
 }
-puts "revision: $guided bit nets guided on Metal1 and Metal2"
+puts "revision: $guided bit nets guided on Metal1 and Metal2, $relocked loads locked again"
