@@ -217,7 +217,7 @@ The STATUS reply holds the fields below.
    dropped      dropped-packet count, saturating at 255
    queue        number of searches queued, not counting the running one
    flags        bit 0 search running (also while it waits for a snapshot), bit 1 capture enabled, bit 2 buffer 0 ready,
-                bit 3 buffer 1 ready, other bits 0
+                bit 3 buffer 1 ready, bit 4 strobe seen (section 6.2, from release 1.2), other bits 0
    agc          AGC shift that the next snapshot will use (0 to 10)
    pass_cycles  longest interval, in clk cycles, between the starts of consecutive
                 passes that replayed one snapshot in the last search that ended,
@@ -234,7 +234,8 @@ learn which design it talks to.
    Field        Value      Meaning
    ===========  =========  ===========================================================
    part         0x5053     part number, fixed in the design
-   revision     0x11       revision of the layout, set by metal alone (release 1.1)
+   revision     0x12       revision of the layout, set by metal alone (0x11 in release 1.1,
+                           0x12 in release 1.2)
    ===========  =========  ===========================================================
 
 The revision changes with every release that changes the layout, a change
@@ -342,6 +343,54 @@ one PN period). ``gps_strobe`` enters through a two-stage synchronizer; if
 edge e+2 and n after edge e+2+n. When the strobe finds the counter already
 at 0 nothing changes; otherwise the phase has jumped. The counter runs in
 every state but reset, and is not gated with capture.
+
+The ``strobe seen`` flag (STATUS flags bit 4) tells the host that a strobe
+has arrived since it last read the flag. It is set at every clk edge at
+which the counter takes a strobe, that is at edge e+2 above, whether the
+counter was at 0 or not. It is cleared at the clk edge at which the report
+builder takes a STATUS reply into its frame (the take), and that reply
+carries the value that the flag held just before the take. When the
+counter takes a strobe at the same edge as the take, the reply carries the
+old value and the flag reads 1 after the edge, so no strobe is missed by
+the next STATUS. A take happens only while the builder is idle and out of
+its clear, so no other event clears the flag.
+
+The flag is a clk register. It is cleared by ``rst_n`` and kept by
+``host_rst_n``. It is set as described above while capture is off, since
+the counter runs in every state but reset. The clk domain leaves reset at
+the second clk edge after ``rst_n`` rises, and a strobe that is high then is
+taken as a rising edge, as by the counter, so the flag reads 1 after the
+fifth clk edge after ``rst_n`` rises when ``gps_strobe`` is held high
+through the release. In
+``test_mode`` the flag follows the same rule while ``scan_en`` is low; in
+scan shift it is a flip-flop of a scan chain, and its value after test mode is
+undefined until ``rst_n``, which test mode requires anyway.
+
+The outcomes below follow from these rules and those of sections 2.2 and
+3.2.
+
+.. table:: Strobe seen outcomes
+
+   ==============================================  ==========================================================
+   Event                                           Outcome
+   ==============================================  ==========================================================
+   strobe taken in the cycle before the take       the reply carries 1, the flag reads 0 after the take
+   strobe taken at the take's edge                 the reply carries the flag's old value, the flag reads 1
+   strobe taken in the cycle after the take        the reply carries the flag's old value, the flag reads 1
+   two STATUS in a row, no strobe between          the second reply carries 0
+   rst_n alone, or both resets                     the flag is 0 after the reset; a reply in flight is lost
+   host_rst_n alone, no reply taken                the flag is kept; a STATUS being received is not answered
+                                                   and does not clear it
+   host_rst_n alone after the take and before      the reply is lost and so is the 1 that it carried; the
+   the host_clk edge that sends the reply's        flag stays cleared, and the host never sees that strobe
+   check byte
+   STATUS whose first byte is the first that the   answered as usual; after rst_n its flag reads 0 unless a
+   link takes after either reset (section 2.2)     strobe was taken since the reset
+   ==============================================  ==========================================================
+
+A host that must see every strobe therefore reads STATUS again after a
+``host_rst_n`` alone, and takes a 0 there as no strobe seen since the lost
+reply was taken, not since the last reply that it received.
 
 6.3 Decimation and AGC
 ----------------------

@@ -909,3 +909,57 @@ thread count and seed, and a digest of every layer of both levels' sealed
 GDS. A metal-only change rebuilds 1.1 from its release commit with the same
 tools and thread count and stops unless every layer below Metal1 matches
 the record at both levels. It never starts from a build of newer sources.
+
+11.4 Release 1.2: a change in metal alone
+-----------------------------------------
+
+Release 1.2 adds the ``strobe seen`` flag to the STATUS reply and reports
+revision 0x12 (interface, sections 3.2 and 6.2). It is made on release
+1.1's routed chip without a new placement: every cell of 1.1 keeps its
+master and place, and only Metal1 to Metal5, their vias and the metal fill
+change. The partition does not change at all.
+
+The change runs as a stage of ``make signoff`` in the order below.
+
+.. table:: Stages of the change
+
+   =====  ==============  ======================================================================
+   Step   Name            Action
+   =====  ==============  ======================================================================
+   1      base            rebuild 1.1 from its release commit in a checkout of its own, at the
+                          recorded thread count and seed, and stop unless every layer of both
+                          levels' sealed GDS and every tool line match the 1.1 record
+   2      synthesis       synthesize the new RTL with the chip's own synthesis settings
+   3      logic patch     compare the 1.1 and new syntheses, find the registers whose next
+                          state changed or that are new, and express each new function over
+                          nets of 1.1's routed netlist, mapped onto the cell types of a spare
+                          group (eco/logic_patch.py)
+   4      spare mapping   give each patch cell the nearest unused spare of its type, join a
+                          new register's clock, reset and scan enable to the nearest net of
+                          a like register's trees with room for one more load, put it into a
+                          chain ahead of the nearest chained register of its clock branch, and
+                          move the revision bits to their other ties (eco/apply_patch.py)
+   5      routing         route the touched nets alone with every other wire held, meet
+                          antennas by a layer change or a spare diode and hold by a spare
+                          delay cell (eco/route_touched.tcl)
+   6      finishing       write the final views and GDS, and redo the metal fill only around
+                          the changed wires
+   =====  ==============  ======================================================================
+
+A patch that needs more spares of a type than the free ones, a net beyond
+the fanout limit of 8, or a new cell of any kind stops the stage with a
+plain message. The new register's clock must come from a branch that runs
+whenever the flag can change: its leaf is taken only from a tree whose
+path from the ``clk`` pad holds the same gating cells as the tree of the
+report builder's own registers, which holds none.
+
+Release 1.2 is signed off by ``signoff`` with a ``[frozen]`` table at each
+level. The chip keeps ports, placement, base layers, pins, pin order and
+outline against the rebuilt 1.1 database, and the partition keeps every
+item. The equivalence check compares the patched netlist with the new
+RTL's synthesis. The own checks of release 1.1 all run on 1.2, with these
+additions: the spare check names the spares now in use and fails on any
+other change to a group, the revision check reads 0x12, the scan shift
+check flushes the chain that holds the new register, and a layer compare
+shows the sealed GDS of 1.2 equal to the rebuilt 1.1's on every layer
+below Metal1, fill included, and the partition's equal on every layer.

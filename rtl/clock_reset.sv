@@ -28,6 +28,7 @@ module clock_reset (
 
   output logic [21:0] phase_count,
   output logic        phase_jump,
+  output logic        strobe_taken,
   output logic [4:0]  adc_phase,
   output logic        adc_first
 );
@@ -158,7 +159,8 @@ module clock_reset (
     .q     (strobe_sync)
   );
 
-  assign strobe_edge = strobe_sync & ~strobe_prev;
+  assign strobe_edge  = strobe_sync & ~strobe_prev;
+  assign strobe_taken = strobe_edge;
   assign phase_wrap  = phase_count == PHASE_LAST;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin : p_phase

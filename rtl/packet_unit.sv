@@ -16,6 +16,7 @@ module packet_unit #(
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        host_clear,
+  input  logic        strobe_taken,
 
   output logic [15:0] capture_config,
 
@@ -168,6 +169,7 @@ module packet_unit #(
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .clear           (host_clear),
+    .strobe_taken    (strobe_taken),
     .reply_valid     (reply_valid),
     .reply_status    (reply_status),
     .reply_ident     (reply_ident),

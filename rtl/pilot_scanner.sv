@@ -405,6 +405,7 @@ module pilot_scanner (
   wire        host_clear;
   wire [21:0] phase_count;
   wire        phase_jump;
+  wire        strobe_taken;
   wire [4:0]  adc_phase;
   wire        adc_first;
   wire        capture_run;
@@ -544,6 +545,7 @@ module pilot_scanner (
     .host_clear      (host_clear),
     .phase_count     (phase_count),
     .phase_jump      (phase_jump),
+    .strobe_taken    (strobe_taken),
     .adc_phase       (adc_phase),
     .adc_first       (adc_first)
   );
@@ -877,6 +879,7 @@ module pilot_scanner (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .host_clear       (host_clear),
+    .strobe_taken     (strobe_taken),
     .capture_config   (capture_config),
     .search_push      (search_push),
     .search_id        (search_id),

@@ -9,6 +9,7 @@ module report_builder #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               strobe_taken,
 
   input  logic               reply_valid,
   input  logic               reply_status,
@@ -69,9 +70,29 @@ module report_builder #(
   // A report that was waiting before the parser raised its reply goes
   // first, so replies leave in the order of their causes.
   logic take_report;
+  logic status_take;
 
   assign take_report = !busy && report_request && (report_first || !reply_valid);
   assign reply_take  = !busy && reply_valid && !take_report;
+  assign status_take = reply_take && reply_status && !clear;
+
+  // ----------------------------------------------------------------------------
+  // Strobe seen flag
+  // ----------------------------------------------------------------------------
+
+  // A strobe taken at the edge of a STATUS take sets the flag again, so the
+  // next STATUS reports it.
+  logic strobe_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_seen <= 1'b0;
+    end else if (strobe_taken) begin
+      strobe_seen <= 1'b1;
+    end else if (status_take) begin
+      strobe_seen <= 1'b0;
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Frame contents
@@ -92,7 +113,7 @@ module report_builder #(
   assign status_frame = {TYPE_STATUS,
                          dropped_count,
                          5'd0, queue_count,
-                         4'd0, buffer_ready, capture_enabled, search_running,
+                         3'd0, strobe_seen, buffer_ready, capture_enabled, search_running,
                          4'd0, agc_shift_next,
                          pass_cycles};
 
