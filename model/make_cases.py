@@ -58,6 +58,13 @@ def near(offsets, target):
     return [offset for offset in offsets if min((offset - target) % 65536, (target - offset) % 65536) <= 1]
 
 
+def seen(tokens):
+    """Strobe-seen bit of STATUS reply tokens, which the model must have settled."""
+    value, _, mask = tokens[3].partition("/")
+    require(not mask or int(mask, 16) & 0x10, "strobe seen left open")
+    return int(value, 16) >> 4 & 1
+
+
 # ----------------------------------------------------------------------------
 # Sustained search: back-to-back passes on one snapshot (R4, R7)
 # ----------------------------------------------------------------------------
@@ -218,8 +225,9 @@ def queue(script):
 
 def resets_host(script):
     script.both(8, 4)
+    require(seen(script.status()) == 0, "both resets from a random start left strobe seen")
     script.signal(Signal(seed=33, noise=150, pilots=[pilot(12345, 40, 0)]))
-    script.strobe(100)
+    script.strobe(script.choose(script.now + 100))
     script.status()
     grid = turn_on(script, config_value(agc_shift=5, length_code=L1536), 20)
     script.send([0x09, 0x00])
@@ -282,6 +290,7 @@ def resets_host(script):
     script.status()
 
     ident_resets(script, "hrst", 4)
+    strobe_seen_host(script)
 
 
 # ----------------------------------------------------------------------------
@@ -290,7 +299,7 @@ def resets_host(script):
 
 def resets_core(script):
     script.reset("rst", 8)
-    script.status()
+    require(seen(script.status()) == 0, "rst_n from a random start left strobe seen")
     script.signal(Signal(seed=44, noise=150, pilots=[pilot(30001, 35, 20)]))
     script.strobe(script.choose(script.now + 1000))
     grid = turn_on(script, config_value(agc_shift=5, length_code=L1536), 20)
@@ -338,6 +347,7 @@ def resets_core(script):
     script.status()
 
     ident_resets(script, "rst", 8)
+    strobe_seen_core(script)
 
 
 # ----------------------------------------------------------------------------
@@ -459,6 +469,147 @@ def strobe(script):
     require(report.first_stamp % 48 != 0, "strobe case leaves the grid aligned")
     script.status()
 
+    strobe_seen(script)
+
+
+# ----------------------------------------------------------------------------
+# Strobe seen: set and clear, the take, capture off, traffic, resets
+# ----------------------------------------------------------------------------
+
+TAKE_FIRST, TAKE_LAST = 1, 32
+HRST_FIRST, HRST_LAST = 1, 48
+TRAIN_PERIOD, TRAIN_COUNT = 97, 14
+
+
+def strobe_seen(script):
+    # set by a strobe with capture on, cleared by the STATUS that carries it
+    script.strobe(script.choose(script.now + 500))
+    script.wait(100)
+    require(seen(script.status()) == 1, "strobe not seen with capture on")
+    require(seen(script.status()) == 0, "second STATUS in a row sees the strobe")
+
+    # two requests back to back
+    script.strobe(script.choose(script.now + 300))
+    script.wait(50)
+    script.send(status_packet())
+    script.send(status_packet())
+    require(seen(script.expect()) == 1, "first of two requests misses the strobe")
+    require(seen(script.expect()) == 0, "second of two requests sees the strobe")
+
+    # the counter takes strobes with capture off
+    script.send(config_packet(config_value(enable=0, agc_shift=5, length_code=L1536)))
+    script.quiet(300)
+    require(seen(script.status()) == 0, "strobe seen with none since the last STATUS")
+    script.strobe(script.choose(script.now + 400))
+    script.wait(100)
+    require(seen(script.status()) == 1, "strobe not seen with capture off")
+
+    # a strobe swept over the take, one clk cycle a step
+    script.take_sweep(TAKE_FIRST, TAKE_LAST)
+    require(seen(script.status()) == 0, "strobe seen after the take sweep")
+
+    strobe_traffic(script)
+
+
+def strobe_traffic(script):
+    """STATUS among SEARCH, REPORT, IDENT and REJECT replies under back pressure, with strobes arriving."""
+
+    # one snapshot, then capture off so that the strobes discard no slot
+    script.strobe(script.choose(script.now + 300))
+    grid = turn_on(script, config_value(agc_shift=5, length_code=L1536), 10)
+    script.at(grid + 48 * 1536 + 500)
+    script.send(config_packet(config_value(enable=0, agc_shift=5, length_code=L1536)))
+    script.quiet(300)
+    require(seen(script.status()) == 1, "strobe before the snapshot not seen")
+    script.strobe(script.choose(script.now + 300))
+    script.wait(50)
+
+    # a search and a burst of requests while strobes arrive
+    script.loose(True)
+    script.strobe_train(TRAIN_PERIOD, TRAIN_COUNT)
+    script.mark_pressure()
+    burst = [search_packet(Search(0x75, 1200, 8, 1, 1, 4))]
+    for group in range(12):
+        burst += [ident_packet(), status_packet(), bad_settings(0xa0 + group), ident_packet()]
+    for data in burst:
+        script.send(data)
+    require(seen(script.expect()) == 1, "strobe before the burst not seen by its first STATUS")
+    for data in burst[2:]:
+        script.expect()
+    script.pressure(10)
+    script.strobe_wait(TRAIN_PERIOD, TRAIN_COUNT)
+
+    # a burst sent while the search's REPORT goes out
+    script.hold(10)
+    script.strobe_train(TRAIN_PERIOD, TRAIN_COUNT)
+    script.mark_pressure()
+    burst = []
+    for group in range(12):
+        burst += [status_packet(), ident_packet(), bad_settings(0xb0 + group)]
+    for data in burst:
+        script.send(data)
+    require(script.expect()[:2] == ["81", "75"], "REPORT not ahead of the burst")
+    for data in burst:
+        script.expect()
+    script.pressure(10)
+    script.strobe_wait(TRAIN_PERIOD, TRAIN_COUNT)
+    script.status()
+    script.loose(False)
+    require(seen(script.status()) == 0, "strobe seen twice after the traffic")
+
+
+def strobe_seen_host(script):
+    # kept by host_rst_n alone, set or clear
+    script.strobe(script.choose(script.now + 300))
+    script.reset("hrst", 4)
+    require(seen(script.status()) == 1, "host_rst_n cleared strobe seen")
+    script.reset("hrst", 4)
+    require(seen(script.status()) == 0, "host_rst_n set strobe seen")
+
+    # a STATUS cut while it is received neither answers nor clears
+    script.strobe(script.choose(script.now + 300))
+    script.send_cut(1, "hrst", 4, status_packet())
+    script.quiet(300)
+    require(seen(script.status()) == 1, "cut STATUS cleared strobe seen")
+
+    # a STATUS in the first cycle after host_rst_n ends
+    script.strobe(script.choose(script.now + 300))
+    script.first("hrst", 4, status_packet(), "low")
+    require(seen(script.expect(fast=True)) == 1, "first STATUS after host_rst_n misses the strobe")
+
+    # a strobe raised during host_rst_n is taken
+    script.held_reset("hrst")
+    require(seen(script.status()) == 1, "strobe during host_rst_n not seen")
+
+    # host_rst_n in each cycle from a STATUS's take to its reply's last byte
+    script.hrst_sweep(HRST_FIRST, HRST_LAST, 4)
+    require(seen(script.status()) == 0, "strobe seen after the host reset sweep")
+
+
+def strobe_seen_core(script):
+    # cleared by rst_n alone and by both resets
+    script.strobe(script.choose(script.now + 300))
+    script.wait(30)
+    script.reset("rst", 8)
+    require(seen(script.status()) == 0, "rst_n left strobe seen")
+    script.strobe(script.choose(script.now + 300))
+    script.wait(30)
+    script.both(8, 4)
+    require(seen(script.status()) == 0, "both resets left strobe seen")
+
+    # a STATUS in the first cycle after rst_n ends
+    script.strobe(script.choose(script.now + 300))
+    script.wait(30)
+    script.first("rst", 8, status_packet(), "low")
+    require(seen(script.expect(fast=True)) == 0, "first STATUS after rst_n sees a strobe from before it")
+
+    # a strobe high through the release is taken as a rising edge
+    script.held_reset("rst")
+    require(seen(script.status()) == 1, "strobe held through rst_n not seen")
+    script.held_reset("both")
+    require(seen(script.status()) == 1, "strobe held through both resets not seen")
+    require(seen(script.status()) == 0, "strobe seen twice after a held strobe")
+
 
 # ----------------------------------------------------------------------------
 # Snapshots per window: both buffers ready at the start, a phase step
@@ -481,7 +632,7 @@ def snapshots(script):
     # K above P with both buffers ready: window 0 takes them in turn, and a
     # strobe at a nonzero count gives window 1 snapshots of another phase
     script.at(grid + 2 * slot + 1000)
-    require(script.status()[3] == "0e", "snapshot case starts without both buffers ready")
+    require(int(script.status()[3], 16) & 0x0f == 0x0e, "snapshot case starts without both buffers ready")
     search(script, 0x91, base, 2, 1, 2, 3)
     script.strobe(script.choose(grid + 2 * slot + 20000))
     script.at(grid + 3 * slot + 1000)
@@ -720,7 +871,7 @@ def ident_bad(script):
 
     script.send(ident_packet())
     script.expect(fast=True)
-    plant(script, "expect_fast 84 50 53 12 c7", "revision 0x12 expected")
+    plant(script, "expect_fast 84 50 53 11 c8", "revision 0x11 of release 1.1 expected")
 
     script.send_reset(ident_packet(), 1800, "hrst", 4)
     script.maybe(ident_reply(revision=0x10))
@@ -764,8 +915,33 @@ def ident_bad(script):
     script.emit("#", "planted:", "a reply held with none to come")
 
 
+# ----------------------------------------------------------------------------
+# Bad case: each strobe-seen check of the bench meets one planted fault
+# ----------------------------------------------------------------------------
+
+def strobe_seen_bad(script):
+    script.both(8, 4)
+    script.strobe(100)
+    script.status()
+    plant(script, "expect_fast 83 00 00 00 00 00 00 7d", "strobe seen 0 expected after a strobe")
+
+    script.take_sweep(TAKE_FIRST, 5)
+    script.emit("#", "planted:", "take sweep that ends before the reply and never crosses the take")
+    script.take_sweep(25, TAKE_LAST)
+    script.emit("#", "planted:", "take sweep that starts after the earliest take and never crosses it")
+    script.hrst_sweep(HRST_LAST - 6, HRST_LAST, 4)
+    script.emit("#", "planted:", "host reset sweep that cuts no byte of the reply")
+
+    script.strobe(script.choose(script.now + 300))
+    script.emit("rst", 8)
+    script.emit("#", "planted:", "strobe falling as rst_n is released")
+    script.now += 20
+    script.world.reset_core()
+    script.status()
+
+
 SCENARIOS = [workload, framing, queue, resets_host, resets_core, pilots, saturation, pn_wrap, strobe, agc,
-             snapshots, ident_bad]
+             snapshots, ident_bad, strobe_seen_bad]
 
 
 def main():

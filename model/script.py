@@ -6,6 +6,7 @@ import math
 
 from world import World, FAST, SLOW, HOST_CYCLE, ScenarioError
 from packets import status_packet
+from strobe_flag import window
 
 
 class Script:
@@ -17,6 +18,7 @@ class Script:
         self.lines = []
         self.now = 20
         self.reports = []
+        self.last_strobe = -100
 
     def choose(self, least):
         """A time chosen from the slow corner, reused at the fast one."""
@@ -60,6 +62,7 @@ class Script:
 
     def strobe(self, cycle):
         self.at(cycle)
+        self.last_strobe = cycle
         self.emit("strobe")
         self.world.advance(cycle + 3)
         self.world.strobe(cycle + 3)
@@ -69,11 +72,14 @@ class Script:
             return self.now + math.floor(count * HOST_CYCLE)
         return self.now + math.ceil((count + 1) * HOST_CYCLE) + 1
 
+    def _window(self, data):
+        return window(self.now, len(data), HOST_CYCLE, not self.world.replies)
+
     def send(self, data, command="send"):
         last = self._last_byte(len(data))
         self.emit(command, " ".join(f"{value:02x}" for value in data))
         self.world.advance(last)
-        self.world.parse(list(data), last + self.timing.latency)
+        self.world.parse(list(data), last + self.timing.latency, self._window(data))
         self.now = last
         return last
 
@@ -83,16 +89,25 @@ class Script:
         self.emit("send_reset", delay_ns, kind, length, " ".join(f"{value:02x}" for value in data))
         moment = last + delay_ns / 8.4771
         handled = last + self.timing.latency
+        lo, hi = self._window(data)
         if handled < moment:
             self.world.advance(handled)
-            self.world.parse(list(data), handled)
+            self.world.parse(list(data), handled, (lo, hi))
+        elif data == status_packet():
+            self.world.flag.maybe(lo, moment)
         self.world.advance(math.ceil(moment))
         self.now = math.ceil(moment)
         self._reset(kind, length)
 
+    def _core_reset(self):
+        """rst_n, which must not meet a strobe pulse: one still high at the release would be taken again."""
+        if self.now < self.last_strobe + 20:
+            raise ScenarioError(f"rst_n at {self.now} within a strobe pulse from {self.last_strobe}")
+        self.world.reset_core()
+
     def _reset(self, kind, length):
         if kind == "rst":
-            self.world.reset_core()
+            self._core_reset()
             self.now += length + 4
         else:
             self.world.reset_host()
@@ -105,7 +120,7 @@ class Script:
 
     def both(self, core_length, host_length):
         self.emit("both", core_length, host_length)
-        self.world.reset_core()
+        self._core_reset()
         self.now += max(core_length, math.ceil(host_length * HOST_CYCLE)) + 4
         self.world.advance(self.now)
 
@@ -121,7 +136,7 @@ class Script:
             if world.now >= end:
                 raise ScenarioError(f"no reply within {limit} cycles of {self.now}")
             world.advance(step)
-        return world.replies.popleft()
+        return world.pop_reply()
 
     def expect(self, limit=2_000_000, fast=False):
         time, tokens = self._next_reply(limit)
@@ -142,7 +157,7 @@ class Script:
 
     def maybe(self, expected=None):
         """A reply that may have been lost to the reset just asserted; if given, it is exactly expected."""
-        self.world.replies.clear()
+        self.world.drop_replies()
         self.now += 400
         self.world.advance(self.now)
         if expected is None:
@@ -167,7 +182,7 @@ class Script:
         """The first pending reply of a type, free to come anywhere among the replies expected next."""
         for index, (time, tokens) in enumerate(self.world.replies):
             if tokens[0] == kind:
-                del self.world.replies[index]
+                self.world.pop_reply(index)
                 break
         else:
             raise ScenarioError(f"no pending reply of type {kind}")
@@ -198,7 +213,7 @@ class Script:
         self.emit("send_cut", after, kind, length, " ".join(f"{value:02x}" for value in data))
         self.now += 60
         if kind == "rst":
-            self.world.reset_core()
+            self._core_reset()
         else:
             self.world.reset_host()
         self.world.advance(self.now)
@@ -220,8 +235,79 @@ class Script:
         self.now += math.ceil(HOST_CYCLE)
         last = self._last_byte(len(data))
         self.world.advance(last)
-        self.world.parse(list(data), last + self.timing.latency)
+        self.world.parse(list(data), last + self.timing.latency, self._window(data))
         self.now = last
+
+    # ------------------------------------------------------------------------
+    # Strobe seen
+    # ------------------------------------------------------------------------
+
+    def loose(self, on):
+        """STATUS replies whose strobe-seen bit the script cannot order are left to the bench's checker."""
+        self.world.flag.loose = on
+
+    def strobe_train(self, period, count):
+        """Strobes every period cycles while the script goes on; the counter's zero is lost."""
+        if self.world.capture_on:
+            raise ScenarioError("a strobe train needs capture off")
+        self.emit("strobe_train", period, count)
+        for index in range(count):
+            self.world.flag.strobe(-math.inf, math.inf, done=False)
+        self.world.zero = None
+
+    def strobe_wait(self, period, count):
+        """Wait for the strobe train to end."""
+        self.emit("strobe_wait")
+        self.world.flag.strobes_done()
+        self.now += period * count
+        self.world.advance(self.now)
+
+    def held_reset(self, kind, core_length=8, host_length=4):
+        """A strobe raised two cycles into a reset and held 30 cycles past its release."""
+        world = self.world
+        if kind == "hrst" and world.capture_on:
+            raise ScenarioError("a strobe held through host_rst_n needs capture off")
+        lengths = {"rst": [core_length], "hrst": [host_length], "both": [core_length, host_length]}[kind]
+        self.emit("held_reset", kind, *lengths)
+        start = self.now + 1
+        if kind == "hrst":
+            world.reset_host()
+            world.flag.strobe(start + 4, start + 6)
+        else:
+            self._core_reset()
+        self.now = start + max(core_length if kind != "hrst" else 0,
+                               math.ceil(host_length * HOST_CYCLE) if kind != "rst" else 0) + 1
+        if kind != "hrst":
+            world.flag.strobe(self.now + 2, self.now + 6)
+        self.now += 32
+        world.advance(self.now)
+        world.zero = None
+
+    def _quiet_pattern(self, name):
+        world = self.world
+        if world.replies or world.running or world.queue or world.capture_on:
+            raise ScenarioError(f"{name} needs an idle chip with capture off")
+        return world.status_pattern()
+
+    def _sweep_end(self, name, pattern, cycles):
+        self.now += cycles
+        self.world.advance(self.now)
+        if self.world.status_pattern() != pattern:
+            raise ScenarioError(f"{name} sees the status change")
+        self.world.flag.settle(self.now)
+        self.world.zero = None
+
+    def take_sweep(self, first, last):
+        """STATUS pairs with a strobe swept over the first one's take, one clk cycle a step."""
+        pattern = self._quiet_pattern("take sweep")
+        self.emit("take_sweep", first, last, " ".join(pattern))
+        self._sweep_end("take sweep", pattern, 400 + 150 * (last - first + 1))
+
+    def hrst_sweep(self, first, last, length):
+        """host_rst_n swept from a STATUS's last byte past its reply's last, one clk cycle a step."""
+        pattern = self._quiet_pattern("host reset sweep")
+        self.emit("hrst_sweep", first, last, length, " ".join(pattern))
+        self._sweep_end("host reset sweep", pattern, 400 + (450 + last) * (last - first + 1))
 
     def status(self, fast=True):
         self.send(status_packet())

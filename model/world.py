@@ -2,6 +2,7 @@
 # world.py  Chip behaviour over time: capture slots, queue, replies
 # ----------------------------------------------------------------------------
 
+import math
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -9,6 +10,7 @@ from converter import PHASE_PERIOD, Signal, take_snapshot, next_agc_shift
 from packets import (CONFIG, SEARCH, STATUS, IDENT, REQUEST_LENGTH, QUEUE_FULL, BAD_SETTING, TOO_LONG,
                      SHORT_SNAPSHOT, check_byte, reject_reply, report_reply, ident_reply, framed, STATUS_REPLY)
 from search import Search, run_search
+from strobe_flag import StrobeFlag, FlagError
 
 CLK_NS = 8.4771
 HOST_NS = 20.0
@@ -33,6 +35,41 @@ SLOW = Timing(latency=35, pass_cycles=PASS_MAX, overhead=400, drain=4000, reply=
 
 class ScenarioError(Exception):
     pass
+
+
+class StatusReply(list):
+    """STATUS reply tokens whose strobe-seen bit is settled when the reply is out."""
+
+    def __init__(self, take, fields):
+        self.take = take
+        self.fields = fields
+        super().__init__(status_tokens(*fields, None))
+
+    def settle(self, strobe_seen):
+        self[:] = status_tokens(*self.fields, strobe_seen)
+
+
+def status_tokens(dropped, queue, flags, mask, agc, agc_open, pass_known, strobe_seen):
+    """STATUS reply as bench tokens; strobe_seen None leaves bit 4 to the bench."""
+    if strobe_seen is None:
+        mask &= ~0x10
+    else:
+        flags |= strobe_seen << 4
+    body = [STATUS_REPLY, dropped, queue, flags, agc]
+    tokens = [f"{value:02x}" for value in body]
+    if mask != 0xFF:
+        tokens[3] = f"{flags & mask:02x}/{mask:02x}"
+    if agc_open:
+        tokens[4] = "xx"
+    if pass_known == "zero":
+        tokens += ["00", "00", f"{check_byte(body + [0, 0]):02x}"]
+    elif pass_known == "range":
+        tokens += ["pc", "pc", "xx"]
+    else:
+        tokens += ["xx", "xx", "xx"]
+    if "xx" in tokens[:5] or "/" in tokens[3]:
+        tokens[-1] = "xx"
+    return tokens
 
 
 @dataclass
@@ -69,6 +106,7 @@ class World:
         self.signal = signal or Signal()
         self.log = []
         self.replies = deque()
+        self.flag = StrobeFlag()
         self.reset_core()
 
     # ------------------------------------------------------------------------
@@ -91,11 +129,33 @@ class World:
         self.pass_known = "zero"
         self.replies.clear()
         self.zero = None
+        self.flag.reset(self.now)
         self.log.append((self.now, "reset core"))
 
     def reset_host(self):
-        self.replies.clear()
+        self.drop_replies()
         self.log.append((self.now, "reset host"))
+
+    def drop_replies(self):
+        """Replies lost to a reset, or seen before it at most."""
+        for time, tokens in self.replies:
+            if isinstance(tokens, StatusReply):
+                self.flag.lost(tokens.take, self.now)
+        self.replies.clear()
+
+    # ------------------------------------------------------------------------
+    # Replies as they leave
+    # ------------------------------------------------------------------------
+
+    def pop_reply(self, index=0):
+        time, tokens = self.replies[index]
+        del self.replies[index]
+        if isinstance(tokens, StatusReply):
+            try:
+                tokens.settle(self.flag.close(tokens.take))
+            except FlagError as error:
+                raise ScenarioError(str(error))
+        return time, tokens
 
     # ------------------------------------------------------------------------
     # Time
@@ -211,6 +271,7 @@ class World:
             self.pending = value
 
     def strobe(self, zero):
+        self.flag.strobe(zero)
         if self.zero is not None and self.counter(zero) != 0:
             for buffer in self.buffers:
                 if buffer.state == "filling":
@@ -222,8 +283,8 @@ class World:
     # Searches
     # ------------------------------------------------------------------------
 
-    def parse(self, data, time):
-        """A packet from the host, taken whole at time."""
+    def parse(self, data, time, window):
+        """A packet from the host, taken whole at time; window bounds a STATUS take."""
         self.advance(time)
         kind = data[0]
         if kind not in REQUEST_LENGTH or len(data) != REQUEST_LENGTH[kind] or sum(data) % 256:
@@ -233,7 +294,7 @@ class World:
         if kind == CONFIG:
             self.write_config((data[1] << 8) | data[2], time)
         elif kind == STATUS:
-            self.reply(self.status_reply(), time)
+            self.reply(StatusReply(self.flag.status(*window), self.status_fields()), time)
         elif kind == IDENT:
             self.reply(ident_reply(), time)
         else:
@@ -252,7 +313,7 @@ class World:
                 self.log.append((time, f"queued search {search.ident}"))
         self.try_search(time)
 
-    def status_reply(self):
+    def status_fields(self):
         flags = (1 if self.running else 0) | (2 if self.capture_on else 0)
         mask = 0xFF
         for index, buffer in enumerate(self.buffers):
@@ -260,24 +321,21 @@ class World:
                 flags |= 4 << index
             elif buffer.state == "used":
                 mask &= ~(4 << index)
-        body = [STATUS_REPLY, self.dropped, len(self.queue), flags, self.agc]
-        tokens = [f"{value:02x}" for value in body]
-        if mask != 0xFF:
-            tokens[3] = f"{flags & mask:02x}/{mask:02x}"
-        if self.pending is not None:
-            tokens[4] = "xx"
-        if self.pass_known == "zero":
-            tokens += ["00", "00", f"{check_byte(body + [0, 0]):02x}"]
-        elif self.pass_known == "range":
-            tokens += ["pc", "pc", "xx"]
-        else:
-            tokens += ["xx", "xx", "xx"]
-        if "xx" in tokens[:5] or "/" in tokens[3]:
-            tokens[-1] = "xx"
-        return tokens
+        return self.dropped, len(self.queue), flags, mask, self.agc, self.pending is not None, self.pass_known
 
-    def reply(self, data, time):
-        tokens = data if isinstance(data[0], str) else [f"{value:02x}" for value in data]
+    def status_pattern(self):
+        """STATUS reply now, with the strobe-seen bit left to the bench."""
+        return status_tokens(*self.status_fields(), None)
+
+    def reply(self, data, time, search_end=False):
+        tokens = data if isinstance(data, StatusReply) else [f"{value:02x}" for value in data]
+
+        # A search's reply that arises before a STATUS is taken goes first and
+        # holds the builder, so that take has no bound any more.
+        if search_end:
+            for take in self.flag.takes:
+                if take.closed is None and time < take.hi:
+                    take.hi = math.inf
         self.replies.append((time, tokens))
         self.log.append((time, "reply " + " ".join(tokens[:3])))
 
@@ -348,7 +406,7 @@ class World:
             running.done_at = time + self.timing.drain
             return
         if running.rejected:
-            self.reply(reject_reply(search.ident, SHORT_SNAPSHOT), time)
+            self.reply(reject_reply(search.ident, SHORT_SNAPSHOT), time, search_end=True)
             self.pass_known = "zero" if self.pass_known == "zero" else "unknown"
             for buffer in self.buffers:
                 if buffer.state == "used":
@@ -357,7 +415,7 @@ class World:
             entries, energies, saturated, largest = run_search(search, [running.snapshots[w] for w in range(search.windows)])
             running.entries, running.energies, running.saturated = entries, energies, saturated
             running.interval_max = largest
-            self.reply(report_reply(search.ident, running.first_stamp, entries), time)
+            self.reply(report_reply(search.ident, running.first_stamp, entries), time, search_end=True)
             self.pass_known = "range" if running.pair else ("zero" if self.pass_known == "zero" else "unknown")
         self.finished = running
         self.log.append((time, f"search {search.ident} ends"))

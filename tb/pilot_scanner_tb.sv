@@ -110,6 +110,8 @@ module pilot_scanner_tb;
   // ----------------------------------------------------------------------------
 
   int errors = 0;
+  bit core_in_reset = 1'b0;
+  bit host_in_reset = 1'b0;
 
   function automatic void fail(input string text);
     $display("ERROR: %s (cycle %0d, %0t)", text, cycle, $realtime);
@@ -126,6 +128,135 @@ module pilot_scanner_tb;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
+
+  // ----------------------------------------------------------------------------
+  // Strobe seen: each STATUS reply against the strobes driven
+  // ----------------------------------------------------------------------------
+
+  // The flag is set at the clk edge that takes a strobe and cleared at the
+  // edge that takes a STATUS reply into the builder (the take), the strobe
+  // winning when both fall on one edge. A take lies after its request's last
+  // byte and before its reply's first, so the checker keeps the set of edges
+  // at which the last take can have been, and narrows it with every reply.
+  bit     flag_known     = 1'b0;
+  longint take_edges     [$];
+  longint strobe_edges   [$];
+  longint status_waiting [$];
+  int     flag_replies   = 0;
+  int     flag_ones      = 0;
+
+  function automatic bit strobe_between(input longint first, input longint last);
+    foreach (strobe_edges[index])
+      if (strobe_edges[index] >= first && strobe_edges[index] < last) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Edges lo..hi at which the next take can be, given the value that its
+  // reply carried (2 for a reply never seen)
+  function automatic void take_step(input longint lo, input longint hi, input int value, ref longint next[$]);
+    int latest;
+    latest = -1;
+    next.delete();
+    for (longint edge_at = lo; edge_at <= hi; edge_at++) begin
+      while (latest + 1 < take_edges.size() && take_edges[latest + 1] < edge_at) latest++;
+      if (latest < 0) continue;
+      if (value == 2) next.push_back(edge_at);
+      else if (value == 1 && strobe_between(take_edges[0], edge_at)) next.push_back(edge_at);
+      else if (value == 0 && !strobe_between(take_edges[latest], edge_at)) next.push_back(edge_at);
+    end
+  endfunction
+
+  function automatic string edges_text(input longint edges[$]);
+    string text;
+    text = "";
+    foreach (edges[index]) if (index < 8) text = {text, $sformatf(" %0d", edges[index])};
+    if (edges.size() > 8) text = {text, $sformatf(" ... %0d", edges[edges.size() - 1])};
+    return text.len() > 0 ? text : " none";
+  endfunction
+
+  function automatic void forget_strobes();
+    while (strobe_edges.size() > 0 && take_edges.size() > 0 && strobe_edges[0] < take_edges[0]) void'(strobe_edges.pop_front());
+  endfunction
+
+  function automatic void strobe_record(input longint edge_at);
+    if (core_in_reset) return;
+    strobe_edges.push_back(edge_at);
+  endfunction
+
+  function automatic void status_request(input longint last_byte);
+    status_waiting.push_back(last_byte);
+  endfunction
+
+  function automatic void status_seen(input longint first, input bit value);
+    longint sent;
+    longint next[$];
+    flag_replies++;
+    flag_ones += int'(value);
+    if (status_waiting.size() == 0) begin
+      fail("STATUS reply with no STATUS request waiting");
+      return;
+    end
+    sent = status_waiting.pop_front();
+    if (!flag_known) return;
+    take_step(sent + 1, first, int'(value), next);
+    if (next.size() == 0) begin
+      fail($sformatf("strobe seen %0b in the STATUS reply begun at cycle %0d (request's last byte at %0d) against the flag's rule: last take at edges%s, strobes taken at%s",
+                     value, first, sent, edges_text(take_edges), edges_text(strobe_edges)));
+      flag_known = 1'b0;
+      return;
+    end
+    take_edges = next;
+    forget_strobes();
+  endfunction
+
+  // host_rst_n alone: a request still waiting may have been taken, its reply lost
+  function automatic void flag_host_reset(input longint at);
+    longint next[$];
+    longint merged[$];
+    while (status_waiting.size() > 0) begin
+      longint sent;
+      sent = status_waiting.pop_front();
+      if (!flag_known) continue;
+      take_step(sent + 1, at + 4, 2, next);
+      merged.delete();
+      while (take_edges.size() > 0 || next.size() > 0) begin
+        if (next.size() == 0 || (take_edges.size() > 0 && take_edges[0] < next[0])) merged.push_back(take_edges.pop_front());
+        else if (take_edges.size() > 0 && take_edges[0] == next[0]) begin
+          merged.push_back(take_edges.pop_front());
+          void'(next.pop_front());
+        end else merged.push_back(next.pop_front());
+      end
+      take_edges = merged;
+    end
+  endfunction
+
+  // rst_n: the flag reads 0 from the release on; a strobe still high then is
+  // taken as a rising edge
+  function automatic void flag_core_reset();
+    flag_known = 1'b0;
+    take_edges.delete();
+    strobe_edges.delete();
+    status_waiting.delete();
+  endfunction
+
+  // The domain leaves reset through its synchronizer, a few edges after the
+  // pin, so a strobe counts as held through the release only if it is still
+  // high six edges after the pin rises.
+  task automatic flag_core_release();
+    longint released;
+    flag_known = 1'b1;
+    take_edges.delete();
+    take_edges.push_back(cycle);
+    if (!gps_strobe) return;
+    released = cycle;
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        if (gps_strobe) strobe_edges.push_back(released + 4);
+        else fail("gps_strobe fell within six cycles of the release of rst_n, where its outcome is not specified");
+      end
+    join_none
+  endtask
 
   // ----------------------------------------------------------------------------
   // Host link: values just before each link clock edge
@@ -150,8 +281,6 @@ module pilot_scanner_tb;
 
   bit      started         = 1'b0;
   realtime asserted_time   = 0;
-  bit     core_in_reset   = 1'b0;
-  bit     host_in_reset   = 1'b0;
   longint last_reset      = -1;
 
   function automatic bit in_reset();
@@ -165,10 +294,12 @@ module pilot_scanner_tb;
     if (core) begin
       rst_n = 1'b0;
       core_in_reset = 1'b1;
+      flag_core_reset();
     end
     if (host) begin
       host_rst_n = 1'b0;
       host_in_reset = 1'b1;
+      if (!core) flag_host_reset(cycle);
     end
     #0.5;
     if (started && host_tx_valid) fail("host_tx_valid is still high after a reset was asserted");
@@ -201,6 +332,7 @@ module pilot_scanner_tb;
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     started = 1'b1;
+    flag_core_release();
     mark_release();
     fork
       begin
@@ -261,10 +393,16 @@ module pilot_scanner_tb;
   bit           receiving     = 1'b0;
   int           packets_seen  = 0;
   int           packets_begun = 0;
+  int           cut_count     = 0;
+  int           cut_size      = 0;
 
   always @(posedge link_clk) begin
     if (!started || in_reset()) begin
-      if (receiving) $display("NOTE: a chip packet of %0d bytes was cut by a reset at %0t", partial.size(), $realtime);
+      if (receiving) begin
+        $display("NOTE: a chip packet of %0d bytes was cut by a reset at %0t", partial.size(), $realtime);
+        cut_count++;
+        cut_size = partial.size();
+      end
       receiving = 1'b0;
       partial.delete();
     end else if (tx_valid_before) begin
@@ -280,6 +418,7 @@ module pilot_scanner_tb;
       total = 0;
       foreach (partial[index]) total += partial[index];
       if (total % 256 != 0) fail($sformatf("chip packet of %0d bytes, type %02x, has a bad check byte", partial.size(), partial[0]));
+      if (partial.size() == 8 && partial[0] == 8'h83) status_seen(partial_first, partial[3][4]);
       foreach (partial[index]) received.push_back(partial[index]);
       received_length.push_back(partial.size());
       received_first.push_back(partial_first);
@@ -297,9 +436,13 @@ module pilot_scanner_tb;
   realtime taken_time  = 0;
   int      bytes_taken = 0;
 
-  // Drive the bytes; with already_valid the first byte is on the pins already
-  task automatic send_packet(input byte unsigned data[$], input bit already_valid = 1'b0);
-    int index;
+  // Drive the bytes; with already_valid the first byte is on the pins already.
+  // A whole STATUS with no reset during it is a request for the flag's checker,
+  // unless the chip is to discard it (counted = 0).
+  task automatic send_packet(input byte unsigned data[$], input bit already_valid = 1'b0, input bit counted = 1'b1);
+    int      index;
+    realtime begun;
+    begun = $realtime;
     bytes_taken = 0;
     if (!already_valid) begin
       @(posedge link_clk);
@@ -316,6 +459,8 @@ module pilot_scanner_tb;
         bytes_taken = index;
         last_taken  = cycle;
         taken_time  = $realtime;
+        if (index == data.size() && counted && asserted_time < begun && data.size() == 2 && data[0] == 8'h03 && data[1] == 8'hfd)
+          status_request(cycle);
         #(DRIVE_NS);
         if (index < data.size()) host_rx_data = data[index];
       end
@@ -532,11 +677,19 @@ module pilot_scanner_tb;
   // Commands
   // ----------------------------------------------------------------------------
 
-  task automatic do_strobe();
-    #1.0;
+  // Raised 1 ns after a clk edge, first seen at the next edge and taken by
+  // the counter two edges later
+  function automatic void raise_strobe();
     gps_strobe = 1'b1;
+    if (core_in_reset) return;
     old_zero   = zero_cycle;
     zero_cycle = cycle + 3;
+    strobe_record(cycle + 3);
+  endfunction
+
+  task automatic do_strobe();
+    #1.0;
+    raise_strobe();
     fork
       begin
         repeat (10) @(posedge clk);
@@ -544,6 +697,56 @@ module pilot_scanner_tb;
         gps_strobe = 1'b0;
       end
     join_none
+  endtask
+
+  // Strobes every period cycles while the script goes on
+  bit train_running = 1'b0;
+
+  task automatic strobe_train(input int period, input int count);
+    train_running = 1'b1;
+    fork
+      begin
+        repeat (count) begin
+          @(posedge clk);
+          #1.0;
+          raise_strobe();
+          repeat (10) @(posedge clk);
+          #1.0;
+          gps_strobe = 1'b0;
+          repeat (period - 11) @(posedge clk);
+        end
+        train_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A strobe raised during a reset and held through its release
+  task automatic held_reset(input string kind, input int core_cycles, input int host_cycles);
+    bit core;
+    bit host;
+    core = kind != "hrst";
+    host = kind != "rst";
+    @(posedge clk);
+    #1.0;
+    assert_resets(core, host);
+    fork
+      if (core) begin
+        #(real'(core_cycles) * clk_period_ns - 0.5);
+        release_core();
+      end
+      if (host) begin
+        #(real'(host_cycles) * HOST_PERIOD_NS - 0.5);
+        release_host();
+      end
+      begin
+        repeat (2) @(posedge clk);
+        #1.0;
+        raise_strobe();
+      end
+    join
+    repeat (30) @(posedge clk);
+    #1.0;
+    gps_strobe = 1'b0;
   endtask
 
   task automatic set_signal();
@@ -644,7 +847,7 @@ module pilot_scanner_tb;
       host_rx_data  = data[0];
       rose = $realtime;
     end
-    send_packet(data, 1'b1);
+    send_packet(data, 1'b1, valid == "low");
     $display("NOTE: %s %s: pin rose at %0.3f ns, host_rx_valid %0b at the edge at %0.3f ns and %0b at %0.3f ns, rose at %0.3f ns, host_rx_ready high at %0.3f ns, last byte taken at %0.3f ns (cycle %0d)",
              kind, valid, released_time, released_valid[0], released_edge[0], released_valid[1], released_edge[1],
              rose, released_ready, taken_time, last_taken);
@@ -717,6 +920,207 @@ module pilot_scanner_tb;
       fail($sformatf("%0d passes took only %0d cycles", passes, elapsed));
     if (elapsed > longint'(passes - 1) * status_pass + 3000)
       fail($sformatf("%0d passes took %0d cycles, more than pass_cycles %0d allows", passes, elapsed, status_pass));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Strobe seen sweeps
+  // ----------------------------------------------------------------------------
+
+  // The next reply, compared with pattern; its strobe-seen bit and first cycle
+  task automatic status_against(input string pattern[$], input string what, output bit value, output longint first);
+    byte unsigned data[$];
+    longint       done;
+    string        saved[$];
+    value = 1'b0;
+    first = cycle;
+    wait_packet(REPLY_TIMEOUT);
+    if (received_length.size() == 0) begin
+      fail($sformatf("no STATUS reply %s", what));
+      return;
+    end
+    pop_packet(data, first, done);
+    saved = words;
+    words = pattern;
+    compare(data, what);
+    words = saved;
+    checked++;
+    if (data.size() == 8) value = data[3][4];
+  endtask
+
+  function automatic void pattern_from(input int start, ref string pattern[$]);
+    pattern.delete();
+    pattern.push_back("expect");
+    for (int index = start; index < words.size(); index++) pattern.push_back(words[index]);
+  endfunction
+
+  // A STATUS with a strobe raised step cycles after the edge that takes its
+  // first byte, and a second STATUS once that strobe is taken, for each step
+  // from first to last. A strobe taken before the first request's take is
+  // carried by that reply (1, then 0); one taken at the take's edge or later
+  // by the second (0, then 1). The steps must move from the one outcome to
+  // the other once, and span every edge from before the earliest possible
+  // take to after the first reply began.
+  task automatic take_sweep(input int first, input int last);
+    string  pattern[$];
+    bit     value;
+    bit     early;
+    bit     late;
+    bit     late_seen;
+    int     early_count;
+    int     late_count;
+    longint anchor;
+    longint strobe_at;
+    longint request_last;
+    longint reply_first;
+    longint other_first;
+    longint boundary;
+    longint reply_latest;
+    longint started_at;
+
+    pattern_from(3, pattern);
+    started_at = cycle;
+    send_packet('{8'h03, 8'hfd});
+    status_against(pattern, "before the take sweep", value, reply_first);
+    late_seen    = 1'b0;
+    early_count  = 0;
+    late_count   = 0;
+    boundary     = -1;
+    reply_latest = 0;
+
+    for (int step = first; step <= last; step++) begin
+      bytes_taken = 0;
+      fork
+        send_packet('{8'h03, 8'hfd});
+        begin
+          wait (bytes_taken >= 1);
+          anchor = last_taken;
+          while (cycle < anchor + step) @(posedge clk);
+          #1.0;
+          if (cycle != anchor + step) fail($sformatf("take sweep step %0d raised its strobe %0d cycles late", step, cycle - anchor - step));
+          raise_strobe();
+          strobe_at = cycle + 3;
+        end
+      join
+      request_last = last_taken;
+      status_against(pattern, $sformatf("of take sweep step %0d", step), early, reply_first);
+      if (reply_first - request_last > reply_latest) reply_latest = reply_first - request_last;
+      while (cycle < strobe_at + 12) @(posedge clk);
+      #1.0;
+      gps_strobe = 1'b0;
+      send_packet('{8'h03, 8'hfd});
+      status_against(pattern, $sformatf("after take sweep step %0d", step), late, other_first);
+
+      if (early == late)
+        fail($sformatf("take sweep step %0d: strobe taken at %0d, request's last byte at %0d, reply at %0d: both replies carry %0b",
+                       step, strobe_at, request_last, reply_first, early));
+      else if (early) begin
+        early_count++;
+        if (late_seen) fail($sformatf("take sweep step %0d: strobe at %0d carried by the first reply after a later step's went to the second", step, strobe_at));
+      end else begin
+        late_count++;
+        if (!late_seen) boundary = strobe_at - request_last;
+        late_seen = 1'b1;
+      end
+
+      if (step == first && strobe_at >= request_last + 3)
+        fail($sformatf("take sweep starts with a strobe at %0d, not before the earliest take at %0d", strobe_at, request_last + 3));
+      if (step == last && strobe_at < reply_first)
+        fail($sformatf("take sweep ends with a strobe at %0d, before the reply began at %0d", strobe_at, reply_first));
+    end
+    $display("NOTE: take sweep of %0d steps in %0d cycles: %0d strobes carried by the request's reply, %0d by the next; first strobe left to the next at %0d cycles after the last byte, replies began at most %0d cycles after it",
+             last - first + 1, cycle - started_at, early_count, late_count, boundary, reply_latest);
+    if (early_count == 0 || late_count == 0) fail("take sweep never crossed the take");
+  endtask
+
+  // host_rst_n alone asserted step cycles after the edge that takes the last
+  // byte of a STATUS, with the flag set, for each step from first to last.
+  // Before the take the request is lost and the flag kept (the next STATUS
+  // carries 1); from the take to the reply's last byte the reply is lost and
+  // the flag cleared (the next carries 0); after it the reply carries 1 and
+  // the next 0. Outcomes must follow that order, and the steps must cut the
+  // reply at each of its bytes and end after it.
+  task automatic hrst_sweep(input int first, input int last, input int length);
+    string  pattern[$];
+    bit     value;
+    bit     after_value;
+    bit     cuts_seen [9];
+    int     outcome;
+    int     previous;
+    int     counts [3];
+    longint anchor;
+    longint reset_at;
+    longint reply_first;
+    longint other_first;
+    int     cuts_before;
+    int     replies;
+    longint started_at;
+
+    pattern_from(4, pattern);
+    started_at = cycle;
+    send_packet('{8'h03, 8'hfd});
+    status_against(pattern, "before the host reset sweep", value, reply_first);
+    previous = 0;
+    counts   = '{0, 0, 0};
+    foreach (cuts_seen[index]) cuts_seen[index] = 1'b0;
+
+    for (int step = first; step <= last; step++) begin
+      @(posedge clk);
+      #1.0;
+      raise_strobe();
+      repeat (12) @(posedge clk);
+      #1.0;
+      gps_strobe = 1'b0;
+
+      send_packet('{8'h03, 8'hfd});
+      anchor = last_taken;
+      while (cycle < anchor + step) @(posedge clk);
+      #1.0;
+      if (cycle != anchor + step) fail($sformatf("host reset sweep step %0d asserted %0d cycles late", step, cycle - anchor - step));
+      reset_at    = cycle;
+      cuts_before = cut_count;
+      assert_resets(1'b0, 1'b1);
+      #(real'(length) * HOST_PERIOD_NS - 0.5);
+      release_host();
+      repeat (300) @(posedge clk);
+
+      replies = 0;
+      while (received_length.size() > 0) begin
+        byte unsigned data[$];
+        longint       first_at;
+        longint       done;
+        string        saved[$];
+        pop_packet(data, first_at, done);
+        replies++;
+        if (done > reset_at + 1) fail($sformatf("host reset sweep step %0d: a reply completed %0d cycles after the reset: %s", step, done - reset_at, show(data)));
+        saved = words;
+        words = pattern;
+        compare(data, $sformatf("reply before the reset of host reset sweep step %0d", step));
+        words = saved;
+        if (data.size() == 8 && !data[3][4]) fail($sformatf("host reset sweep step %0d: reply before the reset carries strobe seen 0", step));
+      end
+      if (replies > 1) fail($sformatf("host reset sweep step %0d: %0d replies before the reset", step, replies));
+
+      send_packet('{8'h03, 8'hfd});
+      status_against(pattern, $sformatf("after host reset sweep step %0d", step), after_value, other_first);
+
+      if (replies == 1) outcome = 2;
+      else if (cut_count != cuts_before) begin
+        outcome = 1;
+        cuts_seen[cut_size] = 1'b1;
+        if (after_value) fail($sformatf("host reset sweep step %0d: the reply was cut after %0d bytes, yet the next STATUS carries strobe seen 1", step, cut_size));
+      end else outcome = after_value ? 0 : 1;
+      if (replies == 1 && after_value) fail($sformatf("host reset sweep step %0d: the reply came whole, yet the next STATUS carries strobe seen 1", step));
+      if (outcome < previous)
+        fail($sformatf("host reset sweep step %0d: outcome %0d (0 request lost, 1 reply lost, 2 reply whole) after outcome %0d at an earlier step", step, outcome, previous));
+      previous = outcome;
+      counts[outcome]++;
+    end
+
+    $display("NOTE: host reset sweep of %0d steps in %0d cycles: request lost %0d, reply lost %0d, reply whole %0d",
+             last - first + 1, cycle - started_at, counts[0], counts[1], counts[2]);
+    if (previous != 2) fail("host reset sweep ends before the reply's last byte");
+    for (int bytes = 1; bytes <= 8; bytes++)
+      if (!cuts_seen[bytes]) fail($sformatf("host reset sweep never cut the reply after %0d bytes", bytes));
   endtask
 
   // ----------------------------------------------------------------------------
@@ -808,6 +1212,15 @@ module pilot_scanner_tb;
     send_body('{8'h03});
     expect_status(8'h06, 8'h07, "after one snapshot in test mode");
 
+    // Strobe seen with scan_en low. The strobe discards the slot in
+    // progress, which holds nothing that a STATUS shows.
+    do_strobe();
+    repeat (20) @(posedge clk);
+    send_body('{8'h03});
+    expect_status(8'h16, 8'h07, "after a strobe in test mode");
+    send_body('{8'h03});
+    expect_status(8'h06, 8'h07, "second STATUS after a strobe in test mode");
+
     // Functional mode again after both resets
     change_test_mode(1'b0);
     send_body('{8'h03});
@@ -866,6 +1279,11 @@ module pilot_scanner_tb;
         "figure":      $display("FIGURE %s %0.1f", words[1], $realtime);
         "signal":      set_signal();
         "strobe":      do_strobe();
+        "strobe_train": strobe_train(int'(number(words[1])), int'(number(words[2])));
+        "strobe_wait": wait (!train_running);
+        "held_reset":  held_reset(words[1], int'(number(words[2])), int'(number(words[words.size() - 1])));
+        "take_sweep":  take_sweep(int'(number(words[1])), int'(number(words[2])));
+        "hrst_sweep":  hrst_sweep(int'(number(words[1])), int'(number(words[2])), int'(number(words[3])));
         "rst":         pulse_reset(1'b1, int'(number(words[1])), 1'b0, 0);
         "hrst":        pulse_reset(1'b0, 0, 1'b1, int'(number(words[1])));
         "both":        pulse_reset(1'b1, int'(number(words[1])), 1'b1, int'(number(words[2])));
@@ -919,7 +1337,7 @@ module pilot_scanner_tb;
     if (file != 0) $fclose(file);
 
     $display("FIGURE cycles %0d", cycle);
-    $display("checked %0d replies, %0d converter clock faults", checked, adc_errors);
+    $display("checked %0d replies, %0d converter clock faults, strobe seen in %0d of %0d STATUS replies", checked, adc_errors, flag_ones, flag_replies);
     if (errors == 0 && adc_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, %0d converter clock faults", errors, adc_errors);
     $finish;
