@@ -11,6 +11,7 @@
 #   LIMIT_NS       insertion limit from the pad
 #   BLOCK_LATENCY  optional pairs "PIN NS": a hardened block's clock pin and
 #                  the insertion delay measured inside that block
+#   FIGURE         optional file that the insertion figure is written to
 
 proc fail {text} {
     puts "FAIL check_insertion: $text"
@@ -54,8 +55,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        fail "no parasitics at $::env(SPEF)"
+    }
     read_spef $::env(SPEF)
-    set parasitics "extracted"
+    set parasitics "from [file tail $::env(SPEF)]"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
@@ -113,6 +117,9 @@ puts [format "registers   %.3f to %.3f ns, latest %s" $least_value $worst_value 
 # A hardened block adds its own insertion behind its clock pin
 if {[info exists ::env(BLOCK_LATENCY)]} {
     foreach {name inner} $::env(BLOCK_LATENCY) {
+        if {![string is double -strict $inner]} {
+            fail "no insertion figure inside $name (given '$inner')"
+        }
         set pin [get_pins $name]
         if {[llength $pin] != 1} {
             fail "no pin $name"
@@ -210,6 +217,11 @@ if {[llength $port_values]} {
 # ----------------------------------------------------------------------------
 
 puts [format "insertion   %.3f ns at the slow corner with derates (limit %.3f ns)" $worst_value $limit]
+if {[info exists ::env(FIGURE)]} {
+    set stream [open $::env(FIGURE) w]
+    puts $stream [format %.3f $worst_value]
+    close $stream
+}
 if {$worst_value > $limit} {
     fail [format "insertion %.3f ns at %s is over %.3f ns" $worst_value $worst_pin $limit]
 }

@@ -665,8 +665,8 @@ def write_document(arguments, report, data):
     limit = chip["limit"]
     add(heading("4. Main-clock insertion delay"))
     add(paragraph("The insertion delay of ``clk`` is measured from its pad to the registers at the slow corner "
-                  "with derates. The insertion check times the chip with the flow's parasitics and adds the "
-                  "partition's own latest register behind its clock pin. Flat timing links both levels' netlists "
+                  "with derates. The insertion check times each level with sign-off's slow-corner parasitics and "
+                  "adds the partition's own latest register behind its clock pin. Flat timing links both levels' netlists "
                   "with sign-off's parasitics. The figures are listed below."))
     rows = [["insertion check, chip", f"{chip['registers'][0]:.3f} to {chip['insertion']:.3f}", f"{limit:.3f}",
              status(chip["insertion"] <= limit)],
