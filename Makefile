@@ -202,18 +202,96 @@ gds: gds-matched_filter gds-pilot_scanner
 abstract: abstract-matched_filter
 
 # ----------------------------------------------------------------------------
+# Metal-only change of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.2 changes release 1.1's routed chip in metal alone. Release 1.1
+# is rebuilt from its release commit in a checkout of its own (eco.mk), its
+# partition is taken as it is, and the chip's change is written as the flow
+# variant eco of the chip's work folder. The new RTL's synthesis is the
+# chip's own synthesis stage.
+ECO_BASE       ?= $(BUILD)/eco_base
+BASE_BUILD      = $(ECO_CHECKOUT)/build
+BASE_CHIP       = $(BASE_BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base
+ECO_OUT        := $(BUILD)/eco
+CHIP_FINAL     := $(BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/eco
+ECO_THREADS    ?= 4
+
+SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-partition eco-synth eco-patch eco-apply eco-route eco-power eco-finish eco-timing eco-chip
+
+# The partition of release 1.1, unchanged
+eco-partition:
+	@test -f $(BASE_BUILD)/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds || \
+	  { echo "eco-partition: no rebuilt partition of release 1.1 in $(BASE_BUILD)"; exit 1; }
+	mkdir -p $(BUILD)/matched_filter
+	rsync -a --delete $(BASE_BUILD)/matched_filter/ $(BUILD)/matched_filter/
+
+eco-synth: eco-partition
+	$(MAKE) --no-print-directory synth-pilot_scanner
+
+# Changed registers and their patch over the nets of release 1.1's netlist
+eco-patch: eco-synth
+	$(PYTHON) eco/logic_patch.py --old-synth $(BASE_CHIP)/1_2_yosys.v \
+	  --new-synth $(call results,pilot_scanner)/1_2_yosys.v --final $(BASE_CHIP)/6_final.v \
+	  --liberty $(SLOW_CELLS) $(addprefix --liberty ,$(filter-out $(SLOW_CELLS),$(slow_libs))) \
+	  --out $(ECO_OUT)/logic
+
+# The patch on spare cells, then the touched nets routed with every other wire held
+eco-apply: eco-patch
+	$(OPENROAD) -python -exit eco/apply_patch.py $(BASE_CHIP)/6_final.odb $(ECO_OUT)/logic/patch.json \
+	  $(ECO_OUT)/patched.odb $(ECO_OUT)/apply
+
+eco-route: eco-apply
+	ODB=$(ECO_OUT)/patched.odb TOUCHED=$(ECO_OUT)/apply/touched_nets.txt SDC=$(BASE_CHIP)/6_final.sdc \
+	  LIBS="$(slow_libs)" OUT=$(ECO_OUT)/route \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/route_touched.tcl
+
+# Supply straps over the clock roots west of the partition, where release
+# 1.1's Metal1 rails carry 91% of their current limit
+eco-power: eco-route
+	mkdir -p $(ECO_OUT)/power
+	cd $(ECO_OUT)/power && IN=$(ECO_OUT)/route/route_touched.odb OUT=$(ECO_OUT)/power/supply_straps.odb \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(CURDIR)/eco/supply_straps.tcl
+
+# The flow's final report and GDS of the changed database, and the metal
+# that the change added and removed, for the fill
+ECO_CHANGES := $(ECO_OUT)/changed_regions.json
+
+eco-finish: eco-power
+	rm -rf $(CHIP_FINAL) && mkdir -p $(CHIP_FINAL)
+	cp $(ECO_OUT)/power/supply_straps.odb $(CHIP_FINAL)/6_1_fill.odb
+	cp $(BASE_CHIP)/6_final.sdc $(CHIP_FINAL)/6_1_fill.sdc
+	cp $(BASE_CHIP)/6_final.sdc $(CHIP_FINAL)/6_final.sdc
+	$(call orfs,pilot_scanner) FLOW_VARIANT=eco do-6_report
+	$(call orfs,pilot_scanner) FLOW_VARIANT=eco do-gds
+	$(PYTHON) eco/changed_regions.py $(BASE_CHIP)/6_final.gds $(CHIP_GDS) $(ECO_CHANGES) \
+	  --report $(ECO_OUT)/changed_regions.txt
+
+# Every mode at the slow and fast corners, on the paths through touched nets
+eco-timing:
+	@mkdir -p $(ECO_OUT)/timing
+	@$(foreach mode,func shift capture,$(foreach corner,slow fast, \
+	  DATABASE=$(CHIP_FINAL)/6_final.odb SPEF=$(CHIP_FINAL)/6_final.spef \
+	  TOUCHED=$(ECO_OUT)/apply/touched_nets.txt LIBS="$($(corner)_libs)" \
+	  SDC=constraints/pilot_scanner_$(mode).sdc MODE=$(mode) CORNER=$(corner) \
+	  RESULT=$(ECO_OUT)/timing/$(mode)_$(corner).txt \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/eco_timing.tcl || exit 1;))
+	@! grep -h " -[0-9.]*  " $(ECO_OUT)/timing/*.txt
+
+eco-chip: eco-finish
+	$(MAKE) --no-print-directory eco-seal eco-timing
+
+# ----------------------------------------------------------------------------
 # Seal ring, fill and hand-off
 # ----------------------------------------------------------------------------
 
-CHIP_GDS   := $(call results,pilot_scanner)/6_final.gds
-SEALED_GDS := $(call results,pilot_scanner)/6_final_sealed.gds
+CHIP_GDS   := $(CHIP_FINAL)/6_final.gds
+SEALED_GDS := $(CHIP_FINAL)/6_final_sealed.gds
 
 .PHONY: seal handoff
-seal: gds-pilot_scanner
-	$(MAKE) --no-print-directory $(SEALED_GDS)
-
-$(SEALED_GDS): $(CHIP_GDS) scripts/seal_and_fill.py
-	$(PYTHON) scripts/seal_and_fill.py $(CHIP_GDS) $@
+seal: eco-chip
 
 # Views for chip integration: each level's GDS, LEF, Liberty by corner, final
 # netlist, sign-off parasitics by corner and constraints by mode. The
@@ -221,12 +299,23 @@ $(SEALED_GDS): $(CHIP_GDS) scripts/seal_and_fill.py
 HANDOFF     := $(BUILD)/handoff
 SIGNOFF_DIR := $(BUILD)/so
 
-handoff: abstract-matched_filter abstract-pilot_scanner seal
+# The chip's timing views of the change, one session a corner
+.PHONY: eco-abstract
+eco-abstract:
+	@for corner in fast typ slow; do \
+	  $(call orfs,pilot_scanner) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner && \
+	  mkdir -p $(BUILD)/pilot_scanner/abstract/$$corner && \
+	  sed '1s/^library (pilot_scanner)/library (pilot_scanner_'$$corner')/' $(CHIP_FINAL)/pilot_scanner_$$corner.lib \
+	    > $(BUILD)/pilot_scanner/abstract/$$corner/pilot_scanner.lib || exit 1; \
+	done
+
+# Release 1.2 hands off the partition of release 1.1 and the changed chip.
+handoff: eco-abstract
 	rm -rf $(HANDOFF)
 	for block in $(BLOCKS); do \
+	  case $$block in pilot_scanner) results=$(CHIP_FINAL);; *) results=$(BUILD)/$$block/results/ihp-sg13g2/$$block/base;; esac; \
 	  mkdir -p $(HANDOFF)/$$block && \
-	  cp $(BUILD)/$$block/results/ihp-sg13g2/$$block/base/$$block.lef \
-	     $(BUILD)/$$block/results/ihp-sg13g2/$$block/base/6_final.v $(HANDOFF)/$$block/ && \
+	  cp $$results/$$block.lef $$results/6_final.v $(HANDOFF)/$$block/ && \
 	  cp constraints/$$block*.sdc $(HANDOFF)/$$block/ && \
 	  for corner in fast typ slow; do \
 	    cp $(BUILD)/$$block/abstract/$$corner/$$block.lib $(HANDOFF)/$$block/$${block}_$$corner.lib || exit 1; \
@@ -238,7 +327,7 @@ handoff: abstract-matched_filter abstract-pilot_scanner seal
 	cp $(call results,matched_filter)/6_final.gds $(HANDOFF)/matched_filter/matched_filter.gds
 	cp $(SEALED_GDS) $(HANDOFF)/pilot_scanner/pilot_scanner.gds
 	cp $(CONVERTER_VIEWS) $(HANDOFF)/pilot_scanner/
-	$(OPENROAD) -python -exit scripts/pad_list.py --database $(call results,pilot_scanner)/6_final.odb \
+	$(OPENROAD) -python -exit scripts/pad_list.py --database $(CHIP_FINAL)/6_final.odb \
 	  --out $(HANDOFF)/pilot_scanner/pad_list.rst
 	ls -l $(HANDOFF)/*
 
@@ -275,27 +364,21 @@ clean-flow:
 # Start point for metal-only ECOs
 # ----------------------------------------------------------------------------
 
-# The record holds the tool versions, NUM_CORES, OR_SEED, the commit and a
-# digest of every layer of the partition's GDS and the chip's sealed GDS.
-# make signoff writes it into runs/release, where the release commits it.
-ECO_START       ?= runs/release/eco_start.txt
+# A release run records the tool versions, NUM_CORES, OR_SEED, its commit
+# and a digest of every layer of the partition's GDS and the chip's sealed
+# GDS in runs/release, where the release commits it. Release 1.2 starts from
+# release 1.1's record and writes its own for the next change.
+ECO_START       ?= runs/release/eco_start_1_1.txt
+ECO_RECORD      ?= runs/release/eco_start_1_2.txt
 ECO_START_CACHE := $(BUILD)/eco_start_cache
 eco_start        = $(PYTHON) scripts/eco_start.py $(1) --threads $(2) --seed $(OR_SEED) --cache $(ECO_START_CACHE)
 
-# An ECO starts from a rebuild of the recorded commit in a checkout of its
-# own (ECO_BASE), built there with make seal abstract-matched_filter at the
-# recorded NUM_CORES and OR_SEED. Its layers below Metal1 must match the
-# record at both levels.
-ECO_BASE ?= $(BUILD)/eco_base
-
-.PHONY: eco-start-record eco-start-compare
+.PHONY: eco-start-record
 eco-start-record:
-	$(call eco_start,record --out $(ECO_START),$(NUM_CORES)) \
+	$(call eco_start,record --out $(ECO_RECORD),$(NUM_CORES)) \
 	  --partition $(call results,matched_filter)/6_final.gds --chip $(SEALED_GDS)
 
-eco-start-compare:
-	$(call eco_start,compare --record $(ECO_START) --checkout $(ECO_BASE),$(NUM_CORES))
-
+include eco.mk
 include checks.mk
 
 # ----------------------------------------------------------------------------
@@ -317,23 +400,29 @@ ci_step = { echo "=== $(1)"; if $(2); then echo "PASS $(1)"; echo pass >> $(CI_O
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command on each and
-# the project's own checks. Each step runs even when an earlier one fails,
-# and the summary line counts them. It takes hours and runs outside CI.
+# Release 1.1 rebuilt from its release commit and matched to its record, the
+# metal-only change of release 1.2 on it, then the sign-off command on each
+# level, the stricter antenna reading of the sealed chip beside the chip's
+# sign-off (one thread, since new wires of the change land on old gates), and
+# the project's own checks. Each step runs even when an earlier
+# one fails, and the summary line counts them. It takes hours and runs
+# outside CI.
 SIGNOFF_RUN := $(BUILD)/signoff_run
 RUN_NAME    ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
-	@$(call signoff_step,build-matched_filter,$(MAKE) --no-print-directory abstract-matched_filter)
+	@$(call signoff_step,eco-base,$(MAKE) --no-print-directory eco-base)
+	@$(call signoff_step,eco-partition,$(MAKE) --no-print-directory eco-partition)
 	@{ $(call signoff_step,signoff-matched_filter,signoff run signoff/matched_filter.toml -j 4 --out $(SIGNOFF_DIR)/matched_filter_full); } & \
-	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
-	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
-	@$(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full)
+	 $(call signoff_step,eco-chip,$(MAKE) --no-print-directory seal); wait
+	@{ $(call signoff_step,antenna-strict,$(MAKE) --no-print-directory check-antenna-strict); } & \
+	 $(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full); wait
+	@$(call signoff_step,eco-layers,$(MAKE) --no-print-directory check-eco-layers)
 	@$(call signoff_step,eco-start,$(MAKE) --no-print-directory eco-start-record)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
-	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases)
+	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
 	@echo "$$(grep -c pass $(SIGNOFF_RUN)/tally) passed, $$(grep -c fail $(SIGNOFF_RUN)/tally) failed"

@@ -17,7 +17,7 @@ SIGNOFF_OUT   ?= $(BUILD)/so/pilot_scanner_full
 # parasitics at the typical corner. A dump of the run (POWER_VCD) may be given
 # instead.
 POWER_SIM_OUT     ?= $(CHECK_OUT)/power_sim
-POWER_NETLIST     ?= $(call results,pilot_scanner)/6_final.v $(call results,matched_filter)/6_final.v
+POWER_NETLIST     ?= $(CHIP_FINAL)/6_final.v $(call results,matched_filter)/6_final.v
 POWER_SPEF        ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 POWER_BLOCK_SPEF  ?= $(BUILD)/so/matched_filter_full/parasitics/typ_1p20V_25C.spef
 POWER_LOG         ?= $(POWER_SIM_OUT)/workload.log
@@ -37,11 +37,11 @@ typ_libs  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(foreach sram,$(SRAM_NAMES),$(firstword $(wildcard $(PLATFORM)/lib/$(sram)_typ_1p20V_25C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib))) \
             views/dual_adc_typ.lib
-
-# The latest database after the clock tree
-after_tree = $(firstword $(wildcard $(call results,$(1))/6_final.odb $(call results,$(1))/4_cts.odb) \
-               $(call results,$(1))/4_cts.odb)
-spef_of    = $(if $(filter %6_final.odb,$(call after_tree,$(1))),$(wildcard $(call results,$(1))/6_final.spef))
+fast_libs = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+            $(foreach sram,$(SRAM_NAMES),$(firstword $(wildcard $(PLATFORM)/lib/$(sram)_fast_1p32V_m55C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib))) \
+            views/dual_adc_fast.lib $(BUILD)/matched_filter/abstract/fast/matched_filter.lib
 
 .PHONY: check-own check-reset-xcheck check-utilization check-current-density check-idle-power \
         check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
@@ -55,21 +55,26 @@ check-own: check-reset-xcheck check-utilization check-insertion-matched_filter c
 # Spare groups and revision ties
 # ----------------------------------------------------------------------------
 
-# Every register of a level within 150 um of a complete spare group
+# Every register of a level within 150 um of a spare group. At the chip the
+# spares that the metal change took into use must be exactly those it lists.
+SPARES_USED ?= $(ECO_OUT)/apply/spares_used.txt
+spares_database = $(if $(filter pilot_scanner,$(1)),$(CHIP_FINAL),$(call results,$(1)))/6_final.odb
+
 define spares_rule
 check-spares-$(1):
 	@mkdir -p $(CHECK_OUT)
-	$(OPENROAD) -python -exit scripts/check_spares.py $(call results,$(1))/6_final.odb \
+	$(OPENROAD) -python -exit scripts/check_spares.py $(call spares_database,$(1)) \
+	  $(if $(filter pilot_scanner,$(1)),$(SPARES_USED)) \
 	  > $(CHECK_OUT)/spares_$(1).log 2>&1; status=$$$$?; cat $(CHECK_OUT)/spares_$(1).log; exit $$$$status
 endef
 $(foreach block,$(BLOCKS),$(eval $(call spares_rule,$(block))))
 
 # Each revision bit's tie pair side by side, its net on Metal1 and Metal2
-REVISION ?= 0x11
+REVISION ?= 0x12
 
 check-revision:
 	@mkdir -p $(CHECK_OUT)
-	$(OPENROAD) -python -exit scripts/check_revision.py $(call results,pilot_scanner)/6_final.odb $(REVISION) \
+	$(OPENROAD) -python -exit scripts/check_revision.py $(CHIP_FINAL)/6_final.odb $(REVISION) \
 	  > $(CHECK_OUT)/revision.log 2>&1; status=$$?; cat $(CHECK_OUT)/revision.log; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -84,7 +89,7 @@ check-reset-xcheck:
 # ----------------------------------------------------------------------------
 
 check-scan-shift:
-	$(PYTHON) scripts/scan_shift.py --chip $(call results,pilot_scanner)/6_final.v \
+	$(PYTHON) scripts/scan_shift.py --chip $(CHIP_FINAL)/6_final.v \
 	  --partition $(call results,matched_filter)/6_final.v --out build/own_checks/scan_shift
 
 SCAN_SHIFT_BAD := short_chain broken_chain plain_flop lockup_missing reset_from_chain gate_closed \
@@ -116,28 +121,34 @@ flat_bad = $(PYTHON) scripts/flat_timing.py --out $(CHECK_OUT)/flat_timing_$(1) 
 
 check-utilization:
 	$(OPENROAD) -python -exit -threads $(CHECK_THREADS) scripts/check_utilization.py \
-	  $(call results,pilot_scanner)/3_place.odb
+	  $(BASE_CHIP)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Main-clock insertion delay
 # ----------------------------------------------------------------------------
 
-# The partition is held to its 1.1 ns share of the chip's 3.5 ns, derate
-# included. The chip adds the partition's latest register behind its clock
-# pin, 1.043 ns on the routed partition with its extracted parasitics.
-PARTITION_SHARE_NS     ?= 1.1
-PARTITION_INSERTION_NS ?= 1.043
+# Both levels are timed on their final databases with sign-off's slow-corner
+# parasitics, where the 3.5 ns target stands. The partition is held to its
+# 1.1 ns share, derate included, and writes its figure for the chip, which
+# adds it behind the partition's clock pin; so the partition runs first.
+PARTITION_SHARE_NS  ?= 1.1
+INSERTION_BLOCK_RUN ?= $(BUILD)/so/matched_filter_full
+INSERTION_SPEF      := parasitics/slow_1p08V_125C.spef
+PARTITION_INSERTION  = $(CHECK_OUT)/insertion_matched_filter.ns
 
 check-insertion-matched_filter:
-	DATABASE=$(call after_tree,matched_filter) SPEF="$(call spef_of,matched_filter)" \
+	@mkdir -p $(CHECK_OUT) && rm -f $(PARTITION_INSERTION)
+	DATABASE=$(call results,matched_filter)/6_final.odb SPEF=$(INSERTION_BLOCK_RUN)/$(INSERTION_SPEF) \
 	  SDC=constraints/matched_filter_func.sdc LIBS="$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
-	  LIMIT_NS=$(PARTITION_SHARE_NS) \
+	  LIMIT_NS=$(PARTITION_SHARE_NS) FIGURE=$(PARTITION_INSERTION) \
 	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_insertion.tcl
 
-check-insertion-pilot_scanner:
-	DATABASE=$(call after_tree,pilot_scanner) SPEF="$(call spef_of,pilot_scanner)" \
+check-insertion-pilot_scanner: check-insertion-matched_filter
+	@test -s $(PARTITION_INSERTION) || \
+	  { echo "FAIL check_insertion: no partition figure at $(PARTITION_INSERTION)"; exit 1; }
+	DATABASE=$(CHIP_FINAL)/6_final.odb SPEF=$(SIGNOFF_OUT)/$(INSERTION_SPEF) \
 	  SDC=constraints/pilot_scanner_func.sdc LIBS="$(slow_libs)" LIMIT_NS=3.5 \
-	  BLOCK_LATENCY="u_matched_filter/clk $(PARTITION_INSERTION_NS)" \
+	  BLOCK_LATENCY="u_matched_filter/clk $$(cat $(PARTITION_INSERTION))" \
 	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_insertion.tcl
 
 # ----------------------------------------------------------------------------
@@ -148,7 +159,7 @@ check-current-density:
 	@test -n "$(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)" || \
 	  { echo "FAIL check_current_density: no ir/*.current.csv under $(SIGNOFF_OUT)"; exit 1; }
 	$(OPENROAD) -python -exit -threads $(CHECK_THREADS) scripts/check_current_density.py \
-	  $(call results,pilot_scanner)/6_final.odb $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+	  $(CHIP_FINAL)/6_final.odb $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 # ----------------------------------------------------------------------------
 # Idle against sustained-search power
@@ -176,8 +187,20 @@ check-idle-power: $(if $(POWER_VCD),,power-sim)
 # abstract in the sealed GDS, and the kit's deck runs on the window around
 # it; the pads' routes to its pins are traced in the database.
 check-converter-dropin:
-	$(OPENROAD) -python -exit scripts/converter_dropin.py --database $(call results,pilot_scanner)/6_final.odb \
-	  --gds $(call results,pilot_scanner)/6_final_sealed.gds --lef views/dual_adc.lef --out $(CHECK_OUT)/converter_dropin
+	$(OPENROAD) -python -exit scripts/converter_dropin.py --database $(CHIP_FINAL)/6_final.odb \
+	  --gds $(CHIP_FINAL)/6_final_sealed.gds --lef views/dual_adc.lef --out $(CHECK_OUT)/converter_dropin
+
+# ----------------------------------------------------------------------------
+# Antennas under the strict reading
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck without its credit for a driver that only higher
+# metal joins, on the sealed chip, so that a metal change that lands a long
+# wire on an old gate is seen. One thread takes over half an hour.
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	$(PYTHON) scripts/check_antenna_strict.py --gds $(SEALED_GDS) --top pilot_scanner \
+	  --out $(CHECK_OUT)/antenna_strict --threads 1
 
 # ----------------------------------------------------------------------------
 # Bad cases: each check must fail on its own
@@ -209,6 +232,13 @@ check-own-bad-cases:
 	  tests/cases/current_density_bad/grid.def tests/cases/current_density_bad/VDD.current.csv,current_density_bad)
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_current_density.py \
 	  tests/cases/current_density_bad/grid.def tests/cases/current_density_bad/unmatched/VDD.current.csv,current_density_unmatched)
+	@$(PYTHON) tests/cases/antenna_strict_bad/make_gds.py $(CHECK_OUT)/antenna_strict_bad.gds \
+	  > $(CHECK_OUT)/antenna_strict_gds.log 2>&1 || { echo "FAIL antenna_strict_bad: no GDS"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/check_antenna_strict.py --gds $(CHECK_OUT)/antenna_strict_bad.gds \
+	  --top antenna_strict_bad --out $(CHECK_OUT)/antenna_strict_bad,antenna_strict_bad)
+	@grep -q "^FAIL check_antenna_strict: Ant.b_Metal1 at (0.50, 0.50) ratio" $(CHECK_OUT)/antenna_strict_bad.log && \
+	  grep -q "^Ant.b_Metal1 *( *0.50, *20.50) .*stands" $(CHECK_OUT)/antenna_strict_bad.log || \
+	  { echo "FAIL antenna_strict_bad: not failed on the long Metal1 alone"; exit 1; }
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/converter_dropin.py \
 	  --database tests/cases/converter_dropin_bad/corner.def --gds tests/cases/converter_dropin_bad/corner.def \
 	  --lef tests/cases/converter_dropin_bad/dual_adc_moved.lef --lefs $(PLATFORM_LEFS) $(PLATFORM)/lef/sg13g2_io.lef \
@@ -236,8 +266,14 @@ check-own-bad-cases:
 	  $(OPENROAD) -no_init -exit tests/cases/spares_bad/untouched.tcl > $(CHECK_OUT)/spares_untouched_copy.log 2>&1 || \
 	  { echo "FAIL spares_untouched: no copy"; tail -3 $(CHECK_OUT)/spares_untouched_copy.log; exit 1; }
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHECK_OUT)/spares_untouched.odb,spares_untouched)
+	@sed 1d $(SPARES_USED) > $(CHECK_OUT)/spares_used_short.txt
+	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHIP_FINAL)/6_final.odb \
+	  $(CHECK_OUT)/spares_used_short.txt,spares_unlisted)
+	@$(foreach case,new_cell too_many,$(call expect_fail,$(OPENROAD) -python -exit eco/apply_patch.py \
+	  $(BASE_CHIP)/6_final.odb tests/cases/eco_bad/$(case).json $(CHECK_OUT)/eco_patch_$(case).odb \
+	  $(CHECK_OUT)/eco_patch_$(case),eco_patch_$(case));)
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_revision.py tests/cases/revision_bad/pairs.def $(REVISION),revision_pairs)
-	@$(OPENROAD) -python -exit tests/cases/revision_bad/damage.py $(call results,pilot_scanner)/6_final.odb \
+	@$(OPENROAD) -python -exit tests/cases/revision_bad/damage.py $(CHIP_FINAL)/6_final.odb \
 	  $(CHECK_OUT)/revision_damaged.odb > $(CHECK_OUT)/revision_damage.log 2>&1 || \
 	  { echo "FAIL revision_damaged: no copy"; tail -3 $(CHECK_OUT)/revision_damage.log; exit 1; }
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_revision.py $(CHECK_OUT)/revision_damaged.odb $(REVISION),revision_damaged)

@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Run inside OpenROAD's Python:
-#   openroad -python -exit scripts/check_spares.py DATABASE
+#   openroad -python -exit scripts/check_spares.py DATABASE [USED]
 # DATABASE is a level's final .odb, or a .def read with the platform's LEFs.
+# USED lists the spares that a metal-only change took into use, one cell name
+# at the start of each line; they must be exactly the spares found joined to
+# logic.
 
 import collections
 import math
@@ -43,6 +46,7 @@ SPARE    = re.compile(r"^spare_(\d+)_(\w+)$")
 NO_LOGIC = ("sg13g2_fill", "sg13g2_decap")
 
 failures = []
+used_cells = []
 
 # A DEF holds no dont_touch, so it is checked on a database only.
 dont_touch_held = True
@@ -111,7 +115,38 @@ def tie_of(iterm):
     return drivers[0].getInst()
 
 
-def check_group(group, cells):
+def check_used(group, inst, listed):
+    """A spare that a change joined to logic: listed as used, placed, supplied, its output loaded."""
+    name = inst.getName()
+    inputs = signal_terms(inst, "INPUT")
+    outputs = signal_terms(inst, "OUTPUT")
+    members_tied = all(tie_of(iterm) is not None for iterm in inputs)
+    open_outputs = all(iterm.getNet() is None or len(iterm.getNet().getITerms()) == 1 for iterm in outputs)
+    joined = not (members_tied and open_outputs)
+    if joined and name not in listed:
+        problem(f"{name} is joined to logic but is not named as used")
+        return True
+    if not joined:
+        if name in listed:
+            problem(f"{name} is named as used but is still tied and open")
+        return False
+    loads = []
+    for iterm in outputs:
+        net = iterm.getNet()
+        if net is not None:
+            loads += [f"{other.getInst().getName()}/{other.getMTerm().getName()}"
+                      for other in net.getITerms() if other.isInputSignal()]
+    if not loads and inst.getMaster().getName() != "sg13g2_antennanp":
+        problem(f"{name} is used but its output drives nothing")
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+            problem(f"{name}/{iterm.getMTerm().getName()} has no supply")
+    x, y = centre(inst)
+    used_cells.append((name, inst.getMaster().getName(), group, x, y, loads))
+    return True
+
+
+def check_group(group, cells, listed):
     masters = collections.Counter(inst.getMaster().getName() for inst in cells)
     for name, wanted in MIX.items():
         if masters[name] != wanted:
@@ -120,10 +155,13 @@ def check_group(group, cells):
         if name not in MIX and name not in TIES:
             problem(f"group {group} holds {name}, which is no spare cell")
     members = {inst.getName() for inst in cells}
+    used = {inst.getName() for inst in cells if inst.getMaster().getName() not in TIES and check_used(group, inst, listed)}
 
     for inst in cells:
         name = inst.getName()
         master = inst.getMaster().getName()
+        if name in used:
+            continue
         if not inst.isPlaced():
             problem(f"{name} is not placed")
         for iterm in inst.getITerms():
@@ -138,7 +176,9 @@ def check_group(group, cells):
                 net = iterm.getNet()
                 loads = [] if net is None else [other for other in net.getITerms() if other.isInputSignal()]
                 if not loads:
-                    problem(f"{name} drives no spare input")
+                    # The used cells of its group took every input that it held
+                    if not used:
+                        problem(f"{name} drives no spare input")
                     continue
                 if len(loads) > FANOUT:
                     problem(f"{name} drives {len(loads)} inputs, over the fanout limit of {FANOUT}")
@@ -184,8 +224,16 @@ def check_group(group, cells):
 # ----------------------------------------------------------------------------
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: check_spares.py DATABASE")
+    if len(sys.argv) not in (2, 3):
+        fail("usage: check_spares.py DATABASE [USED]")
+    listed = set()
+    if len(sys.argv) == 3:
+        if not os.path.isfile(sys.argv[2]):
+            fail(f"no list of used spares at {sys.argv[2]}")
+        with open(sys.argv[2]) as handle:
+            listed = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        if not listed:
+            fail(f"{sys.argv[2]} names no spare")
     block = read_block(sys.argv[1])
     dbu = block.getDbUnitsPerMicron()
 
@@ -212,7 +260,13 @@ def main():
 
     # Groups, cells and area
     for group in sorted(groups):
-        check_group(group, groups[group])
+        check_group(group, groups[group], listed)
+    found = {name for name, *_ in used_cells}
+    for name in sorted(listed - found - {inst.getName() for members in groups.values() for inst in members}):
+        problem(f"{name} is named as used but is no spare")
+    for name, master, group, x, y, loads in sorted(used_cells):
+        print(f"used        {name:22s} {master:22s} group {group:3d} at {x / dbu:8.2f} {y / dbu:8.2f}  "
+              f"drives {', '.join(loads[:3]) or 'nothing'}{' ...' if len(loads) > 3 else ''}")
     cells = [inst for members in groups.values() for inst in members]
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu ** 2
     flops = [inst for inst in cells if inst.getMaster().getName() == FLOP]
@@ -260,8 +314,13 @@ def main():
         for text in failures[:20]:
             print(f"  {text}")
         fail(f"{len(failures)} problems, first: {failures[0]}")
-    print(f"PASS check_spares: {len(groups)} complete groups, every input tied in its group, every output open, "
-          f"every register within {LIMIT_UM:g} um of a group (worst {worst[0]:.1f} um)")
+    if used_cells:
+        print(f"PASS check_spares: {len(groups)} groups, {len(used_cells)} spares used as listed, every other "
+              f"input tied in its group and output open, every register within {LIMIT_UM:g} um of a group "
+              f"(worst {worst[0]:.1f} um)")
+    else:
+        print(f"PASS check_spares: {len(groups)} complete groups, every input tied in its group, every output open, "
+              f"every register within {LIMIT_UM:g} um of a group (worst {worst[0]:.1f} um)")
 
 
 try:

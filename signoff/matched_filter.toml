@@ -10,6 +10,12 @@ synth = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/1_2_yosys.v
 odb   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.odb"
 gds   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds"
 
+# Release 1.2 takes the partition of release 1.1 as it was rebuilt
+[frozen]
+start  = "build/eco_base/checkout/build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.odb"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 does not change the partition"
+
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
 # ----------------------------------------------------------------------------

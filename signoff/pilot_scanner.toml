@@ -6,14 +6,24 @@ include = "signoff/pilot_scanner.limits.toml"
 design  = "designs/pilot_scanner.json"
 patience = 4
 
-# The flow's work folder; -D work=... judges another build of the same sources
+# The flow's work folder; -D work=... judges another build of the same
+# sources. Release 1.2 is a metal-only change of release 1.1's routed chip:
+# the synthesis is the new RTL's, the layout the change's (flow variant eco).
 [vars]
-work = "build/pilot_scanner"
+work    = "build/pilot_scanner"
+variant = "eco"
+base    = "build/eco_base/checkout/build"
 
 [files]
 synth = "$work/results/ihp-sg13g2/pilot_scanner/base/1_2_yosys.v"
-odb   = "$work/results/ihp-sg13g2/pilot_scanner/base/6_final.odb"
-gds   = "$work/results/ihp-sg13g2/pilot_scanner/base/6_final_sealed.gds"
+odb   = "$work/results/ihp-sg13g2/pilot_scanner/$variant/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/pilot_scanner/$variant/6_final_sealed.gds"
+
+# Everything but metal is release 1.1's, rebuilt from its release commit
+[frozen]
+start  = "$base/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/6_final.odb"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 changes Metal1 to Metal5 and their vias on release 1.1's chip, using spare cells that 1.1 placed"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
@@ -183,3 +193,19 @@ scheme = "synchroniser"
 from   = ["u_packet_unit.u_packet_parser.link_open"]
 to     = ["u_packet_unit.u_link_receiver.u_open_sync.g_bit[*].g_stage[*].u_flop"]
 reason = "the parser's link-open level reaches the host side through a two-stage synchronizer, which lets host_rx_ready rise"
+
+# ----------------------------------------------------------------------------
+# Faults of the strobe seen flag
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/strobe_seen_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/strobe_seen_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/strobe_seen_same_cycle.patch"
+fails = "bench"
