@@ -177,8 +177,7 @@ specification.
 The plan for the revision that prepares the chip for metal-only changes,
 and for the first such change, was read against the requirements, the
 packet rules and release 1.0's figures by a reviewer with no part in it.
-Its findings are given below. E5 concerns release 1.2, which is not yet
-built.
+Its findings are given below. E5 concerns release 1.2.
 
 .. list-table:: Findings for releases 1.1 and 1.2
    :header-rows: 1
@@ -213,4 +212,4 @@ built.
      - medium
      - A STATUS reply takes and clears "strobe seen", and ``host_rst_n`` alone then cuts the reply, so the host never sees the strobe.
      - For release 1.2. No claim that a strobe is never lost; the flag's value after each reset alone, a cut reply included, is specified.
-     - Open: release 1.2's bench run with ``host_rst_n`` in each cycle from the take to the reply's last byte
+     - Specified in the interface, section 6.2 (strobe seen outcomes). Tested by the bench run ``resets_host``: its ``hrst_sweep`` applies ``host_rst_n`` alone in each cycle from before the take of a STATUS with the flag set to past its reply's last byte, and checks that the reply and the next STATUS carry the flag as that section gives for each cycle. The run passes on the RTL and, in signoff's gatesim check, on both netlists

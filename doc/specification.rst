@@ -939,12 +939,25 @@ The change runs as a stage of ``make signoff`` in the order below.
                           a like register's trees with room for one more load, put it into a
                           chain ahead of the nearest chained register of its clock branch, and
                           move the revision bits to their other ties (eco/apply_patch.py)
-   5      routing         route the touched nets alone with every other wire held, meet
-                          antennas by a layer change or a spare diode and hold by a spare
-                          delay cell (eco/route_touched.tcl)
-   6      finishing       write the final views and GDS, and redo the metal fill only around
-                          the changed wires
+   5      routing         route the touched nets alone with every other wire held, and meet
+                          antennas by a layer change or a spare diode (eco/route_touched.tcl);
+                          a held net that a violation names after the router's last pass is
+                          touched too and routed again with the others, at most twice
+   6      supply straps   add TopMetal1 straps and their via stacks west of the partition
+                          (flow/pilot_scanner/eco_power.tcl), where three clock roots share
+                          Metal1 rails fed from one end in release 1.1
+   7      finishing       write the final report, netlist, parasitics and GDS as the flow's
+                          variant ``eco``, list the metal shapes that the change added and
+                          removed (eco/changed_regions.py), seal the chip with release 1.1's
+                          seal ring and fill, with metal fill redone only inside those
+                          regions (scripts/eco_refill.py)
+   8      timing          time every path through a touched net in each mode at the slow and
+                          fast corners (eco/eco_timing.tcl); a negative slack stops the stage
    =====  ==============  ======================================================================
+
+Hold misses through the touched nets stop the stage rather than being
+mended in it: a spare delay cell would join the net as another patch cell
+of step 4, which the stage does not yet do.
 
 A patch that needs more spares of a type than the free ones, a net beyond
 the fanout limit of 8, or a new cell of any kind stops the stage with a

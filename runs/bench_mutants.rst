@@ -391,3 +391,70 @@ window or the STATUS comparison.
 Before the RTL had the packet, the new parts of all four runs failed: no
 IDENT was answered, and each was counted as a dropped packet of unknown
 type. The netlist runs (gatesim) were not run with the new tests.
+
+5. Strobe seen flag
+===================
+
+Release 1.2 adds bit 4 of the STATUS flags, "strobe seen" (*Pilot PN
+Scanner: Interface and Rules*, section 6.2), and IDENT's revision 0x12.
+``model/strobe_flag.py`` gives the flag that each STATUS reply must carry
+from the order of strobes and takes, and every run of the bench now
+checks bit 4 of each STATUS reply at the pins against the set of ``clk``
+edges at which its take can have been. The runs that changed are listed
+below; ``model/make_cases.py`` writes their scripts.
+
+.. table:: Strobe seen tests
+
+   ===========  ===========================  ===========================================================
+   Run          Part                         Checks
+   ===========  ===========================  ===========================================================
+   strobe       set and clear                a strobe with capture on sets the flag; its STATUS carries
+                                             1 and a second STATUS in a row 0; of two requests sent
+                                             together, the first carries 1 and the second 0
+   strobe       capture off                  a strobe with capture off sets the flag (the counter takes
+                                             it), and no STATUS without a strobe since the last one
+                                             carries 1
+   strobe       take sweep                   a strobe swept over 32 single-cycle steps around the take
+                                             of a STATUS: each step's flag goes to that reply or to the
+                                             next, in order, and the sweep crosses the take (the cycle
+                                             before, of and after it)
+   strobe       traffic                      STATUS among SEARCH, REPORT, IDENT and REJECT replies under
+                                             back pressure while a train of strobes arrives
+   resets_host  host_rst_n alone             minimum length from a random start: the flag is kept; a
+                                             STATUS in the first cycle after the reset ends
+   resets_host  cut reply (finding E5)       host_rst_n alone at each of 48 steps from before the take
+                                             of a STATUS carrying 1 to past its reply's last byte: the
+                                             reply and the next STATUS carry what section 6.2 gives
+   resets_core  rst_n alone, both            minimum lengths from a random start: the flag is cleared;
+                                             a strobe held through the release reads 1 after the 5th
+                                             edge; a STATUS in the first cycle after the reset ends
+   ===========  ===========================  ===========================================================
+
+Three faults in ``tests/faults`` plant a wrong set rule, a wrong clear
+rule and a wrong same-cycle rule; each is a ``[[fault]]`` of the chip's
+sign-off configuration and must fail the bench. ``tests/cases/strobe_seen_bad.txt``
+is a bad script whose expectations are wrong on purpose; run by hand at
+commit 1f414ea it ended in ``BENCH FAIL: 14 errors``.
+
+The function checks of commit c521d3a, run by CI's test command in a
+clean clone (build/ci), gave the lines below for the chip; the survivors
+are those of release 1.1 (section 3). No mutant of the default draw falls
+in the flag's own set, clear or same-cycle logic, which is why the three
+planted faults above stand for them; mutant 5, the strobe's edge detector
+that feeds the set (``u_clock_reset.strobe_prev`` stuck at 1), is caught.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 390 s
+   coverage lines     99.619 % (at least 90), 1046 of 1050 covered
+   coverage branches  99.054 % (at least 90), 419 of 423 covered
+   mutants all        93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   mutants control    100 % (at least 70), 20 of 20 caught
+           note: survivor 4 (all): rtl/matched_filter.sv:38: u_matched_filter.sample_start_q is never reset
+           note: survivor 14 (all): rtl/energy_store.sv:26: '!test_mode' stuck at 1, in the logic of u_energy_store0.macro_dout
+
+Not tested: a strobe taken while the sample-phase counter already stands
+at 0.
