@@ -70,17 +70,19 @@ def placements(layout, top):
 
 
 def cell_boxes(layout, name, trans_text):
-    """Boxes of a via cell's shapes by metal or via layer, placed."""
+    """Boxes of a via cell's shapes by metal or via layer, placed, in um.
+    The instance's transformation is in database units, so the cell's box is
+    placed in database units and then scaled."""
     cell = layout.cell(name)
-    trans = db.DCplxTrans.from_s(trans_text)
+    trans = db.ICplxTrans.from_s(trans_text)
     boxes = collections.defaultdict(list)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer not in METALS:
             continue
-        box = cell.dbbox_per_layer(index)
+        box = cell.bbox_per_layer(index)
         if not box.empty():
-            boxes[METALS[info.layer]].append(box.transformed(trans))
+            boxes[METALS[info.layer]].append(box.transformed(trans).to_dtype(layout.dbu))
     return boxes
 
 
