@@ -280,6 +280,13 @@ eco-timing:
 	  $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/eco_timing.tcl || exit 1;))
 	@! grep -h " -[0-9.]*  " $(ECO_OUT)/timing/*.txt
 
+# Close-up of the change's wires around the spares used, for runs/pictures
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(CHIP_FINAL)/6_final.odb TOUCHED=$(ECO_OUT)/apply/touched_nets.txt \
+	  SPARES=$(ECO_OUT)/apply/spares_used.txt OUT=runs/pictures/pilot_scanner_eco_closeup.png \
+	  $(OPENROAD) -no_splash -no_init -threads 2 scripts/eco_picture.tcl
+
 eco-chip: eco-finish
 	$(MAKE) --no-print-directory eco-seal eco-timing
 

@@ -289,10 +289,20 @@ def sections(lines, start, end):
     return found
 
 
+def run_database(report):
+    """The chip's final database among the sign-off run's inputs, in its flow
+    variant's folder (base, or eco for a metal-only change), or None."""
+    paths = [path for path in report["inputs"]
+             if re.fullmatch(rf"build/{TOP}/results/ihp-sg13g2/{TOP}/[^/]+/6_final\.odb", path)]
+    return paths[0] if len(paths) == 1 else None
+
+
 def read_insertion(summary, lines, run_odb):
     found = {}
     for section in sections(lines, r"^DATABASE=", r"^(PASS|FAIL) check_insertion"):
-        level = "chip" if f"/{TOP}/base/" in section[0] else "partition"
+        # The chip's database lies in its flow variant's folder (base, or eco
+        # for a metal-only change); the partition's in its own block's.
+        level = "chip" if re.search(rf"/{TOP}/results/[^ ]*/{TOP}/[^/ ]+/6_final\.odb", section[0]) else "partition"
         entry = {"verdict": section[-1].strip()}
         for line in section:
             match = re.match(r"insertion\s+([0-9.]+) ns at the slow corner with derates \(limit ([0-9.]+) ns\)", line)
@@ -305,7 +315,7 @@ def read_insertion(summary, lines, run_odb):
             if match:
                 entry["block"] = (match.group(1), float(match.group(2)), float(match.group(3)), float(match.group(4)))
         database = re.match(r"DATABASE=(\S+)", section[0]).group(1)
-        if level == "chip" and not same_file(database, run_odb):
+        if level == "chip" and run_odb is not None and not same_file(database, run_odb):
             summary.fail(f"the chip's insertion check read {database}, not the run's database {run_odb}")
         if "insertion" not in entry:
             summary.fail(f"the {level}'s insertion check printed no insertion line")
@@ -591,7 +601,8 @@ def write_document(arguments, report, data):
 
     # Design and run
     add(heading("1. Design and run"))
-    odb = report["inputs"].get(f"build/{TOP}/results/ihp-sg13g2/{TOP}/base/6_final.odb", "not recorded")
+    path = run_database(report)
+    odb = report["inputs"][path] if path else "not recorded"
     open_checks = [name for name, check in report["checks"].items() if check.get("status") not in ("pass", "n/a")]
     verdict = report["verdict"]
     add(paragraph(f"The pilot PN scanner is a full chip in IHP SG13G2. The run timed it flat with extracted "
@@ -829,7 +840,10 @@ def main():
 
     if arguments.own_log.is_file():
         lines = arguments.own_log.read_text().splitlines()
-        run_odb = ROOT / "build" / TOP / "results" / "ihp-sg13g2" / TOP / "base" / "6_final.odb"
+        path = run_database(report) if report else None
+        if path is None:
+            summary.fail("the sign-off run's inputs name no single final database of the chip")
+        run_odb = ROOT / path if path else None
         data["insertion"] = read_insertion(summary, lines, run_odb)
         data["density"] = read_current_density(summary, lines, arguments.run)
         data["scan"] = read_scan(summary, lines)
