@@ -5,7 +5,7 @@
 # environment, ODB (the changed chip), TOUCHED (its touched nets, one a
 # line), SPARES (the spares used, name first on each line), OUT (the
 # picture) and optionally PIXELS (picture height, default 800) and MARGIN
-# (um around the spares used, default 40). QT_QPA_PLATFORM=offscreen
+# (um around the spares used, default 60). QT_QPA_PLATFORM=offscreen
 # serves a machine without a display.
 #
 # The touched nets are highlighted over the cells; other nets are not
@@ -24,7 +24,7 @@ set pixels 800
 if {[info exists ::env(PIXELS)]} {
     set pixels $::env(PIXELS)
 }
-set margin 40.0
+set margin 60.0
 if {[info exists ::env(MARGIN)]} {
     set margin $::env(MARGIN)
 }

@@ -1,0 +1,341 @@
+.. ----------------------------------------------------------------------------
+.. release_1_2.rst  Runs of release 1.2, the metal-only change
+.. ----------------------------------------------------------------------------
+
+===============================
+Pilot PN Scanner: Release 1.2
+===============================
+
+Release 1.2 adds the "strobe seen" flag to the STATUS reply and reports
+revision 0x12 (*Pilot PN Scanner: Interface and Rules*, sections 3.2 and
+6.2). It is made in metal alone on release 1.1's routed chip, by the
+stages of the specification, section 11.4, which ``make signoff`` runs.
+The partition does not change. The review findings that this release also
+takes up (insertion on sign-off's parasitics, Metal1 current density, the
+stricter antenna reading) are recorded in runs/release_1_2_review.rst.
+
+Run E2 ran every stage of the change for the first time on a rebuilt
+release 1.1, in the working checkout with the Makefile's targets at the
+record's 8 threads (the change's own sessions at 4), followed by both
+levels' sign-off and the own checks. The sections below give what it
+found; section 8 gives the release run.
+
+1. Release 1.1 rebuilt
+======================
+
+``make eco-base`` cloned this repository at commit 6ba9312 into
+build/eco_base/checkout and ran that commit's own ``make
+abstract-matched_filter``, then ``make seal``, at 8 threads and seed 7.
+A first try ran ``make seal abstract-matched_filter`` in that order and
+stopped at the chip's synthesis, which reads the partition's views: the
+release's own ``make signoff`` builds the partition first, and eco.mk now
+does too.
+
+The rebuild took 6,371 s. Its sealed GDS of both levels was then
+compared, layer by layer, with the record of release 1.1
+(runs/release/eco_start_1_1.txt)::
+
+   partition: 25 layers of .../matched_filter/base/6_final.gds in 14.5 s
+   chip: 70 layers of .../pilot_scanner/base/6_final_sealed.gds in 181.9 s
+   partition: 8 base layers match, 0 differ; 17 metal layers match, 0 differ
+   chip: 26 base layers match, 0 differ; 44 metal layers match, 0 differ
+   ECO START PASS: rebuild of 6ba931207d11 at 8 threads against runs/release/eco_start_1_1.txt
+   eco-base: PASS, every layer of both levels and every tool line match runs/release/eco_start_1_1.txt
+
+The record of release 1.1 was renamed from eco_start.txt to
+eco_start_1_1.txt, so that release 1.2 writes its own record,
+eco_start_1_2.txt, for the next change.
+
+2. Logic patch
+==============
+
+eco/logic_patch.py compared release 1.1's synthesis with the new RTL's
+(58 s). One register changed its next state, ``frame[28]`` of the report
+builder (bit 4 of the STATUS flags in the reply frame), and one is new,
+``strobe_seen``. Their functions were expressed over five nets of 1.1's
+final netlist and mapped by Yosys's ABC onto the spare groups' cell types:
+
+.. code-block:: text
+
+   eco_1    sg13g2_nand2_1   A=u_packet_unit/reply_take B=net12733 Y=eco_n2
+   eco_2    sg13g2_nor2_1    A=u_packet_unit/u_report_builder/_0150_ B=eco_n2 Y=eco_n3
+   eco_3    sg13g2_a21oi_1   A1=eco_n1 A2=eco_n3 B1=u_packet_unit/u_report_builder/_0029_ Y=eco_n4
+   eco_4    sg13g2_inv_2     A=eco_n4 Y=eco_n5
+   eco_5    sg13g2_o21ai_1   A1=u_packet_unit/u_report_builder/_0150_ A2=eco_n2 B1=eco_n1 Y=eco_n6
+   eco_6    sg13g2_nand2_1   A=u_clock_reset/_020_ B=eco_n6 Y=eco_n7
+   strobe_seen (sdfrbp_1): D eco_n7, Q eco_n1, clock and reset like frame[28]
+   frame[28]: D now eco_n5
+
+Both registers' new next states were proved by Yosys's sat and by ABC
+(&cec, iprove) over their whole cones in the final netlist (12 and 59
+free inputs), and a control showed that the unpatched D of ``frame[28]``
+differs from the new next state. The revision moves from 0x11 to 0x12 by
+bits 0 and 1. The bad cases tests/cases/eco_bad/new_cell.json (a patch
+with a cell type that no spare group holds) and too_many.json (more cells
+of a type than the free spares) each stop the mapping with a plain
+message (own bad cases).
+
+3. Spare mapping
+================
+
+eco/apply_patch.py took the nearest free spare of each type, by query on
+the database, and joined the new register's pins:
+
+.. table:: Spare cells used by release 1.2 (run E2)
+
+   ==================  ===============  =====  ==================  =================================
+   Spare               Cell             Group  Place (um)          For
+   ==================  ===============  =====  ==================  =================================
+   spare_28_flop_0     sdfrbp_1         28     1336.80, 1752.03    register strobe_seen
+   spare_28_a21oi      a21oi_1          28     1336.56, 1767.15    eco_3
+   spare_28_inv_0      inv_2            28     1346.40, 1778.49    eco_4
+   spare_28_nor2_0     nor2_1           28     1351.20, 1774.71    eco_2
+   spare_28_o21ai      o21ai_1          28     1342.32, 1770.93    eco_5
+   spare_23_nand2_0    nand2_1          23     1350.72, 1589.49    eco_6
+   spare_33_nand2_1    nand2_1          33     1360.80, 1918.35    eco_1
+   ==================  ===============  =====  ==================  =================================
+
+- Clock: leaf net ``clk_core_tree_2_3_leaf_35`` (6 loads, now 7), whose
+  path from the ``clk`` pad holds the same cells as that of the report
+  builder's own registers and no clock gate.
+- Reset: ``net10628`` from the core reset mux's repeater tree (7 loads,
+  now 8, the Liberty fanout limit).
+- Scan: SCE from ``net11804`` (4 loads, now 5); SCD takes ``report_id[0]``, and
+  Q now feeds ``u_search_control/queue_entry[193]``'s SCD, 10.0 um away,
+  which ``report_id[0]`` fed before: the chain is one flop longer.
+- Input ``net12733`` of eco_1 is taken from ``u_packet_unit/net11274``,
+  the same value through repeaters, since the first had 8 loads.
+- Revision bits 0 and 1: each bit's net moves to the other tie of its
+  pair, and the open net is renamed.
+
+35 pins moved and 25 nets were touched.
+
+4. Routing of the touched nets
+==============================
+
+eco/route_touched.tcl routes only the touched nets; every other net is
+held as special wiring for the length of the routing and restored exactly.
+The revision nets went first, on Metal1 and Metal2 alone (72 s). The
+other 23 nets then ended the router's 64 passes with two Metal2 shorts
+between ``eco_n2`` and ``u_sorter/net11872``, a held net beside the pin
+of ``spare_33_nand2_1``, which the router could not move. The step now
+reads the nets that its last pass names: a held one is touched too and
+routed again with the others in a new session, at most twice. The second
+session ended with no violation. The step took 10 min 12 s and reported:
+
+.. code-block:: text
+
+   Layer      Added um Removed um
+   Metal1         2.88       0.00
+   Metal2      1068.81     475.31
+   Metal3      1340.46     781.08
+   Metal4      1065.12      93.24
+   Metal5       176.64       0.00
+
+   Cut           Added    Removed
+   Via1             42         29
+   Via2            131         83
+   Via3             32          6
+   Via4              2          0
+
+   Router violations in the last pass                       0
+   Antenna violations on the whole chip                     0
+   Held signal nets with identical wiring               35907
+   Special nets with identical wiring                      50
+   Cells, every one unchanged                          177999
+
+The longest new route is ``u_clock_reset/_020_``, the strobe-take net of
+the sample-phase counter, from 588 to 1,308 um, which now reaches
+``spare_23_nand2_0`` about 170 um south of group 28. No antenna needed a
+layer change or a spare diode.
+
+5. Supply straps, finishing and fill
+====================================
+
+flow/pilot_scanner/eco_power.tcl added three TopMetal1 straps with via
+stacks to Metal1 over the 20 rails west of the partition (x 1205.6 to
+1261.0 um), where three clock roots share rails fed from one end
+(runs/release_1_2_review.rst, section 2). The flow's final report and GDS
+were then written as variant ``eco``, and eco/changed_regions.py compared
+its unsealed GDS with the rebuilt 1.1's:
+
+.. code-block:: text
+
+   layer        shapes added   area added um2   shapes removed   area removed um2
+   Metal1                  2             0.51                0               0.00
+   Via1                  338             0.00               12               0.00
+   Metal2                211           222.91              142             101.75
+   Via2                  441             0.00               80               0.00
+   Metal3                120           274.08               66             159.53
+   Via3                  345             0.00                6               0.00
+   Metal4                 18           213.97                3              18.77
+   Via4                  315             0.00                0               0.00
+   Metal5                  1            35.37                0               0.00
+   TopVia1               313             0.00                0               0.00
+   TopMetal1               4          4966.40                0               0.00
+   TopVia2                24             0.00                0               0.00
+
+Its first run placed the boxes of added via instances in mixed units, a
+thousand times too far out, and the refill stopped on them; the script now
+places them in database units before scaling. The via stacks of the straps
+make most of the added vias.
+
+scripts/eco_refill.py then took release 1.1's seal ring and fill and
+redid metal fill only inside the changed regions (5,830 to 17,955 um2 a
+layer), checked fill spacing to metal on every layer and the density of
+every window before and after (Metal5, the most changed, moved by at most
+0.01 points), and wrote the sealed GDS in 707 s.
+
+6. Timing through the touched nets
+==================================
+
+eco/eco_timing.tcl timed every path through a touched net with the
+chip's extracted parasitics, in each mode at the slow and fast corners
+(13 min for the six sessions with the refill):
+
+.. table:: Worst slack through the touched nets (run E2, ns)
+
+   =======  ======  ======  =====
+   Mode     Corner  Setup   Hold
+   =======  ======  ======  =====
+   func     slow    2.148   0.512
+   func     fast    5.782   0.181
+   shift    slow    15.808  0.512
+   shift    fast    18.237  0.181
+   capture  slow    15.808  0.512
+   capture  fast    18.237  0.181
+   =======  ======  ======  =====
+
+The least hold slack at the slow corner is the new register's own SCD
+from ``report_id[0]`` (+0.512 ns); no spare delay cell was needed.
+
+7. Sign-off and own checks of run E2
+====================================
+
+Both levels' sign-off ran on E2's databases as ``make signoff`` runs
+them: the partition's at 4 jobs while the chip's change was made, the
+chip's at 8 jobs. The partition's first run had no pending row and ended
+``SIGNOFF FAIL matched_filter ... failed: frozen``; its ``frozen`` check
+stopped with::
+
+   ERROR frozen       0 of 1 items passed, 7 s
+           error run: frozen.start is the final layout itself
+
+The partition of release 1.2 is release 1.1's rebuilt partition, copied
+by ``make eco-partition``: both databases have sha256 9da6561f...8322842,
+and the check does not judge a start with the content of the final
+layout. This is a limit of the tool for an unchanged level, not a change
+of the partition, so signoff/pending holds the row
+``matched_filter:frozen`` with a reason that starts with ``tool:``, and the
+own layer compare (section 7.2) stands in. With the row, the partition's
+second run ended::
+
+   SIGNOFF OPEN matched_filter (not signed off): 28 passed; open: frozen; not applicable: macros, rebuilt, levels, goals, faults
+
+The chip's run, made while the partition still read FAIL, ended::
+
+   PASS  frozen       6 of 6 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  gatesim      24 of 24 items passed, 376 s
+   PASS  faults       3 of 3 items passed, 63 s
+   PASS  drc          3 of 3 items passed, 2626 s
+   PASS  lvs          28 of 28 items passed, 1201 s
+   PASS  record       23 of 23 items passed, 0 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail matched_filter: .../so/matched_filter_full/report.json says FAIL
+   SIGNOFF FAIL pilot_scanner (not signed off): 32 passed; failed: levels; not applicable: rebuilt
+
+``signoff run signoff/pilot_scanner.toml --only levels`` after the
+partition's second run printed ``OPEN levels ... says OPEN [open: listed
+at the block's level]``: with the partition open on its tool row, the
+chip is SIGNOFF OPEN too, with every other check passed.
+
+7.1 Figures
+-----------
+
+``frozen`` kept ports, placement, base layers, pins, pin order and outline
+against the rebuilt 1.1 database, with 0 changes on each; its figures are
+cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 28. ``equiv`` compared the patched netlist with the new
+RTL's synthesis: 20 of 20 outputs, 3,842 of 3,842 registers' next states,
+3,841 clocks and 3,841 resets, and 2,155 of 2,155 macro inputs. Each of the
+three planted faults of the flag was caught by the bench (``faults``), and
+``gatesim`` ran every bench run on both netlists. The record passed 23 of
+23 figures against the baseline of release 1.1, so runs/signoff.csv was
+not renewed.
+
+.. table:: Sign-off figures of run E2 against P19 (chip unless named)
+
+   ===============================================  ================  ================
+   Figure                                           P19 (1.1)         E2 (1.2)
+   ===============================================  ================  ================
+   Setup slack, functional, slow                    +0.388 ns         +0.393 ns
+   Hold slack, functional, fast                     +0.085 ns         +0.085 ns
+   Hold slack, shift and capture, fast              +0.120 ns         +0.120 ns
+   Partition setup and hold                         +1.504, +0.140    +1.504, +0.140
+   IR drop, VDD                                     0.46%, 5.56 mV    0.39%, 4.63 mV
+   Power in the workload                            44.88 mW          44.89 mW
+   Cell area                                        538,793 um^2      538,793 um^2
+   Synthesized cells                                28,587            28,546 (new RTL)
+   Wire length                                      1.769e6 um        1.772e6 um
+   Clock slew                                       n/a               71.7 ps
+   ===============================================  ================  ================
+
+The worst setup path is still ``u_capture/buffer_state[1]`` to
+``u_search_control/quotient[20]``. The drop of VDD moved from the clock
+roots' rail to ``clock_delay_buffer_118`` at (1257.19, 1277.92) um, 4.63
+mV, by the straps.
+
+7.2 Own checks
+--------------
+
+``make -j1 -k check-own`` on E2 printed (16 min 55 s)::
+
+   PASS reset_xcheck: host_rx_ready, host_tx_valid, scan_out and u_dual_adc.clk known after every reset
+   PASS check_utilization: 52.47% within 2.5 points of 52%
+   PASS check_insertion: 1.048 ns within 1.100 ns
+   PASS check_insertion: 3.444 ns within 3.500 ns
+   PASS check_current_density: all 525973 supply segments within the technology LEF's DC limits, worst 52.3% of the limit on Metal1
+   PASS check_idle_power: idle at 14.19% of sustained search
+   PASS check_scan_shift: 4 chains of 1594, 1593, 1614, 1593 flip-flops, 3728 random bits each (seed 1); 121 unused spare flops outside the chains
+   PASS check_flat_timing: 6 sessions, every slack positive
+   PASS check_spares: 15 complete groups, every input tied in its group, every output open, every register within 150 um of a group (worst 137.0 um)
+   PASS check_spares: 46 groups, 7 spares used as listed, every other input tied in its group and output open, every register within 150 um of a group (worst 141.1 um)
+   PASS check_revision: 8 pairs abut beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision 0x12
+
+Chain 3 is one flop longer than in release 1.1 (1,593 against 1,592) and
+holds the new register, and one spare flop fewer stands outside the chains
+(121 against 122). The converter drop-in check, in the same command,
+ended ``CONVERTER DROP-IN PASS`` (no deck marker at the converter or its
+keep-out), and no line of the command's output began with FAIL.
+
+``make check-eco-layers`` (2 min 40 s) printed, after the list of metal
+layers that differ::
+
+   chip: 26 base layers match, 0 differ; 24 metal layers match, 20 differ
+   partition: 8 base layers match, 0 differ; 17 metal layers match, 0 differ
+   CHECK ECO LAYERS PASS
+
+``make check-antenna-strict`` on the sealed chip, beside the sign-off, at
+one thread::
+
+   31 rules, 0 markers, 0 over the allowed ratio, deck 24.2 min
+   PASS check_antenna_strict: 0 markers, none over the allowed ratio
+
+``make check-own-bad-cases check-eco-layers-bad-cases`` passed every bad
+case (9 min 15 s), the new ones among them: ``spares_unlisted`` (a spare
+joined to logic but not listed as used), ``eco_patch_new_cell`` and
+``eco_patch_too_many`` (the mapping stops: "the patch needs 1
+sg13g2_nand3_1 and 0 are free; a new cell would be needed"), the layer
+compare on a moved Activ shape of the chip and a moved Metal2 shape of the
+partition (fail) and of the chip (listed, passes), and the refill on a
+wire outside the changed regions (fails). ``make eco-start-record``
+wrote a record of E2's GDS to the build folder (not committed: E2 is no
+release run), and ``make handoff`` wrote the views of both levels.
+
+``make summary`` stopped on E2: ``the chip's insertion check read
+.../pilot_scanner/eco/6_final.odb, not the run's database
+.../pilot_scanner/base/6_final.odb``. The summary script took the chip's
+database from the flow's base folder; since 4705552 it takes it from the
+sign-off run's inputs, in the variant's folder, and the summary of E2 then
+passed. Its bad case still fails.

@@ -20,31 +20,91 @@ east edge. The spare groups are too small to show at this scale.
 
 ## Status
 
-**Release 1.1** is commit 6ba9312, signed off by run P19: `make signoff`
-at 8 threads in a clean clone of that commit with an empty build folder.
-Both levels ended SIGNOFF PASS, the matched filter partition with 28
-checks and the chip with 31 (timing in every mode and corner, DRC, LVS,
-routing, parasitics, IR drop, antennas, levels and the record against the
-baseline of runs/signoff.csv among them). Every own check passed
-(four-state reset, utilization, insertion, current density, idle power,
-scan shift, flat timing, converter drop-in, spare groups and revision
-ties), and so did their bad cases, the ECO start record, the hand-off
-views with the pad list, and the timing and power summary: 10 steps
-passed and none failed. Every figure below is P19's unless another run is
-named.
+**Release 1.1** is the release signed off: commit 6ba9312, run P19
+(`make signoff` at 8 threads in a clean clone of that commit with an empty
+build folder). Both levels ended SIGNOFF PASS, the matched filter
+partition with 28 checks and the chip with 31 (timing in every mode and
+corner, DRC, LVS, routing, parasitics, IR drop, antennas, levels and the
+record against the baseline of runs/signoff.csv among them). Every own
+check passed (four-state reset, utilization, insertion, current density,
+idle power, scan shift, flat timing, converter drop-in, spare groups and
+revision ties), and so did their bad cases, the ECO start record, the
+hand-off views with the pad list, and the timing and power summary: 10
+steps passed and none failed.
 
 Release 1.1 is an all-layer revision that makes later fixes possible in
 metal alone (specification, section 11): spare cell groups at both levels
 (15 groups of 20 cells in the partition, 46 at the chip), an 8-bit
-revision set by metal (0x11) that the new IDENT packet reports with the
-part number 0x5053, and a record of the tool versions, thread count and
-layer digests (runs/release/eco_start.txt) that a later metal-only change
-must match below Metal1. The runs that decided it are recorded in
+revision set by metal (0x11) that the IDENT packet reports with the part
+number 0x5053, and a record of the tool versions, thread count and layer
+digests (runs/release/eco_start_1_1.txt) that a later metal-only change
+must match. The runs that decided it are recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
+**Release 1.2 is not made yet.** It adds the "strobe seen" flag (bit 4
+of the STATUS flags) and revision 0x12 as a metal-only change on release
+1.1 (specification, section 11.4; interface, section 6.2). Every stage of
+the change is in `make signoff`, and run E2 took them all once on a
+rebuilt release 1.1 in the working checkout (commits 2cf2136 and 4705552,
+the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
+
+- Release 1.1 rebuilt from 6ba9312 in its own checkout in 6,371 s, and
+  every layer of both levels and every tool line matched its record.
+- The change used 7 spare cells and touched 26 nets; no cell was added,
+  removed, resized or moved, and every layer below Metal1 of the sealed
+  chip, fill included, and every layer of the partition equal the rebuilt
+  release 1.1's (own layer compare).
+- The chip's sign-off passed 32 of its 33 checks, `frozen` (0 cells
+  added, removed, resized or moved; 28 nets rerouted) and `equiv`
+  (3,842 registers against the new RTL's synthesis) among them. The
+  partition's passed 28, and every own check and bad case passed.
+- Its verdicts are SIGNOFF OPEN at both levels, on one pending row with a
+  `tool:` reason: the partition's `frozen` check stops with "frozen.start
+  is the final layout itself" when the start database has the content of
+  the final one, which the unchanged partition has by design, and the
+  chip's `levels` check then follows the partition's verdict. The own
+  layer compare stands in (every layer of the partition's GDS equals the
+  rebuilt release 1.1's, and both databases have the same sha256).
+- The release run, `make signoff` in a clean clone with an empty build
+  folder, has not finished: run P20 at commit 2cf2136 was stopped by the
+  end of the working session (see runs/release_1_2.rst, section 8).
+
 **Release 1.0** is commit 7e57368, signed off by run P14 in the same way
-(both levels SIGNOFF PASS, 9 steps passed). It is rebuilt from its own
-commit as described below.
+(both levels SIGNOFF PASS, 9 steps passed).
+
+### What the change of release 1.2 does (run E2)
+
+| Item | Run E2 |
+|---|---|
+| Registers | `frame[28]` of the report builder (flags bit 4 of the reply) changed, `strobe_seen` new; both proved by SAT and ABC against the new RTL's synthesis |
+| Spare cells used | spare_28_flop_0 (sdfrbp_1, the flag), spare_28_a21oi, spare_28_inv_0, spare_28_nor2_0, spare_28_o21ai (group 28, about 1,340 x 1,760 um), spare_23_nand2_0 (group 23), spare_33_nand2_1 (group 33) |
+| New register's pins | clock leaf `clk_core_tree_2_3_leaf_35` (no clock gate on its path), reset net of the core reset, scan enable; chained between `report_id[0]` and `queue_entry[193]` |
+| Revision | bits 0 and 1 moved to the other tie of their pairs: 0x12, read by the revision check |
+| Nets | 25 touched by the patch, 1 more (`u_sorter/net11872`) rerouted where it blocked a new pin; 35,907 other signal nets and 50 supply nets identical |
+| Wire added and removed | Metal1 +2.9 um, Metal2 +1,068.8 / -475.3 um, Metal3 +1,340.5 / -781.1 um, Metal4 +1,065.1 / -93.2 um, Metal5 +176.6 um; vias +207 / -118 |
+| Supply straps | three TopMetal1 straps with via stacks west of the partition, for the Metal1 current density of release 1.1 (runs/release_1_2_review.rst, section 2) |
+| Fill | release 1.1's fill kept; metal fill redone inside the changed regions only |
+
+![Close-up of the change's wires](runs/pictures/pilot_scanner_eco_closeup.png)
+
+The touched nets of run E2 (green) over the cells around spare groups 23,
+28 and 33, from (1267.7, 1527.6) to (1421.8, 1980.2) um; other wiring is
+not drawn (`make eco-picture`).
+
+### Release 1.2 (run E2) against release 1.1 (run P19)
+
+| Figure | Release 1.1 (P19) | Release 1.2 change (E2) |
+|---|---|---|
+| Setup slack, functional mode, slow corner | chip +0.388 ns, partition +1.504 ns | chip +0.393 ns, partition +1.504 ns |
+| Hold slack, functional mode, fast corner | chip +0.085 ns, partition +0.140 ns | chip +0.085 ns, partition +0.140 ns |
+| Main-clock insertion, slow corner, sign-off's parasitics | 3.436 ns (3.323 ns by the check of 1.1, which read the flow's extraction) | 3.444 ns |
+| Idle standard-cell power against sustained search | 14.18% | 14.19% |
+| Static IR drop, VDD | 0.46% (5.56 mV) | 0.39% (4.63 mV) |
+| Worst DC current density | 91.4% of the limit, Metal1 | 52.3% of the limit, Metal1 |
+| Cells | 28,587 synthesized; cell area 538,793 um^2 | the layout's cells are release 1.1's (cell area 538,793 um^2), 7 spares now in use; the new RTL synthesizes to 28,546 cells |
+| Power in the workload | 44.88 mW | 44.89 mW |
+| Wire length | 1.769e6 um | 1.772e6 um |
+| Strict antenna reading | not run | 0 markers (24.2 min) |
 
 ### Release 1.1 against release 1.0
 
@@ -69,7 +129,9 @@ the idle figure above includes.
 
 ## Targets and results
 
-Each figure names the run that made it; runs are listed in
+The table gives the signed-off release 1.1; the figures of release 1.2's
+change (run E2) stand beside them in the table above. Each figure names
+the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
 abstract or on the kit's typical-only timing of the analog pads are
@@ -104,17 +166,41 @@ estimates and are marked so.
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst, doc/specification.rst), the
-reference model, the full RTL with IDENT and the revision ties, the
-self-checking testbench with its sustained workload, the converter's
-abstract and Liberty, constraints for the functional, shift and capture
-modes, both levels through spare groups, scan, clock tree, routing, ECO,
-seal ring and fill, the sign-off of both levels by one `make signoff` run
-(P19), every own check, the hand-off views, the converter drop-in check,
-the pad list, the timing and power summary and the ECO start record.
-No row stands in signoff/pending.
+reference model, the full RTL with IDENT, the revision ties and the strobe
+seen flag, the self-checking testbench with its sustained workload, the
+converter's abstract and Liberty, constraints for the functional, shift
+and capture modes, both levels through spare groups, scan, clock tree,
+routing, ECO, seal ring and fill, the sign-off of release 1.1 by one
+`make signoff` run (P19), every own check, the hand-off views, the
+converter drop-in check, the pad list, the timing and power summary and
+the ECO start record. For release 1.2: the specification and RTL of the
+flag, its tests and faults, and every stage of the metal-only change in
+`make signoff`, taken once by run E2 with the results above. Findings of
+the review of release 1.1 taken up in release 1.2: the insertion check
+reads sign-off's slow-corner parasitics (3.444 ns in E2), the Metal1
+current density is back to 52.3% by supply straps in metal, and the
+stricter antenna reading runs in `make signoff` (0 markers in E2).
 
 Open:
 
+- Release 1.2 is not signed off. The release run (`make signoff` in a
+  clean clone of the release commit with an empty build folder) has not
+  finished; its first try, P20, was stopped by the end of the working
+  session. Run E2 gives SIGNOFF OPEN at both levels, not PASS, on the
+  pending row `matched_filter:frozen` (a `tool:` row, signoff/pending): the
+  partition of release 1.2 is release 1.1's database, and the tool does
+  not judge a `[frozen]` table whose start has the content of the final
+  layout. The own layer compare stands in for it.
+- The stage does not mend a hold miss with a spare delay cell; it stops on
+  a negative slack through the touched nets (none in E2: least hold +0.181
+  ns at the fast corner). It times the nets of the patch, not a held net
+  that routing touched too (`u_sorter/net11872` in E2), which sign-off
+  times with all the rest.
+- The change takes the new register's clock from a leaf with the same
+  gating as the report builder's registers, which have none; no proof
+  beyond that structural rule and the bench on the patched netlist
+  (signoff's gatesim) shows the branch running whenever the flag can
+  change.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
   missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5): a 0.75 ns
@@ -122,46 +208,50 @@ Open:
   clock line (insertion 3.650 ns against 3.5 ns); a resize-only repair
   after the tree lost its gain at global routing; the limit with lower
   layer adjustments gave +0.375 ns after the ECO against P15's +0.606 ns.
-  In release 1.1 that path has +3.075 ns at global routing (P15). The
-  worst path now runs from the capture unit to the search controller (+0.388 ns in
-  P19), limited by the skew of a clock line routed round sample buffer 1,
-  which the tap balancing estimates as straight, and by a data net that
-  routing detours.
-- The ECO's setup repair swaps no pins since run C0, where a swap's
+  The worst path now runs from the capture unit to the search controller
+  (+0.388 ns in P19, +0.393 ns in E2), limited by the skew of a clock line
+  routed round sample buffer 1, which the tap balancing estimates as
+  straight, and by a data net that routing detours.
+- The all-layer flow's ECO swaps no pins since run C0, where a swap's
   estimate (+0.311 ns) and its extracted result (-0.074 ns) differed; the
   cause of that estimate was not traced.
 - The repair after global routing counts antenna diodes as loads; in run
   A1 it put a buf_1 behind two diodes and added 0.48 ns to a path. The
-  flow as released does not meet this case, and nothing guards against it.
+  flow does not meet this case, and nothing guards against it.
 - Which clock line a crowded channel mouth gives up is close to chance in
-  global routing (run W1: three of seven router seeds detoured one). The
-  release's insertion is 3.323 ns by the insertion check and 3.436 ns to
-  the same register in flat timing, 0.177 and 0.064 ns inside the 3.5 ns
-  limit. The insertion check reads the flow's nominal extraction, while
-  flat timing reads sign-off's slow-corner parasitics, so the check's
-  figure is the lower of the two.
+  global routing (run W1: three of seven router seeds detoured one).
+  Insertion is 3.444 ns in E2 with sign-off's slow-corner parasitics,
+  0.056 ns inside the 3.5 ns limit.
 - The worst register of the chip lies 141.1 um from a spare group,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
-- The stricter antenna reading of the kit's deck, which signoff does not
-  make, was run by hand on release 1.0 only and is not part of
-  `make signoff`.
-- Mutant survivors that no pin can reveal are listed in
-  [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that rest
-  on the converter's abstract stay estimates until its layout and views
-  are dropped in.
+- Not tested by the bench: a strobe taken while the sample-phase counter
+  already stands at 0. Mutant survivors that no pin can reveal are listed
+  in [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that
+  rest on the converter's abstract stay estimates until its layout and
+  views are dropped in.
 
-## Rebuilding release 1.0
+## Rebuilding releases 1.0 and 1.1
 
-Release 1.0 is rebuilt from its own commit, never from newer sources, in a
-clean clone with an empty build folder:
+Each release is rebuilt from its own commit, never from newer sources, in
+a clean clone with an empty build folder, at the thread count and seed of
+its release run:
 
     git clone REPOSITORY pilot_scanner_1_0 && cd pilot_scanner_1_0
     git checkout 7e57368
     make signoff NUM_CORES=8 OR_SEED=7
 
+    git clone REPOSITORY pilot_scanner_1_1 && cd pilot_scanner_1_1
+    git checkout 6ba9312
+    make signoff NUM_CORES=8 OR_SEED=7
+
 The same tools give the same databases at the same thread count (run P14
-repeated P13 figure for figure).
+repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
+release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
+build/eco_base/checkout, its own `make abstract-matched_filter` and `make
+seal`, then a compare of every layer of both levels and of the tool lines
+with runs/release/eco_start_1_1.txt), and stops with a plain message on
+any difference. Run E2 matched every layer in that way.
 
 ## RTL freeze
 
@@ -188,21 +278,33 @@ on an otherwise idle machine, it passed its 8 steps in 7 minutes 17
 seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at commit 2ea16fe, which still routed the partition,
 the same run took 52 minutes.
 
-`make signoff` rebuilds both levels from their sources to GDS (the
-partition's sign-off runs while the chip is built), runs the full `signoff`
-on each, writes the ECO start record (runs/release/eco_start.txt: tool
-versions, thread count, seed and a digest of every layer of both levels'
-GDS), then the project's own checks (`make check-own`: four-state reset,
-utilization, insertion delay, current density, idle power, scan shift, flat
-timing, spare groups and revision ties) and their bad cases, and writes the hand-off views with
-`make handoff` to build/handoff. Its summary line counts the steps that
-passed and failed; a run takes about 2 hours 40 minutes on 8 threads (P19: partition 11 minutes, chip to its sealed GDS 1 hour 16 minutes while the partition was signed off in 14, the chip's sign-off 46 minutes, then the ECO start record, the own checks, bad cases, hand-off and summary in 23 minutes; 2 hours 36 minutes in all).
+`make signoff` makes release 1.2 as a metal-only change (specification,
+section 11.4): it rebuilds release 1.1 from its commit and matches it to
+its record, takes its partition as it is, synthesizes the new RTL, maps
+the logic patch onto spare cells, routes only the touched nets, adds the
+supply straps, writes the final views and the sealed GDS with fill redone
+around the changes, and times the paths through the touched nets. It runs
+the full `signoff` on each level (the partition's while the chip's change
+is made, the stricter antenna reading beside the chip's), compares the
+layers of both levels with the rebuilt release 1.1, writes the ECO start
+record of release 1.2 (runs/release/eco_start_1_2.txt), then runs the
+project's own checks (`make check-own`: four-state reset, utilization,
+insertion delay, current density, idle power, scan shift, flat timing,
+converter drop-in, spare groups and revision ties) and their bad cases, and
+writes the hand-off views with `make handoff` to build/handoff and the
+timing and power summary. Its summary line counts the steps that passed
+and failed. The rebuild of release 1.1 took 1 hour 46 minutes in E2, and
+the change's stages about 45 minutes (synthesis, patch 1 minute, mapping,
+routing 10 minutes, finishing, refill 12 minutes, timing 13 minutes); the
+chip's sign-off took 53 minutes and the own checks 17.
 Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views),
-`make eco-start-compare ECO_BASE=DIR` (a rebuild of the recorded commit in
-DIR against the ECO start record, which fails unless every layer below
-Metal1 matches at both levels), `scripts/trial_synthesis.sh OUT 6 8 10`
+`make eco-base` (release 1.1 rebuilt in build/eco_base/checkout and
+matched to its record), `make check-eco-layers` (the layer compare of
+release 1.2 with the rebuilt release 1.1), `make check-antenna-strict`
+(the stricter antenna reading of the sealed chip), `make eco-picture` (the
+close-up of the change's wires), `scripts/trial_synthesis.sh OUT 6 8 10`
 (cell counts by unit), and `ODB=... LIBS=... openroad -no_init -exit
 scripts/spare_leakage.tcl` (the spare cells' leakage on a level's database
 at the corner of the Liberty files given).
