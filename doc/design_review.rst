@@ -202,7 +202,7 @@ Its findings are given below. E5 concerns release 1.2.
      - high
      - The frozen check reads the database and not the sealed GDS, so a rebuild of 1.1 with another thread count or other tool versions could change the base layers unseen.
      - The release run records the tool versions, the thread count and a digest of every layer of both levels' sealed GDS. A later change rebuilds 1.1 and stops unless the layers below Metal1 match.
-     - ``eco-start`` record of the release run (runs/release/eco_start.txt, run P19), and the compare mode's bad cases
+     - ``eco-start`` record of the release run (runs/release/eco_start_1_1.txt, run P19), and the compare mode's bad cases
    * - E4
      - medium
      - A metal-only change cannot add cells, and the spare group had neither a delay cell nor a diode, so a new route that breaks fast-corner hold or an antenna rule has no remedy.

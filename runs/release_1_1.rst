@@ -454,4 +454,4 @@ its idle power, spares included, 14.18% of sustained search (9.81 of
 
 The hand-off views, the pad list (runs/release/pad_list.rst), the timing
 and power summary (runs/release/instrument_summary.rst) and the ECO start
-record (runs/release/eco_start.txt) are P19's, committed as generated.
+record (runs/release/eco_start.txt, renamed eco_start_1_1.txt in release 1.2) are P19's, committed as generated.

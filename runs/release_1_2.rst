@@ -14,7 +14,9 @@ The partition does not change. The review findings that this release also
 takes up (insertion on sign-off's parasitics, Metal1 current density, the
 stricter antenna reading) are recorded in runs/release_1_2_review.rst.
 
-Run E2 ran every stage of the change for the first time on a rebuilt
+Run M1 (named E2 in the message of commit 2cf2136, a name that runs.rst
+already gives to an earlier run) ran every stage of the change for the
+first time on a rebuilt
 release 1.1, in the working checkout with the Makefile's targets at the
 record's 8 threads (the change's own sessions at 4), followed by both
 levels' sign-off and the own checks. The sections below give what it
@@ -81,7 +83,7 @@ message (own bad cases).
 eco/apply_patch.py took the nearest free spare of each type, by query on
 the database, and joined the new register's pins:
 
-.. table:: Spare cells used by release 1.2 (run E2)
+.. table:: Spare cells used by release 1.2 (run M1)
 
    ==================  ===============  =====  ==================  =================================
    Spare               Cell             Group  Place (um)          For
@@ -152,10 +154,13 @@ layer change or a spare diode.
 5. Supply straps, finishing and fill
 ====================================
 
-flow/pilot_scanner/eco_power.tcl added three TopMetal1 straps with via
-stacks to Metal1 over the 20 rails west of the partition (x 1205.6 to
-1261.0 um), where three clock roots share rails fed from one end
-(runs/release_1_2_review.rst, section 2). The flow's final report and GDS
+flow/pilot_scanner/eco_power.tcl added four TopMetal1 straps, VSS and
+VDD in turn, with via stacks to Metal1 over the 20 rails west of the
+partition (x 1205.6 to 1261.0 um), where three clock roots share rails fed
+from one end (runs/release_1_2_review.rst, section 2): 153 VSS and 160 VDD
+stacks, one of each taken out again by the router's check. Run G1 on
+P19's database placed 164 VDD stacks; why four fewer found room here was
+not traced. The flow's final report and GDS
 were then written as variant ``eco``, and eco/changed_regions.py compared
 its unsealed GDS with the rebuilt 1.1's:
 
@@ -193,7 +198,7 @@ eco/eco_timing.tcl timed every path through a touched net with the
 chip's extracted parasitics, in each mode at the slow and fast corners
 (13 min for the six sessions with the refill):
 
-.. table:: Worst slack through the touched nets (run E2, ns)
+.. table:: Worst slack through the touched nets (run M1, ns)
 
    =======  ======  ======  =====
    Mode     Corner  Setup   Hold
@@ -209,10 +214,10 @@ chip's extracted parasitics, in each mode at the slow and fast corners
 The least hold slack at the slow corner is the new register's own SCD
 from ``report_id[0]`` (+0.512 ns); no spare delay cell was needed.
 
-7. Sign-off and own checks of run E2
+7. Sign-off and own checks of run M1
 ====================================
 
-Both levels' sign-off ran on E2's databases as ``make signoff`` runs
+Both levels' sign-off ran on M1's databases as ``make signoff`` runs
 them: the partition's at 4 jobs while the chip's change was made, the
 chip's at 8 jobs. The partition's first run had no pending row and ended
 ``SIGNOFF FAIL matched_filter ... failed: frozen``; its ``frozen`` check
@@ -264,10 +269,10 @@ three planted faults of the flag was caught by the bench (``faults``), and
 23 figures against the baseline of release 1.1, so runs/signoff.csv was
 not renewed.
 
-.. table:: Sign-off figures of run E2 against P19 (chip unless named)
+.. table:: Sign-off figures of run M1 against P19 (chip unless named)
 
    ===============================================  ================  ================
-   Figure                                           P19 (1.1)         E2 (1.2)
+   Figure                                           P19 (1.1)         M1 (1.2)
    ===============================================  ================  ================
    Setup slack, functional, slow                    +0.388 ns         +0.393 ns
    Hold slack, functional, fast                     +0.085 ns         +0.085 ns
@@ -289,7 +294,7 @@ mV, by the straps.
 7.2 Own checks
 --------------
 
-``make -j1 -k check-own`` on E2 printed (16 min 55 s)::
+``make -j1 -k check-own`` on M1 printed (16 min 55 s)::
 
    PASS reset_xcheck: host_rx_ready, host_tx_valid, scan_out and u_dual_adc.clk known after every reset
    PASS check_utilization: 52.47% within 2.5 points of 52%
@@ -330,12 +335,12 @@ sg13g2_nand3_1 and 0 are free; a new cell would be needed"), the layer
 compare on a moved Activ shape of the chip and a moved Metal2 shape of the
 partition (fail) and of the chip (listed, passes), and the refill on a
 wire outside the changed regions (fails). ``make eco-start-record``
-wrote a record of E2's GDS to the build folder (not committed: E2 is no
+wrote a record of M1's GDS to the build folder (not committed: M1 is no
 release run), and ``make handoff`` wrote the views of both levels.
 
-``make summary`` stopped on E2: ``the chip's insertion check read
+``make summary`` stopped on M1: ``the chip's insertion check read
 .../pilot_scanner/eco/6_final.odb, not the run's database
 .../pilot_scanner/base/6_final.odb``. The summary script took the chip's
 database from the flow's base folder; since 4705552 it takes it from the
-sign-off run's inputs, in the variant's folder, and the summary of E2 then
+sign-off run's inputs, in the variant's folder, and the summary of M1 then
 passed. Its bad case still fails.

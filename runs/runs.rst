@@ -66,6 +66,12 @@ decided something follow the table.
    R5     pilot_scanner   (tree)   record, part    +0.388  0.000  +0.085  0         0      V1's database, --record of 11 checks, baseline of 1.1
    P19    matched_filter  6ba9312  make signoff    +1.504  0.000  +0.140  0         0      release 1.1 run, clean clone, empty build folder, SIGNOFF PASS
    P19    pilot_scanner   6ba9312  make signoff    +0.388  0.000  +0.085  0         0      release 1.1 run, the figures of V1 and R5, SIGNOFF PASS
+   K1     pilot_scanner   aa8f5b2  clock tree      n/a     n/a    n/a     n/a       n/a    release 1.0 sources, P19's partition views, 2 threads; Metal1 78.7%
+   G1     pilot_scanner   (tree)   supply straps   n/a     n/a    n/a     n/a       n/a    copy of P19's final database, eco_power.tcl; Metal1 91.4% to 51.5%
+   M1     matched_filter  6ba9312  rebuilt, GDS    n/a     n/a    n/a     0         0      release 1.1 rebuilt by make eco-base; every layer matched
+   M1     pilot_scanner   6ba9312  rebuilt, GDS    n/a     n/a    n/a     0         0      release 1.1 rebuilt by make eco-base in 6,371 s; every layer matched
+   M1     pilot_scanner   2cf2136  ECO, signoff    +0.393  0.000  +0.085  n/a       0      metal-only change of 1.2, 7 spares, 26 nets; 32 passed, OPEN on levels
+   M1     matched_filter  2cf2136  signoff, full   +1.504  0.000  +0.140  0         0      1.1's partition, 28 passed; OPEN on frozen (tool row)
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -183,8 +189,23 @@ the figures of V1 and R5 to the last digit of its record, and so did every
 own check, the bad cases, the ECO start record, the hand-off and the
 summary: 10 steps passed and none failed (runs/release_1_1.rst, section 9).
 
+K1 and G1 are runs of the review of release 1.1 (runs/release_1_2_review.rst,
+section 2): K1 built release 1.0's flow sources through the clock tree to
+find what fed the Metal1 rail in that release, and G1 added the supply
+straps of eco_power.tcl to a copy of P19's final database. M1 is the first
+run of release 1.2's metal-only change (runs/release_1_2.rst): ``make
+eco-base`` rebuilt release 1.1 at 8 threads in build/eco_base/checkout and
+matched both levels' sealed GDS layer by layer to its record, and the
+stages of the change, both levels' sign-off, the own checks and bad cases,
+the hand-off and the summary then ran one by one in the working checkout
+at 2cf2136 (4705552 for the summary). Its figures are signoff's; the ECO
+stage reports its router's violations (0) and has no global-route
+overflow. The message of commit 2cf2136 names this run E2.
+
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
 steps in 52 minutes at 2ea16fe and in 19 minutes 34 seconds at aa8f5b2,
 which places the chip against the partition's views from its placed
-database instead of routing the partition.
+database instead of routing the partition. At c521d3a, in a clean clone
+with an empty HOME, pinned to 7 cores beside M1's rebuild of release 1.1,
+it passed its 8 steps in 13 minutes 6 seconds.

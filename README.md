@@ -44,7 +44,7 @@ must match. The runs that decided it are recorded in
 **Release 1.2 is not made yet.** It adds the "strobe seen" flag (bit 4
 of the STATUS flags) and revision 0x12 as a metal-only change on release
 1.1 (specification, section 11.4; interface, section 6.2). Every stage of
-the change is in `make signoff`, and run E2 took them all once on a
+the change is in `make signoff`, and run M1 took them all once on a
 rebuilt release 1.1 in the working checkout (commits 2cf2136 and 4705552,
 the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
 
@@ -72,9 +72,9 @@ the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
 **Release 1.0** is commit 7e57368, signed off by run P14 in the same way
 (both levels SIGNOFF PASS, 9 steps passed).
 
-### What the change of release 1.2 does (run E2)
+### What the change of release 1.2 does (run M1)
 
-| Item | Run E2 |
+| Item | Run M1 |
 |---|---|
 | Registers | `frame[28]` of the report builder (flags bit 4 of the reply) changed, `strobe_seen` new; both proved by SAT and ABC against the new RTL's synthesis |
 | Spare cells used | spare_28_flop_0 (sdfrbp_1, the flag), spare_28_a21oi, spare_28_inv_0, spare_28_nor2_0, spare_28_o21ai (group 28, about 1,340 x 1,760 um), spare_23_nand2_0 (group 23), spare_33_nand2_1 (group 33) |
@@ -82,18 +82,18 @@ the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
 | Revision | bits 0 and 1 moved to the other tie of their pairs: 0x12, read by the revision check |
 | Nets | 25 touched by the patch, 1 more (`u_sorter/net11872`) rerouted where it blocked a new pin; 35,907 other signal nets and 50 supply nets identical |
 | Wire added and removed | Metal1 +2.9 um, Metal2 +1,068.8 / -475.3 um, Metal3 +1,340.5 / -781.1 um, Metal4 +1,065.1 / -93.2 um, Metal5 +176.6 um; vias +207 / -118 |
-| Supply straps | three TopMetal1 straps with via stacks west of the partition, for the Metal1 current density of release 1.1 (runs/release_1_2_review.rst, section 2) |
+| Supply straps | four TopMetal1 straps (two VSS, two VDD) with 313 via stacks west of the partition, for the Metal1 current density of release 1.1 (runs/release_1_2_review.rst, section 2) |
 | Fill | release 1.1's fill kept; metal fill redone inside the changed regions only |
 
 ![Close-up of the change's wires](runs/pictures/pilot_scanner_eco_closeup.png)
 
-The touched nets of run E2 (green) over the cells around spare groups 23,
+The touched nets of run M1 (green) over the cells around spare groups 23,
 28 and 33, from (1267.7, 1527.6) to (1421.8, 1980.2) um; other wiring is
 not drawn (`make eco-picture`).
 
-### Release 1.2 (run E2) against release 1.1 (run P19)
+### Release 1.2 (run M1) against release 1.1 (run P19)
 
-| Figure | Release 1.1 (P19) | Release 1.2 change (E2) |
+| Figure | Release 1.1 (P19) | Release 1.2 change (M1) |
 |---|---|---|
 | Setup slack, functional mode, slow corner | chip +0.388 ns, partition +1.504 ns | chip +0.393 ns, partition +1.504 ns |
 | Hold slack, functional mode, fast corner | chip +0.085 ns, partition +0.140 ns | chip +0.085 ns, partition +0.140 ns |
@@ -130,7 +130,7 @@ the idle figure above includes.
 ## Targets and results
 
 The table gives the signed-off release 1.1; the figures of release 1.2's
-change (run E2) stand beside them in the table above. Each figure names
+change (run M1) stand beside them in the table above. Each figure names
 the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
@@ -175,26 +175,26 @@ routing, ECO, seal ring and fill, the sign-off of release 1.1 by one
 converter drop-in check, the pad list, the timing and power summary and
 the ECO start record. For release 1.2: the specification and RTL of the
 flag, its tests and faults, and every stage of the metal-only change in
-`make signoff`, taken once by run E2 with the results above. Findings of
+`make signoff`, taken once by run M1 with the results above. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
-reads sign-off's slow-corner parasitics (3.444 ns in E2), the Metal1
+reads sign-off's slow-corner parasitics (3.444 ns in M1), the Metal1
 current density is back to 52.3% by supply straps in metal, and the
-stricter antenna reading runs in `make signoff` (0 markers in E2).
+stricter antenna reading runs in `make signoff` (0 markers in M1).
 
 Open:
 
 - Release 1.2 is not signed off. The release run (`make signoff` in a
   clean clone of the release commit with an empty build folder) has not
   finished; its first try, P20, was stopped by the end of the working
-  session. Run E2 gives SIGNOFF OPEN at both levels, not PASS, on the
+  session. Run M1 gives SIGNOFF OPEN at both levels, not PASS, on the
   pending row `matched_filter:frozen` (a `tool:` row, signoff/pending): the
   partition of release 1.2 is release 1.1's database, and the tool does
   not judge a `[frozen]` table whose start has the content of the final
   layout. The own layer compare stands in for it.
 - The stage does not mend a hold miss with a spare delay cell; it stops on
-  a negative slack through the touched nets (none in E2: least hold +0.181
+  a negative slack through the touched nets (none in M1: least hold +0.181
   ns at the fast corner). It times the nets of the patch, not a held net
-  that routing touched too (`u_sorter/net11872` in E2), which sign-off
+  that routing touched too (`u_sorter/net11872` in M1), which sign-off
   times with all the rest.
 - The change takes the new register's clock from a leaf with the same
   gating as the report builder's registers, which have none; no proof
@@ -209,7 +209,7 @@ Open:
   after the tree lost its gain at global routing; the limit with lower
   layer adjustments gave +0.375 ns after the ECO against P15's +0.606 ns.
   The worst path now runs from the capture unit to the search controller
-  (+0.388 ns in P19, +0.393 ns in E2), limited by the skew of a clock line
+  (+0.388 ns in P19, +0.393 ns in M1), limited by the skew of a clock line
   routed round sample buffer 1, which the tap balancing estimates as
   straight, and by a data net that routing detours.
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
@@ -220,7 +220,7 @@ Open:
   flow does not meet this case, and nothing guards against it.
 - Which clock line a crowded channel mouth gives up is close to chance in
   global routing (run W1: three of seven router seeds detoured one).
-  Insertion is 3.444 ns in E2 with sign-off's slow-corner parasitics,
+  Insertion is 3.444 ns in M1 with sign-off's slow-corner parasitics,
   0.056 ns inside the 3.5 ns limit.
 - The worst register of the chip lies 141.1 um from a spare group,
   and of the partition 137.0 um, against 150 um; the partition has no
@@ -251,7 +251,7 @@ release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
 build/eco_base/checkout, its own `make abstract-matched_filter` and `make
 seal`, then a compare of every layer of both levels and of the tool lines
 with runs/release/eco_start_1_1.txt), and stops with a plain message on
-any difference. Run E2 matched every layer in that way.
+any difference. Run M1 matched every layer in that way.
 
 ## RTL freeze
 
@@ -293,7 +293,7 @@ insertion delay, current density, idle power, scan shift, flat timing,
 converter drop-in, spare groups and revision ties) and their bad cases, and
 writes the hand-off views with `make handoff` to build/handoff and the
 timing and power summary. Its summary line counts the steps that passed
-and failed. The rebuild of release 1.1 took 1 hour 46 minutes in E2, and
+and failed. The rebuild of release 1.1 took 1 hour 46 minutes in M1, and
 the change's stages about 45 minutes (synthesis, patch 1 minute, mapping,
 routing 10 minutes, finishing, refill 12 minutes, timing 13 minutes); the
 chip's sign-off took 53 minutes and the own checks 17.
