@@ -98,8 +98,16 @@ the database, and joined the new register's pins:
    ==================  ===============  =====  ==================  =================================
 
 - Clock: leaf net ``clk_core_tree_2_3_leaf_35`` (6 loads, now 7), whose
-  path from the ``clk`` pad holds the same cells as that of the report
-  builder's own registers and no clock gate.
+  path from the ``clk`` pad holds the same kinds of cells as that of the
+  report builder's own registers and no clock gate. Read from M1's final
+  netlist, every cell from the pad's output to the leaf is a
+  non-inverting buffer with one input: ``clock_trunk_buffer_0`` to ``_2``,
+  ``clock_core_root``, ``clk_core_tree_fanout_buffer_0_0`` (buf_16),
+  ``clock_delay_buffer_57`` to ``_60`` (buf_2), ``clock_tap_clk_core_tree_2_3``
+  (buf_16), three ``clkbuf`` stages (buf_8) and
+  ``clock_leaf_clk_core_tree_2_3_35`` (buf_4). The leaf therefore runs
+  whenever ``clk`` runs, in every mode, and the flag can change only on a
+  ``clk`` edge.
 - Reset: ``net10628`` from the core reset mux's repeater tree (7 loads,
   now 8, the Liberty fanout limit).
 - Scan: SCE from ``net11804`` (4 loads, now 5); SCD takes ``report_id[0]``, and

@@ -78,7 +78,7 @@ the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
 |---|---|
 | Registers | `frame[28]` of the report builder (flags bit 4 of the reply) changed, `strobe_seen` new; both proved by SAT and ABC against the new RTL's synthesis |
 | Spare cells used | spare_28_flop_0 (sdfrbp_1, the flag), spare_28_a21oi, spare_28_inv_0, spare_28_nor2_0, spare_28_o21ai (group 28, about 1,340 x 1,760 um), spare_23_nand2_0 (group 23), spare_33_nand2_1 (group 33) |
-| New register's pins | clock leaf `clk_core_tree_2_3_leaf_35` (no clock gate on its path), reset net of the core reset, scan enable; chained between `report_id[0]` and `queue_entry[193]` |
+| New register's pins | clock leaf `clk_core_tree_2_3_leaf_35`, reached from the `clk` pad through 14 buffers and no gate, so it runs whenever `clk` runs; reset net of the core reset; scan enable; chained between `report_id[0]` and `queue_entry[193]` |
 | Revision | bits 0 and 1 moved to the other tie of their pairs: 0x12, read by the revision check |
 | Nets | 25 touched by the patch, 1 more (`u_sorter/net11872`) rerouted where it blocked a new pin; 35,907 other signal nets and 50 supply nets identical |
 | Wire added and removed | Metal1 +2.9 um, Metal2 +1,068.8 / -475.3 um, Metal3 +1,340.5 / -781.1 um, Metal4 +1,065.1 / -93.2 um, Metal5 +176.6 um; vias +207 / -118 |
@@ -196,11 +196,6 @@ Open:
   ns at the fast corner). It times the nets of the patch, not a held net
   that routing touched too (`u_sorter/net11872` in M1), which sign-off
   times with all the rest.
-- The change takes the new register's clock from a leaf with the same
-  gating as the report builder's registers, which have none; no proof
-  beyond that structural rule and the bench on the patched netlist
-  (signoff's gatesim) shows the branch running whenever the flag can
-  change.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
   missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5): a 0.75 ns
