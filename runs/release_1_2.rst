@@ -352,3 +352,43 @@ release run), and ``make handoff`` wrote the views of both levels.
 database from the flow's base folder; since 4705552 it takes it from the
 sign-off run's inputs, in the variant's folder, and the summary of M1 then
 passed. Its bad case still fails.
+
+8. Run P20
+==========
+
+P20 is ``make signoff NUM_CORES=8 OR_SEED=7`` in a clean clone of 2cf2136
+with an empty build folder, started at 08:23 (UTC). The clone had no
+``../shared`` beside it, so ``lock`` was not applicable in both levels'
+sign-off (it passes in CI and in M1). The steps ended as follows:
+
+.. table:: Steps of P20
+
+   ======================  ======  ========  ===========================================================
+   Step                    Result  Ended     Line
+   ======================  ======  ========  ===========================================================
+   eco-base                PASS    09:42:45  build done in 4692 s; every layer of both levels and every
+                                             tool line match runs/release/eco_start_1_1.txt
+   eco-partition           PASS    09:42:45  the rebuilt partition copied
+   signoff-matched_filter  PASS    09:56:53  SIGNOFF OPEN matched_filter: 27 passed; open: frozen; not
+                                             applicable: lock, macros, rebuilt, levels, goals, faults
+   eco-chip                PASS    10:07:09  the change, finishing, seal and fill, timing: M1's figures
+   antenna-strict          PASS    10:29:46  31 rules, 0 markers, deck 22.6 min
+   signoff-pilot_scanner   PASS    10:50:05  SIGNOFF OPEN pilot_scanner: 31 passed; open: levels; not
+                                             applicable: lock, rebuilt
+   eco-layers              PASS    10:52:32  CHECK ECO LAYERS PASS
+   eco-start               PASS    10:52:34  ECO START RECORD PASS
+   ======================  ======  ========  ===========================================================
+
+The step lines count a sign-off run that ends SIGNOFF OPEN (exit 0) as
+passed; the verdicts are what counts, and neither level is SIGNOFF PASS.
+
+P20 repeated M1: the chip's final database has the same sha256
+(7b15bb278ad4c22a...), the spares used, the patch and the routing report
+are the same but for run times, the ECO start record of 1.2 that P20
+wrote has every layer digest and tool line of the record written from
+M1's GDS, and every sign-off figure of both levels but the RTL
+simulation's run time (121 of 122 at the chip, 99 of 100 in the
+partition) equals M1's (setup
++0.393 ns and hold +0.085 ns at the chip, +1.504 and +0.140 ns in the
+partition, IR 0.39%, 44.89 mW, 0 cells added, removed, resized or moved,
+28 nets rerouted, DRC 0, LVS 28 of 28, record 23 of 23).

@@ -208,4 +208,5 @@ steps in 52 minutes at 2ea16fe and in 19 minutes 34 seconds at aa8f5b2,
 which places the chip against the partition's views from its placed
 database instead of routing the partition. At c521d3a, in a clean clone
 with an empty HOME, pinned to 7 cores beside M1's rebuild of release 1.1,
-it passed its 8 steps in 13 minutes 6 seconds.
+it passed its 8 steps in 13 minutes 6 seconds, and at a7c1302, beside
+P20's rebuild of release 1.1, in 8 minutes 7 seconds.
