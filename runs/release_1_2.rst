@@ -358,8 +358,8 @@ passed. Its bad case still fails.
 
 P20 is ``make signoff NUM_CORES=8 OR_SEED=7`` in a clean clone of 2cf2136
 with an empty build folder, started at 08:23 (UTC). The clone had no
-``../shared`` beside it, so ``lock`` was not applicable in both levels'
-sign-off (it passes in CI and in M1). The steps ended as follows:
+copy of the specification's locked limits beside it, so ``lock`` was not
+applicable in both levels' sign-off (it passes in CI and in M1). The steps ended as follows:
 
 .. table:: Steps of P20
 
@@ -377,7 +377,23 @@ sign-off (it passes in CI and in M1). The steps ended as follows:
                                              applicable: lock, rebuilt
    eco-layers              PASS    10:52:32  CHECK ECO LAYERS PASS
    eco-start               PASS    10:52:34  ECO START RECORD PASS
+   own-checks              PASS    11:09:01  every own check passed with M1's lines; CONVERTER DROP-IN PASS
+   own-bad-cases           PASS    11:16:58  every bad case ended as it should (49 PASS lines), the
+                                             change's among them
+   handoff                 PASS    11:17:39  views of both levels; PAD LIST PASS
+   summary                 FAIL    11:17:40  FAIL instrument_summary: the own checks' output holds no
+                                             insertion check of the chip
    ======================  ======  ========  ===========================================================
+
+Its summary line was ``11 passed, 1 failed``, at 11:20 (2 hours 57
+minutes in all). The summary step failed on the fault of the summary
+script that M1 had found and that 4705552 fixed after P20's commit: the
+script looked for the chip's database in the flow's base folder. That
+script of 4705552, put into P20's clone after the run, wrote the summary
+from P20's folders (``PASS instrument_summary``), with the verdict
+SIGNOFF OPEN that it reads from the run. P20 is therefore no release run
+of 1.2: its commit's summary step fails, both verdicts are OPEN, and its
+clone had no copy of the specification's locked limits beside it.
 
 The step lines count a sign-off run that ends SIGNOFF OPEN (exit 0) as
 passed; the verdicts are what counts, and neither level is SIGNOFF PASS.

@@ -72,6 +72,8 @@ decided something follow the table.
    M1     pilot_scanner   6ba9312  rebuilt, GDS    n/a     n/a    n/a     0         0      release 1.1 rebuilt by make eco-base in 6,371 s; every layer matched
    M1     pilot_scanner   2cf2136  ECO, signoff    +0.393  0.000  +0.085  n/a       0      metal-only change of 1.2, 7 spares, 26 nets; 32 passed, OPEN on levels
    M1     matched_filter  2cf2136  signoff, full   +1.504  0.000  +0.140  0         0      1.1's partition, 28 passed; OPEN on frozen (tool row)
+   P20    matched_filter  2cf2136  make signoff    +1.504  0.000  +0.140  0         0      clean clone, 1.1 rebuilt and matched; 27 passed, OPEN on frozen, lock n/a
+   P20    pilot_scanner   2cf2136  make signoff    +0.393  0.000  +0.085  n/a       0      M1's figures; 31 passed, OPEN on levels; summary step failed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -200,7 +202,11 @@ stages of the change, both levels' sign-off, the own checks and bad cases,
 the hand-off and the summary then ran one by one in the working checkout
 at 2cf2136 (4705552 for the summary). Its figures are signoff's; the ECO
 stage reports its router's violations (0) and has no global-route
-overflow. The message of commit 2cf2136 names this run E2.
+overflow. The message of commit 2cf2136 names this run E2. P20 is ``make
+signoff`` at 8 threads in a clean clone of 2cf2136 with an empty build
+folder and no copy of the specification's locked limits beside it; it repeated M1's figures
+and layer digests and ended ``11 passed, 1 failed`` on the summary step
+(runs/release_1_2.rst, section 8).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8

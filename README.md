@@ -65,9 +65,12 @@ the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
   chip's `levels` check then follows the partition's verdict. The own
   layer compare stands in (every layer of the partition's GDS equals the
   rebuilt release 1.1's, and both databases have the same sha256).
-- The release run, `make signoff` in a clean clone with an empty build
-  folder, has not finished: run P20 at commit 2cf2136 was stopped by the
-  end of the working session (see runs/release_1_2.rst, section 8).
+- Run P20, `make signoff` in a clean clone of 2cf2136 with an empty build
+  folder (2 hours 57 minutes), repeated M1 figure for figure and layer
+  for layer, with the same two OPEN verdicts, and ended `11 passed, 1
+  failed`: its summary step stopped on the summary script's fault that
+  M1 found and 4705552 fixed (runs/release_1_2.rst, section 8). It is no
+  release run, and release 1.2 awaits one at a later commit.
 
 **Release 1.0** is commit 7e57368, signed off by run P14 in the same way
 (both levels SIGNOFF PASS, 9 steps passed).
@@ -183,10 +186,11 @@ stricter antenna reading runs in `make signoff` (0 markers in M1).
 
 Open:
 
-- Release 1.2 is not signed off. The release run (`make signoff` in a
-  clean clone of the release commit with an empty build folder) has not
-  finished; its first try, P20, was stopped by the end of the working
-  session. Run M1 gives SIGNOFF OPEN at both levels, not PASS, on the
+- Release 1.2 is not signed off. No release run (`make signoff` in a
+  clean clone of the release commit with an empty build folder, every step
+  passing) has been made at a commit with the summary script's fix; P20
+  at 2cf2136 failed its summary step. Runs M1 and P20 give SIGNOFF OPEN at
+  both levels, not PASS, on the
   pending row `matched_filter:frozen` (a `tool:` row, signoff/pending): the
   partition of release 1.2 is release 1.1's database, and the tool does
   not judge a `[frozen]` table whose start has the content of the final
