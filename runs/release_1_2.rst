@@ -14,7 +14,7 @@ The partition does not change. The review findings that this release also
 takes up (insertion on sign-off's parasitics, Metal1 current density, the
 stricter antenna reading) are recorded in runs/release_1_2_review.rst.
 
-Run M1 (named E2 in the message of commit 2cf2136, a name that runs.rst
+Run M1 (named E2 in the messages of commits 2cf2136, 4705552 and 5926679, a name that runs.rst
 already gives to an earlier run) ran every stage of the change for the
 first time on a rebuilt
 release 1.1, in the working checkout with the Makefile's targets at the

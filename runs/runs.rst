@@ -202,7 +202,7 @@ stages of the change, both levels' sign-off, the own checks and bad cases,
 the hand-off and the summary then ran one by one in the working checkout
 at 2cf2136 (4705552 for the summary). Its figures are signoff's; the ECO
 stage reports its router's violations (0) and has no global-route
-overflow. The message of commit 2cf2136 names this run E2. P20 is ``make
+overflow. The messages of commits 2cf2136, 4705552 and 5926679 name this run E2. P20 is ``make
 signoff`` at 8 threads in a clean clone of 2cf2136 with an empty build
 folder and no copy of the specification's locked limits beside it; it repeated M1's figures
 and layer digests and ended ``11 passed, 1 failed`` on the summary step
