@@ -206,10 +206,10 @@ abstract: abstract-matched_filter
 # ----------------------------------------------------------------------------
 
 # Release 1.2 changes release 1.1's routed chip in metal alone. Release 1.1
-# is rebuilt from its release commit in a checkout of its own (eco.mk), its
-# partition is taken as it is, and the chip's change is written as the flow
-# variant eco of the chip's work folder. The new RTL's synthesis is the
-# chip's own synthesis stage.
+# is rebuilt from its release commit in a checkout of its own (eco.mk), the
+# partition is built from this commit as in release 1.1, and the chip's
+# change is written as the flow variant eco of the chip's work folder. The
+# new RTL's synthesis is the chip's own synthesis stage.
 ECO_BASE       ?= $(BUILD)/eco_base
 BASE_BUILD      = $(ECO_CHECKOUT)/build
 BASE_CHIP       = $(BASE_BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base
@@ -221,12 +221,13 @@ SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 .PHONY: eco-partition eco-synth eco-patch eco-apply eco-route eco-power eco-finish eco-timing eco-chip
 
-# The partition of release 1.1, unchanged
+# The partition, unchanged since release 1.1, built from this commit with
+# the record's threads and seed. [frozen] of the partition's sign-off and the
+# layer compare (check-eco-layers) compare it with the rebuilt release 1.1's.
 eco-partition:
-	@test -f $(BASE_BUILD)/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds || \
-	  { echo "eco-partition: no rebuilt partition of release 1.1 in $(BASE_BUILD)"; exit 1; }
-	mkdir -p $(BUILD)/matched_filter
-	rsync -a --delete $(BASE_BUILD)/matched_filter/ $(BUILD)/matched_filter/
+	@$(call eco_same,NUM_CORES,$(ECO_RECORD_THREADS))
+	@$(call eco_same,OR_SEED,$(ECO_RECORD_SEED))
+	$(MAKE) --no-print-directory abstract-matched_filter NUM_CORES=$(ECO_RECORD_THREADS) OR_SEED=$(ECO_RECORD_SEED)
 
 eco-synth: eco-partition
 	$(MAKE) --no-print-directory synth-pilot_scanner
@@ -407,8 +408,8 @@ ci_step = { echo "=== $(1)"; if $(2); then echo "PASS $(1)"; echo pass >> $(CI_O
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.1 rebuilt from its release commit and matched to its record, the
-# metal-only change of release 1.2 on it, then the sign-off command on each
+# Release 1.1 rebuilt from its release commit and matched to its record
+# beside the partition's build from this commit, the metal-only change of release 1.2 on it, then the sign-off command on each
 # level, the stricter antenna reading of the sealed chip beside the chip's
 # sign-off (one thread, since new wires of the change land on old gates), and
 # the project's own checks. Each step runs even when an earlier
@@ -420,8 +421,8 @@ RUN_NAME    ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
-	@$(call signoff_step,eco-base,$(MAKE) --no-print-directory eco-base)
-	@$(call signoff_step,eco-partition,$(MAKE) --no-print-directory eco-partition)
+	@{ $(call signoff_step,eco-partition,$(MAKE) --no-print-directory eco-partition); } & \
+	 $(call signoff_step,eco-base,$(MAKE) --no-print-directory eco-base); wait
 	@{ $(call signoff_step,signoff-matched_filter,signoff run signoff/matched_filter.toml -j 4 --out $(SIGNOFF_DIR)/matched_filter_full); } & \
 	 $(call signoff_step,eco-chip,$(MAKE) --no-print-directory seal); wait
 	@{ $(call signoff_step,antenna-strict,$(MAKE) --no-print-directory check-antenna-strict); } & \

@@ -192,7 +192,8 @@ Open:
   at 2cf2136 failed its summary step. Runs M1 and P20 give SIGNOFF OPEN at
   both levels, not PASS, on the
   pending row `matched_filter:frozen` (a `tool:` row, signoff/pending): the
-  partition of release 1.2 is release 1.1's database, and the tool does
+  partition that release 1.2 builds from its own commit has the same
+  database as the rebuilt release 1.1's, byte for byte, and the tool does
   not judge a `[frozen]` table whose start has the content of the final
   layout. The own layer compare stands in for it.
 - The stage does not mend a hold miss with a spare delay cell; it stops on
@@ -279,7 +280,8 @@ the same run took 52 minutes.
 
 `make signoff` makes release 1.2 as a metal-only change (specification,
 section 11.4): it rebuilds release 1.1 from its commit and matches it to
-its record, takes its partition as it is, synthesizes the new RTL, maps
+its record, builds the unchanged partition from this commit beside that
+rebuild, synthesizes the new RTL, maps
 the logic patch onto spare cells, routes only the touched nets, adds the
 supply straps, writes the final views and the sealed GDS with fill redone
 around the changes, and times the paths through the touched nets. It runs
