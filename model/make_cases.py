@@ -470,6 +470,7 @@ def strobe(script):
     script.status()
 
     strobe_seen(script)
+    strobe_at_zero(script)
 
 
 # ----------------------------------------------------------------------------
@@ -556,6 +557,72 @@ def strobe_traffic(script):
     script.status()
     script.loose(False)
     require(seen(script.status()) == 0, "strobe seen twice after the traffic")
+
+
+# ----------------------------------------------------------------------------
+# Strobe at the counter's own zero and one cycle either side
+# ----------------------------------------------------------------------------
+
+# Take edge against the edge after which the free-running counter reads 0:
+# on it the strobe changes no phase, one cycle either side it is a jump.
+ZERO_STEPS = (0, -1, 1)
+ZERO_LEAD = 1000
+ZERO_IDENT = 0xc0
+
+
+def strobe_at_zero(script):
+    script.strobe(script.choose(script.now + 300))
+
+    # each case waits for the counter to come round, so the run outlasts the
+    # bench's default watchdog
+    limit = script.world.zero + len(ZERO_STEPS) * PHASE_PERIOD + 1_000_000
+    script.emit("watchdog", limit)
+    for index, step in enumerate(ZERO_STEPS):
+        strobe_zero_case(script, step, ZERO_IDENT + 2 * index)
+    require(script.now < limit - 500_000, "zero cases end near their watchdog")
+
+
+def strobe_zero_case(script, step, ident):
+    world = script.world
+    slot = 48 * 1536
+    periods = (script.now + ZERO_LEAD + 400 - world.zero) // PHASE_PERIOD + 1
+    take = world.zero + periods * PHASE_PERIOD + step
+
+    # slot 0 holds the take; the STATUS just before clears the flag
+    grid = turn_on(script, config_value(agc_shift=5, length_code=L1536), (take - ZERO_LEAD - world.zero) // 48)
+    require(grid < take - 200 and take < grid + slot, f"zero case {step} has no slot around its take")
+    script.status()
+    script.strobe(take - 3)
+    script.wait(100)
+    require(seen(script.status()) == 1, f"strobe at counter step {step} not seen")
+
+    # a jump discards slot 0, a strobe on the zero keeps it
+    script.at(grid + slot + 1000)
+    kept = world.buffers[0].state == "ready"
+    require(kept == (step == 0), f"zero case {step}: slot 0 kept {kept}")
+    script.status()
+    script.at(grid + 2 * slot + 1000)
+    script.status()
+
+    # every snapshot ready is searched, oldest first
+    stamps = []
+    for count in range(2 if kept else 1):
+        search(script, ident + count, 1200, 2, 2, 1, 4)
+        script.expect()
+        report = script.reports[-1]
+        stamps.append(report.first_stamp)
+        for target in (1500, 2222):
+            require(len(near(entry_offsets(script), target)) == 1, f"zero case {step} pilot {target} missing")
+        require({entry[3] for entry in report.entries} == {(report.first_stamp + 24) % 48},
+                f"zero case {step}: entries with another phase than the snapshot's")
+    require(stamps[-1] % 48 == -step % 48, f"zero case {step}: stamp {stamps[-1]} after the strobe")
+    if kept:
+        require(stamps[0] == (grid - take) % PHASE_PERIOD and stamps[0] > PHASE_PERIOD - ZERO_LEAD - 48,
+                f"zero case: kept slot stamped {stamps[0]}, not before the wrap")
+    script.status()
+    script.send(config_packet(config_value(enable=0, agc_shift=5, length_code=L1536)))
+    script.quiet(300)
+    script.status()
 
 
 def strobe_seen_host(script):

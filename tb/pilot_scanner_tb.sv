@@ -122,8 +122,10 @@ module pilot_scanner_tb;
     end
   endfunction
 
+  longint watchdog_cycles = WATCHDOG;
+
   initial begin
-    wait (cycle >= WATCHDOG);
+    wait (cycle >= watchdog_cycles);
     $display("ERROR: watchdog at cycle %0d", cycle);
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -1276,6 +1278,7 @@ module pilot_scanner_tb;
           while (cycle < target) @(posedge clk);
         end
         "wait":        repeat (number(words[1])) @(posedge clk);
+        "watchdog":    watchdog_cycles = number(words[1]);
         "figure":      $display("FIGURE %s %0.1f", words[1], $realtime);
         "signal":      set_signal();
         "strobe":      do_strobe();
