@@ -209,3 +209,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/strobe_seen_same_cycle.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Faults of a strobe at the counter's zero
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/strobe_zero_jump.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/strobe_zero_unseen.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/strobe_zero_neighbour.patch"
+fails = "bench"
