@@ -38,7 +38,7 @@ The findings of the first review are given below.
      - high
      - A stamp counter in the gated capture clock freezes during idle, so every offset after an idle period is wrong.
      - A free-running 22-bit sample-phase counter in the ungated clock logic, cleared by the synchronized strobe.
-     - ``strobe``: an idle period across a strobe at a nonzero count
+     - ``strobe``: an idle period across a strobe at a nonzero count, and a strobe on the counter's own zero and one cycle either side of it
    * - R3
      - high
      - host_rst_n in mid-packet leaves the parser out of step with the byte stream until rst_n.

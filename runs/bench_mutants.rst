@@ -456,5 +456,147 @@ that feeds the set (``u_clock_reset.strobe_prev`` stuck at 1), is caught.
            note: survivor 4 (all): rtl/matched_filter.sv:38: u_matched_filter.sample_start_q is never reset
            note: survivor 14 (all): rtl/energy_store.sv:26: '!test_mode' stuck at 1, in the logic of u_energy_store0.macro_dout
 
-Not tested: a strobe taken while the sample-phase counter already stands
-at 0.
+A strobe taken while the sample-phase counter already stands at 0 was not
+tested at that commit. Section 6 adds it.
+
+6. Strobe at the counter's zero
+===============================
+
+A strobe sets the sample-phase counter to 0 (*Pilot PN Scanner: Interface
+and Rules*, section 6.2). When the counter would read 0 after the take's
+edge in any case, because the strobe arrives a whole PN period of 3,145,728
+clk cycles after the last zero, the phase does not change and the slot in
+progress is kept, while strobe seen is set as by any other strobe. The same
+strobe one clk cycle earlier or later is a jump of one cycle, which discards
+the slot in progress (section 6.5) and moves every later stamp by one. The
+case one cycle after the zero is also the other reading of "already at 0",
+in which the counter reads 0 before the take's edge; the interface counts it
+as a jump, since the counter would read 1 after that edge without the
+strobe.
+
+6.1 Tests
+---------
+
+The run ``strobe`` ends with the three cases below, written by
+``strobe_at_zero`` in ``model/make_cases.py``. A strobe first fixes the
+counter's zero, and each case then waits for the counter to come round.
+Capture is turned on at 1,536 samples 1,000 cycles before the take, so that
+the take falls inside slot 0 (buffer 0), and a STATUS just before the strobe
+clears the flag. Every reply is compared byte for byte with the model's,
+and the generator stops unless the model gives the outcome named in the
+table.
+
+.. table:: Strobe at the counter's zero
+
+   ================  ==========  ===============================================================
+   Take edge         Counter     Checks
+   ================  ==========  ===============================================================
+   on the zero       no jump     STATUS 100 cycles after the strobe carries strobe seen (flags
+                                 0x12); buffer 0 ready after slot 0 (0x06) and both buffers after
+                                 slot 1 (0x0e); the first REPORT uses the kept snapshot, stamped
+                                 3,144,768 before the wrap, the second the next one, stamped
+                                 72,768, both with phase 24 in every entry
+   one cycle before  jump of +1  strobe seen (0x12); slot 0 discarded (0x02), buffer 1 ready
+                                 after slot 1 (0x0a); REPORT stamped 72,769, phase 25
+   one cycle after   jump of -1  as one cycle before, with the REPORT stamped 72,767, phase 23
+   ================  ==========  ===============================================================
+
+Each REPORT must also list the run's two pilots (offsets 1500 and 2222)
+once each. The three waits make the run 10,055,269 clk cycles long instead
+of 457,899, so a script may now raise the bench's watchdog of 6,000,000
+cycles (command ``watchdog``), and the strobe run sets it to 10,898,976.
+
+6.2 Faults
+----------
+
+Three faults of the counter's strobe logic were planted in scratch copies
+of the RTL and run with the changed bench. Each failed the strobe run and
+passed the eleven other runs, so no earlier test reaches them. They are
+kept as ``[[fault]]`` entries of the chip's sign-off configuration.
+
+.. table:: Planted faults
+
+   ============================  ======================================================  ==========
+   Patch in ``tests/faults``     Fault                                                   Strobe run
+   ============================  ======================================================  ==========
+   ``strobe_zero_jump``          a strobe on the zero is flagged as a jump               4 errors
+   ``strobe_zero_unseen``        a strobe on the zero does not set strobe seen            2 errors
+   ``strobe_zero_neighbour``     a strobe one cycle after the zero is not a jump          5 errors
+   ============================  ======================================================  ==========
+
+The first lines of the first two failures follow:
+
+.. code-block:: text
+
+   ERROR: reply 168 mismatch
+     expected 83 00 00 06 05 pc pc xx
+     received 83 00 00 02 05 04 be b4  (cycle 3681332, 31210328457)
+
+   ERROR: strobe seen 0 in the STATUS reply begun at cycle 3607642 (request's last byte
+   at 3607623) against the flag's rule: last take at edges 3606567 ... 3606585, strobes
+   taken at 3607520 (cycle 3607661, 30585746606)
+
+``signoff run signoff/pilot_scanner.toml --only faults -j 4`` (run
+``so_faults``) then planted all six faults of the configuration, the three
+of section 5 included, in copies of the project:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 247 s
+     strobe_zero_jump       caught by bench:run/test=strobe,seed=9: BENCH FAIL: 4 errors
+     strobe_zero_unseen     caught by bench:run/test=strobe,seed=9: BENCH FAIL: 2 errors
+     strobe_zero_neighbour  caught by bench:run/test=strobe,seed=9: BENCH FAIL: 5 errors
+
+The RTL passes every case, so the test found no fault in it.
+
+6.3 Function checks
+-------------------
+
+The chip's function checks were run on the changed sources by ``signoff
+run signoff/pilot_scanner.toml --only bench,coverage,mutants -j 4`` (run
+``so_zero``) and, on the synthesized and final netlists of release 1.2, by
+``--only gatesim -j 4`` (run ``so_gates``), both at 4 threads on a shared
+machine. Their lines follow:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 653 s
+           note: survivor 4 (all): rtl/matched_filter.sv:38: u_matched_filter.sample_start_q is never reset
+           note: survivor 14 (all): rtl/energy_store.sv:26: '!test_mode' stuck at 1, in the logic of u_energy_store0.macro_dout
+   coverage lines     99.619 % (at least 90), 1046 of 1050 covered
+   coverage branches  99.054 % (at least 90), 419 of 423 covered
+   mutants all        93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   mutants control    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  gatesim      24 of 24 items passed, 332 s
+
+The draw is the one of section 5, and no mutant falls in the counter's wrap
+or jump logic, so the figures are unchanged; the survivors are those of
+section 3. Mutant 24 (``tag_line[5]`` of filter slice 4 stuck at 1) is now
+counted as hung rather than caught, which the bars count alike. The table
+below compares the figures with the bench before the change (commit
+4d85128, ``--only bench`` on the same machine) and with the release run's
+gatesim.
+
+.. table:: Before and after the zero cases
+
+   ================================  =====================  =====================
+   Figure                            Before                 After
+   ================================  =====================  =====================
+   bench runs                        12, all pass           12, all pass
+   strobe run, clk cycles            457,899                10,055,269
+   strobe run on the RTL             1.3 s                  27.2 s
+   RTL simulation of all runs        16.0 s                 36.5 s
+   strobe run on a netlist           not measured           65.5 s to 87.1 s
+   gatesim                           24 of 24 (376.5 s)     24 of 24 (332 s)
+   line / branch coverage            99.619% / 99.054%      99.619% / 99.054%
+   chip mutants, all / control       28 of 30 / 20 of 20    28 of 30 / 20 of 20
+   ================================  =====================  =====================
+
+The RTL simulation of all twelve runs, as ``signoff`` measures it, is now
+36.5 s against its guide of 40 s for all runs together, and the strobe run
+alone takes three quarters of it. The cost lies in the three waits for the
+counter to come round, which no shorter sequence at the pins can avoid,
+because every strobe taken restarts the count. The partition's checks were
+not run again, since nothing of its own bench changed.
