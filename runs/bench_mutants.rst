@@ -502,9 +502,15 @@ table.
    ================  ==========  ===============================================================
 
 Each REPORT must also list the run's two pilots (offsets 1500 and 2222)
-once each. The three waits make the run 10,055,269 clk cycles long instead
-of 457,899, so a script may now raise the bench's watchdog of 6,000,000
-cycles (command ``watchdog``), and the strobe run sets it to 10,898,976.
+once each. ``adc_clk`` runs through every take, and the converter model's
+check of its period and duty found no fault in the run. The three waits
+make the run 10,055,269 clk cycles long instead of 457,899, so a script may
+now raise the bench's watchdog of 6,000,000 cycles (command ``watchdog``),
+and the strobe run sets it to 10,898,976.
+
+Not tested: a strobe on the zero with capture off or in the cycle of a
+slot's first edge, and the zero cases at other capture lengths. Each
+further case would add a wait of 3,145,728 cycles, about 8 s on the RTL.
 
 6.2 Faults
 ----------
