@@ -501,8 +501,10 @@ table.
    one cycle after   jump of -1  as one cycle before, with the REPORT stamped 72,767, phase 23
    ================  ==========  ===============================================================
 
-Each REPORT must also list the run's two pilots (offsets 1500 and 2222)
-once each. ``adc_clk`` runs through every take, and the converter model's
+The stamps place each take from the pins alone. A take one cycle off the
+zero would stamp the next snapshot 72,767 or 72,769 and discard the slot,
+and the neighbours show that the chip does exactly that. Each REPORT must
+also list the run's two pilots (offsets 1500 and 2222) once each. ``adc_clk`` runs through every take, and the converter model's
 check of its period and duty found no fault in the run. The three waits
 make the run 10,055,269 clk cycles long instead of 457,899, so a script may
 now raise the bench's watchdog of 6,000,000 cycles (command ``watchdog``),
