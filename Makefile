@@ -270,12 +270,13 @@ eco-finish: eco-power
 	$(PYTHON) eco/changed_regions.py $(BASE_CHIP)/6_final.gds $(CHIP_GDS) $(ECO_CHANGES) \
 	  --report $(ECO_OUT)/changed_regions.txt
 
-# Every mode at the slow and fast corners, on the paths through touched nets
+# Every mode at the slow and fast corners, on the paths through every net
+# that the change routed
 eco-timing:
 	@mkdir -p $(ECO_OUT)/timing
 	@$(foreach mode,func shift capture,$(foreach corner,slow fast, \
 	  DATABASE=$(CHIP_FINAL)/6_final.odb SPEF=$(CHIP_FINAL)/6_final.spef \
-	  TOUCHED=$(ECO_OUT)/apply/touched_nets.txt LIBS="$($(corner)_libs)" \
+	  TOUCHED=$(ECO_OUT)/route/routed_nets.txt LIBS="$($(corner)_libs)" \
 	  SDC=constraints/pilot_scanner_$(mode).sdc MODE=$(mode) CORNER=$(corner) \
 	  RESULT=$(ECO_OUT)/timing/$(mode)_$(corner).txt \
 	  $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/eco_timing.tcl || exit 1;))

@@ -7,8 +7,8 @@
 #   TOUCHED  its touched nets, one database name a line
 #   SDC      the chip's constraints, so that clock nets get the clock layers
 #   LIBS     slow-corner Liberty files
-#   OUT      folder for route_touched.odb, .rpt, _regions.json, _drc.rpt
-#            and _antennas.rpt
+#   OUT      folder for route_touched.odb, .rpt, _regions.json, _drc.rpt,
+#            _antennas.rpt and routed_nets.txt, every net that the step routed
 #
 #   openroad -no_init -no_splash -threads 4 -exit eco/route_touched.tcl
 #
@@ -27,6 +27,7 @@ set script [file normalize [info script]]
 set flow_dir [file normalize [file join [file dirname $script] .. flow]]
 set out $::env(OUT)
 file mkdir $out
+file delete [file join $out routed_nets.txt]
 set_thread_count 4
 
 foreach lib $::env(LIBS) {
@@ -1072,5 +1073,9 @@ set names [lmap name $touched {format {"%s"} [string map [list \\ \\\\] $name]}]
 write_file [file join $out route_touched_regions.json] \
     "\{\n  \"units\": \"um\",\n  \"nets\": \[[join $names {, }]\],\n  \"layers\": \{\n[join $entries ",\n"]\n  \}\n\}"
 
+# Every net that a session of the step routed, held nets in the way and the
+# diodes' tie nets included, for the timing of the change
 write_db [file join $out route_touched.odb]
+write_file [file join $out routed_nets.txt] [join $touched \n]
+puts "route_touched: [llength $touched] routed nets listed in [file join $out routed_nets.txt]"
 puts "route_touched: written [file join $out route_touched.odb], [expr {[clock seconds] - $start_time}] s"
