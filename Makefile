@@ -219,7 +219,7 @@ ECO_THREADS    ?= 4
 
 SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco-partition eco-synth eco-patch eco-apply eco-route eco-power eco-finish eco-timing eco-chip
+.PHONY: eco-partition eco-synth eco-patch eco-apply eco-route eco-hold eco-power eco-finish eco-timing eco-chip
 
 # The partition, unchanged since release 1.1, built from this commit with
 # the record's threads and seed. [frozen] of the partition's sign-off and the
@@ -249,11 +249,27 @@ eco-route: eco-apply
 	  LIBS="$(slow_libs)" OUT=$(ECO_OUT)/route \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/route_touched.tcl
 
+# Hold misses through the routed nets, each mended by a spare delay cell
+# ahead of its endpoint and only the delay cell's nets routed again. With no
+# miss the routed database is passed on unchanged. The lists of routed nets
+# and used spares that later stages read are written here. The margins,
+# reach and rounds are left to the script's own values except in bad cases.
+RCX_RULES   = $(PLATFORM)/rcx_patterns.rules
+ECO_ROUTED := $(ECO_OUT)/hold/routed_nets.txt
+
+eco_hold = ODB=$(ECO_OUT)/route/route_touched.odb ROUTED=$(ECO_OUT)/route/routed_nets.txt \
+  SPARES=$(ECO_OUT)/apply/spares_used.txt SDC=$(BASE_CHIP)/6_final.sdc SLOW_LIBS="$(slow_libs)" \
+  FAST_LIBS="$(fast_libs)" RCX_RULES=$(RCX_RULES) OUT=$(1) HOLD_MARGIN=$(2) SETUP_MARGIN=$(3) HOLD_REACH=$(4) \
+  HOLD_ROUNDS=$(5) $(OPENROAD) -no_init -no_splash -exit eco/hold_fix.tcl
+
+eco-hold: eco-route
+	$(call eco_hold,$(ECO_OUT)/hold,,,,)
+
 # Supply straps over the clock roots west of the partition, where release
 # 1.1's Metal1 rails carry 91% of their current limit
-eco-power: eco-route
+eco-power: eco-hold
 	mkdir -p $(ECO_OUT)/power
-	cd $(ECO_OUT)/power && IN=$(ECO_OUT)/route/route_touched.odb OUT=$(ECO_OUT)/power/supply_straps.odb \
+	cd $(ECO_OUT)/power && IN=$(ECO_OUT)/hold/hold_fix.odb OUT=$(ECO_OUT)/power/supply_straps.odb \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(CURDIR)/eco/supply_straps.tcl
 
 # The flow's final report and GDS of the changed database, and the metal
@@ -276,7 +292,7 @@ eco-timing:
 	@mkdir -p $(ECO_OUT)/timing
 	@$(foreach mode,func shift capture,$(foreach corner,slow fast, \
 	  DATABASE=$(CHIP_FINAL)/6_final.odb SPEF=$(CHIP_FINAL)/6_final.spef \
-	  TOUCHED=$(ECO_OUT)/route/routed_nets.txt LIBS="$($(corner)_libs)" \
+	  TOUCHED=$(ECO_ROUTED) LIBS="$($(corner)_libs)" \
 	  SDC=constraints/pilot_scanner_$(mode).sdc MODE=$(mode) CORNER=$(corner) \
 	  RESULT=$(ECO_OUT)/timing/$(mode)_$(corner).txt \
 	  $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/eco_timing.tcl || exit 1;))
@@ -285,8 +301,8 @@ eco-timing:
 # Close-up of the change's wires around the spares used, for runs/pictures
 .PHONY: eco-picture
 eco-picture:
-	QT_QPA_PLATFORM=offscreen ODB=$(CHIP_FINAL)/6_final.odb TOUCHED=$(ECO_OUT)/apply/touched_nets.txt \
-	  SPARES=$(ECO_OUT)/apply/spares_used.txt OUT=runs/pictures/pilot_scanner_eco_closeup.png \
+	QT_QPA_PLATFORM=offscreen ODB=$(CHIP_FINAL)/6_final.odb TOUCHED=$(ECO_ROUTED) \
+	  SPARES=$(ECO_OUT)/hold/spares_used.txt OUT=runs/pictures/pilot_scanner_eco_closeup.png \
 	  $(OPENROAD) -no_splash -no_init -threads 2 scripts/eco_picture.tcl
 
 eco-chip: eco-finish
@@ -431,7 +447,8 @@ signoff:
 	@$(call signoff_step,eco-layers,$(MAKE) --no-print-directory check-eco-layers)
 	@$(call signoff_step,eco-start,$(MAKE) --no-print-directory eco-start-record)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
-	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases)
+	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases \
+	  check-eco-hold-bad-cases)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
 	@echo "$$(grep -c pass $(SIGNOFF_RUN)/tally) passed, $$(grep -c fail $(SIGNOFF_RUN)/tally) failed"

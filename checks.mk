@@ -57,7 +57,7 @@ check-own: check-reset-xcheck check-utilization check-insertion-matched_filter c
 
 # Every register of a level within 150 um of a spare group. At the chip the
 # spares that the metal change took into use must be exactly those it lists.
-SPARES_USED ?= $(ECO_OUT)/apply/spares_used.txt
+SPARES_USED ?= $(ECO_OUT)/hold/spares_used.txt
 spares_database = $(if $(filter pilot_scanner,$(1)),$(CHIP_FINAL),$(call results,$(1)))/6_final.odb
 
 define spares_rule

@@ -159,3 +159,21 @@ check-eco-layers-bad-cases:
 	  { echo "FAIL eco_refill_missed: no copy"; tail -3 $(ECO_LAYERS_BAD)/wires.log; exit 1; }
 	@$(call expect_fail_on,$(PYTHON) scripts/eco_refill.py $(ECO_LAYERS_BAD)/wires.gds $(ECO_BASE_CHIP) \
 	  $(ECO_BAD_CASES)/missed_change.json $(ECO_LAYERS_BAD)/wires_sealed.gds --threads $(ECO_JOBS),eco_refill_missed,^eco_refill: Metal3: .* the changed regions miss a change)
+
+# The hold stage on the change's routed chip with the settings of each case
+# in tests/cases/eco_hold_bad/cases.txt. With the extra hold margin alone two
+# scan inputs miss, and each must be mended by a spare delay cell; the other
+# cases must stop on their own message.
+ECO_HOLD_BAD     = $(CHECK_OUT)/eco_hold_bad
+ECO_HOLD_CASES   = tests/cases/eco_hold_bad/cases.txt
+eco_hold_setting = $(shell awk '$$1 == "$(1)" { print $$$(2) }' $(ECO_HOLD_CASES))
+eco_hold_case    = $(call eco_hold,$(ECO_HOLD_BAD)/$(1),$(call eco_hold_setting,$(1),2),$(call eco_hold_setting,$(1),3),$\
+                     $(call eco_hold_setting,$(1),4),$(call eco_hold_setting,$(1),5))
+
+.PHONY: check-eco-hold-bad-cases
+check-eco-hold-bad-cases:
+	@mkdir -p $(ECO_HOLD_BAD)
+	@$(call expect_pass,$(call eco_hold_case,miss),eco_hold_miss,^hold_fix: written .* [1-9][0-9]* spare delay cells used,the misses are mended by spare delay cells)
+	@$(call expect_fail_on,$(call eco_hold_case,reach),eco_hold_reach,^FAIL hold_fix: no unused spare delay cell within 150 um of u_search_control/queue_entry)
+	@$(call expect_fail_on,$(call eco_hold_case,setup),eco_hold_setup,^FAIL hold_fix: .* cannot take the)
+	@$(call expect_fail_on,$(call eco_hold_case,rounds),eco_hold_rounds,^FAIL hold_fix: hold misses remain after the rounds allowed)
