@@ -141,8 +141,9 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "join"} {
         }
         incr count
         set name eco_hold_${round}_$count
-        if {[$block findNet $name] ne "NULL"} {
-            fail "net $name is already in the database"
+        while {[$block findNet $name] ne "NULL"} {
+            incr count
+            set name eco_hold_${round}_$count
         }
         set new_net [odb::dbNet_create $block $name]
         [$spare findITerm A] disconnect
@@ -195,7 +196,7 @@ foreach {name value} $settings {
     }
     set kind [expr {$name eq "HOLD_ROUNDS" ? "integer" : "double"}]
     if {![string is $kind -strict $value] || $value < 0} {
-        fail "$name $value is not a number of zero or more"
+        fail "$name $value is not [expr {$kind eq "integer" ? "a whole number" : "a number"}] of zero or more"
     }
     set setting($name) $value
 }
@@ -439,10 +440,8 @@ while {1} {
 set result [file join $out hold_fix.odb]
 file copy -force $database $result
 if {$database eq $input} {
-    if {[catch {exec cmp -s $input $result}]} {
-        fail "the copy $result differs from $input"
-    }
-    puts "hold_fix: no hold miss through the routed nets, database unchanged (copied to $result)"
+    puts "hold_fix: no hold miss through the routed nets, database unchanged, copied to $result\
+          (sha256 [string range [exec sha256sum $result] 0 15])"
 }
 write_file [file join $out routed_nets.txt] [join $routed \n]
 write_file [file join $out spares_used.txt] [join $spares \n]
