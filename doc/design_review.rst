@@ -206,8 +206,8 @@ Its findings are given below. E5 concerns release 1.2.
    * - E4
      - medium
      - A metal-only change cannot add cells, and the spare group had neither a delay cell nor a diode, so a new route that breaks fast-corner hold or an antenna rule has no remedy.
-     - Each spare group holds one ``dlygate4sd3_1`` and one ``antennanp``.
-     - ``check-spares`` counts the mix of every group; run P19 (46 complete groups at the chip, 15 in the partition)
+     - Each spare group holds one ``dlygate4sd3_1`` and one ``antennanp``. The change's hold repair joins the nearest unused delay cell ahead of an endpoint that misses hold.
+     - ``check-spares`` counts the mix of every group; run P19 (46 complete groups at the chip, 15 in the partition); ``check-eco-hold-bad-cases`` mends a miss made by an extra hold margin with a spare delay cell on the routed chip of the change
    * - E5
      - medium
      - A STATUS reply takes and clears "strobe seen", and ``host_rst_n`` alone then cuts the reply, so the host never sees the strobe.

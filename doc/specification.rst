@@ -942,22 +942,57 @@ The change runs as a stage of ``make signoff`` in the order below.
    5      routing         route the touched nets alone with every other wire held, and meet
                           antennas by a layer change or a spare diode (eco/route_touched.tcl);
                           a held net that a violation names after the router's last pass is
-                          touched too and routed again with the others, at most twice
-   6      supply straps   add TopMetal1 straps and their via stacks west of the partition
+                          touched too and routed again with the others, at most twice; every
+                          net that the step routed is listed for the later steps
+   6      hold repair     time hold through the routed nets in each mode at the slow and fast
+                          corners, and mend each miss with a spare delay cell ahead of its
+                          endpoint, whose nets alone are then routed as in step 5
+                          (eco/hold_fix.tcl)
+   7      supply straps   add TopMetal1 straps and their via stacks west of the partition
                           (flow/pilot_scanner/eco_power.tcl), where three clock roots share
                           Metal1 rails fed from one end in release 1.1
-   7      finishing       write the final report, netlist, parasitics and GDS as the flow's
+   8      finishing       write the final report, netlist, parasitics and GDS as the flow's
                           variant ``eco``, list the metal shapes that the change added and
                           removed (eco/changed_regions.py), seal the chip with release 1.1's
                           seal ring and fill, with metal fill redone only inside those
                           regions (scripts/eco_refill.py)
-   8      timing          time every path through a touched net in each mode at the slow and
-                          fast corners (eco/eco_timing.tcl); a negative slack stops the stage
+   9      timing          time every path through a net that steps 5 and 6 routed in each
+                          mode at the slow and fast corners (eco/eco_timing.tcl); a negative
+                          slack stops the stage
    =====  ==============  ======================================================================
 
-Hold misses through the touched nets stop the stage rather than being
-mended in it: a spare delay cell would join the net as another patch cell
-of step 4, which the stage does not yet do.
+Hold repair runs on the routed database before the supply straps, with
+parasitics extracted by the platform's rules as the flow's final report
+extracts them, and with the derates and uncertainties of the sign-off
+targets. Every endpoint of a hold path through a routed net is read with
+its worst setup slack at each corner. An endpoint whose hold slack is
+negative takes the nearest unused spare ``sg13g2_dlygate4sd3_1`` within
+150 um of its pin, which the spare grid of section 11.1 provides beside
+every register. A spare is unused while a tie cell of its own group alone
+drives its input and its output is open. The spare's input leaves its tie
+net and joins the endpoint's net, and a new net joins its output to the
+endpoint pin. These three nets are routed with every other wire held, and
+the chip is timed again. A miss that remains takes a further delay cell
+ahead of the same pin, in at most two rounds. Misses are served worst
+first, and a group holds one delay cell, so two misses beside one group
+can leave the second without a cell in reach.
+
+The delay cell delays every path to the pin, so the endpoint's worst setup
+slack at each corner must exceed the cell's delay with the 5% late derate
+before the cell is joined. The delay is read from the cell's Liberty table
+at the table point at or above the endpoint's slew and a load of 41.7 fF,
+which is the wire of the 150 um reach run in Manhattan fashion at
+0.173 fF/um with 5 fF for the pin, so it is a bound (0.95 ns at the slow
+corner for a slew of 0.04 ns). The timing after routing judges the change
+in full.
+
+With no miss the routed database is passed on byte for byte. The stage
+writes the spares that it used in the format of step 4's list, after that
+list, and the nets that it routed after those of step 5, and steps 7 to 9
+and the spare check read these lists. It stops with a plain message when
+no unused delay cell lies within reach, since the repair would then need a
+new cell, when an endpoint's setup slack cannot take the delay, and when a
+miss remains after the second round.
 
 A patch that needs more spares of a type than the free ones, a net beyond
 the fanout limit of 8, or a new cell of any kind stops the stage with a
