@@ -257,7 +257,7 @@ eco-route: eco-apply
 RCX_RULES   = $(PLATFORM)/rcx_patterns.rules
 ECO_ROUTED := $(ECO_OUT)/hold/routed_nets.txt
 
-eco_hold = ODB=$(ECO_OUT)/route/route_touched.odb ROUTED=$(ECO_OUT)/route/routed_nets.txt \
+eco_hold = ODB=$(ECO_OUT)/route/route_touched.odb ROUTED=$(or $(6),$(ECO_OUT)/route/routed_nets.txt) \
   SPARES=$(ECO_OUT)/apply/spares_used.txt SDC=$(BASE_CHIP)/6_final.sdc SLOW_LIBS="$(slow_libs)" \
   FAST_LIBS="$(fast_libs)" RCX_RULES=$(RCX_RULES) OUT=$(1) HOLD_MARGIN=$(2) SETUP_MARGIN=$(3) HOLD_REACH=$(4) \
   HOLD_ROUNDS=$(5) $(OPENROAD) -no_init -no_splash -exit eco/hold_fix.tcl

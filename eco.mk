@@ -161,14 +161,15 @@ check-eco-layers-bad-cases:
 	  $(ECO_BAD_CASES)/missed_change.json $(ECO_LAYERS_BAD)/wires_sealed.gds --threads $(ECO_JOBS),eco_refill_missed,^eco_refill: Metal3: .* the changed regions miss a change)
 
 # The hold stage on the change's routed chip with the settings of each case
-# in tests/cases/eco_hold_bad/cases.txt. With the extra hold margin alone two
-# scan inputs miss, and each must be mended by a spare delay cell; the other
-# cases must stop on their own message.
+# in tests/cases/eco_hold_bad/cases.txt. With the extra hold margin alone a
+# scan input misses and must be mended by a spare delay cell; the other cases
+# must stop on their own message.
 ECO_HOLD_BAD     = $(CHECK_OUT)/eco_hold_bad
 ECO_HOLD_CASES   = tests/cases/eco_hold_bad/cases.txt
 eco_hold_setting = $(shell awk '$$1 == "$(1)" { print $$$(2) }' $(ECO_HOLD_CASES))
 eco_hold_case    = $(call eco_hold,$(ECO_HOLD_BAD)/$(1),$(call eco_hold_setting,$(1),2),$(call eco_hold_setting,$(1),3),$\
-                     $(call eco_hold_setting,$(1),4),$(call eco_hold_setting,$(1),5))
+                     $(call eco_hold_setting,$(1),4),$(call eco_hold_setting,$(1),5),$\
+                     $(filter-out -,$(call eco_hold_setting,$(1),6)))
 
 .PHONY: check-eco-hold-bad-cases
 check-eco-hold-bad-cases:
@@ -177,3 +178,4 @@ check-eco-hold-bad-cases:
 	@$(call expect_fail_on,$(call eco_hold_case,reach),eco_hold_reach,^FAIL hold_fix: no unused spare delay cell within 150 um of u_search_control/queue_entry)
 	@$(call expect_fail_on,$(call eco_hold_case,setup),eco_hold_setup,^FAIL hold_fix: .* cannot take the)
 	@$(call expect_fail_on,$(call eco_hold_case,rounds),eco_hold_rounds,^FAIL hold_fix: hold misses remain after the rounds allowed)
+	@$(call expect_fail_on,$(call eco_hold_case,port),eco_hold_port,^FAIL hold_fix: port host_tx_valid misses hold)

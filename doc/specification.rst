@@ -991,8 +991,9 @@ writes the spares that it used in the format of step 4's list, after that
 list, and the nets that it routed after those of step 5, and steps 7 to 9
 and the spare check read these lists. It stops with a plain message when
 no unused delay cell lies within reach, since the repair would then need a
-new cell, when an endpoint's setup slack cannot take the delay, and when a
-miss remains after the second round.
+new cell, when an endpoint's setup slack cannot take the delay, when a
+miss is at a port, since a delay cell is joined ahead of a cell pin only,
+and when a miss remains after the second round.
 
 A patch that needs more spares of a type than the free ones, a net beyond
 the fanout limit of 8, or a new cell of any kind stops the stage with a

@@ -124,9 +124,9 @@ close $result
 
 # Every endpoint of a hold path through the nets, with its worst setup slack
 # over all paths, since a delay cell ahead of the pin delays them all.
-# Endpoints are named as the database names them. A search frees the paths
-# of the one before it, so the hold paths are read out before any setup
-# search.
+# Endpoints are named as the database names them, and a port as port NAME.
+# A search frees the paths of the one before it, so the hold paths are read
+# out before any setup search.
 if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
     set found {}
     foreach net $nets {
@@ -134,7 +134,7 @@ if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set hold [get_property $path slack]
             set pin [get_property $path endpoint]
-            if {$hold eq "" || $hold eq "INF" || [get_property $pin is_port]} {
+            if {$hold eq "" || $hold eq "INF"} {
                 continue
             }
             set name [get_full_name $pin]
@@ -155,9 +155,13 @@ if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
         } else {
             set setup [format %.4f $setup]
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        lappend lines [format "%s %s %.4f %s %.4f %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-                           $hold $setup [get_property $pin slew_max] $net_name]
+        if {[get_property $pin is_port]} {
+            set where [list port $name]
+        } else {
+            set iterm [sta::sta_to_db_pin $pin]
+            set where [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        lappend lines [format "%s %s %.4f %s %.4f %s" {*}$where $hold $setup [get_property $pin slew_max] $net_name]
     }
     set channel [open $::env(ENDPOINTS) w]
     puts $channel [join $lines \n]

@@ -375,6 +375,15 @@ while {1} {
         fail "hold misses remain after the rounds allowed ($setting(HOLD_ROUNDS)): [join $names {, }]"
     }
 
+    # A delay cell goes ahead of a cell pin. The chip's outputs leave
+    # through pad cells, whose delay keeps their hold far from a miss.
+    dict for {key entry} $misses {
+        if {[lindex [split $key " "] 0] eq "port"} {
+            fail [format "port %s misses hold by %.3f ns, and the stage joins delay cells ahead of cell pins only" \
+                      [lindex [split $key " "] 1] [expr {-[dict get $entry hold]}]]
+        }
+    }
+
     # The delay cell delays every path to the pin, so the pin's worst setup
     # slack at each corner must take the cell's delay, with the late derate.
     # The worst miss is joined first, since two misses beside one group
