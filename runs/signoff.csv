@@ -32,11 +32,11 @@ pilot_scanner,core_area_um2,3.92563e+06
 pilot_scanner,die_area_um2,7.20214e+06
 pilot_scanner,excepted_endpoints,254
 pilot_scanner,exceptions,12
-pilot_scanner,hold_slack_ns,0.084584
+pilot_scanner,hold_slack_ns,0.08463
 pilot_scanner,max_delays_ns,8
 pilot_scanner,period_ns,8.4771
-pilot_scanner,power_mw,44.8807
-pilot_scanner,setup_slack_ns,0.387748
-pilot_scanner,synth_cells,28587
-pilot_scanner,timed_endpoints,28504
-pilot_scanner,wire_length_um,1.76926e+06
+pilot_scanner,power_mw,44.8924
+pilot_scanner,setup_slack_ns,0.39294
+pilot_scanner,synth_cells,28546
+pilot_scanner,timed_endpoints,28513
+pilot_scanner,wire_length_um,1.77156e+06
