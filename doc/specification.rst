@@ -917,7 +917,10 @@ Release 1.2 adds the ``strobe seen`` flag to the STATUS reply and reports
 revision 0x12 (interface, sections 3.2 and 6.2). It is made on release
 1.1's routed chip without a new placement: every cell of 1.1 keeps its
 master and place, and only Metal1 to Metal5, their vias and the metal fill
-change. The partition does not change at all.
+change. The partition does not change at all. It is built from the
+release's own sources at release 1.1's thread count and seed, beside the
+rebuild of step 1, and must equal the rebuilt release 1.1's partition on
+every layer.
 
 The change runs as a stage of ``make signoff`` in the order below.
 

@@ -10,9 +10,11 @@ Release 1.2 adds the "strobe seen" flag to the STATUS reply and reports
 revision 0x12 (*Pilot PN Scanner: Interface and Rules*, sections 3.2 and
 6.2). It is made in metal alone on release 1.1's routed chip, by the
 stages of the specification, section 11.4, which ``make signoff`` runs.
-The partition does not change. The review findings that this release also
-takes up (insertion on sign-off's parasitics, Metal1 current density, the
-stricter antenna reading) are recorded in runs/release_1_2_review.rst.
+The partition does not change: from commit 4d85128 on it is built from
+the release's own sources and matched to the rebuilt release 1.1's. The
+review findings that this release also takes up (insertion on sign-off's
+parasitics, Metal1 current density, the stricter antenna reading) are
+recorded in runs/release_1_2_review.rst.
 
 Run M1 (named E2 in the messages of commits 2cf2136, 4705552 and 5926679, a name that runs.rst
 already gives to an earlier run) ran every stage of the change for the
@@ -20,7 +22,8 @@ first time on a rebuilt
 release 1.1, in the working checkout with the Makefile's targets at the
 record's 8 threads (the change's own sessions at 4), followed by both
 levels' sign-off and the own checks. The sections below give what it
-found; section 8 gives the release run.
+found; section 8 gives run P20, section 9 the release run P21, and
+section 10 what was added after the release commit.
 
 1. Release 1.1 rebuilt
 ======================
@@ -275,7 +278,7 @@ RTL's synthesis: 20 of 20 outputs, 3,842 of 3,842 registers' next states,
 three planted faults of the flag was caught by the bench (``faults``), and
 ``gatesim`` ran every bench run on both netlists. The record passed 23 of
 23 figures against the baseline of release 1.1, so runs/signoff.csv was
-not renewed.
+not renewed after M1; it was renewed from the release run (section 9.1).
 
 .. table:: Sign-off figures of run M1 against P19 (chip unless named)
 
@@ -408,3 +411,160 @@ partition) equals M1's (setup
 +0.393 ns and hold +0.085 ns at the chip, +1.504 and +0.140 ns in the
 partition, IR 0.39%, 44.89 mW, 0 cells added, removed, resized or moved,
 28 nets rerouted, DRC 0, LVS 28 of 28, record 23 of 23).
+
+9. Release run P21
+==================
+
+Commit 4d85128 builds the partition from its own sources in ``make
+eco-partition`` (``make abstract-matched_filter`` at the record's 8
+threads and seed 7) instead of copying the rebuilt release 1.1 partition,
+and runs that build beside the rebuild of release 1.1. A trial in the
+working checkout built it in 7 minutes; its 6_final.odb had the rebuilt
+release 1.1's sha256 (9da6561f...8322842), its LEF and three Liberty views
+were byte-equal, and the layer compare passed. The partition's ``frozen``
+check, run again with signoff 1.6d on that build, still stopped with
+``frozen.start is the final layout itself``, so the pending row stays and
+its reason now says that the partition is an independent build of equal
+content.
+
+P21 is ``make signoff NUM_CORES=8 OR_SEED=7`` in a clean clone of 4d85128
+with an empty build folder and the specification's locked limits beside
+the clone, pinned to ten cores, started at 11:45 (UTC). Every step passed:
+
+.. table:: Steps of P21
+
+   ======================  ======  ========  ===========================================================
+   Step                    Result  Ended     Line
+   ======================  ======  ========  ===========================================================
+   eco-partition           PASS    11:57:45  the partition built from 4d85128 (12.7 min beside eco-base)
+   eco-base                PASS    13:19:38  build done in 5504 s; every layer of both levels and every
+                                             tool line match runs/release/eco_start_1_1.txt
+   signoff-matched_filter  PASS    13:35:11  SIGNOFF OPEN matched_filter: 28 passed; open: frozen; not
+                                             applicable: macros, rebuilt, levels, goals, faults
+   eco-chip                PASS    13:45:49  the change, finishing, seal and fill, timing: worst hold
+                                             +0.181 ns fast, +0.512 ns slow through the touched nets
+   antenna-strict          PASS    14:09:52  31 rules, 0 markers, deck 24.0 min
+   signoff-pilot_scanner   PASS    14:31:40  SIGNOFF OPEN pilot_scanner: 32 passed; open: levels; not
+                                             applicable: rebuilt
+   eco-layers              PASS    14:34:28  CHECK ECO LAYERS PASS
+   eco-start               PASS    14:34:30  ECO START RECORD PASS (runs/release/eco_start_1_2.txt)
+   own-checks              PASS    14:51:18  every own check passed; CONVERTER DROP-IN PASS
+   own-bad-cases           PASS    14:59:49  every bad case ended as it should (50 PASS lines)
+   handoff                 PASS    15:00:35  views of both levels; PAD LIST PASS
+   summary                 PASS    15:00:50  PASS instrument_summary
+   ======================  ======  ========  ===========================================================
+
+Its summary line was ``12 passed, 0 failed`` after 3 hours 16 minutes.
+``lock`` passed at both levels. The step lines count a sign-off run that
+ends SIGNOFF OPEN (exit 0) as passed, and neither level is SIGNOFF PASS:
+the partition is open on its ``frozen`` tool row alone, and the chip's
+``levels`` check follows it::
+
+   OPEN  frozen       0 of 1 items passed, 2 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   SIGNOFF OPEN matched_filter (not signed off): 28 passed; open: frozen; not applicable: macros, rebuilt, levels, goals, faults
+
+   PASS  frozen       6 of 6 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  drc          3 of 3 items passed, 2678 s
+   PASS  lvs          28 of 28 items passed, 1300 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail matched_filter: build/so/matched_filter_full/report.json says OPEN [open: listed at the block's level]
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN pilot_scanner (not signed off): 32 passed; open: levels; not applicable: rebuilt
+
+P21 repeated M1 and P20. The chip's final database has the same sha256
+(7b15bb278ad4c22a...), the partition's that of release 1.1, the ECO start
+record of 1.2 has every layer digest and tool line of M1's, and the own
+checks printed M1's lines: insertion 3.444 ns (partition share 1.048 ns),
+Metal1 current density 52.3% of the limit, idle 14.19%, scan chains of
+1,594, 1,593, 1,614 and 1,593 flip-flops, 7 spares used as listed, revision
+0x12. Its ``frozen`` figures are cells_added, cells_removed, cells_resized
+and cells_moved 0 and nets_rerouted 28. The ECO start record, the pad list,
+the timing and power summary (written again with the run name P21 by the
+same script from P21's folders) and the layout pictures of P21 are
+committed under runs/.
+
+9.1 Record baseline of release 1.2
+----------------------------------
+
+The change moved the chip's figures a little, so its rows of
+runs/signoff.csv were renewed from P21 by run R6, ``signoff run
+signoff/pilot_scanner.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,levels,grid,ir``
+in a second clone of 4d85128 whose build folder is P21's. Its ten other
+checks passed, ``levels`` was open as in P21, and it wrote 21 figures, of
+which six changed. The partition's rows stay as they were, since the
+partition did not change and P21 passed its record.
+
+.. table:: The chip's record, release 1.1 baseline against release 1.2's
+
+   ===================  ==============  ==============
+   Figure               Release 1.1     Release 1.2
+   ===================  ==============  ==============
+   setup_slack_ns       0.387748        0.39294
+   hold_slack_ns        0.084584        0.08463
+   power_mw             44.8807         44.8924
+   synth_cells          28,587          28,546
+   timed_endpoints      28,504          28,513
+   wire_length_um       1.76926e+06     1.77156e+06
+   ===================  ==============  ==============
+
+The new RTL synthesizes to 41 fewer cells, the new register and its SCD
+pin add 9 timed endpoints, and the change's wire and straps add 2,300 um
+and 0.012 mW.
+
+10. After the release commit
+============================
+
+Two additions were made after 4d85128 and are not in a release run yet.
+CI (``.ci/run`` in a clean clone of 246690a with an empty HOME, beside
+P21 on five cores) passed its 8 steps in 969 s.
+
+Run Z1 added the bench's strobe on the sample-phase counter's own zero and
+one cycle either side of it (runs/bench_mutants.rst, section 6), with
+three planted faults that only these cases catch. Its function checks on
+the changed bench passed: bench 16 of 16, coverage, mutants (survivors 4
+and 14 as before), ``gatesim`` 24 of 24 on release 1.2's netlists and
+``faults`` 6 of 6. The RTL simulation of all bench runs rose from 16.0 s
+to 36.5 s.
+
+Run H1 added the hold repair of the specification, section 11.4, step 6
+(``make eco-hold``, eco/hold_fix.tcl), and made route_touched.tcl list
+every net that it routes, which the timing step now reads. Both were run
+on M1's routed database, which has the same content as P21's:
+
+.. code-block:: text
+
+   hold_fix: round 1, 126 endpoints of hold paths through 26 routed nets, 0 with negative hold, least +0.181 ns at spare_28_flop_0/SCD (func fast)
+
+The stage passed the database on unchanged (sha256 8b56ff47cbedb5e2, the
+routed database's), and ``make eco-timing`` with the longer list gave M1's
+six figures, since the added net ``u_sorter/net11872`` is a scan-enable
+branch that case analysis holds constant in every mode. Its bad cases
+(``check-eco-hold-bad-cases``, 7 min 13 s) passed:
+
+.. table:: Bad cases of the hold repair (run H1)
+
+   ======  ======================  ============================================================
+   Case    Setting                 Result
+   ======  ======================  ============================================================
+   miss    0.183 ns hold margin    spare_28_delay (group 28, 25.7 um away) joined ahead of
+                                   spare_28_flop_0/SCD and routed with 0 router violations;
+                                   hold -0.002 to +0.261 ns with the margin, setup 7.437 to
+                                   6.743 ns at the slow corner
+   reach   0.25 ns hold margin     stops: no unused spare delay cell within 150 um of
+                                   ``u_search_control/queue_entry[193]``, the nearest 166.1 um away
+   setup   7 ns setup margin       stops: 0.436 ns of setup slack cannot take 0.993 ns
+   rounds  no round allowed        stops: hold misses remain after the rounds allowed
+   port    only host_tx_valid      stops: a port misses hold, and delay cells go ahead of cell
+                                   pins only
+   ======  ======================  ============================================================
+
+By hand, with only ``report_id[0]`` timed, a 0.65 ns margin, a 400 um reach
+and one round, the stage joined three delay cells (25.7, 136.0 and 189.0 um
+away), widened two held nets where the router kept two violations, and
+stopped on the remaining miss after 18 min 33 s. Not run after a real
+mend: the supply straps, finishing, seal, timing step and sign-off of a
+mended chip. The setup bound ignores the added wire on the endpoint's old
+net, and two misses beside one group compete for its single delay cell.

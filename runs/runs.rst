@@ -74,6 +74,11 @@ decided something follow the table.
    M1     matched_filter  2cf2136  signoff, full   +1.504  0.000  +0.140  0         0      1.1's partition, 28 passed; OPEN on frozen (tool row)
    P20    matched_filter  2cf2136  make signoff    +1.504  0.000  +0.140  0         0      clean clone, 1.1 rebuilt and matched; 27 passed, OPEN on frozen, lock n/a
    P20    pilot_scanner   2cf2136  make signoff    +0.393  0.000  +0.085  n/a       0      M1's figures; 31 passed, OPEN on levels; summary step failed
+   P21    matched_filter  4d85128  make signoff    +1.504  0.000  +0.140  0         0      built from its commit, same database as 1.1's; 28 passed, OPEN on frozen
+   P21    pilot_scanner   4d85128  make signoff    +0.393  0.000  +0.085  n/a       0      release 1.2 run, M1's figures; 32 passed, OPEN on levels; 12 steps passed
+   R6     pilot_scanner   4d85128  record, part    +0.393  0.000  +0.085  n/a       0      P21's database, --record of 11 checks, baseline of 1.2
+   Z1     pilot_scanner   5569d75  function        n/a     n/a    n/a     n/a       n/a    strobe on the counter's zero; bench, coverage, mutants, gatesim, faults pass
+   H1     pilot_scanner   af6a080  hold repair     n/a     n/a    +0.181  n/a       0      M1's routed database, no miss, unchanged; 5 bad cases pass
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -208,6 +213,22 @@ folder and no copy of the specification's locked limits beside it; it repeated M
 and layer digests and ended ``11 passed, 1 failed`` on the summary step
 (runs/release_1_2.rst, section 8).
 
+P21 is ``make signoff`` at 8 threads in a clean clone of 4d85128 with an
+empty build folder and the specification's locked limits beside it, the
+release run of 1.2. Its figures and DRC column are signoff's (KLayout
+deck), and the chip has no overflow figure, since the change routes only
+its touched nets. Every step passed, and both verdicts are
+SIGNOFF OPEN on the partition's ``frozen`` tool row (runs/release_1_2.rst,
+section 9). R6 built nothing: it is ``signoff run --record --only`` on
+P21's database in a second clone of 4d85128, and wrote the chip's
+baseline rows of release 1.2 (section 9.1). Z1 ran the chip's function
+checks, gate simulation and faults on the bench of 5569d75 in a worktree,
+the gate simulation on M1's netlists, which are P21's; H1 ran the hold
+repair of af6a080 on a copy of M1's routed database and its bad cases; its
+hold is the stage's own with extracted parasitics and its DRC column the
+router's in the bad case that joined a delay cell (runs/release_1_2.rst,
+section 10).
+
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
 steps in 52 minutes at 2ea16fe and in 19 minutes 34 seconds at aa8f5b2,
@@ -215,4 +236,6 @@ which places the chip against the partition's views from its placed
 database instead of routing the partition. At c521d3a, in a clean clone
 with an empty HOME, pinned to 7 cores beside M1's rebuild of release 1.1,
 it passed its 8 steps in 13 minutes 6 seconds, and at a7c1302, beside
-P20's rebuild of release 1.1, in 8 minutes 7 seconds.
+P20's rebuild of release 1.1, in 8 minutes 7 seconds. At 246690a, with
+the longer strobe bench run, pinned to 5 cores beside P21, it passed its
+8 steps in 16 minutes 9 seconds.

@@ -12,7 +12,8 @@ the logic.
 
 ![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip after routing (run P19, release 1.1): pads on four sides, the
+The chip of release 1.2 (run P21), whose cells and places are release
+1.1's: pads on four sides, the
 converter in the southwest corner, the partial-sum banks and energy stores
 up the west edge, the sample buffers on the south edge with capture and
 replay in the channel between them, and the filter partition against the
@@ -41,43 +42,49 @@ digests (runs/release/eco_start_1_1.txt) that a later metal-only change
 must match. The runs that decided it are recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
-**Release 1.2 is not made yet.** It adds the "strobe seen" flag (bit 4
-of the STATUS flags) and revision 0x12 as a metal-only change on release
-1.1 (specification, section 11.4; interface, section 6.2). Every stage of
-the change is in `make signoff`, and run M1 took them all once on a
-rebuilt release 1.1 in the working checkout (commits 2cf2136 and 4705552,
-the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
+**Release 1.2** is made but not signed off: commit 4d85128, run P21
+(`make signoff` at 8 threads in a clean clone of that commit with an empty
+build folder and the specification's locked limits beside it, 3 hours 16
+minutes). It adds the "strobe seen" flag (bit 4 of the STATUS flags) and
+revision 0x12 as a metal-only change on release 1.1 (specification,
+section 11.4; interface, section 6.2). Every one of its 12 steps passed
+([runs/release_1_2.rst](runs/release_1_2.rst), section 9):
 
-- Release 1.1 rebuilt from 6ba9312 in its own checkout in 6,371 s, and
-  every layer of both levels and every tool line matched its record.
-- The change used 7 spare cells and touched 26 nets; no cell was added,
+- Release 1.1 rebuilt from 6ba9312 in its own checkout in 5,504 s, and
+  every layer of both levels and every tool line matched its record. The
+  partition, built from 4d85128 beside it, has the same database as the
+  rebuilt release 1.1's, byte for byte.
+- The change used 7 spare cells and touched 26 nets. No cell was added,
   removed, resized or moved, and every layer below Metal1 of the sealed
   chip, fill included, and every layer of the partition equal the rebuilt
   release 1.1's (own layer compare).
 - The chip's sign-off passed 32 of its 33 checks, `frozen` (0 cells
-  added, removed, resized or moved; 28 nets rerouted) and `equiv`
-  (3,842 registers against the new RTL's synthesis) among them. The
-  partition's passed 28, and every own check and bad case passed.
-- Its verdicts are SIGNOFF OPEN at both levels, on one pending row with a
+  added, removed, resized or moved; 28 nets rerouted), `equiv` (3,842
+  registers against the new RTL's synthesis), DRC, LVS and the record
+  among them. The partition's passed 28. Every own check, every bad case,
+  the strict antenna reading (0 markers), the ECO start record of 1.2
+  (runs/release/eco_start_1_2.txt), the hand-off with the pad list and the
+  timing and power summary passed.
+- Both verdicts are SIGNOFF OPEN, not PASS, on one pending row with a
   `tool:` reason: the partition's `frozen` check stops with "frozen.start
   is the final layout itself" when the start database has the content of
-  the final one, which the unchanged partition has by design, and the
-  chip's `levels` check then follows the partition's verdict. The own
-  layer compare stands in (every layer of the partition's GDS equals the
-  rebuilt release 1.1's, and both databases have the same sha256).
-- Run P20, `make signoff` in a clean clone of 2cf2136 with an empty build
-  folder (2 hours 57 minutes), repeated M1 figure for figure and layer
-  for layer, with the same two OPEN verdicts, and ended `11 passed, 1
-  failed`: its summary step stopped on the summary script's fault that
-  M1 found and 4705552 fixed (runs/release_1_2.rst, section 8). It is no
-  release run, and release 1.2 awaits one at a later commit.
+  the final one, which the unchanged partition has, and the chip's
+  `levels` check follows the partition's verdict. The own layer compare
+  stands in (every layer of the partition's GDS equals the rebuilt
+  release 1.1's).
+
+The runs M1 (the stages one by one) and P20 (`make signoff` at 2cf2136)
+gave the same databases and figures. Two additions came after 4d85128
+and have not been through a release run: the bench's strobe on the
+sample-phase counter's own zero (run Z1) and the hold repair by spare
+delay cells (run H1); runs/release_1_2.rst, section 10.
 
 **Release 1.0** is commit 7e57368, signed off by run P14 in the same way
 (both levels SIGNOFF PASS, 9 steps passed).
 
-### What the change of release 1.2 does (run M1)
+### What the change of release 1.2 does (runs M1 and P21)
 
-| Item | Run M1 |
+| Item | Runs M1 and P21 |
 |---|---|
 | Registers | `frame[28]` of the report builder (flags bit 4 of the reply) changed, `strobe_seen` new; both proved by SAT and ABC against the new RTL's synthesis |
 | Spare cells used | spare_28_flop_0 (sdfrbp_1, the flag), spare_28_a21oi, spare_28_inv_0, spare_28_nor2_0, spare_28_o21ai (group 28, about 1,340 x 1,760 um), spare_23_nand2_0 (group 23), spare_33_nand2_1 (group 33) |
@@ -90,13 +97,13 @@ the stages run one by one; [runs/release_1_2.rst](runs/release_1_2.rst)):
 
 ![Close-up of the change's wires](runs/pictures/pilot_scanner_eco_closeup.png)
 
-The touched nets of run M1 (green) over the cells around spare groups 23,
+The touched nets of run P21 (green) over the cells around spare groups 23,
 28 and 33, from (1267.7, 1527.6) to (1421.8, 1980.2) um; other wiring is
 not drawn (`make eco-picture`).
 
-### Release 1.2 (run M1) against release 1.1 (run P19)
+### Release 1.2 (run P21) against release 1.1 (run P19)
 
-| Figure | Release 1.1 (P19) | Release 1.2 change (M1) |
+| Figure | Release 1.1 (P19) | Release 1.2 (P21) |
 |---|---|---|
 | Setup slack, functional mode, slow corner | chip +0.388 ns, partition +1.504 ns | chip +0.393 ns, partition +1.504 ns |
 | Hold slack, functional mode, fast corner | chip +0.085 ns, partition +0.140 ns | chip +0.085 ns, partition +0.140 ns |
@@ -107,7 +114,7 @@ not drawn (`make eco-picture`).
 | Cells | 28,587 synthesized; cell area 538,793 um^2 | the layout's cells are release 1.1's (cell area 538,793 um^2), 7 spares now in use; the new RTL synthesizes to 28,546 cells |
 | Power in the workload | 44.88 mW | 44.89 mW |
 | Wire length | 1.769e6 um | 1.772e6 um |
-| Strict antenna reading | not run | 0 markers (24.2 min) |
+| Strict antenna reading | not run | 0 markers (24.0 min) |
 
 ### Release 1.1 against release 1.0
 
@@ -132,8 +139,8 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives the signed-off release 1.1; the figures of release 1.2's
-change (run M1) stand beside them in the table above. Each figure names
+The table gives the signed-off release 1.1; the figures of release 1.2
+(run P21) stand beside them in the table above. Each figure names
 the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
@@ -177,30 +184,33 @@ routing, ECO, seal ring and fill, the sign-off of release 1.1 by one
 `make signoff` run (P19), every own check, the hand-off views, the
 converter drop-in check, the pad list, the timing and power summary and
 the ECO start record. For release 1.2: the specification and RTL of the
-flag, its tests and faults, and every stage of the metal-only change in
-`make signoff`, taken once by run M1 with the results above. Findings of
+flag, its tests and faults, every stage of the metal-only change in
+`make signoff`, and its release run P21, in which every step passed with
+the results above. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
-reads sign-off's slow-corner parasitics (3.444 ns in M1), the Metal1
+reads sign-off's slow-corner parasitics (3.444 ns in P21), the Metal1
 current density is back to 52.3% by supply straps in metal, and the
-stricter antenna reading runs in `make signoff` (0 markers in M1).
+stricter antenna reading runs in `make signoff` (0 markers in P21).
 
 Open:
 
-- Release 1.2 is not signed off. No release run (`make signoff` in a
-  clean clone of the release commit with an empty build folder, every step
-  passing) has been made at a commit with the summary script's fix; P20
-  at 2cf2136 failed its summary step. Runs M1 and P20 give SIGNOFF OPEN at
-  both levels, not PASS, on the
-  pending row `matched_filter:frozen` (a `tool:` row, signoff/pending): the
-  partition that release 1.2 builds from its own commit has the same
-  database as the rebuilt release 1.1's, byte for byte, and the tool does
-  not judge a `[frozen]` table whose start has the content of the final
-  layout. The own layer compare stands in for it.
-- The stage does not mend a hold miss with a spare delay cell; it stops on
-  a negative slack through the touched nets (none in M1: least hold +0.181
-  ns at the fast corner). It times the nets of the patch, not a held net
-  that routing touched too (`u_sorter/net11872` in M1), which sign-off
-  times with all the rest.
+- Release 1.2 is not signed off. Its release run P21 passed every step,
+  but both levels end SIGNOFF OPEN, not PASS, on the pending row
+  `matched_filter:frozen` (a `tool:` row, signoff/pending): the partition
+  that release 1.2 builds from its own commit has the same database as
+  the rebuilt release 1.1's, byte for byte, and the tool does not judge a
+  `[frozen]` table whose start has the content of the final layout (tried
+  again with signoff 1.6d on P21's partition). The own layer compare
+  stands in for it.
+- The hold repair by spare delay cells (specification, section 11.4, step
+  6) and the timing of every net that routing touched came after the
+  release commit (run H1) and have not run in a release run. They were
+  tried on run M1's routed database, where no hold miss exists, and on
+  bad cases: a mend of a miss made by an extra margin, and stops for a
+  cell out of reach, a setup bound, the rounds and a port. The rest of
+  the flow after a real mend (straps, finishing, seal, sign-off) has not
+  run. Its setup bound leaves out the added wire on the endpoint's net,
+  and two misses beside one group compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
   missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5): a 0.75 ns
@@ -209,7 +219,7 @@ Open:
   after the tree lost its gain at global routing; the limit with lower
   layer adjustments gave +0.375 ns after the ECO against P15's +0.606 ns.
   The worst path now runs from the capture unit to the search controller
-  (+0.388 ns in P19, +0.393 ns in M1), limited by the skew of a clock line
+  (+0.388 ns in P19, +0.393 ns in P21), limited by the skew of a clock line
   routed round sample buffer 1, which the tap balancing estimates as
   straight, and by a data net that routing detours.
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
@@ -220,18 +230,21 @@ Open:
   flow does not meet this case, and nothing guards against it.
 - Which clock line a crowded channel mouth gives up is close to chance in
   global routing (run W1: three of seven router seeds detoured one).
-  Insertion is 3.444 ns in M1 with sign-off's slow-corner parasitics,
+  Insertion is 3.444 ns in P21 with sign-off's slow-corner parasitics,
   0.056 ns inside the 3.5 ns limit.
 - The worst register of the chip lies 141.1 um from a spare group,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
-- Not tested by the bench: a strobe taken while the sample-phase counter
-  already stands at 0. Mutant survivors that no pin can reveal are listed
+- The bench's strobe on the sample-phase counter's own zero and one cycle
+  either side (run Z1) came after the release commit. Not tested: that
+  strobe with capture off or in a slot's first cycle, and at other
+  capture lengths. The bench's runs now take 36.5 s on the RTL, near
+  signoff's 40 s. Mutant survivors that no pin can reveal are listed
   in [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that
   rest on the converter's abstract stay estimates until its layout and
   views are dropped in.
 
-## Rebuilding releases 1.0 and 1.1
+## Rebuilding releases 1.0, 1.1 and 1.2
 
 Each release is rebuilt from its own commit, never from newer sources, in
 a clean clone with an empty build folder, at the thread count and seed of
@@ -245,13 +258,18 @@ its release run:
     git checkout 6ba9312
     make signoff NUM_CORES=8 OR_SEED=7
 
+    git clone REPOSITORY pilot_scanner_1_2 && cd pilot_scanner_1_2
+    git checkout 4d85128
+    make signoff NUM_CORES=8 OR_SEED=7
+
 The same tools give the same databases at the same thread count (run P14
 repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
 release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
 build/eco_base/checkout, its own `make abstract-matched_filter` and `make
 seal`, then a compare of every layer of both levels and of the tool lines
 with runs/release/eco_start_1_1.txt), and stops with a plain message on
-any difference. Run M1 matched every layer in that way.
+any difference. Runs M1, P20 and P21 matched every layer in that way. The
+clone must hold the history back to 6ba9312 (no shallow clone).
 
 ## RTL freeze
 
@@ -275,16 +293,19 @@ views), the chip through placement against them,
 signoff's early run on both placed levels, and the floorplan check on both.
 Run by `.ci/run` in a clean clone of commit d8eb21e with an empty HOME,
 on an otherwise idle machine, it passed its 8 steps in 7 minutes 17
-seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at commit 2ea16fe, which still routed the partition,
-the same run took 52 minutes.
+seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at
+commit 2ea16fe, which still routed the partition, the same run took 52
+minutes. At 246690a, with the longer strobe bench run and on 5 cores beside
+run P21, it passed its 8 steps in 16 minutes 9 seconds.
 
 `make signoff` makes release 1.2 as a metal-only change (specification,
 section 11.4): it rebuilds release 1.1 from its commit and matches it to
 its record, builds the unchanged partition from this commit beside that
-rebuild, synthesizes the new RTL, maps
-the logic patch onto spare cells, routes only the touched nets, adds the
-supply straps, writes the final views and the sealed GDS with fill redone
-around the changes, and times the paths through the touched nets. It runs
+rebuild, synthesizes the new RTL, maps the logic patch onto spare cells,
+routes only the touched nets, mends hold misses by spare delay cells (from
+af6a080 on), adds the supply straps, writes the final views and the
+sealed GDS with fill redone around the changes, and times the paths
+through every net that it routed. It runs
 the full `signoff` on each level (the partition's while the chip's change
 is made, the stricter antenna reading beside the chip's), compares the
 layers of both levels with the rebuilt release 1.1, writes the ECO start
@@ -294,10 +315,10 @@ insertion delay, current density, idle power, scan shift, flat timing,
 converter drop-in, spare groups and revision ties) and their bad cases, and
 writes the hand-off views with `make handoff` to build/handoff and the
 timing and power summary. Its summary line counts the steps that passed
-and failed. The rebuild of release 1.1 took 1 hour 46 minutes in M1, and
-the change's stages about 45 minutes (synthesis, patch 1 minute, mapping,
-routing 10 minutes, finishing, refill 12 minutes, timing 13 minutes); the
-chip's sign-off took 53 minutes and the own checks 17.
+and failed. Run P21 took 3 hours 16 minutes at 8 threads: the rebuild of
+release 1.1 1 hour 32 minutes, the change's stages 26 minutes beside the
+partition's sign-off of 16 minutes, the chip's sign-off 46 minutes, the
+own checks 17 and their bad cases 9.
 Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views),
