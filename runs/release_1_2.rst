@@ -519,7 +519,8 @@ and 0.012 mW.
 
 Two additions were made after 4d85128 and are not in a release run yet.
 CI (``.ci/run`` in a clean clone of 246690a with an empty HOME, beside
-P21 on five cores) passed its 8 steps in 969 s.
+P21 on five cores) passed its 8 steps in 969 s, and at 3742386 on seven
+cores in 758 s.
 
 Run Z1 added the bench's strobe on the sample-phase counter's own zero and
 one cycle either side of it (runs/bench_mutants.rst, section 6), with
@@ -560,6 +561,50 @@ branch that case analysis holds constant in every mode. Its bad cases
    port    only host_tx_valid      stops: a port misses hold, and delay cells go ahead of cell
                                    pins only
    ======  ======================  ============================================================
+
+Run H2 took the change's stages of 3742386 from routing on (``make -o
+eco-apply eco-chip`` at 8 threads) in a clean clone of that commit with a
+copy of P21's build folder, so that routing, the hold stage, the supply
+straps, finishing, seal and fill, and timing ran with the code added after
+the release commit. Routing listed 26 nets, the hold stage found no miss
+and passed on the routed database (sha256 8b56ff47cbedb5e2, as in H1), and
+the final database has P21's sha256 (7b15bb278ad4c22a...). The six timing
+files equal P21's, the sealed GDS matches P21's on all 70 layers of the
+layer compare, and the spare check with the hold stage's list and the
+revision check passed::
+
+   hold_fix: no hold miss through the routed nets, database unchanged, copied to .../eco/hold/hold_fix.odb (sha256 8b56ff47cbedb5e2)
+   chip: 26 base layers match, 0 differ; 44 metal layers match, 0 differ
+   PASS check_spares: 46 groups, 7 spares used as listed, every other input tied in its group and output open, every register within 150 um of a group (worst 141.1 um)
+   PASS check_revision: 8 pairs abut beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision 0x12
+
+Both levels' sign-off of 3742386 (with the strobe bench run of Z1 and its
+three faults) then ran on H2's databases, started together. The
+partition's ended as in P21 (``SIGNOFF OPEN matched_filter: 28 passed;
+open: frozen``). The chip's ``lvs`` check read the partition's report
+before that run had judged its own LVS and stopped with ``error
+inside/matched_filter: nothing shows that this macro is clean``; ``make
+signoff`` runs the partition's sign-off before the chip's, so this was
+the order of the launch, and ``signoff run --only lvs`` after the
+partition's run passed 28 of 28 items. The same launch left the chip's
+``power`` without the partition's share and its ``levels`` without the
+partition's verdict, since a sign-off run empties its folder when it
+starts::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail matched_filter: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       22 of 23 items passed, 0 s
+           fail power_mw: 39.136, recorded as 44.892 (within 0.898)
+   SIGNOFF FAIL pilot_scanner (not signed off): 30 passed; failed: lvs, levels, record; not applicable: rebuilt
+
+39.136 mW is 44.892 mW less the partition's 5.757 mW. ``signoff run
+--only power,levels,record`` after the partition's run gave ``PASS power``
+(44.892 mW), ``PASS record`` and ``OPEN levels ... says OPEN``, as in P21.
+Every other check of the chip passed in the first run, ``faults`` with 6
+of 6 (the three faults of Z1 among them), ``bench`` 16 of 16, ``gatesim``
+24 of 24, ``frozen`` 6 of 6, ``equiv`` 6 of 6 and ``drc`` 3 of 3 (4,183 s).
+H2's sign-off is therefore no single run: it took three, and levels were
+launched out of order.
 
 By hand, with only ``report_id[0]`` timed, a 0.65 ns margin, a 400 um reach
 and one round, the stage joined three delay cells (25.7, 136.0 and 189.0 um

@@ -79,6 +79,7 @@ decided something follow the table.
    R6     pilot_scanner   4d85128  record, part    +0.393  0.000  +0.085  n/a       0      P21's database, --record of 11 checks, baseline of 1.2
    Z1     pilot_scanner   5569d75  function        n/a     n/a    n/a     n/a       n/a    strobe on the counter's zero; bench, coverage, mutants, gatesim, faults pass
    H1     pilot_scanner   af6a080  hold repair     n/a     n/a    +0.181  n/a       0      M1's routed database, no miss, unchanged; 5 bad cases pass
+   H2     pilot_scanner   3742386  ECO, signoff    +0.393  0.000  +0.085  n/a       0      copy of P21's build, stages from routing on; P21's final database
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -226,7 +227,9 @@ checks, gate simulation and faults on the bench of 5569d75 in a worktree,
 the gate simulation on M1's netlists, which are P21's; H1 ran the hold
 repair of af6a080 on a copy of M1's routed database and its bad cases; its
 hold is the stage's own with extracted parasitics and its DRC column the
-router's in the bad case that joined a delay cell (runs/release_1_2.rst,
+router's in the bad case that joined a delay cell. H2 ran the stages of
+3742386 from routing on over a copy of P21's build folder, then both
+levels' sign-off; its figures are signoff's (runs/release_1_2.rst,
 section 10).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
@@ -238,4 +241,5 @@ with an empty HOME, pinned to 7 cores beside M1's rebuild of release 1.1,
 it passed its 8 steps in 13 minutes 6 seconds, and at a7c1302, beside
 P20's rebuild of release 1.1, in 8 minutes 7 seconds. At 246690a, with
 the longer strobe bench run, pinned to 5 cores beside P21, it passed its
-8 steps in 16 minutes 9 seconds.
+8 steps in 16 minutes 9 seconds, and at 3742386, pinned to 7 cores beside
+run H2, in 12 minutes 38 seconds.

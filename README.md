@@ -209,7 +209,8 @@ Open:
   bad cases: a mend of a miss made by an extra margin, and stops for a
   cell out of reach, a setup bound, the rounds and a port. The rest of
   the flow after a real mend (straps, finishing, seal, sign-off) has not
-  run. Its setup bound leaves out the added wire on the endpoint's net,
+  run. Run H2 took the stages of 3742386 from routing on over a copy of
+  P21's build, and its final database is P21's byte for byte. Its setup bound leaves out the added wire on the endpoint's net,
   and two misses beside one group compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
@@ -296,7 +297,8 @@ on an otherwise idle machine, it passed its 8 steps in 7 minutes 17
 seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at
 commit 2ea16fe, which still routed the partition, the same run took 52
 minutes. At 246690a, with the longer strobe bench run and on 5 cores beside
-run P21, it passed its 8 steps in 16 minutes 9 seconds.
+run P21, it passed its 8 steps in 16 minutes 9 seconds, and at 3742386 on
+7 cores in 12 minutes 38 seconds.
 
 `make signoff` makes release 1.2 as a metal-only change (specification,
 section 11.4): it rebuilds release 1.1 from its commit and matches it to
