@@ -1008,7 +1008,12 @@ report builder's own registers, which holds none.
 Release 1.2 is signed off by ``signoff`` with a ``[frozen]`` table at each
 level. The chip keeps ports, placement, base layers, pins, pin order and
 outline against the rebuilt 1.1 database, and the partition keeps every
-item. The equivalence check compares the patched netlist with the new
+item against the rebuilt 1.1 partition's DEF, which that build's finish
+stage writes from its final database. The partition's start is given as
+DEF because ``signoff`` does not judge a start file with the bytes of the
+final layout, and the partition of 1.2, unchanged and built at the
+record's thread count and seed, has the rebuilt 1.1 database's bytes. The
+equivalence check compares the patched netlist with the new
 RTL's synthesis. The own checks of release 1.1 all run on 1.2, with these
 additions: the spare check names the spares now in use and fails on any
 other change to a group, the revision check reads 0x12, the scan shift

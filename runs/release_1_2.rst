@@ -613,3 +613,36 @@ stopped on the remaining miss after 18 min 33 s. Not run after a real
 mend: the supply straps, finishing, seal, timing step and sign-off of a
 mended chip. The setup bound ignores the added wire on the endpoint's old
 net, and two misses beside one group compete for its single delay cell.
+
+11. The partition's frozen start as DEF (run F1)
+================================================
+
+The partition's ``[frozen]`` table named the rebuilt release 1.1
+partition's ``6_final.odb`` as its start. Release 1.2 builds the partition
+from its own commit at the record's thread count and seed, and since it
+does not change the partition, that build's ``6_final.odb`` has the same
+bytes as the rebuilt 1.1's (sha256 9da6561f... for both in P21). signoff
+1.6d then refuses to judge, so both levels stayed SIGNOFF OPEN on a
+``tool:`` row. Tried again in run F1, on P21's clean clone of 4d85128 and
+its build folder, with ``signoff run signoff/matched_filter.toml --only
+frozen`` and its own folder::
+
+   OPEN  frozen       0 of 1 items passed, 2 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+The rebuilt 1.1's finish stage also writes ``6_final.def`` from the same
+database, and ``frozen.start`` may be a database or DEF. With a copy of
+the configuration that named that DEF as the start, and nothing else
+changed (a first try also moved ``files.odb`` to the final DEF, which the
+tool read as a database and stopped on: ``openroad exited with 1: Error:
+database file is not an OpenDB Database``)::
+
+   PASS  frozen       9 of 9 items passed, 28 s
+
+Ports, netlist, clock tree, logic, placement, base layers, pins, pin
+order and outline of P21's partition are the rebuilt 1.1's, read from the
+DEF and from the final database. The configuration now names that DEF,
+and the pending row ``matched_filter:frozen`` is gone, so nothing is
+pending at either level. The own layer compare and the build's byte
+compare with the rebuilt 1.1 database stay in ``make signoff`` beside it.
+A release run of the commit that makes this change decides the verdicts.

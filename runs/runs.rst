@@ -80,6 +80,7 @@ decided something follow the table.
    Z1     pilot_scanner   5569d75  function        n/a     n/a    n/a     n/a       n/a    strobe on the counter's zero; bench, coverage, mutants, gatesim, faults pass
    H1     pilot_scanner   af6a080  hold repair     n/a     n/a    +0.181  n/a       0      M1's routed database, no miss, unchanged; 5 bad cases pass
    H2     pilot_scanner   3742386  ECO, signoff    +0.393  0.000  +0.085  n/a       0      copy of P21's build, stages from routing on; P21's final database
+   F1     matched_filter  (tree)   frozen only     n/a     n/a    n/a     n/a       n/a    P21's partition; start as the rebuilt 1.1's DEF: frozen 9 of 9 passed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -231,6 +232,9 @@ router's in the bad case that joined a delay cell. H2 ran the stages of
 3742386 from routing on over a copy of P21's build folder, then both
 levels' sign-off; its figures are signoff's (runs/release_1_2.rst,
 section 10).
+F1 is ``signoff run --only frozen`` on P21's partition in P21's clone,
+once with the configuration of 4d85128 (the tool row again) and once with
+the rebuilt 1.1 partition's DEF as the start (section 11).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8

@@ -72,6 +72,12 @@ section 11.4; interface, section 6.2). Every one of its 12 steps passed
   `levels` check follows the partition's verdict. The own layer compare
   stands in (every layer of the partition's GDS equals the rebuilt
   release 1.1's).
+- Since then, the partition's `[frozen]` table starts from the rebuilt
+  release 1.1 partition's DEF, which that build's finish stage writes
+  from its database, and the check judges it: on P21's partition,
+  `frozen` passed 9 of 9 items (run F1; runs/release_1_2.rst, section
+  11). No row is pending. The verdicts wait for a release run of that
+  change.
 
 The runs M1 (the stages one by one) and P20 (`make signoff` at 2cf2136)
 gave the same databases and figures. Two additions came after 4d85128
@@ -195,13 +201,11 @@ stricter antenna reading runs in `make signoff` (0 markers in P21).
 Open:
 
 - Release 1.2 is not signed off. Its release run P21 passed every step,
-  but both levels end SIGNOFF OPEN, not PASS, on the pending row
-  `matched_filter:frozen` (a `tool:` row, signoff/pending): the partition
-  that release 1.2 builds from its own commit has the same database as
-  the rebuilt release 1.1's, byte for byte, and the tool does not judge a
-  `[frozen]` table whose start has the content of the final layout (tried
-  again with signoff 1.6d on P21's partition). The own layer compare
-  stands in for it.
+  but both levels ended SIGNOFF OPEN on the partition's `frozen` check,
+  which does not judge a start database with the bytes of the final one.
+  The start is now the rebuilt 1.1 partition's DEF, which the check
+  judges (run F1, 9 of 9 items passed); a release run of that change has
+  not been made yet.
 - The hold repair by spare delay cells (specification, section 11.4, step
   6) and the timing of every net that routing touched came after the
   release commit (run H1) and have not run in a release run. They were
