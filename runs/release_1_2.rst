@@ -646,3 +646,52 @@ and the pending row ``matched_filter:frozen`` is gone, so nothing is
 pending at either level. The own layer compare and the build's byte
 compare with the rebuilt 1.1 database stay in ``make signoff`` beside it.
 A release run of the commit that makes this change decides the verdicts.
+
+12. A hold mend through every later stage (run H3)
+==================================================
+
+The hold stage had joined a delay cell only in its bad cases, and no
+mended chip had gone through the supply straps, finishing, seal and fill,
+the timing step and sign-off. H3 did that in a clean clone of 7448a52,
+pinned to five cores, over a copy of P21's build folder (P21 is 4d85128,
+whose stage lists no routed nets, so the touched nets were routed again
+first: ``make -o eco-apply eco-route``, 24 min beside CI). The hold
+stage then ran by hand with the bad case ``miss``'s margin of 0.183 ns,
+which makes the scan input of the new register miss by 0.002 ns, and
+every later stage ran from the make targets of 7448a52 (``make -o
+eco-hold seal``), followed by both levels' sign-off, the stricter antenna
+reading, the layer compare and the own checks. The hold stage's lines::
+
+   hold_fix: spare_28_flop_0/SCD misses hold by 0.002 ns (func fast, through report_id[0]), setup slack 7.4365 ns slow and 7.9072 ns fast
+   hold_fix: spare_28_delay (group 28, 25.7 um away) now drives spare_28_flop_0/SCD from report_id\[0\], its input taken from spare_28_low_2
+   Router violations in the last pass                       0
+   spare_28_flop_0/SCD                                              -0.002     +0.261
+
+The delay cell's input was its tie net ``spare_28_low_2``; the nets
+``report_id[0]``, ``eco_hold_1_1`` (new) and ``spare_28_low_2`` were
+routed again in 156 s. The timing step through the 27 routed nets gave
+worst hold +0.186 ns at the fast corner and +0.524 ns at the slow one in
+every mode. Sign-off of the mended chip:
+
+   =====================================  ===========================================================
+   Step                                   Result
+   =====================================  ===========================================================
+   partition sign-off (7448a52)           SIGNOFF PASS matched_filter: 29 passed; frozen 9 of 9
+   chip sign-off                          SIGNOFF PASS pilot_scanner: 33 passed; not applicable: rebuilt
+   frozen (chip)                          6 of 6; cells added, removed, resized and moved 0; 29 nets rerouted
+   equiv, lvs, drc                        6 of 6, 28 of 28, 3 of 3 (0 violations, 3,401 s)
+   slack                                  setup +0.393 ns, hold +0.085 ns (func fast), as in P21
+   record                                 23 of 23 against the baseline of run R6
+   strict antenna reading                 31 rules, 0 markers, 30.3 min
+   layer compare                          chip: 26 base layers match; partition: every layer matches
+   own checks                             every one passed; spares: 8 used, spare_28_delay among them;
+                                          flat timing positive in 6 sessions; revision 0x12; chains
+                                          1594, 1593, 1614, 1593
+   =====================================  ===========================================================
+
+So a mend by a spare delay cell goes through the straps, finishing, seal,
+fill and sign-off of release 1.2 unchanged. The margin made a miss that
+the chip does not have, and H3's database, with its one extra delay cell,
+is not a release. Still not shown: the setup bound leaves out the added
+wire on the endpoint's net, and two misses beside one group compete for
+its single delay cell.

@@ -81,6 +81,8 @@ decided something follow the table.
    H1     pilot_scanner   af6a080  hold repair     n/a     n/a    +0.181  n/a       0      M1's routed database, no miss, unchanged; 5 bad cases pass
    H2     pilot_scanner   3742386  ECO, signoff    +0.393  0.000  +0.085  n/a       0      copy of P21's build, stages from routing on; P21's final database
    F1     matched_filter  (tree)   frozen only     n/a     n/a    n/a     n/a       n/a    P21's partition; start as the rebuilt 1.1's DEF: frozen 9 of 9 passed
+   H3     matched_filter  7448a52  signoff, full   +1.504  0.000  +0.140  0         0      copy of P21's build, DEF start: SIGNOFF PASS, 29 passed
+   H3     pilot_scanner   7448a52  hold mend, all  +0.393  0.000  +0.085  n/a       0      copy of P21's build, a delay cell by a 0.183 ns margin: SIGNOFF PASS, 33 passed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -235,6 +237,11 @@ section 10).
 F1 is ``signoff run --only frozen`` on P21's partition in P21's clone,
 once with the configuration of 4d85128 (the tool row again) and once with
 the rebuilt 1.1 partition's DEF as the start (section 11).
+H3 routed the touched nets of P21's build again with the stages of
+7448a52, mended a hold miss made by a 0.183 ns margin with a spare delay
+cell and took the mended chip through the straps, finishing, seal, both
+levels' sign-off, the stricter antenna reading and the own checks
+(section 12); its figures are signoff's.
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
