@@ -22,8 +22,11 @@ first time on a rebuilt
 release 1.1, in the working checkout with the Makefile's targets at the
 record's 8 threads (the change's own sessions at 4), followed by both
 levels' sign-off and the own checks. The sections below give what it
-found; section 8 gives run P20, section 9 the release run P21, and
-section 10 what was added after the release commit.
+found; section 8 gives run P20, section 9 run P21 (4d85128, every step
+passed, SIGNOFF OPEN at both levels), section 10 what was added after
+4d85128, section 11 the partition's frozen start (run F1), section 12 a
+hold mend through every later stage (run H3), and section 13 the release
+run P22 of commit 7448a52, which signed release 1.2 off at both levels.
 
 1. Release 1.1 rebuilt
 ======================
@@ -695,3 +698,79 @@ the chip does not have, and H3's database, with its one extra delay cell,
 is not a release. Still not shown: the setup bound leaves out the added
 wire on the endpoint's net, and two misses beside one group compete for
 its single delay cell.
+
+13. Release run P22
+===================
+
+P22 is ``make signoff NUM_CORES=8 OR_SEED=7`` in a clean clone of 7448a52
+with an empty build folder and the specification's locked limits beside
+the clone, pinned to ten cores, started at 17:19 (UTC); runs H3 and CI
+shared the other five cores for part of it. Commit 7448a52 holds the
+bench's strobe on the sample-phase counter's own zero (run Z1), the hold
+stage and the timing of every routed net (runs H1 and H2), and the
+partition's ``[frozen]`` start as the rebuilt 1.1 partition's DEF
+(section 11). Every step passed, and both levels are SIGNOFF PASS:
+
+.. table:: Steps of P22
+
+   ======================  ======  ========  ===========================================================
+   Step                    Result  Ended     Line
+   ======================  ======  ========  ===========================================================
+   eco-partition           PASS    17:33:00  the partition built from 7448a52 beside eco-base
+   eco-base                PASS    18:56:13  build done in 5635 s; every layer of both levels and every
+                                             tool line match runs/release/eco_start_1_1.txt
+   signoff-matched_filter  PASS    19:18:27  SIGNOFF PASS matched_filter: 29 passed; not applicable:
+                                             macros, rebuilt, levels, goals, faults
+   eco-chip                PASS    19:30:02  hold stage: no miss through 26 routed nets (least +0.181
+                                             ns), database unchanged; timing: worst hold +0.181 ns
+                                             fast, +0.512 ns slow
+   antenna-strict          PASS    20:00:29  31 rules, 0 markers, deck 30.4 min
+   signoff-pilot_scanner   PASS    20:25:18  SIGNOFF PASS pilot_scanner: 33 passed; not applicable:
+                                             rebuilt
+   eco-layers              PASS    20:27:56  CHECK ECO LAYERS PASS
+   eco-start               PASS    20:27:58  ECO START RECORD PASS (runs/release/eco_start_1_2.txt)
+   own-checks              PASS    20:47:09  every own check passed; CONVERTER DROP-IN PASS
+   own-bad-cases           PASS    21:03:55  every bad case ended as it should (55 PASS lines, the
+                                             hold stage's five among them)
+   handoff                 PASS    21:04:51  views of both levels; PAD LIST PASS
+   summary                 PASS    21:05:05  PASS instrument_summary
+   ======================  ======  ========  ===========================================================
+
+Its summary line was ``12 passed, 0 failed`` after 3 hours 46 minutes.
+The judged items of the metal-only change::
+
+   PASS  frozen       9 of 9 items passed, 99 s         (partition, start: the rebuilt 1.1's DEF)
+   PASS  frozen       6 of 6 items passed, 204 s        (chip: cells_added, cells_removed,
+                                                         cells_moved, cells_resized 0; 28 nets rerouted)
+   PASS  equiv        6 of 6 items passed, 122 s        (chip, patched netlist against the new RTL's synthesis)
+   PASS  drc          3 of 3 items passed, 3171 s       (chip; partition 3 of 3 in 1021 s)
+   PASS  lvs          28 of 28 items passed, 1557 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s        (against run R6's baseline)
+
+The chip's final database has the sha256 of P21's and M1's (7b15bb27...),
+and the partition's that of the rebuilt release 1.1 (9da6561f...). Every
+figure in both reports equals P21's except the bench's run time and
+longest run (below) and the partition's figures of its ``frozen`` check
+(cells added, removed, moved and resized and nets rerouted, all 0), which
+P21's report did not have; the own checks printed P21's lines word for word, so
+runs/signoff.csv is not renewed. The ECO start record of 1.2 differs from
+P21's in its commit line alone, and the pad list and layout picture are
+P21's byte for byte. The close-up now draws the 26 nets that the stages
+routed (the hold stage's list), ``u_sorter/net11872`` among them, which
+P21's close-up, drawn from the patch's 25 touched nets, left out.
+
+The bench ran longer than signoff advises under the release run's load::
+
+   PASS  bench        16 of 16 items passed, 100 s
+           note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+
+(chip; the partition's note gave 42 s). Run Z1 measured 36.5 s for the
+same runs on an otherwise idle machine, and P21 17.0 s before the strobe
+case of Z1 came in. The case's ``watchdog`` run lifts the longest run to
+10,055,269 cycles (594,500 in P21). Gate simulation and mutants passed
+(24 of 24 and 2 of 2 at the chip).
+
+CI's test command at 7448a52, in a clean clone with an empty HOME pinned
+to five cores beside P22 and H3, passed its 8 steps in 30 minutes 34
+seconds.

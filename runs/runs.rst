@@ -83,6 +83,8 @@ decided something follow the table.
    F1     matched_filter  (tree)   frozen only     n/a     n/a    n/a     n/a       n/a    P21's partition; start as the rebuilt 1.1's DEF: frozen 9 of 9 passed
    H3     matched_filter  7448a52  signoff, full   +1.504  0.000  +0.140  0         0      copy of P21's build, DEF start: SIGNOFF PASS, 29 passed
    H3     pilot_scanner   7448a52  hold mend, all  +0.393  0.000  +0.085  n/a       0      copy of P21's build, a delay cell by a 0.183 ns margin: SIGNOFF PASS, 33 passed
+   P22    matched_filter  7448a52  make signoff    +1.504  0.000  +0.140  0         0      release 1.2 run, built from its commit; frozen 9 of 9; SIGNOFF PASS, 29 passed
+   P22    pilot_scanner   7448a52  make signoff    +0.393  0.000  +0.085  n/a       0      release 1.2 run, P21's database; SIGNOFF PASS, 33 passed; 12 steps passed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -242,6 +244,10 @@ H3 routed the touched nets of P21's build again with the stages of
 cell and took the mended chip through the straps, finishing, seal, both
 levels' sign-off, the stricter antenna reading and the own checks
 (section 12); its figures are signoff's.
+P22 is ``make signoff`` at 8 threads in a clean clone of 7448a52 with an
+empty build folder and the specification's locked limits beside it, the
+release run of 1.2 that signed it off at both levels; its figures and DRC
+column are signoff's (runs/release_1_2.rst, section 13).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -253,4 +259,5 @@ it passed its 8 steps in 13 minutes 6 seconds, and at a7c1302, beside
 P20's rebuild of release 1.1, in 8 minutes 7 seconds. At 246690a, with
 the longer strobe bench run, pinned to 5 cores beside P21, it passed its
 8 steps in 16 minutes 9 seconds, and at 3742386, pinned to 7 cores beside
-run H2, in 12 minutes 38 seconds.
+run H2, in 12 minutes 38 seconds. At 7448a52, pinned to 5 cores beside
+P22 and H3, it passed its 8 steps in 30 minutes 34 seconds.

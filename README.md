@@ -12,7 +12,7 @@ the logic.
 
 ![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip of release 1.2 (run P21), whose cells and places are release
+The chip of release 1.2 (run P22), whose cells and places are release
 1.1's: pads on four sides, the
 converter in the southwest corner, the partial-sum banks and energy stores
 up the west edge, the sample buffers on the south edge with capture and
@@ -21,95 +21,80 @@ east edge. The spare groups are too small to show at this scale.
 
 ## Status
 
-**Release 1.1** is the release signed off: commit 6ba9312, run P19
+**Release 1.2** is the release signed off: commit 7448a52, run P22
 (`make signoff` at 8 threads in a clean clone of that commit with an empty
-build folder). Both levels ended SIGNOFF PASS, the matched filter
-partition with 28 checks and the chip with 31 (timing in every mode and
-corner, DRC, LVS, routing, parasitics, IR drop, antennas, levels and the
-record against the baseline of runs/signoff.csv among them). Every own
-check passed (four-state reset, utilization, insertion, current density,
-idle power, scan shift, flat timing, converter drop-in, spare groups and
-revision ties), and so did their bad cases, the ECO start record, the
-hand-off views with the pad list, and the timing and power summary: 10
-steps passed and none failed.
-
-Release 1.1 is an all-layer revision that makes later fixes possible in
-metal alone (specification, section 11): spare cell groups at both levels
-(15 groups of 20 cells in the partition, 46 at the chip), an 8-bit
-revision set by metal (0x11) that the IDENT packet reports with the part
-number 0x5053, and a record of the tool versions, thread count and layer
-digests (runs/release/eco_start_1_1.txt) that a later metal-only change
-must match. The runs that decided it are recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst).
-
-**Release 1.2** is made but not signed off: commit 4d85128, run P21
-(`make signoff` at 8 threads in a clean clone of that commit with an empty
-build folder and the specification's locked limits beside it, 3 hours 16
+build folder and the specification's locked limits beside it, 3 hours 46
 minutes). It adds the "strobe seen" flag (bit 4 of the STATUS flags) and
 revision 0x12 as a metal-only change on release 1.1 (specification,
 section 11.4; interface, section 6.2). Every one of its 12 steps passed
-([runs/release_1_2.rst](runs/release_1_2.rst), section 9):
+([runs/release_1_2.rst](runs/release_1_2.rst), section 13):
 
-- Release 1.1 rebuilt from 6ba9312 in its own checkout in 5,504 s, and
+- Release 1.1 rebuilt from 6ba9312 in its own checkout in 5,635 s, and
   every layer of both levels and every tool line matched its record. The
-  partition, built from 4d85128 beside it, has the same database as the
+  partition, built from 7448a52 beside it, has the same database as the
   rebuilt release 1.1's, byte for byte.
-- The change used 7 spare cells and touched 26 nets. No cell was added,
-  removed, resized or moved, and every layer below Metal1 of the sealed
-  chip, fill included, and every layer of the partition equal the rebuilt
-  release 1.1's (own layer compare).
-- The chip's sign-off passed 32 of its 33 checks, `frozen` (0 cells
-  added, removed, resized or moved; 28 nets rerouted), `equiv` (3,842
-  registers against the new RTL's synthesis), DRC, LVS and the record
-  among them. The partition's passed 28. Every own check, every bad case,
-  the strict antenna reading (0 markers), the ECO start record of 1.2
-  (runs/release/eco_start_1_2.txt), the hand-off with the pad list and the
-  timing and power summary passed.
-- Both verdicts are SIGNOFF OPEN, not PASS, on one pending row with a
-  `tool:` reason: the partition's `frozen` check stops with "frozen.start
-  is the final layout itself" when the start database has the content of
-  the final one, which the unchanged partition has, and the chip's
-  `levels` check follows the partition's verdict. The own layer compare
-  stands in (every layer of the partition's GDS equals the rebuilt
-  release 1.1's).
-- Since then, the partition's `[frozen]` table starts from the rebuilt
-  release 1.1 partition's DEF, which that build's finish stage writes
-  from its database, and the check judges it: on P21's partition,
-  `frozen` passed 9 of 9 items (run F1; runs/release_1_2.rst, section
-  11). No row is pending. The verdicts wait for a release run of that
-  change.
+- The change used 7 spare cells and routed 26 nets; the hold stage found
+  no miss through them (least hold +0.181 ns) and joined no delay cell.
+  No cell was added, removed, resized or moved, and every layer below
+  Metal1 of the sealed chip, fill included, and every layer of the
+  partition equal the rebuilt release 1.1's (own layer compare).
+- Both levels ended SIGNOFF PASS, the partition with 29 checks and the
+  chip with 33. `frozen` was judged at both: the partition's 9 of 9 items
+  against the rebuilt release 1.1 partition's DEF, the chip's 6 of 6 with
+  0 cells added, removed, resized or moved and 28 nets rerouted. `equiv`
+  compared the patched netlist with the new RTL's synthesis (6 of 6);
+  DRC, LVS, levels and the record passed with the rest.
+- Every own check and bad case, the strict antenna reading (0 markers),
+  the ECO start record of 1.2 (runs/release/eco_start_1_2.txt), the
+  hand-off with the pad list and the timing and power summary passed.
 
-The runs M1 (the stages one by one) and P20 (`make signoff` at 2cf2136)
-gave the same databases and figures. Two additions came after 4d85128
-and have not been through a release run: the bench's strobe on the
-sample-phase counter's own zero (run Z1) and the hold repair by spare
-delay cells (run H1); runs/release_1_2.rst, section 10.
+The chip's final database is that of run P21 (`make signoff` at 4d85128),
+byte for byte. P21 passed every step too, but both levels ended SIGNOFF
+OPEN there: the partition's `frozen` check named the rebuilt 1.1
+partition's database as its start, which has the bytes of the final
+layout, and the tool does not judge a start that it cannot tell from the
+final layout itself. Commit 7448a52 names the same build's DEF instead
+(run F1), and adds to 4d85128 the bench's strobe on the sample-phase
+counter's own zero (run Z1) and the hold repair by spare delay cells
+(runs H1 to H3).
+
+**Release 1.1** is commit 6ba9312, signed off by run P19 (`make signoff`
+at 8 threads in a clean clone of that commit with an empty build folder).
+Both levels ended SIGNOFF PASS, the matched filter partition with 28
+checks and the chip with 31. Release 1.1 is an all-layer revision that
+makes later fixes possible in metal alone (specification, section 11):
+spare cell groups at both levels (15 groups of 20 cells in the partition,
+46 at the chip), an 8-bit revision set by metal (0x11) that the IDENT
+packet reports with the part number 0x5053, and a record of the tool
+versions, thread count and layer digests (runs/release/eco_start_1_1.txt)
+that a later metal-only change must match. The runs that decided it are
+recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 **Release 1.0** is commit 7e57368, signed off by run P14 in the same way
 (both levels SIGNOFF PASS, 9 steps passed).
 
-### What the change of release 1.2 does (runs M1 and P21)
+### What the change of release 1.2 does (runs M1, P21 and P22)
 
-| Item | Runs M1 and P21 |
+| Item | Runs M1, P21 and P22 |
 |---|---|
 | Registers | `frame[28]` of the report builder (flags bit 4 of the reply) changed, `strobe_seen` new; both proved by SAT and ABC against the new RTL's synthesis |
 | Spare cells used | spare_28_flop_0 (sdfrbp_1, the flag), spare_28_a21oi, spare_28_inv_0, spare_28_nor2_0, spare_28_o21ai (group 28, about 1,340 x 1,760 um), spare_23_nand2_0 (group 23), spare_33_nand2_1 (group 33) |
 | New register's pins | clock leaf `clk_core_tree_2_3_leaf_35`, reached from the `clk` pad through 14 buffers and no gate, so it runs whenever `clk` runs; reset net of the core reset; scan enable; chained between `report_id[0]` and `queue_entry[193]` |
 | Revision | bits 0 and 1 moved to the other tie of their pairs: 0x12, read by the revision check |
-| Nets | 25 touched by the patch, 1 more (`u_sorter/net11872`) rerouted where it blocked a new pin; 35,907 other signal nets and 50 supply nets identical |
+| Nets | 25 touched by the patch, 1 more (`u_sorter/net11872`) rerouted where it blocked a new pin; 35,907 other signal nets and 50 supply nets identical; no hold miss through the 26, so no delay cell joined (P22) |
 | Wire added and removed | Metal1 +2.9 um, Metal2 +1,068.8 / -475.3 um, Metal3 +1,340.5 / -781.1 um, Metal4 +1,065.1 / -93.2 um, Metal5 +176.6 um; vias +207 / -118 |
 | Supply straps | four TopMetal1 straps (two VSS, two VDD) with 313 via stacks west of the partition, for the Metal1 current density of release 1.1 (runs/release_1_2_review.rst, section 2) |
 | Fill | release 1.1's fill kept; metal fill redone inside the changed regions only |
 
 ![Close-up of the change's wires](runs/pictures/pilot_scanner_eco_closeup.png)
 
-The touched nets of run P21 (green) over the cells around spare groups 23,
-28 and 33, from (1267.7, 1527.6) to (1421.8, 1980.2) um; other wiring is
-not drawn (`make eco-picture`).
+The 26 nets that run P22 routed (green), `u_sorter/net11872` among them,
+over the cells around spare groups 23, 28 and 33, from (1267.7, 1527.6)
+to (1421.8, 1980.2) um; other wiring is not drawn (`make eco-picture`).
 
-### Release 1.2 (run P21) against release 1.1 (run P19)
+### Release 1.2 (runs P21 and P22) against release 1.1 (run P19)
 
-| Figure | Release 1.1 (P19) | Release 1.2 (P21) |
+| Figure | Release 1.1 (P19) | Release 1.2 (P21, P22) |
 |---|---|---|
 | Setup slack, functional mode, slow corner | chip +0.388 ns, partition +1.504 ns | chip +0.393 ns, partition +1.504 ns |
 | Hold slack, functional mode, fast corner | chip +0.085 ns, partition +0.140 ns | chip +0.085 ns, partition +0.140 ns |
@@ -145,8 +130,10 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives the signed-off release 1.1; the figures of release 1.2
-(run P21) stand beside them in the table above. Each figure names
+The table gives release 1.1 (run P19), whose cells and places release 1.2
+keeps; the figures of the signed-off release 1.2 (runs P21 and P22, one
+database) that differ stand beside them in the table above, and its
+sign-off is in the Status section. Each figure names
 the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
@@ -191,31 +178,24 @@ routing, ECO, seal ring and fill, the sign-off of release 1.1 by one
 converter drop-in check, the pad list, the timing and power summary and
 the ECO start record. For release 1.2: the specification and RTL of the
 flag, its tests and faults, every stage of the metal-only change in
-`make signoff`, and its release run P21, in which every step passed with
-the results above. Findings of
+`make signoff`, and its release run P22, in which every step passed and
+both levels are SIGNOFF PASS. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
-reads sign-off's slow-corner parasitics (3.444 ns in P21), the Metal1
-current density is back to 52.3% by supply straps in metal, and the
-stricter antenna reading runs in `make signoff` (0 markers in P21).
+reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
+Metal1 current density is back to 52.3% by supply straps in metal, and
+the stricter antenna reading runs in `make signoff` (0 markers in P21 and
+P22).
 
 Open:
 
-- Release 1.2 is not signed off. Its release run P21 passed every step,
-  but both levels ended SIGNOFF OPEN on the partition's `frozen` check,
-  which does not judge a start database with the bytes of the final one.
-  The start is now the rebuilt 1.1 partition's DEF, which the check
-  judges (run F1, 9 of 9 items passed); a release run of that change has
-  not been made yet.
 - The hold repair by spare delay cells (specification, section 11.4, step
-  6) and the timing of every net that routing touched came after the
-  release commit (run H1) and have not run in a release run. They were
-  tried on run M1's routed database, where no hold miss exists, and on
-  bad cases: a mend of a miss made by an extra margin, and stops for a
-  cell out of reach, a setup bound, the rounds and a port. The rest of
-  the flow after a real mend (straps, finishing, seal, sign-off) has not
-  run. Run H2 took the stages of 3742386 from routing on over a copy of
-  P21's build, and its final database is P21's byte for byte. Its setup bound leaves out the added wire on the endpoint's net,
-  and two misses beside one group compete for its single delay cell.
+  6) found no miss in P22 and has mended only misses made by an extra
+  margin: in its bad case, and in run H3, where such a mend went through
+  the supply straps, finishing, seal and fill, both levels' sign-off
+  (SIGNOFF PASS), the strict antenna reading and the own checks
+  (runs/release_1_2.rst, section 12). Its setup bound leaves out the
+  added wire on the endpoint's net, and two misses beside one group
+  compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
   missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5): a 0.75 ns
@@ -224,7 +204,7 @@ Open:
   after the tree lost its gain at global routing; the limit with lower
   layer adjustments gave +0.375 ns after the ECO against P15's +0.606 ns.
   The worst path now runs from the capture unit to the search controller
-  (+0.388 ns in P19, +0.393 ns in P21), limited by the skew of a clock line
+  (+0.388 ns in P19, +0.393 ns in P21 and P22), limited by the skew of a clock line
   routed round sample buffer 1, which the tap balancing estimates as
   straight, and by a data net that routing detours.
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
@@ -235,16 +215,17 @@ Open:
   flow does not meet this case, and nothing guards against it.
 - Which clock line a crowded channel mouth gives up is close to chance in
   global routing (run W1: three of seven router seeds detoured one).
-  Insertion is 3.444 ns in P21 with sign-off's slow-corner parasitics,
+  Insertion is 3.444 ns in P22 with sign-off's slow-corner parasitics,
   0.056 ns inside the 3.5 ns limit.
 - The worst register of the chip lies 141.1 um from a spare group,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
 - The bench's strobe on the sample-phase counter's own zero and one cycle
-  either side (run Z1) came after the release commit. Not tested: that
-  strobe with capture off or in a slot's first cycle, and at other
-  capture lengths. The bench's runs now take 36.5 s on the RTL, near
-  signoff's 40 s. Mutant survivors that no pin can reveal are listed
+  either side (run Z1) is not tested with capture off or in a slot's
+  first cycle, or at other capture lengths. The bench's runs take 36.5 s
+  on the RTL on an idle machine (Z1), and took 50 s at the chip and 42 s
+  in the partition under the load of run P22, over the 40 s that signoff
+  advises for gate simulation and mutants (a note, not a failure). Mutant survivors that no pin can reveal are listed
   in [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that
   rest on the converter's abstract stay estimates until its layout and
   views are dropped in.
@@ -264,7 +245,7 @@ its release run:
     make signoff NUM_CORES=8 OR_SEED=7
 
     git clone REPOSITORY pilot_scanner_1_2 && cd pilot_scanner_1_2
-    git checkout 4d85128
+    git checkout 7448a52
     make signoff NUM_CORES=8 OR_SEED=7
 
 The same tools give the same databases at the same thread count (run P14
@@ -273,7 +254,7 @@ release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
 build/eco_base/checkout, its own `make abstract-matched_filter` and `make
 seal`, then a compare of every layer of both levels and of the tool lines
 with runs/release/eco_start_1_1.txt), and stops with a plain message on
-any difference. Runs M1, P20 and P21 matched every layer in that way. The
+any difference. Runs M1, P20, P21 and P22 matched every layer in that way. The
 clone must hold the history back to 6ba9312 (no shallow clone).
 
 ## RTL freeze
@@ -302,7 +283,8 @@ seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at
 commit 2ea16fe, which still routed the partition, the same run took 52
 minutes. At 246690a, with the longer strobe bench run and on 5 cores beside
 run P21, it passed its 8 steps in 16 minutes 9 seconds, and at 3742386 on
-7 cores in 12 minutes 38 seconds.
+7 cores in 12 minutes 38 seconds. At 7448a52, on 5 cores beside runs P22
+and H3, it passed its 8 steps in 30 minutes 34 seconds.
 
 `make signoff` makes release 1.2 as a metal-only change (specification,
 section 11.4): it rebuilds release 1.1 from its commit and matches it to
@@ -321,10 +303,11 @@ insertion delay, current density, idle power, scan shift, flat timing,
 converter drop-in, spare groups and revision ties) and their bad cases, and
 writes the hand-off views with `make handoff` to build/handoff and the
 timing and power summary. Its summary line counts the steps that passed
-and failed. Run P21 took 3 hours 16 minutes at 8 threads: the rebuild of
-release 1.1 1 hour 32 minutes, the change's stages 26 minutes beside the
-partition's sign-off of 16 minutes, the chip's sign-off 46 minutes, the
-own checks 17 and their bad cases 9.
+and failed. Run P22 took 3 hours 46 minutes at 8 threads, with five
+other cores busy for part of it: the rebuild of release 1.1 1 hour 37
+minutes, the change's stages 34 minutes beside the partition's sign-off
+of 22 minutes, the chip's sign-off 55 minutes, the own checks 19 and
+their bad cases 17 (run P21, at 4d85128: 3 hours 16 minutes).
 Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views),
