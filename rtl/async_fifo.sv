@@ -9,6 +9,7 @@ module async_fifo #(
   parameter int RD_SYNC_STAGES = 2
 ) (
   input  logic                 wr_clk,
+  input  logic                 wr_sync_clk,
   input  logic                 wr_rst_n,
   input  logic                 wr_clear,
   input  logic                 wr_en,
@@ -16,6 +17,7 @@ module async_fifo #(
   output logic [ADDR_BITS:0]   wr_used,
 
   input  logic                 rd_clk,
+  input  logic                 rd_sync_clk,
   input  logic                 rd_rst_n,
   input  logic                 rd_clear,
   input  logic                 rd_en,
@@ -75,11 +77,13 @@ module async_fifo #(
     end
   end
 
+  // Both pointer synchronizers run on their side's ungated clock, so that a
+  // pointer move is seen while that side's gated registers are stopped.
   synchronizer #(
     .STAGES (WR_SYNC_STAGES),
     .WIDTH  (ADDR_BITS + 1)
   ) u_rd_pointer_sync (
-    .clk   (wr_clk),
+    .clk   (wr_sync_clk),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_synced)
@@ -110,7 +114,7 @@ module async_fifo #(
     .STAGES (RD_SYNC_STAGES),
     .WIDTH  (ADDR_BITS + 1)
   ) u_wr_pointer_sync (
-    .clk   (rd_clk),
+    .clk   (rd_sync_clk),
     .rst_n (rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_synced)

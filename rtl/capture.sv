@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capture (
-  input  logic        clk_core,
+  input  logic        clk_control,
   input  logic        clk_capture,
   input  logic        clk_adc,
   input  logic        rst_n,
@@ -31,7 +31,8 @@ module capture (
 
   output logic [3:0]  agc_shift_next,
   output logic        capture_enabled,
-  output logic        capture_run
+  output logic        capture_run,
+  output logic        active
 );
 
   localparam logic [4:0] EDGE_PHASE = 5'd0;
@@ -98,7 +99,7 @@ module capture (
   assign config_take      = take_now | take_at_boundary;
   assign turning_off      = config_enable & ~new_enable;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin : p_config
+  always_ff @(posedge clk_control or negedge rst_n) begin : p_config
     if (!rst_n) begin
       config_enable <= 1'b0;
       config_auto   <= 1'b0;
@@ -410,7 +411,7 @@ module capture (
 
   // A configuration taken at a boundary loads the starting shift, and the close
   // of the snapshot before that boundary must not step it afterwards.
-  always_ff @(posedge clk_core or negedge rst_n) begin : p_agc
+  always_ff @(posedge clk_control or negedge rst_n) begin : p_agc
     if (!rst_n) begin
       agc_shift          <= '0;
       agc_reload_pending <= 1'b0;
@@ -441,7 +442,7 @@ module capture (
   logic last_ready;
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer
-    always_ff @(posedge clk_core or negedge rst_n) begin : p_state
+    always_ff @(posedge clk_control or negedge rst_n) begin : p_state
       if (!rst_n) begin
         buffer_state[index] <= BUFFER_FREE;
       end else if (slot_allocate && buffer_next == index) begin
@@ -458,7 +459,7 @@ module capture (
     assign buffer_ready[index] = buffer_state[index] == BUFFER_READY;
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin : p_older
+  always_ff @(posedge clk_control or negedge rst_n) begin : p_older
     if (!rst_n) begin
       last_ready <= 1'b0;
     end else if (slot_kept) begin
@@ -467,5 +468,19 @@ module capture (
   end
 
   assign buffer_older = (buffer_ready[0] & buffer_ready[1]) ? ~last_ready : buffer_ready[1];
+
+  // ----------------------------------------------------------------------------
+  // Control gate activity
+  // ----------------------------------------------------------------------------
+
+  // Next-state activity of the registers above and of the buffer writes.
+  // The capture branch's registers hold while its gate is closed, so with
+  // capture off and no new configuration only their own pulses can act.
+  assign active = config_enable
+               | config_differs
+               | adc_first
+               | count_close
+               | slot_active
+               | (sb_wr_en != 2'b00);
 
 endmodule

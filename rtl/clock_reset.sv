@@ -14,11 +14,21 @@ module clock_reset (
   input  logic        search_clock_on,
   input  logic        pn_clock_on,
 
+  input  logic        link_active,
+  input  logic        search_active,
+  input  logic        capture_active,
+  input  logic        buffer_active,
+  input  logic        rx_waiting,
+  input  logic        host_active,
+  input  logic        tx_waiting,
+
   output logic        clk_core,
+  output logic        clk_control,
   output logic        clk_search,
   output logic        clk_capture,
   output logic        clk_pn,
   output logic        clk_host,
+  output logic        clk_link,
   output logic        clk_adc,
   output logic        adc_clk,
 
@@ -91,6 +101,36 @@ module clock_reset (
     .rst_out_n (rst_host_n)
   );
 
+  // ----------------------------------------------------------------------------
+  // Host gate
+  // ----------------------------------------------------------------------------
+
+  // As the control gate: registered next-state activity of the host side,
+  // the transmit FIFO's not-empty from its synchronized pointer directly,
+  // and three more edges after the host side's reset.
+  logic       host_enable;
+  logic [2:0] host_window;
+  logic       host_clock_enable;
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin : p_host_enable
+    if (!rst_host_n) begin
+      host_enable <= 1'b1;
+      host_window <= '1;
+    end else begin
+      host_enable <= host_active;
+      host_window <= {host_window[1:0], 1'b0};
+    end
+  end
+
+  assign host_clock_enable = host_enable | tx_waiting | (host_window != 3'b000) | ~rst_host_n;
+
+  clock_gate u_host_gate (
+    .clk_in      (clk_host),
+    .enable      (host_clock_enable),
+    .test_enable (test_mode),
+    .clk_out     (clk_link)
+  );
+
   // Host reset as a synchronous clear of the clk side of the link
   synchronizer u_host_clear_sync (
     .clk   (clk_core),
@@ -140,6 +180,39 @@ module clock_reset (
     .enable      (capture_clock_enable),
     .test_enable (test_mode),
     .clk_out     (clk_capture)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Control gate
+  // ----------------------------------------------------------------------------
+
+  // The enable register takes the next-state activity of every register that
+  // the gate clocks, so it is high in each cycle before an edge at which one
+  // of them would change. A byte shown by the receive FIFO's synchronized
+  // pointer and the host reset's clear come from synchronizer outputs, whose
+  // next-state values are first stages, and open the gate directly. After a
+  // reset or clear the gate stays open for three more edges.
+  logic       control_enable;
+  logic [2:0] control_window;
+  logic       control_clock_enable;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin : p_control_enable
+    if (!rst_core_n) begin
+      control_enable <= 1'b1;
+      control_window <= '1;
+    end else begin
+      control_enable <= link_active | search_active | capture_active | buffer_active | adc_running;
+      control_window <= host_clear ? 3'b111 : {control_window[1:0], 1'b0};
+    end
+  end
+
+  assign control_clock_enable = control_enable | rx_waiting | host_clear | (control_window != 3'b000) | in_reset;
+
+  clock_gate u_control_gate (
+    .clk_in      (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_mode),
+    .clk_out     (clk_control)
   );
 
   // ----------------------------------------------------------------------------

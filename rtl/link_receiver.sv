@@ -6,6 +6,7 @@ module link_receiver #(
   parameter int ADDR_BITS = 4
 ) (
   input  logic               clk,
+  input  logic               clk_link,
   input  logic               rst_n,
 
   input  logic [7:0]         rx_data,
@@ -16,7 +17,9 @@ module link_receiver #(
 
   output logic               fifo_write,
   output logic [8:0]         fifo_data,
-  input  logic [ADDR_BITS:0] fifo_used
+  input  logic [ADDR_BITS:0] fifo_used,
+
+  output logic               active
 );
 
   // Ready stays high only while four more bytes fit: the byte in each of
@@ -27,6 +30,7 @@ module link_receiver #(
   logic [1:0] valid_history;
   logic       armed;
   logic       taken;
+  logic       taken_next;
   logic [7:0] taken_data;
   logic       pending;
   logic [7:0] pending_data;
@@ -54,6 +58,8 @@ module link_receiver #(
     valid_history <= {valid_history[0], rx_valid};
   end
 
+  assign taken_next = rx_valid && rx_ready && armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed      <= 1'b0;
@@ -61,7 +67,7 @@ module link_receiver #(
       taken_data <= '0;
     end else begin
       armed      <= armed || !rx_valid || !valid_history[0] || !valid_history[1];
-      taken      <= rx_valid && rx_ready && armed;
+      taken      <= taken_next;
       taken_data <= rx_data;
     end
   end
@@ -71,16 +77,23 @@ module link_receiver #(
   // ----------------------------------------------------------------------------
 
   // A byte is held one cycle more, until valid at the edge after its
-  // transfer shows whether the packet goes on.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // transfer shows whether the packet goes on. The skid runs on the gated
+  // link clock and loads only a taken byte, so it holds while the host side
+  // rests.
+  always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= 1'b0;
       pending_data <= '0;
     end else begin
-      pending      <= taken;
-      pending_data <= taken_data;
+      pending <= taken;
+      if (taken) begin
+        pending_data <= taken_data;
+      end
     end
   end
+
+  // Next-state activity of the skid, for the host gate
+  assign active = taken_next || taken;
 
   assign fifo_write = pending;
   assign fifo_data  = {!valid_history[0], pending_data};

@@ -13,7 +13,9 @@ module link_transmitter #(
 
   output logic               fifo_read,
   input  logic [8:0]         fifo_data,
-  input  logic [ADDR_BITS:0] fifo_used
+  input  logic [ADDR_BITS:0] fifo_used,
+
+  output logic               active
 );
 
   logic tx_last;
@@ -37,5 +39,10 @@ module link_transmitter #(
       tx_valid <= fifo_read;
     end
   end
+
+  // Next-state activity for the host gate: a read now, or a packet still
+  // going out. A byte that the synchronized pointer shows for the first
+  // time opens the gate through the FIFO's own term.
+  assign active = tx_valid || fifo_read;
 
 endmodule

@@ -7,6 +7,7 @@ module packet_parser #(
   parameter int ADDR_BITS = 4
 ) (
   input  logic               clk,
+  input  logic               clk_core,
   input  logic               rst_n,
   input  logic               clear,
 
@@ -33,7 +34,9 @@ module packet_parser #(
   output logic               reply_ident,
   output logic [7:0]         reply_id,
   output logic [1:0]         reply_code,
-  input  logic               reply_take
+  input  logic               reply_take,
+
+  output logic               active
 );
 
   // ----------------------------------------------------------------------------
@@ -219,6 +222,11 @@ module packet_parser #(
   assign reply_valid = state == REPLY;
   assign reply_id    = fields[63:56];
 
+  // Next-state activity for the control gate: every register here moves
+  // only on a byte read or outside RECEIVE, and a push is set only in CHECK.
+  // A byte waiting in the FIFO and the clear open the gate directly.
+  assign active = state != RECEIVE || fifo_read;
+
   // ----------------------------------------------------------------------------
   // Search fields
   // ----------------------------------------------------------------------------
@@ -251,7 +259,8 @@ module packet_parser #(
 
   assign capture_config = {7'd0, config_bits};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Ungated, so that the link opens after a reset of the core alone
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       link_open <= 1'b0;
     end else begin

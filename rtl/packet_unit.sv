@@ -6,6 +6,7 @@ module packet_unit #(
   parameter int SLICES = 8
 ) (
   input  logic        clk_host,
+  input  logic        clk_link,
   input  logic        rst_host_n,
   input  logic [7:0]  host_rx_data,
   input  logic        host_rx_valid,
@@ -14,6 +15,7 @@ module packet_unit #(
   output logic        host_tx_valid,
 
   input  logic        clk_core,
+  input  logic        clk_control,
   input  logic        rst_core_n,
   input  logic        host_clear,
   input  logic        strobe_taken,
@@ -47,7 +49,12 @@ module packet_unit #(
 
   input  logic        capture_enabled,
   input  logic [1:0]  buffer_ready,
-  input  logic [3:0]  agc_shift_next
+  input  logic [3:0]  agc_shift_next,
+
+  output logic        core_active,
+  output logic        rx_waiting,
+  output logic        host_active,
+  output logic        tx_waiting
 );
 
   localparam int ADDR_BITS = 4;
@@ -63,11 +70,13 @@ module packet_unit #(
   logic                 rx_read;
   logic [8:0]           rx_read_data;
   logic [ADDR_BITS:0]   rx_read_used;
+  logic                 receiver_active;
 
   link_receiver #(
     .ADDR_BITS (ADDR_BITS)
   ) u_link_receiver (
     .clk        (clk_host),
+    .clk_link   (clk_link),
     .rst_n      (rst_host_n),
     .rx_data    (host_rx_data),
     .rx_valid   (host_rx_valid),
@@ -75,7 +84,8 @@ module packet_unit #(
     .link_open  (link_open),
     .fifo_write (rx_write),
     .fifo_data  (rx_write_data),
-    .fifo_used  (rx_write_used)
+    .fifo_used  (rx_write_used),
+    .active     (receiver_active)
   );
 
   // The clk side samples the host pointer through three stages, one more
@@ -87,18 +97,20 @@ module packet_unit #(
     .WR_SYNC_STAGES (2),
     .RD_SYNC_STAGES (3)
   ) u_rx_fifo (
-    .wr_clk   (clk_host),
-    .wr_rst_n (rst_host_n),
-    .wr_clear (1'b0),
-    .wr_en    (rx_write),
-    .wr_data  (rx_write_data),
-    .wr_used  (rx_write_used),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_n),
-    .rd_clear (host_clear),
-    .rd_en    (rx_read),
-    .rd_data  (rx_read_data),
-    .rd_used  (rx_read_used)
+    .wr_clk      (clk_link),
+    .wr_sync_clk (clk_host),
+    .wr_rst_n    (rst_host_n),
+    .wr_clear    (1'b0),
+    .wr_en       (rx_write),
+    .wr_data     (rx_write_data),
+    .wr_used     (rx_write_used),
+    .rd_clk      (clk_control),
+    .rd_sync_clk (clk_core),
+    .rd_rst_n    (rst_core_n),
+    .rd_clear    (host_clear),
+    .rd_en       (rx_read),
+    .rd_data     (rx_read_data),
+    .rd_used     (rx_read_used)
   );
 
   // ----------------------------------------------------------------------------
@@ -112,12 +124,14 @@ module packet_unit #(
   logic [1:0] reply_code;
   logic       reply_take;
   logic [7:0] dropped_count;
+  logic       parser_active;
 
   packet_parser #(
     .SLICES    (SLICES),
     .ADDR_BITS (ADDR_BITS)
   ) u_packet_parser (
-    .clk              (clk_core),
+    .clk              (clk_control),
+    .clk_core         (clk_core),
     .rst_n            (rst_core_n),
     .clear            (host_clear),
     .link_open        (link_open),
@@ -139,7 +153,8 @@ module packet_unit #(
     .reply_ident      (reply_ident),
     .reply_id         (reply_id),
     .reply_code       (reply_code),
-    .reply_take       (reply_take)
+    .reply_take       (reply_take),
+    .active           (parser_active)
   );
 
   // ----------------------------------------------------------------------------
@@ -162,11 +177,14 @@ module packet_unit #(
   logic                 tx_read;
   logic [8:0]           tx_read_data;
   logic [ADDR_BITS:0]   tx_read_used;
+  logic                 builder_active;
+  logic                 transmitter_active;
 
   report_builder #(
     .ADDR_BITS (ADDR_BITS)
   ) u_report_builder (
-    .clk             (clk_core),
+    .clk             (clk_control),
+    .clk_core        (clk_core),
     .rst_n           (rst_core_n),
     .clear           (host_clear),
     .strobe_taken    (strobe_taken),
@@ -197,7 +215,8 @@ module packet_unit #(
     .revision        (revision),
     .fifo_write      (tx_write),
     .fifo_data       (tx_write_data),
-    .fifo_used       (tx_write_used)
+    .fifo_used       (tx_write_used),
+    .active          (builder_active)
   );
 
   // ----------------------------------------------------------------------------
@@ -210,30 +229,46 @@ module packet_unit #(
     .WR_SYNC_STAGES (3),
     .RD_SYNC_STAGES (2)
   ) u_tx_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_n),
-    .wr_clear (host_clear),
-    .wr_en    (tx_write),
-    .wr_data  (tx_write_data),
-    .wr_used  (tx_write_used),
-    .rd_clk   (clk_host),
-    .rd_rst_n (rst_host_n),
-    .rd_clear (1'b0),
-    .rd_en    (tx_read),
-    .rd_data  (tx_read_data),
-    .rd_used  (tx_read_used)
+    .wr_clk      (clk_control),
+    .wr_sync_clk (clk_core),
+    .wr_rst_n    (rst_core_n),
+    .wr_clear    (host_clear),
+    .wr_en       (tx_write),
+    .wr_data     (tx_write_data),
+    .wr_used     (tx_write_used),
+    .rd_clk      (clk_link),
+    .rd_sync_clk (clk_host),
+    .rd_rst_n    (rst_host_n),
+    .rd_clear    (1'b0),
+    .rd_en       (tx_read),
+    .rd_data     (tx_read_data),
+    .rd_used     (tx_read_used)
   );
 
   link_transmitter #(
     .ADDR_BITS (ADDR_BITS)
   ) u_link_transmitter (
-    .clk       (clk_host),
+    .clk       (clk_link),
     .rst_n     (rst_host_n),
     .tx_data   (host_tx_data),
     .tx_valid  (host_tx_valid),
     .fifo_read (tx_read),
     .fifo_data (tx_read_data),
-    .fifo_used (tx_read_used)
+    .fifo_used (tx_read_used),
+    .active    (transmitter_active)
   );
+
+  // ----------------------------------------------------------------------------
+  // Gate enables
+  // ----------------------------------------------------------------------------
+
+  // The next-state terms are registered at the gates. A byte that a
+  // synchronized write pointer shows for the first time has no next-state
+  // value outside the synchronizer's first stage, so each FIFO's not-empty
+  // term opens its gate directly.
+  assign core_active = parser_active || builder_active;
+  assign rx_waiting  = rx_read_used != '0;
+  assign host_active = receiver_active || transmitter_active;
+  assign tx_waiting  = tx_read_used != '0;
 
 endmodule

@@ -394,10 +394,12 @@ module pilot_scanner (
 
   // Clocks and resets
   wire        clk_core;
+  wire        clk_control;
   wire        clk_search;
   wire        clk_capture;
   wire        clk_pn;
   wire        clk_host;
+  wire        clk_link;
   wire        clk_adc;
   wire        adc_clk;
   wire        rst_core_n;
@@ -411,6 +413,13 @@ module pilot_scanner (
   wire        capture_run;
   wire        search_clock_on;
   wire        pn_clock_on;
+  wire        link_active;
+  wire        search_active;
+  wire        capture_active;
+  wire        buffer_active;
+  wire        rx_waiting;
+  wire        host_active;
+  wire        tx_waiting;
 
   // Converter and capture
   wire [9:0]  adc_i_data;
@@ -434,6 +443,7 @@ module pilot_scanner (
   wire [8:0]  sb_rd_addr;
   wire [63:0] sb_rd_data0;
   wire [63:0] sb_rd_data1;
+  wire [1:0]  sb_active;
 
   // Matched filter
   wire [7:0]  sample_data;
@@ -533,11 +543,20 @@ module pilot_scanner (
     .capture_run     (capture_run),
     .search_clock_on (search_clock_on),
     .pn_clock_on     (pn_clock_on),
+    .link_active     (link_active),
+    .search_active   (search_active),
+    .capture_active  (capture_active),
+    .buffer_active   (buffer_active),
+    .rx_waiting      (rx_waiting),
+    .host_active     (host_active),
+    .tx_waiting      (tx_waiting),
     .clk_core        (clk_core),
+    .clk_control     (clk_control),
     .clk_search      (clk_search),
     .clk_capture     (clk_capture),
     .clk_pn          (clk_pn),
     .clk_host        (clk_host),
+    .clk_link        (clk_link),
     .clk_adc         (clk_adc),
     .adc_clk         (adc_clk),
     .rst_core_n      (rst_core_n),
@@ -570,7 +589,7 @@ module pilot_scanner (
   );
 
   capture u_capture (
-    .clk_core        (clk_core),
+    .clk_control     (clk_control),
     .clk_capture     (clk_capture),
     .clk_adc         (clk_adc),
     .rst_n           (rst_core_n),
@@ -593,7 +612,8 @@ module pilot_scanner (
     .buffer_length1  (buffer_length1),
     .agc_shift_next  (agc_shift_next),
     .capture_enabled (capture_enabled),
-    .capture_run     (capture_run)
+    .capture_run     (capture_run),
+    .active          (capture_active)
   );
 
   // ----------------------------------------------------------------------------
@@ -601,26 +621,32 @@ module pilot_scanner (
   // ----------------------------------------------------------------------------
 
   sample_buffer u_sample_buffer0 (
-    .clk       (clk_core),
+    .clk       (clk_control),
+    .rst_n     (rst_core_n),
     .wr_en     (sb_wr_en[0]),
     .wr_addr   (sb_wr_addr),
     .wr_data   (sb_wr_data),
     .rd_en     (sb_rd_en[0]),
     .rd_addr   (sb_rd_addr),
     .rd_data   (sb_rd_data0),
-    .test_mode (pad_test_mode)
+    .test_mode (pad_test_mode),
+    .active    (sb_active[0])
   );
 
   sample_buffer u_sample_buffer1 (
-    .clk       (clk_core),
+    .clk       (clk_control),
+    .rst_n     (rst_core_n),
     .wr_en     (sb_wr_en[1]),
     .wr_addr   (sb_wr_addr),
     .wr_data   (sb_wr_data),
     .rd_en     (sb_rd_en[1]),
     .rd_addr   (sb_rd_addr),
     .rd_data   (sb_rd_data1),
-    .test_mode (pad_test_mode)
+    .test_mode (pad_test_mode),
+    .active    (sb_active[1])
   );
+
+  assign buffer_active = sb_active != 2'b00;
 
   // ----------------------------------------------------------------------------
   // Matched filter
@@ -652,6 +678,7 @@ module pilot_scanner (
 
   search_control u_search_control (
     .clk                 (clk_core),
+    .clk_control         (clk_control),
     .rst_n               (rst_core_n),
     .search_push         (search_push),
     .search_id           (search_id),
@@ -697,7 +724,8 @@ module pilot_scanner (
     .desc_phase          (desc_phase),
     .desc_full           (desc_full),
     .search_clock_on     (search_clock_on),
-    .pn_clock_on         (pn_clock_on)
+    .pn_clock_on         (pn_clock_on),
+    .active              (search_active)
   );
 
   replay u_replay (
@@ -870,6 +898,7 @@ module pilot_scanner (
 
   packet_unit u_packet_unit (
     .clk_host         (clk_host),
+    .clk_link         (clk_link),
     .rst_host_n       (rst_host_n),
     .host_rx_data     (pad_host_rx_data),
     .host_rx_valid    (pad_host_rx_valid),
@@ -877,6 +906,7 @@ module pilot_scanner (
     .host_tx_data     (pad_host_tx_data),
     .host_tx_valid    (pad_host_tx_valid),
     .clk_core         (clk_core),
+    .clk_control      (clk_control),
     .rst_core_n       (rst_core_n),
     .host_clear       (host_clear),
     .strobe_taken     (strobe_taken),
@@ -905,7 +935,11 @@ module pilot_scanner (
     .entry_phase      (entry_phase),
     .capture_enabled  (capture_enabled),
     .buffer_ready     (buffer_ready),
-    .agc_shift_next   (agc_shift_next)
+    .agc_shift_next   (agc_shift_next),
+    .core_active      (link_active),
+    .rx_waiting       (rx_waiting),
+    .host_active      (host_active),
+    .tx_waiting       (tx_waiting)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module report_builder #(
   parameter logic [15:0] PART_NUMBER = 16'h5053
 ) (
   input  logic               clk,
+  input  logic               clk_core,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               strobe_taken,
@@ -42,7 +43,9 @@ module report_builder #(
 
   output logic               fifo_write,
   output logic [8:0]         fifo_data,
-  input  logic [ADDR_BITS:0] fifo_used
+  input  logic [ADDR_BITS:0] fifo_used,
+
+  output logic               active
 );
 
   // ----------------------------------------------------------------------------
@@ -81,10 +84,11 @@ module report_builder #(
   // ----------------------------------------------------------------------------
 
   // A strobe taken at the edge of a STATUS take sets the flag again, so the
-  // next STATUS reports it.
+  // next STATUS reports it. The flag is ungated, since a strobe can come at
+  // any time; status_take is low whenever the control gate can close.
   logic strobe_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       strobe_seen <= 1'b0;
     end else if (strobe_taken) begin
@@ -195,6 +199,10 @@ module report_builder #(
       end
     end
   end
+
+  // Next-state activity for the control gate: the builder moves only while
+  // busy or when a job is waiting, and a clear opens the gate directly.
+  assign active = busy || report_request || reply_valid;
 
   // ----------------------------------------------------------------------------
   // Report handshake

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module revision_id #(
-  parameter logic [7:0] REVISION = 8'h12
+  parameter logic [7:0] REVISION = 8'h20
 ) (
   output logic [7:0] revision
 );

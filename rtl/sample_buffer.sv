@@ -4,6 +4,7 @@
 
 module sample_buffer (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -13,7 +14,8 @@ module sample_buffer (
   input  logic [8:0]  rd_addr,
   output logic [63:0] rd_data,
 
-  input  logic        test_mode
+  input  logic        test_mode,
+  output logic        active
 );
 
   logic [63:0] macro_data;
@@ -40,9 +42,25 @@ module sample_buffer (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read register at the macro pins
-  always_ff @(posedge clk) begin
-    rd_data <= macro_data;
+  // Read register at the macro pins, loaded in the cycle after a read so
+  // that it holds while the control gate is closed
+  logic read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= rd_en;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rd_data <= macro_data;
+    end
+  end
+
+  // Next-state activity for the control gate
+  assign active = wr_en || rd_en || read_done;
 
 endmodule

@@ -6,6 +6,7 @@ module search_control #(
   parameter int SLICES = 8
 ) (
   input  logic        clk,
+  input  logic        clk_control,
   input  logic        rst_n,
 
   input  logic        search_push,
@@ -57,7 +58,8 @@ module search_control #(
   input  logic        desc_full,
 
   output logic        search_clock_on,
-  output logic        pn_clock_on
+  output logic        pn_clock_on,
+  output logic        active
 );
 
   localparam int SEGMENT_SAMPLES = 24 * SLICES;
@@ -92,6 +94,7 @@ module search_control #(
   } state_t;
 
   state_t              state;
+  state_t              state_next;
   settings_t [3:0]     queue_entry;
   logic [1:0]          write_pointer;
   logic [1:0]          read_pointer;
@@ -100,12 +103,11 @@ module search_control #(
   assign pop = state == IDLE && queue_count != 3'd0;
 
   // The packet unit pushes only while queue_full is low
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       queue_entry   <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
-      queue_count   <= '0;
     end else begin
       if (search_push) begin
         queue_entry[write_pointer] <= {search_id, search_base, search_windows,
@@ -115,6 +117,14 @@ module search_control #(
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
+    end
+  end
+
+  // Ungated, as the count and the state decide whether the gate opens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
       queue_count <= queue_count + 3'(search_push) - 3'(pop);
     end
   end
@@ -130,7 +140,7 @@ module search_control #(
   logic [12:0] span;
   logic [14:0] span_triple;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       run         <= '0;
       span        <= '0;
@@ -170,7 +180,7 @@ module search_control #(
                           + 2'(15'(chosen_length) >= span_triple);
   assign acquire          = state == SNAPSHOT && eligible != 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
     end else begin
@@ -234,9 +244,84 @@ module search_control #(
   assign release_after = segment_last
                       && (single_snapshot ? interval_last && window_last : slot_last || interval_last);
 
+  // State transitions
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (pop) begin
+          state_next = START;
+        end
+      end
+      START: begin
+        state_next = SNAPSHOT;
+      end
+      SNAPSHOT: begin
+        if (acquire) begin
+          state_next = DIVIDE;
+        end
+      end
+      DIVIDE: begin
+        if (divide_count == 5'd0 && rejected) begin
+          state_next = DRAIN;
+        end else if (divide_count == 5'd0) begin
+          state_next = INTERVAL;
+        end
+      end
+      INTERVAL: begin
+        state_next = CHIP;
+      end
+      CHIP: begin
+        state_next = ISSUE;
+      end
+      ISSUE: begin
+        if (issue) begin
+          state_next = ADVANCE;
+        end
+      end
+      ADVANCE: begin
+        if (!segment_last) begin
+          state_next = ISSUE;
+        end else if (!interval_last && !single_snapshot && slot_last) begin
+          state_next = SNAPSHOT;
+        end else if (!interval_last) begin
+          state_next = INTERVAL;
+        end else if (!window_last && single_snapshot) begin
+          state_next = INTERVAL;
+        end else if (!window_last) begin
+          state_next = SNAPSHOT;
+        end else begin
+          state_next = FINISH;
+        end
+      end
+      FINISH, DRAIN: begin
+        if (search_end) begin
+          state_next = REPORT;
+        end
+      end
+      REPORT: begin
+        if (report_done) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // Ungated, so that a queued search is seen while the gate is closed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state              <= IDLE;
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Search registers, which change only outside IDLE
+  always_ff @(posedge clk_control or negedge rst_n) begin
+    if (!rst_n) begin
       snapshot_buffer    <= 1'b0;
       snapshot_intervals <= '0;
       snapshot_fresh     <= 1'b0;
@@ -259,19 +344,12 @@ module search_control #(
       report_stamp       <= '0;
     end else begin
       case (state)
-        IDLE: begin
-          if (pop) begin
-            state <= START;
-          end
-        end
-
         START: begin
           window         <= '0;
           interval       <= '0;
           segment        <= '0;
           window_offset  <= run.base;
           first_snapshot <= 1'b1;
-          state          <= SNAPSHOT;
         end
 
         // Oldest ready buffer that this search does not hold
@@ -290,7 +368,6 @@ module search_control #(
               single_snapshot <= run.intervals <= 8'(chosen_intervals);
               report_stamp    <= chosen_stamp;
             end
-            state <= DIVIDE;
           end
         end
 
@@ -303,29 +380,16 @@ module search_control #(
           if (divide_count == 5'd0) begin
             drain_count <= '0;
             report_kind <= rejected;
-            if (rejected) begin
-              state <= DRAIN;
-            end else begin
-              state <= INTERVAL;
-            end
           end
         end
 
         INTERVAL: begin
           segment_sample    <= interval_sample + 12'(odd_start);
           offset_difference <= quotient[15:0] - window_offset;
-          state             <= CHIP;
         end
 
         CHIP: begin
           segment_chip <= chip_double[15:1];
-          state        <= ISSUE;
-        end
-
-        ISSUE: begin
-          if (issue) begin
-            state <= ADVANCE;
-          end
         end
 
         // The pass command and descriptor are presented in this state
@@ -335,17 +399,13 @@ module search_control #(
             segment        <= segment + 4'd1;
             segment_sample <= segment_sample + 12'(SEGMENT_SAMPLES);
             segment_chip   <= segment_chip + 15'(SEGMENT_CHIPS);
-            state          <= ISSUE;
           end else begin
             segment <= '0;
             if (!interval_last) begin
               interval <= interval + 8'd1;
-              if (!single_snapshot && slot_last) begin
-                state <= SNAPSHOT;
-              end else begin
+              if (single_snapshot || !slot_last) begin
                 slot            <= slot + 2'd1;
                 interval_sample <= interval_sample + span[11:0];
-                state           <= INTERVAL;
               end
             end else begin
               interval <= '0;
@@ -355,20 +415,9 @@ module search_control #(
                 if (single_snapshot) begin
                   slot            <= '0;
                   interval_sample <= '0;
-                  state           <= INTERVAL;
-                end else begin
-                  state <= SNAPSHOT;
                 end
-              end else begin
-                state <= FINISH;
               end
             end
-          end
-        end
-
-        FINISH: begin
-          if (search_end) begin
-            state <= REPORT;
           end
         end
 
@@ -380,19 +429,9 @@ module search_control #(
           if (drained) begin
             drain_count <= drain_count + 8'd1;
           end
-          if (search_end) begin
-            state <= REPORT;
-          end
-        end
-
-        REPORT: begin
-          if (report_done) begin
-            state <= IDLE;
-          end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -401,7 +440,7 @@ module search_control #(
   assign report_request = state == REPORT;
   assign report_id      = run.id;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       sorter_clear <= 1'b0;
     end else begin
@@ -446,7 +485,7 @@ module search_control #(
   assign slot_full_next = state == ADVANCE || slot_full && !sample_start;
   assign tag_next       = sample_start || tag_in_filter && !corr_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       slot_full       <= 1'b0;
       slot_first      <= 1'b0;
@@ -487,7 +526,9 @@ module search_control #(
   logic [15:0] pass_timer;
   logic [15:0] pass_longest;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The timer stops in IDLE, where no start compares it: the first pass of a
+  // search always comes from a fresh snapshot.
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       pass_timer   <= '0;
       pass_longest <= '0;
@@ -495,7 +536,7 @@ module search_control #(
     end else begin
       if (sample_start) begin
         pass_timer <= 16'd1;
-      end else if (pass_timer != 16'hFFFF) begin
+      end else if (pass_timer != 16'hFFFF && state != IDLE) begin
         pass_timer <= pass_timer + 16'd1;
       end
 
@@ -526,5 +567,21 @@ module search_control #(
       pn_clock_on     <= issue || slot_full_next || tag_next;
     end
   end
+
+  // Next-state activity for the control gate. Outside IDLE anything may
+  // move; in IDLE only a pop, a push, a held buffer, a pulse still high or a
+  // pass event from the search branch, whose registers hold while its own
+  // gate is closed.
+  assign active = state != IDLE
+               || queue_count != 3'd0
+               || search_push
+               || held != 2'b00
+               || sorter_clear
+               || slot_full
+               || tag_in_filter
+               || sample_start
+               || pass_end
+               || buffer_release != 2'b00
+               || search_clock_on;
 
 endmodule
