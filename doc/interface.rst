@@ -234,13 +234,15 @@ learn which design it talks to.
    Field        Value      Meaning
    ===========  =========  ===========================================================
    part         0x5053     part number, fixed in the design
-   revision     0x12       revision of the layout, set by metal alone (0x11 in release 1.1,
-                           0x12 in release 1.2)
+   revision     0x20       revision of the layout, set by metal alone (0x11 in release 1.1,
+                           0x12 in release 1.2, 0x20 in release 2.0)
    ===========  =========  ===========================================================
 
 The revision changes with every release that changes the layout, a change
 of metal alone included. Its check byte is formed from the bytes as sent,
-so it stays right for any revision. IDENT has no effect on searches,
+so it stays right for any revision (0xB9 with revision 0x20). Apart from
+these two bytes of IDENT, release 2.0 behaves at the pins as release 1.2 in
+every cycle. IDENT has no effect on searches,
 configuration, capture or the status counters.
 
 An IDENT meets the link's faults and resets as any other packet does. The
@@ -411,6 +413,9 @@ discarded snapshot leaves the shift unchanged. A configuration that differs
 from the one in force and has agc_auto set loads agc_shift as the starting
 value when it is taken, and the snapshot that ends at that boundary then
 makes no step. A CONFIG equal to the configuration in force changes nothing.
+Whenever a configuration is taken, in either mode, the shift that STATUS
+reports as ``agc`` becomes its agc_shift (limited to 10), so after a CONFIG
+written with capture off STATUS reads it at once.
 
 6.4 Stamps and phase
 --------------------

@@ -3,6 +3,7 @@
 # make_cases.py  Bench command scripts and expected replies
 # ----------------------------------------------------------------------------
 
+import math
 import sys
 from pathlib import Path
 
@@ -534,8 +535,9 @@ def strobe_traffic(script):
         burst += [ident_packet(), status_packet(), bad_settings(0xa0 + group), ident_packet()]
     for data in burst:
         script.send(data)
+    require(script.expect() == IDENT_TOKENS, "burst does not open with its IDENT reply")
     require(seen(script.expect()) == 1, "strobe before the burst not seen by its first STATUS")
-    for data in burst[2:]:
+    for data in burst[3:]:
         script.expect()
     script.pressure(10)
     script.strobe_wait(TRAIN_PERIOD, TRAIN_COUNT)
@@ -923,6 +925,385 @@ def ident_resets(script, kind, length):
 
 
 # ----------------------------------------------------------------------------
+# Shared steps of the idle and reset cases
+# ----------------------------------------------------------------------------
+
+def bound(script):
+    """A watchdog line at the top, so that a hang fails within twice the case's length."""
+    limit = script.choose(2 * script.now + 200_000)
+    script.lines.insert(0, f"watchdog {limit}")
+
+
+def strobe_now(script):
+    """A strobe raised where the bench stands, known to the model only by its order among packets."""
+    script.emit("strobe")
+    script.world.flag.strobe(-math.inf, math.inf)
+    script.world.zero = None
+    script.last_strobe = script.now
+
+
+def flags_of(tokens):
+    return int(tokens[3].partition("/")[0], 16)
+
+
+# ----------------------------------------------------------------------------
+# Packets to an idle chip, each after a long idle (P1)
+# ----------------------------------------------------------------------------
+
+IDLE_GAP = 3000
+IDLE_BASE = 40000
+IDLE_PHASES = 8
+GAP_STEPS = 40
+
+
+def idle_link(script):
+    script.both(8, 4)
+    script.signal(Signal(seed=13, noise=150, pilots=[pilot(IDLE_BASE + 500, 36, 14)]))
+    script.strobe(100)
+
+    # STATUS, IDENT and rejected SEARCH packets
+    script.quiet(IDLE_GAP)
+    require(seen(script.status()) == 1, "STATUS to an idle chip misses the strobe")
+    script.quiet(IDLE_GAP)
+    require(seen(script.status()) == 0, "second STATUS to an idle chip sees the strobe")
+    script.quiet(IDLE_GAP)
+    script.send(ident_packet())
+    require(script.expect(fast=True) == IDENT_TOKENS, "IDENT reply to an idle chip differs from its fields")
+    script.quiet(IDLE_GAP)
+    script.send(bad_settings(0x01))
+    require(script.expect(fast=True)[:3] == ["82", "01", "02"], "idle SEARCH with no windows not rejected")
+    script.quiet(IDLE_GAP)
+    search(script, 0x02, 0, 1, 3, 1, 0)
+    require(script.expect(fast=True)[:3] == ["82", "02", "03"], "idle SEARCH over the length not rejected")
+
+    # CONFIG starts capture on the counter's grid, and stops it at once
+    script.quiet(IDLE_GAP)
+    turn_on(script, config_value(agc_shift=5, length_code=L1536), 0)
+    script.wait(200)
+    script.send(config_packet(config_value(enable=0, agc_shift=5, length_code=L1536)))
+    script.quiet(IDLE_GAP)
+    script.status()
+
+    # a SEARCH that waits for capture runs once
+    script.quiet(IDLE_GAP)
+    search(script, 0x03, IDLE_BASE, 1, 2, 1, 4)
+    script.quiet(IDLE_GAP)
+    tokens = script.status()
+    require(flags_of(tokens) & 1 and tokens[2] == "00", "idle SEARCH not waiting for a snapshot")
+    turn_on(script, config_value(agc_shift=5, length_code=L1536), 0)
+    script.expect()
+    require(len(near(entry_offsets(script), IDLE_BASE + 500)) == 1, "idle search pilot missing")
+    script.quiet(48 * 1536 + 12000)
+    tokens = script.status()
+    require(flags_of(tokens) & 1 == 0 and tokens[2] == "00", "idle SEARCH left a search behind")
+    script.send(config_packet(config_value(enable=0, agc_shift=5, length_code=L1536)))
+    script.quiet(IDLE_GAP)
+    script.status()
+
+    # first bytes after idles of other lengths, at other phases of clk
+    for step in range(IDLE_PHASES):
+        script.quiet(IDLE_GAP + 3 * step)
+        script.status()
+
+    # a packet one host_clk cycle and more after one with no reply
+    kept = script.world.config
+    for step in range(GAP_STEPS):
+        script.send(config_packet(kept))
+        script.wait(step)
+        require(script.status()[1] == "00", f"packet after a gap of {step} cycles dropped")
+
+    # and after a reply's last byte
+    for step in range(GAP_STEPS):
+        script.status()
+        script.wait(step)
+    script.status()
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
+# Capture on with no search queued: buffer states and AGC (P2)
+# ----------------------------------------------------------------------------
+
+CAPTURE_BASE = 52000
+CAPTURE_IDLE = 20000
+
+
+def capture_idle(script):
+    script.both(8, 4)
+    loud = Signal(seed=14, noise=400, pilots=[pilot(CAPTURE_BASE + 200, 60, 30)])
+    soft = Signal(seed=15, noise=30, pilots=[pilot(CAPTURE_BASE + 700, 24, -8)])
+    script.signal(loud)
+    script.strobe(100)
+    slot = 48 * 1536
+
+    # a CONFIG with capture off acts at once
+    script.quiet(2000)
+    script.send(config_packet(config_value(enable=0, length_code=L2048)))
+    script.quiet(2000)
+    script.status()
+
+    # automatic AGC steps after each snapshot, with no search queued
+    grid = turn_on(script, config_value(agc_auto=1, agc_shift=4, length_code=L1536), 0)
+    script.wait(200)
+    script.status()
+    script.at(grid + slot - 10)
+    script.signal(soft)
+    script.at(grid + slot + 2000)
+    tokens = script.status()
+    require(flags_of(tokens) == 0x06 and tokens[4] == "05", f"loud snapshot gives {tokens}")
+    script.at(grid + 2 * slot + 2000)
+    tokens = script.status()
+    require(flags_of(tokens) == 0x0e and tokens[4] == "04", f"soft snapshot gives {tokens}")
+    script.at(grid + 3 * slot + 2000)
+    tokens = script.status()
+    require(flags_of(tokens) == 0x0e and tokens[4] == "04", f"skipped slot gives {tokens}")
+
+    # both snapshots kept through an idle period with capture off
+    script.send(config_packet(config_value(enable=0, agc_auto=1, agc_shift=4, length_code=L1536)))
+    script.quiet(CAPTURE_IDLE)
+    require(flags_of(script.status()) == 0x0c, "capture off lost a snapshot")
+    script.quiet(CAPTURE_IDLE)
+    search(script, 0x11, CAPTURE_BASE, 1, 2, 1, 4)
+    script.expect()
+    require(len(near(entry_offsets(script), CAPTURE_BASE + 200)) == 1, "loud snapshot pilot missing")
+    require(flags_of(script.status()) == 0x08, "first search after idle took another buffer")
+    script.quiet(CAPTURE_IDLE)
+    search(script, 0x12, CAPTURE_BASE, 1, 2, 1, 4)
+    script.expect()
+    require(len(near(entry_offsets(script), CAPTURE_BASE + 700)) == 1, "soft snapshot pilot missing")
+    script.status()
+
+    # a manual shift written with capture on waits for the slot boundary
+    script.signal(loud)
+    grid = turn_on(script, config_value(agc_shift=6, length_code=L1536), 0)
+    script.wait(3000)
+    script.send(config_packet(config_value(agc_shift=3, length_code=L1536)))
+    script.quiet(2000)
+    require(script.status()[4] == "xx", "pending shift not left open")
+    script.at(grid + slot + 2000)
+    tokens = script.status()
+    require(flags_of(tokens) == 0x06 and tokens[4] == "03", f"manual shift after the boundary gives {tokens}")
+    script.send(config_packet(config_value(enable=0, agc_shift=3, length_code=L1536)))
+    script.quiet(CAPTURE_IDLE)
+    search(script, 0x13, CAPTURE_BASE, 1, 2, 1, 4)
+    script.expect()
+    require(len(near(entry_offsets(script), CAPTURE_BASE + 200)) == 1, "manual snapshot pilot missing")
+    script.status()
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
+# Reset orders at power-up, each reset alone in idle, the first access (P3)
+# ----------------------------------------------------------------------------
+
+RESET_QUIET = 3000
+
+# Lengths of both resets in clk and host_clk cycles. host_rst_n is released
+# last with 8 or 9 clk cycles against 4 host cycles, and with 12 host
+# cycles; rst_n is released last with 10, 20 and 40 clk cycles.
+BOTH_ORDERS = [(8, 4), (9, 4), (10, 4), (20, 4), (40, 4), (8, 12)]
+
+
+def power_up(script):
+    script.both(20, 4)
+    require(seen(script.status()) == 0, "strobe seen after power-up")
+
+    # rst_n alone and host_rst_n alone in idle, then a packet late and at once
+    for kind, length in (("rst", 8), ("hrst", 4)):
+        script.send([0x0a, 0x00])
+        script.quiet(RESET_QUIET)
+        script.reset(kind, length)
+        script.quiet(RESET_QUIET)
+        script.status()
+        script.quiet(RESET_QUIET)
+        script.reset(kind, length)
+        script.status()
+
+    # both resets, released in either order
+    for core_length, host_length in BOTH_ORDERS:
+        script.send([0x0a, 0x00])
+        script.quiet(RESET_QUIET)
+        script.both(core_length, host_length)
+        script.status()
+        script.quiet(RESET_QUIET)
+        script.both(core_length, host_length)
+        script.quiet(RESET_QUIET)
+        script.status()
+
+    # a packet in the first host_clk cycle after each reset ends, from idle
+    for kind, lengths in (("rst", (8, 9, 10, 20)), ("hrst", (4, 5, 6))):
+        for length in lengths:
+            script.quiet(RESET_QUIET)
+            script.first(kind, length, status_packet(), "low")
+            script.expect(fast=True)
+            for valid in ("rising", "held"):
+                script.quiet(RESET_QUIET)
+                script.first(kind, length, status_packet(), valid)
+                script.quiet(300)
+                require(script.status()[1] == "00", f"discarded STATUS ({valid}) counted")
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
+# Resets at their minimum lengths over a transfer between clocks, and in
+# mid-packet in both directions
+# ----------------------------------------------------------------------------
+
+CROSSING_STEPS = 90
+CLOSING_STEPS = 24
+
+
+def reset_cycles(script):
+    script.both(8, 4)
+    script.status()
+
+    # both resets in each clk cycle from a STATUS's last byte past its reply
+    for step in range(CROSSING_STEPS):
+        script.send([0x0a, 0x00])
+        script.send(status_packet())
+        script.wait(step)
+        script.both(8, 4)
+        script.maybe()
+        script.wait(20)
+        require(script.status()[1] == "00", "both resets kept the dropped count")
+
+    # each reset after each byte of a reply
+    for kind in ("both", "rst", "hrst"):
+        for after in range(1, 8):
+            script.send(status_packet())
+            if kind == "both":
+                script.hold(after)
+                script.both(8, 4)
+            else:
+                script.tx_cut(after, kind, 8 if kind == "rst" else 4)
+            script.quiet(300)
+            script.status()
+
+    # each reset alone after each byte of a SEARCH
+    for kind, length in (("hrst", 4), ("rst", 8)):
+        for after in range(1, 10):
+            script.send([0x0a, 0x00])
+            script.quiet(200)
+            script.send_cut(after, kind, length, search_packet(Search(0x20 + after, 0, 1, 1, 1, 0)))
+            script.quiet(300)
+            tokens = script.status()
+            require(flags_of(tokens) == 0 and tokens[2] == "00", f"SEARCH cut after {after} bytes queued")
+
+    # each reset in each clk cycle after a reply, while the gates close
+    for kind in ("rst", "hrst", "both"):
+        for step in range(CLOSING_STEPS):
+            script.status()
+            script.wait(step)
+            if kind == "both":
+                script.both(8, 4)
+            else:
+                script.reset(kind, 8 if kind == "rst" else 4)
+            script.status()
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
+# host_rst_n against the clk side's clear of the link FIFOs
+# ----------------------------------------------------------------------------
+
+CLEAR_STEPS = 24
+CLEAR_LENGTHS = range(4, 13)
+CLEAR_PLACES = (0, 5, 11, 17)
+
+
+def host_clear(script):
+    script.both(8, 4)
+    script.status()
+
+    # pointers moved by a STATUS, or a REJECT and a STATUS, before each pulse
+    def traffic(step):
+        if step % 2:
+            script.send(bad_settings(0x30 + step))
+            script.expect(fast=True)
+        script.status()
+
+    # a pulse of the least length in each clk cycle after a reply's last byte
+    for length in (4, 5):
+        for step in range(CLEAR_STEPS):
+            traffic(step)
+            script.wait(step)
+            script.reset("hrst", length)
+            script.quiet(300)
+            script.status()
+
+    # longer pulses, whose release falls at other phases of clk
+    for length in CLEAR_LENGTHS:
+        for index, step in enumerate(CLEAR_PLACES):
+            traffic(index)
+            script.wait(step)
+            script.reset("hrst", length)
+            script.quiet(300)
+            script.status()
+
+    # pulses after a long idle
+    for length in CLEAR_LENGTHS:
+        traffic(length)
+        script.quiet(RESET_QUIET)
+        script.reset("hrst", length)
+        script.quiet(300)
+        script.status()
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
+# Strobes around a STATUS to an otherwise idle chip
+# ----------------------------------------------------------------------------
+
+FLAG_STEPS = 48
+FLAG_PAIRS = range(0, 48, 3)
+FLAG_TAKE_LAST = 64
+
+
+def strobe_idle(script):
+    script.both(8, 4)
+    script.strobe(100)
+    script.quiet(RESET_QUIET)
+    require(seen(script.status()) == 1, "strobe not seen by the first idle STATUS")
+
+    # a strobe in each clk cycle after a reply's last byte, as the gates close
+    for step in range(FLAG_STEPS):
+        require(seen(script.status()) == 0, f"strobe seen twice at step {step}")
+        script.wait(step)
+        strobe_now(script)
+        script.wait(30)
+        require(seen(script.status()) == 1, f"strobe {step} cycles after a reply lost")
+
+    # long idle periods on both sides of a strobe
+    require(seen(script.status()) == 0, "strobe seen twice after the steps")
+    script.quiet(CAPTURE_IDLE)
+    strobe_now(script)
+    script.quiet(CAPTURE_IDLE)
+    require(seen(script.status()) == 1, "strobe in a long idle lost")
+    require(seen(script.status()) == 0, "strobe in a long idle seen twice")
+
+    # Two requests back to back with a strobe around them. The model leaves
+    # their strobe-seen bits open, and the bench's own flag checker judges
+    # each reply against the strobe's edge.
+    script.loose(True)
+    for step in FLAG_PAIRS:
+        script.send(status_packet())
+        script.send(status_packet())
+        script.wait(step)
+        strobe_now(script)
+        script.expect()
+        script.expect()
+        script.wait(30)
+        script.status()
+    script.loose(False)
+    require(seen(script.status()) == 0, "strobe seen after the request pairs")
+
+    # a strobe swept over the take and past the reply's last byte
+    script.take_sweep(TAKE_FIRST, FLAG_TAKE_LAST)
+    require(seen(script.status()) == 0, "strobe seen after the take sweep")
+    bound(script)
+
+
+# ----------------------------------------------------------------------------
 # Bad case: each IDENT check of the bench meets one planted fault
 # ----------------------------------------------------------------------------
 
@@ -1008,7 +1389,8 @@ def strobe_seen_bad(script):
 
 
 SCENARIOS = [workload, framing, queue, resets_host, resets_core, pilots, saturation, pn_wrap, strobe, agc,
-             snapshots, ident_bad, strobe_seen_bad]
+             snapshots, idle_link, capture_idle, power_up, reset_cycles, host_clear, strobe_idle, ident_bad,
+             strobe_seen_bad]
 
 
 def main():
