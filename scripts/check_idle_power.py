@@ -209,9 +209,10 @@ def window_power(args, vcd, folder, name):
 # ----------------------------------------------------------------------------
 
 # Every leaf cell's power and library, the top level's connections, the
-# activity at each register's outputs, and each register's power again with
-# all of its pins but the clock pins held still. A held pin keeps its duty,
-# to two places, because a cell's clock-pin power depends on its state.
+# activity at each register's outputs, each register's power again with all
+# of its pins but the clock pins held still, and the net at every clock
+# gate's output. A held pin keeps its duty, to two places, because a cell's
+# clock-pin power depends on its state.
 CELLS_TCL = """\
 set scene  [sta::cmd_scene]
 set stream [open @PATH@ w]
@@ -253,6 +254,10 @@ dict for {duty pins} $still {
 }
 foreach cell $registers {
     puts $stream "clock_only [get_full_name $cell] [lrange [sta::instance_power $cell $scene] 0 1]"
+}
+foreach pin [get_pins -hierarchical */GCLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    puts $stream "gate_output [get_full_name $pin] [expr {$net eq "" ? "-" : [get_full_name $net]}]"
 }
 puts $stream "end"
 close $stream
@@ -298,6 +303,7 @@ class Window:
         self.name, self.span_s, self.cells_watts = name, span_ns * 1e-9, cells_watts
         self.cells, self.clock_only, self.outputs = {}, {}, {}
         self.clock_pins, self.pins = [], []
+        self.gate_outputs = {}
         complete = False
         for line in open(path):
             words = line.split()
@@ -312,6 +318,8 @@ class Window:
                     self.clock_pins.append(words[1])
                 elif words[0] == "clock_only" and len(words) == 4:
                     self.clock_only[words[1]] = float(words[2]) + float(words[3])
+                elif words[0] == "gate_output" and len(words) == 3:
+                    self.gate_outputs[words[1].rsplit("/", 1)[0]] = None if words[2] == "-" else words[2]
                 elif words == ["end"]:
                     complete = True
                 else:
@@ -541,6 +549,113 @@ def report_breakdown(windows, folder):
               f"(all in {folder / (idle.name + '.registers')})")
 
 
+# ----------------------------------------------------------------------------
+# Edges at the root gates' outputs
+# ----------------------------------------------------------------------------
+
+# A flattened netlist keeps a wrapper's path inside one escaped name, with
+# "/" (here "__") or "." between the levels
+def name_parts(name):
+    return [part for part in re.split(r"/|__|\.", name.replace("\\", "")) if part]
+
+
+# Toggles of every net of the window's SAIF file by full name; one toggle of
+# a net at 1 for the whole window is Verilator's count of no change
+def saif_toggles(path):
+    found, stack, in_net, duration = {}, [], False, None
+    entry = re.compile(r"^\((\S+)\s+((?:\(\w+ \d+\)\s*)+)\)$")
+    for line in open(path):
+        text = line.strip()
+        if text.startswith("(DURATION"):
+            duration = int(text.split()[1].rstrip(")"))
+        elif text.startswith("(INSTANCE"):
+            stack.append(text.split()[1].replace("\\", ""))
+        elif text == "(NET":
+            in_net = True
+        elif text == ")":
+            if in_net:
+                in_net = False
+            elif stack:
+                stack.pop()
+        elif in_net and (match := entry.match(text)):
+            values = dict((key, int(value)) for key, value in re.findall(r"\((\w+) (\d+)\)", match.group(2)))
+            if "TC" not in values:
+                continue
+            toggles = values["TC"]
+            if toggles == 1 and values.get("T1") == duration:
+                toggles = 0
+            found["/".join(stack + [match.group(1).replace("\\", "")])] = toggles
+    if duration is None:
+        fail(f"{path} has no duration")
+    return found
+
+
+# Value changes of every variable of a window's dump after its $dumpvars
+def vcd_toggles(path):
+    codes, stack, names = collections.defaultdict(list), [], {}
+    last, counts = {}, collections.Counter()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                stack.append(words[2].replace("\\", "").replace("/", "__"))
+            elif words[:1] == ["$upscope"]:
+                stack.pop()
+            elif words[:1] == ["$var"]:
+                reference = "".join(words[4:words.index("$end")]).replace("\\", "")
+                codes[words[3]].append("/".join(stack + [reference.replace("/", "__")]))
+            elif words[:1] == ["$enddefinitions"]:
+                break
+        opened = False
+        for line in stream:
+            word = line.strip()
+            if not word or word.startswith("#"):
+                continue
+            if word == "$dumpvars":
+                opened = False
+                continue
+            if word == "$end":
+                opened = True
+                continue
+            if word.startswith("$"):
+                continue
+            value, code = (word[1:].split()[0], word.split()[-1]) if word[0] in "bBrR" else (word[0], word[1:])
+            if opened and last.get(code, value) != value:
+                counts[code] += 1
+            last[code] = value
+    for code, paths in codes.items():
+        for name in paths:
+            names[name] = counts[code]
+    return names
+
+
+def gate_edges(gates, window, activity, scope):
+    problems, rows = [], []
+    if not gates:
+        return problems, 0
+    toggles = saif_toggles(activity) if str(activity).endswith(".saif") else vcd_toggles(activity)
+    for gate in gates:
+        wanted = name_parts(gate) + ["u_cell"]
+        cells = [cell for cell in window.gate_outputs if name_parts(cell) == wanted]
+        if len(cells) != 1:
+            problems.append(f"{gate}: {len(cells)} clock gate cells named {'/'.join(wanted)} in the netlist")
+            continue
+        net = window.gate_outputs[cells[0]]
+        key = f"{scope}/" + net.replace("\\", "") if net else None
+        if key not in toggles:
+            problems.append(f"{gate}: the output net {net or '(none)'} of {cells[0]} is not in {activity}")
+            continue
+        rows.append((gate, cells[0], net, toggles[key]))
+        if toggles[key]:
+            problems.append(f"{gate}: {toggles[key]} edges at its output {net} in the {window.name} window")
+    if rows:
+        print(f"\nEdges at the root gates' outputs in the {window.name} window")
+        print(f"  {'gate':32s} {'cell':44s} {'output net':32s} {'edges':>7s}")
+        for gate, cell, net, edges in rows:
+            print(f"  {gate:32s} {cell:44s} {net:32s} {edges:7d}")
+    return problems, len(rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="+", required=True, help="the chip's netlist, then its blocks'")
@@ -558,6 +673,10 @@ def main():
     parser.add_argument("--capture-saif", help="activity of the capture window alone, instead of --vcd")
     parser.add_argument("--log", required=True, help="the workload run's output, with its FIGURE lines")
     parser.add_argument("--scope", required=True)
+    parser.add_argument("--gates", nargs="+", default=[], metavar="WRAPPER",
+                        help="clock_gate wrappers (u_clock_reset/u_pn_gate) whose outputs must not toggle at idle")
+    parser.add_argument("--idle-max-mw", type=float, help="bound on the idle window's standard-cell power")
+    parser.add_argument("--search-max-mw", type=float, help="bound on the search window's standard-cell power")
     parser.add_argument("--out", default="build/own_checks/idle_power")
     args = parser.parse_args()
 
@@ -596,7 +715,7 @@ def main():
         fail(f"--capture-saif needs --capture-window, or FIGURE {CAPTURE[0]} and {CAPTURE[1]} in {args.log}")
     if capture:
         bounds = {"idle": bounds["idle"], "capture": capture, "search": bounds["search"]}
-    power, windows = {}, []
+    power, windows, activities = {}, [], {}
     for name, (start, end) in bounds.items():
         if end <= start:
             fail(f"the {name} window is empty")
@@ -606,12 +725,16 @@ def main():
         else:
             activity = (folder / f"{name}.saif").resolve()
             trim_saif(given[name], activity, end - start, re.split(r"[./]", args.scope)[0])
+        activities[name] = activity
         print(f"{name:7s} window {start:.1f} to {end:.1f} ns, activity {activity}")
         power[name], cells = window_power(args, activity, folder, name)
         windows.append(Window(name, cells, end - start, power[name]))
 
     # Breakdown
     report_breakdown(windows, folder)
+
+    # Gate edges
+    problems, counted = gate_edges(args.gates, windows[0], activities["idle"], args.scope)
 
     # Verdict
     if power["search"] <= 0:
@@ -621,8 +744,20 @@ def main():
     ratio = 100.0 * power["idle"] / power["search"]
     print(f"ratio   {ratio:.2f}% of sustained search (at most {LIMIT_PCT:g}%)")
     if ratio > LIMIT_PCT:
-        fail(f"idle standard-cell power is {ratio:.2f}% of sustained search")
-    print(f"PASS check_idle_power: idle at {ratio:.2f}% of sustained search")
+        problems.append(f"idle standard-cell power is {ratio:.2f}% of sustained search")
+    for name, bound in (("idle", args.idle_max_mw), ("search", args.search_max_mw)):
+        if bound is None:
+            continue
+        milliwatts = 1e3 * power[name]
+        print(f"{name:7s} {milliwatts:.4f} mW (at most {bound:g} mW)")
+        if milliwatts > bound:
+            problems.append(f"{name} standard-cell power is {milliwatts:.4f} mW, over {bound:g} mW")
+    for text in problems:
+        print(f"FAIL check_idle_power: {text}")
+    if problems:
+        sys.exit(1)
+    edges = f", no edge at {counted} root gates" if counted else ""
+    print(f"PASS check_idle_power: idle at {ratio:.2f}% of sustained search{edges}")
 
 
 if __name__ == "__main__":
