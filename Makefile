@@ -54,9 +54,10 @@ inputs_floorplan = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1
                    flow/$(1)/scan_replace.tcl flow/$(1)/scan_cells.tcl flow/$(1)/revision_keep.tcl) \
                    flow/lib/tracks.tcl flow/lib/routing.tcl
 inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/scan_chains.tcl \
-                   flow/$(1)/global_place.tcl flow/$(1)/revision_place.tcl) \
+                   flow/$(1)/global_place.tcl flow/$(1)/revision_place.tcl flow/$(1)/clock_roots.tcl) \
                    flow/lib/spares.tcl
-inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/test_hold.tcl)
+inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/clock_roots.tcl \
+                     flow/$(1)/test_hold.tcl)
 inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/route_repair.tcl \
                      flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl flow/$(1)/partition_diodes.tcl \
                      flow/$(1)/revision_route.tcl) \
@@ -202,121 +203,24 @@ gds: gds-matched_filter gds-pilot_scanner
 abstract: abstract-matched_filter
 
 # ----------------------------------------------------------------------------
-# Metal-only change of release 1.2
-# ----------------------------------------------------------------------------
-
-# Release 1.2 changes release 1.1's routed chip in metal alone. Release 1.1
-# is rebuilt from its release commit in a checkout of its own (eco.mk), the
-# partition is built from this commit as in release 1.1, and the chip's
-# change is written as the flow variant eco of the chip's work folder. The
-# new RTL's synthesis is the chip's own synthesis stage.
-ECO_BASE       ?= $(BUILD)/eco_base
-BASE_BUILD      = $(ECO_CHECKOUT)/build
-BASE_CHIP       = $(BASE_BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base
-ECO_OUT        := $(BUILD)/eco
-CHIP_FINAL     := $(BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/eco
-ECO_THREADS    ?= 4
-
-SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: eco-partition eco-synth eco-patch eco-apply eco-route eco-hold eco-power eco-finish eco-timing eco-chip
-
-# The partition, unchanged since release 1.1, built from this commit with
-# the record's threads and seed. [frozen] of the partition's sign-off and the
-# layer compare (check-eco-layers) compare it with the rebuilt release 1.1's.
-eco-partition:
-	@$(call eco_same,NUM_CORES,$(ECO_RECORD_THREADS))
-	@$(call eco_same,OR_SEED,$(ECO_RECORD_SEED))
-	$(MAKE) --no-print-directory abstract-matched_filter NUM_CORES=$(ECO_RECORD_THREADS) OR_SEED=$(ECO_RECORD_SEED)
-
-eco-synth: eco-partition
-	$(MAKE) --no-print-directory synth-pilot_scanner
-
-# Changed registers and their patch over the nets of release 1.1's netlist
-eco-patch: eco-synth
-	$(PYTHON) eco/logic_patch.py --old-synth $(BASE_CHIP)/1_2_yosys.v \
-	  --new-synth $(call results,pilot_scanner)/1_2_yosys.v --final $(BASE_CHIP)/6_final.v \
-	  --liberty $(SLOW_CELLS) $(addprefix --liberty ,$(filter-out $(SLOW_CELLS),$(slow_libs))) \
-	  --out $(ECO_OUT)/logic
-
-# The patch on spare cells, then the touched nets routed with every other wire held
-eco-apply: eco-patch
-	$(OPENROAD) -python -exit eco/apply_patch.py $(BASE_CHIP)/6_final.odb $(ECO_OUT)/logic/patch.json \
-	  $(ECO_OUT)/patched.odb $(ECO_OUT)/apply
-
-eco-route: eco-apply
-	ODB=$(ECO_OUT)/patched.odb TOUCHED=$(ECO_OUT)/apply/touched_nets.txt SDC=$(BASE_CHIP)/6_final.sdc \
-	  LIBS="$(slow_libs)" OUT=$(ECO_OUT)/route \
-	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/route_touched.tcl
-
-# Hold misses through the routed nets, each mended by a spare delay cell
-# ahead of its endpoint and only the delay cell's nets routed again. With no
-# miss the routed database is passed on unchanged. The lists of routed nets
-# and used spares that later stages read are written here. The margins,
-# reach and rounds are left to the script's own values except in bad cases.
-RCX_RULES   = $(PLATFORM)/rcx_patterns.rules
-ECO_ROUTED := $(ECO_OUT)/hold/routed_nets.txt
-
-eco_hold = ODB=$(ECO_OUT)/route/route_touched.odb ROUTED=$(or $(6),$(ECO_OUT)/route/routed_nets.txt) \
-  SPARES=$(ECO_OUT)/apply/spares_used.txt SDC=$(BASE_CHIP)/6_final.sdc SLOW_LIBS="$(slow_libs)" \
-  FAST_LIBS="$(fast_libs)" RCX_RULES=$(RCX_RULES) OUT=$(1) HOLD_MARGIN=$(2) SETUP_MARGIN=$(3) HOLD_REACH=$(4) \
-  HOLD_ROUNDS=$(5) $(OPENROAD) -no_init -no_splash -exit eco/hold_fix.tcl
-
-eco-hold: eco-route
-	$(call eco_hold,$(ECO_OUT)/hold,,,,)
-
-# Supply straps over the clock roots west of the partition, where release
-# 1.1's Metal1 rails carry 91% of their current limit
-eco-power: eco-hold
-	mkdir -p $(ECO_OUT)/power
-	cd $(ECO_OUT)/power && IN=$(ECO_OUT)/hold/hold_fix.odb OUT=$(ECO_OUT)/power/supply_straps.odb \
-	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(CURDIR)/eco/supply_straps.tcl
-
-# The flow's final report and GDS of the changed database, and the metal
-# that the change added and removed, for the fill
-ECO_CHANGES := $(ECO_OUT)/changed_regions.json
-
-eco-finish: eco-power
-	rm -rf $(CHIP_FINAL) && mkdir -p $(CHIP_FINAL)
-	cp $(ECO_OUT)/power/supply_straps.odb $(CHIP_FINAL)/6_1_fill.odb
-	cp $(BASE_CHIP)/6_final.sdc $(CHIP_FINAL)/6_1_fill.sdc
-	cp $(BASE_CHIP)/6_final.sdc $(CHIP_FINAL)/6_final.sdc
-	$(call orfs,pilot_scanner) FLOW_VARIANT=eco do-6_report
-	$(call orfs,pilot_scanner) FLOW_VARIANT=eco do-gds
-	$(PYTHON) eco/changed_regions.py $(BASE_CHIP)/6_final.gds $(CHIP_GDS) $(ECO_CHANGES) \
-	  --report $(ECO_OUT)/changed_regions.txt
-
-# Every mode at the slow and fast corners, on the paths through every net
-# that the change routed
-eco-timing:
-	@mkdir -p $(ECO_OUT)/timing
-	@$(foreach mode,func shift capture,$(foreach corner,slow fast, \
-	  DATABASE=$(CHIP_FINAL)/6_final.odb SPEF=$(CHIP_FINAL)/6_final.spef \
-	  TOUCHED=$(ECO_ROUTED) LIBS="$($(corner)_libs)" \
-	  SDC=constraints/pilot_scanner_$(mode).sdc MODE=$(mode) CORNER=$(corner) \
-	  RESULT=$(ECO_OUT)/timing/$(mode)_$(corner).txt \
-	  $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/eco_timing.tcl || exit 1;))
-	@! grep -h " -[0-9.]*  " $(ECO_OUT)/timing/*.txt
-
-# Close-up of the change's wires around the spares used, for runs/pictures
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen ODB=$(CHIP_FINAL)/6_final.odb TOUCHED=$(ECO_ROUTED) \
-	  SPARES=$(ECO_OUT)/hold/spares_used.txt OUT=runs/pictures/pilot_scanner_eco_closeup.png \
-	  $(OPENROAD) -no_splash -no_init -threads 2 scripts/eco_picture.tcl
-
-eco-chip: eco-finish
-	$(MAKE) --no-print-directory eco-seal eco-timing
-
-# ----------------------------------------------------------------------------
 # Seal ring, fill and hand-off
 # ----------------------------------------------------------------------------
 
-CHIP_GDS   := $(CHIP_FINAL)/6_final.gds
-SEALED_GDS := $(CHIP_FINAL)/6_final_sealed.gds
+# The chip's final layout is the base variant, built from its RTL as in
+# release 2.0, or the variant eco of a metal-only change (eco.mk).
+CHIP_VARIANT ?= base
+CHIP_FINAL    = $(BUILD)/pilot_scanner/results/ihp-sg13g2/pilot_scanner/$(CHIP_VARIANT)
+SEALED_GDS    = $(CHIP_FINAL)/6_final_sealed.gds
 
-.PHONY: seal handoff
-seal: eco-chip
+BASE_GDS    := $(call results,pilot_scanner)/6_final.gds
+BASE_SEALED := $(call results,pilot_scanner)/6_final_sealed.gds
+
+.PHONY: seal handoff chip-abstract
+seal: gds-pilot_scanner
+	$(MAKE) --no-print-directory $(BASE_SEALED)
+
+$(BASE_SEALED): $(BASE_GDS) scripts/seal_and_fill.py
+	$(PYTHON) scripts/seal_and_fill.py $(BASE_GDS) $@
 
 # Views for chip integration: each level's GDS, LEF, Liberty by corner, final
 # netlist, sign-off parasitics by corner and constraints by mode. The
@@ -324,21 +228,12 @@ seal: eco-chip
 HANDOFF     := $(BUILD)/handoff
 SIGNOFF_DIR := $(BUILD)/so
 
-# The chip's timing views of the change, one session a corner
-.PHONY: eco-abstract
-eco-abstract:
-	@for corner in fast typ slow; do \
-	  $(call orfs,pilot_scanner) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner && \
-	  mkdir -p $(BUILD)/pilot_scanner/abstract/$$corner && \
-	  sed '1s/^library (pilot_scanner)/library (pilot_scanner_'$$corner')/' $(CHIP_FINAL)/pilot_scanner_$$corner.lib \
-	    > $(BUILD)/pilot_scanner/abstract/$$corner/pilot_scanner.lib || exit 1; \
-	done
+chip-abstract: $(if $(filter eco,$(CHIP_VARIANT)),eco-abstract,abstract-pilot_scanner)
 
-# Release 1.2 hands off the partition of release 1.1 and the changed chip.
-handoff: eco-abstract
+handoff: abstract-matched_filter chip-abstract
 	rm -rf $(HANDOFF)
 	for block in $(BLOCKS); do \
-	  case $$block in pilot_scanner) results=$(CHIP_FINAL);; *) results=$(BUILD)/$$block/results/ihp-sg13g2/$$block/base;; esac; \
+	  case $$block in pilot_scanner) results=$(CHIP_FINAL);; *) results=$(call results,$$block);; esac; \
 	  mkdir -p $(HANDOFF)/$$block && \
 	  cp $$results/$$block.lef $$results/6_final.v $(HANDOFF)/$$block/ && \
 	  cp constraints/$$block*.sdc $(HANDOFF)/$$block/ && \
@@ -391,17 +286,54 @@ clean-flow:
 
 # A release run records the tool versions, NUM_CORES, OR_SEED, its commit
 # and a digest of every layer of the partition's GDS and the chip's sealed
-# GDS in runs/release, where the release commits it. Release 1.2 starts from
-# release 1.1's record and writes its own for the next change.
-ECO_START       ?= runs/release/eco_start_1_1.txt
-ECO_RECORD      ?= runs/release/eco_start_1_2.txt
+# GDS in runs/release (ECO_RECORD), where the release commits it. A
+# metal-only change starts from the record of the release that it changes
+# (ECO_START, read by eco.mk), so the next change starts from release 2.0's.
+RELEASE         ?= 2_0
+ECO_RECORD      ?= runs/release/eco_start_$(RELEASE).txt
+ECO_START       ?= runs/release/eco_start_2_0.txt
 ECO_START_CACHE := $(BUILD)/eco_start_cache
 eco_start        = $(PYTHON) scripts/eco_start.py $(1) --threads $(2) --seed $(OR_SEED) --cache $(ECO_START_CACHE)
 
-.PHONY: eco-start-record
+.PHONY: eco-start-record check-partition-unchanged
 eco-start-record:
 	$(call eco_start,record --out $(ECO_RECORD),$(NUM_CORES)) \
 	  --partition $(call results,matched_filter)/6_final.gds --chip $(SEALED_GDS)
+
+# The partition's sources have not changed since release 1.1, so its build
+# at the same threads and seed must give release 1.2's partition on every
+# layer. The partition's layer lines of this release's record are held to
+# those of release 1.2's.
+PARTITION_RECORD ?= runs/release/eco_start_1_2.txt
+partition_layers  = awk '$$1 == "level" { on = ($$2 == "partition") } on && $$1 == "layer"' $(1)
+partition_same    = mkdir -p $(CHECK_OUT) && \
+  $(call partition_layers,$(1)) > $(CHECK_OUT)/partition_layers_before.txt && \
+  $(call partition_layers,$(2)) > $(CHECK_OUT)/partition_layers_after.txt && \
+  if ! test -s $(CHECK_OUT)/partition_layers_before.txt -a -s $(CHECK_OUT)/partition_layers_after.txt; then \
+    echo "FAIL partition_unchanged: no partition layers in $(1) or $(2)"; exit 1; \
+  elif diff $(CHECK_OUT)/partition_layers_before.txt $(CHECK_OUT)/partition_layers_after.txt; then \
+    echo "PASS partition_unchanged: $$(wc -l < $(CHECK_OUT)/partition_layers_after.txt) layers of the partition as in $(1)"; \
+  else \
+    echo "FAIL partition_unchanged: the partition's layers differ from $(1)"; exit 1; \
+  fi
+
+check-partition-unchanged:
+	@$(call partition_same,$(PARTITION_RECORD),$(ECO_RECORD))
+
+# Release 1.2's record with the digest of the partition's Metal2 changed
+.PHONY: check-partition-unchanged-bad-case
+check-partition-unchanged-bad-case:
+	@mkdir -p $(CHECK_OUT)
+	@sed '0,/^layer 10\/0 /s/^\(layer 10\/0 .*\) [0-9a-f]*$$/\1 00000000000000000000000000000000/' $(PARTITION_RECORD) \
+	  > $(CHECK_OUT)/partition_metal2_changed.txt
+	@if ($(call partition_same,$(PARTITION_RECORD),$(CHECK_OUT)/partition_metal2_changed.txt)) \
+	    > $(CHECK_OUT)/partition_unchanged_bad.log 2>&1; then \
+	  echo "FAIL partition_unchanged_bad: passed a bad case"; exit 1; \
+	elif grep -q "^> layer 10/0 " $(CHECK_OUT)/partition_unchanged_bad.log; then \
+	  grep "^FAIL" $(CHECK_OUT)/partition_unchanged_bad.log; echo "PASS partition_unchanged_bad: the bad case fails"; \
+	else \
+	  echo "FAIL partition_unchanged_bad: failed, but not on the partition's Metal2"; exit 1; \
+	fi
 
 include eco.mk
 include checks.mk
@@ -425,30 +357,43 @@ ci_step = { echo "=== $(1)"; if $(2); then echo "PASS $(1)"; echo pass >> $(CI_O
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.1 rebuilt from its release commit and matched to its record
-# beside the partition's build from this commit, the metal-only change of release 1.2 on it, then the sign-off command on each
-# level, the stricter antenna reading of the sealed chip beside the chip's
-# sign-off (one thread, since new wires of the change land on old gates), and
-# the project's own checks. Each step runs even when an earlier
-# one fails, and the summary line counts them. It takes hours and runs
-# outside CI.
-SIGNOFF_RUN := $(BUILD)/signoff_run
-RUN_NAME    ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+# Every level from its sources to GDS: the partition from this commit as
+# release 1.2 built it, the chip by the all-layer flow from its RTL. Then the
+# sign-off command on each level, the stricter antenna reading of the sealed
+# chip beside the chip's sign-off (one thread), the ECO start record of this
+# release and the partition's layers against release 1.2's record, the
+# project's own checks and bad cases, those of the metal-only stages
+# included on this build, hand-off and summary. Each step runs even when an
+# earlier one fails, and the summary line counts them. It takes hours and
+# runs outside CI.
+SIGNOFF_RUN  := $(BUILD)/signoff_run
+RUN_NAME     ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+SIGNOFF_JOBS ?= $(shell expr $(NUM_CORES) - 1)
+
+# The metal-only stages' bad cases take this build as their base, as the
+# next change will.
+ECO_BAD_BUILD = ECO_BAD_CHIP=$(BASE_SEALED) ECO_BAD_PARTITION=$(call results,matched_filter)/6_final.gds \
+                ECO_BAD_UNSEALED=$(BASE_GDS) ECO_HOLD_ODB=$(call results,pilot_scanner)/6_final.odb \
+                ECO_HOLD_SDC=$(call results,pilot_scanner)/6_final.sdc ECO_HOLD_SPARES=/dev/null \
+                ECO_HOLD_CASES=tests/cases/eco_hold_bad/release_$(RELEASE).txt
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
-	@{ $(call signoff_step,eco-partition,$(MAKE) --no-print-directory eco-partition); } & \
-	 $(call signoff_step,eco-base,$(MAKE) --no-print-directory eco-base); wait
+	@$(call signoff_step,build-matched_filter,$(MAKE) --no-print-directory abstract-matched_filter)
 	@{ $(call signoff_step,signoff-matched_filter,signoff run signoff/matched_filter.toml -j 4 --out $(SIGNOFF_DIR)/matched_filter_full); } & \
-	 $(call signoff_step,eco-chip,$(MAKE) --no-print-directory seal); wait
+	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
+	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
 	@{ $(call signoff_step,antenna-strict,$(MAKE) --no-print-directory check-antenna-strict); } & \
-	 $(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pilot_scanner_full); wait
-	@$(call signoff_step,eco-layers,$(MAKE) --no-print-directory check-eco-layers)
+	 $(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pilot_scanner_full); wait
+	@$(call signoff_step,bench-gating,signoff run signoff/pilot_scanner.toml -D cases=_gating --only design$(comma)bench$(comma)gatesim \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pilot_scanner_gating)
 	@$(call signoff_step,eco-start,$(MAKE) --no-print-directory eco-start-record)
+	@$(call signoff_step,partition-unchanged,$(MAKE) --no-print-directory check-partition-unchanged)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases \
-	  check-eco-hold-bad-cases)
+	  check-eco-hold-bad-cases check-partition-unchanged-bad-case check-lockstep-bad-case check-idle-gates-bad \
+	  $(ECO_BAD_BUILD))
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
 	@echo "$$(grep -c pass $(SIGNOFF_RUN)/tally) passed, $$(grep -c fail $(SIGNOFF_RUN)/tally) failed"
@@ -465,7 +410,11 @@ test:
 	@$(call ci_step,lock,signoff lock)
 	@{ $(call ci_step,function-matched_filter,signoff run signoff/matched_filter.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/matched_filter); \
 	   $(call ci_step,function-pilot_scanner,signoff run signoff/pilot_scanner.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner); \
+	   $(call ci_step,bench-gating,signoff run signoff/pilot_scanner.toml -D cases=_gating --only design$(comma)bench \
+	     -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner_gating); \
 	   $(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck); \
+	   $(call ci_step,enable-proof,$(MAKE) --no-print-directory check-enable-proof); \
+	   $(call ci_step,lockstep,$(MAKE) --no-print-directory check-lockstep CHECK_THREADS=4); \
 	 } > $(CI_OUT)/function.log 2>&1 & \
 	 $(call ci_step,flow-matched_filter,$(MAKE) --no-print-directory ci-flow); \
 	 $(call ci_step,early-matched_filter,signoff run signoff/matched_filter.toml --early $(CI_PLACED) -j $(NUM_CORES) --out $(CI_OUT)/early_matched_filter); \

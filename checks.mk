@@ -49,15 +49,16 @@ fast_libs = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 check-own: check-reset-xcheck check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
            check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin \
-           check-spares-matched_filter check-spares-pilot_scanner check-revision
+           check-spares-matched_filter check-spares-pilot_scanner check-revision check-enable-proof check-lockstep
 
 # ----------------------------------------------------------------------------
 # Spare groups and revision ties
 # ----------------------------------------------------------------------------
 
-# Every register of a level within 150 um of a spare group. At the chip the
-# spares that the metal change took into use must be exactly those it lists.
-SPARES_USED ?= $(ECO_OUT)/hold/spares_used.txt
+# Every register of a level within 150 um of a spare group. On a chip of a
+# metal change the spares that it took into use must be exactly those it
+# lists; a chip built from its RTL has used none.
+SPARES_USED ?= $(if $(filter eco,$(CHIP_VARIANT)),$(ECO_OUT)/hold/spares_used.txt)
 spares_database = $(if $(filter pilot_scanner,$(1)),$(CHIP_FINAL),$(call results,$(1)))/6_final.odb
 
 define spares_rule
@@ -69,11 +70,13 @@ check-spares-$(1):
 endef
 $(foreach block,$(BLOCKS),$(eval $(call spares_rule,$(block))))
 
-# Each revision bit's tie pair side by side, its net on Metal1 and Metal2
-REVISION ?= 0x12
+# Each revision bit's tie pair side by side, its net on Metal1 and Metal2,
+# giving the revision that the RTL's revision_id parameter names
+REVISION ?= $(shell sed -n "s/.*parameter logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\).*/0x\1/p" rtl/revision_id.sv)
 
 check-revision:
 	@mkdir -p $(CHECK_OUT)
+	@test -n "$(REVISION)" || { echo "FAIL check_revision: no REVISION parameter in rtl/revision_id.sv"; exit 1; }
 	$(OPENROAD) -python -exit scripts/check_revision.py $(CHIP_FINAL)/6_final.odb $(REVISION) \
 	  > $(CHECK_OUT)/revision.log 2>&1; status=$$?; cat $(CHECK_OUT)/revision.log; exit $$status
 
@@ -121,7 +124,7 @@ flat_bad = $(PYTHON) scripts/flat_timing.py --out $(CHECK_OUT)/flat_timing_$(1) 
 
 check-utilization:
 	$(OPENROAD) -python -exit -threads $(CHECK_THREADS) scripts/check_utilization.py \
-	  $(BASE_CHIP)/3_place.odb
+	  $(call results,pilot_scanner)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Main-clock insertion delay
@@ -169,6 +172,13 @@ check-current-density:
 power-sim:
 	$(PYTHON) scripts/power_sim.py --netlist $(POWER_NETLIST) --threads 4 --simulate-only --out $(POWER_SIM_OUT)
 
+# Root gates whose outputs must not toggle in the idle window, and the
+# bounds of release 2.0: 3.0 mW idle, and 1.2's sustained search plus 2%
+IDLE_GATES     ?= u_clock_reset/u_search_gate u_clock_reset/u_pn_gate u_clock_reset/u_capture_gate \
+                  u_clock_reset/u_control_gate u_clock_reset/u_host_gate
+IDLE_MAX_MW    ?= 3.0
+SEARCH_MAX_MW  ?= 70.6
+
 check-idle-power: $(if $(POWER_VCD),,power-sim)
 	@test -f "$(POWER_SPEF)" -a -f "$(POWER_BLOCK_SPEF)" || \
 	  { echo "FAIL check_idle_power: no parasitics at $(POWER_SPEF) and $(POWER_BLOCK_SPEF)"; exit 1; }
@@ -177,7 +187,92 @@ check-idle-power: $(if $(POWER_VCD),,power-sim)
 	  --spef $(POWER_SPEF) --block-spef u_matched_filter $(POWER_BLOCK_SPEF) \
 	  $(if $(POWER_VCD),--vcd $(POWER_VCD),--idle-saif $(POWER_IDLE_SAIF) --search-saif $(POWER_SEARCH_SAIF) \
 	    --capture-saif $(POWER_SIM_OUT)/capture.saif --capture-window $$(cat $(POWER_SIM_OUT)/capture.window)) \
-	  --log $(POWER_LOG) --scope $(POWER_SCOPE) --out build/own_checks/idle_power
+	  --log $(POWER_LOG) --scope $(POWER_SCOPE) --gates $(IDLE_GATES) \
+	  --idle-max-mw $(IDLE_MAX_MW) --search-max-mw $(SEARCH_MAX_MW) --out build/own_checks/idle_power
+
+# Idle power by clock stage and unit, from the activity that power-sim left
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECK_OUT)
+	@test -f "$(POWER_IDLE_SAIF)" -a -f "$(POWER_SPEF)" -a -f "$(POWER_BLOCK_SPEF)" || \
+	  { echo "FAIL idle_power_breakdown: no $(POWER_IDLE_SAIF), $(POWER_SPEF) or $(POWER_BLOCK_SPEF)"; exit 1; }
+	$(PYTHON) scripts/idle_power_breakdown.py --netlist $(POWER_NETLIST) --top pilot_scanner \
+	  --clock clk 8.4771 --clock host_clk 20.0 --libs $(typ_libs) \
+	  --spef $(POWER_SPEF) --block-spef u_matched_filter $(POWER_BLOCK_SPEF) \
+	  --idle-saif $(POWER_IDLE_SAIF) --log $(POWER_LOG) --scope $(POWER_SCOPE) \
+	  --out $(CHECK_OUT)/idle_power_breakdown > $(CHECK_OUT)/idle_power_breakdown.log 2>&1; \
+	  status=$$?; cat $(CHECK_OUT)/idle_power_breakdown.log; exit $$status
+
+# The chip's final netlist with one root gate's enable tied on, through the
+# workload and the idle check, which must fail on that gate's edges. Each
+# gate takes about 8 minutes of simulation at 4 threads and 2.5 minutes of
+# the check.
+IDLE_GATE_FAULTS ?= u_clock_reset/u_control_gate u_clock_reset/u_host_gate
+IDLE_GATE_OPEN   := $(CHECK_OUT)/idle_power_gate_open
+GATE_BAD         := tests/cases/idle_power_bad
+
+define gate_open_rule
+check-idle-gate-open-$(notdir $(1)):
+	@mkdir -p $(IDLE_GATE_OPEN)/$(notdir $(1))
+	@test -f "$(POWER_SPEF)" -a -f "$(POWER_BLOCK_SPEF)" || \
+	  { echo "FAIL idle_power_open_$(notdir $(1)): no parasitics at $(POWER_SPEF) and $(POWER_BLOCK_SPEF)"; exit 1; }
+	@$(PYTHON) $(GATE_BAD)/hold_gate_open.py $(CHIP_FINAL)/6_final.v $(IDLE_GATE_OPEN)/$(notdir $(1))/pilot_scanner.v \
+	  $(1) > $(IDLE_GATE_OPEN)/$(notdir $(1))/edit.log 2>&1 || \
+	  { echo "FAIL idle_power_open_$(notdir $(1)): no copy"; cat $(IDLE_GATE_OPEN)/$(notdir $(1))/edit.log; exit 1; }
+	@$(PYTHON) scripts/power_sim.py --netlist $(IDLE_GATE_OPEN)/$(notdir $(1))/pilot_scanner.v \
+	  $(call results,matched_filter)/6_final.v --threads 4 --simulate-only --out $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim \
+	  > $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim.log 2>&1 || \
+	  { echo "FAIL idle_power_open_$(notdir $(1)): no workload run on the copy"; \
+	    tail -3 $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim.log; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/check_idle_power.py --netlist $(IDLE_GATE_OPEN)/$(notdir $(1))/pilot_scanner.v \
+	  $(call results,matched_filter)/6_final.v --top pilot_scanner --clock clk 8.4771 --clock host_clk 20.0 \
+	  --libs $(typ_libs) --spef $(POWER_SPEF) --block-spef u_matched_filter $(POWER_BLOCK_SPEF) \
+	  --idle-saif $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim/idle.saif \
+	  --search-saif $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim/search.saif \
+	  --log $(IDLE_GATE_OPEN)/$(notdir $(1))/power_sim/workload.log --scope $(POWER_SCOPE) --gates $(IDLE_GATES) \
+	  --out $(IDLE_GATE_OPEN)/$(notdir $(1))/check,idle_power_open_$(notdir $(1)))
+	@grep -q "^FAIL check_idle_power: $(1): [0-9]* edges" $(CHECK_OUT)/idle_power_open_$(notdir $(1)).log || \
+	  { echo "FAIL idle_power_open_$(notdir $(1)): not failed on the edges of $(1)"; exit 1; }
+endef
+$(foreach gate,$(IDLE_GATE_FAULTS),$(eval $(call gate_open_rule,$(gate))))
+
+.PHONY: check-idle-gates-bad
+check-idle-gates-bad: $(foreach gate,$(IDLE_GATE_FAULTS),check-idle-gate-open-$(notdir $(gate)))
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables
+# ----------------------------------------------------------------------------
+
+# Every register behind the control and host gates holds its value whenever
+# its gate's enable is low, proved on the RTL
+ENABLE_PROOF_GATES ?= u_control_gate u_host_gate
+
+.PHONY: check-enable-proof
+check-enable-proof:
+	$(PYTHON) scripts/enable_proof.py --out $(CHECK_OUT)/enable_proof --jobs 2 $(ENABLE_PROOF_GATES)
+
+# ----------------------------------------------------------------------------
+# Lockstep of the current RTL against release 1.2
+# ----------------------------------------------------------------------------
+
+# Every bench run with release 1.2's RTL from its commit beside rtl/, every
+# output pin compared at every clock edge, IDENT's revision and check bytes
+# aside. The bad case drops search control's term from the control gate's
+# enable, and must fail on a pin.
+LOCKSTEP_RELEASE ?= 7448a52
+LOCKSTEP_BAD     := tests/cases/lockstep_bad/control_enable_search.patch
+
+.PHONY: check-lockstep check-lockstep-bad-case
+
+check-lockstep:
+	$(PYTHON) scripts/lockstep.py --release $(LOCKSTEP_RELEASE) --threads $(CHECK_THREADS) --out $(CHECK_OUT)/lockstep
+
+check-lockstep-bad-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(call expect_fail,$(PYTHON) scripts/lockstep.py --release $(LOCKSTEP_RELEASE) --threads $(CHECK_THREADS) \
+	  --patch $(LOCKSTEP_BAD) --out $(CHECK_OUT)/lockstep_bad,lockstep_bad)
+	@grep -q "^FAIL .*: LOCKSTEP DIFF at " $(CHECK_OUT)/lockstep_bad.log || \
+	  { echo "FAIL lockstep_bad: no pin difference seen"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Converter drop-in
@@ -218,6 +313,18 @@ ECO_START_GDS  := $(call results,matched_filter)/6_final.gds
 eco_start_edit = $(PYTHON) tests/cases/eco_start_bad/edit_gds.py $(ECO_START_GDS) $(ECO_START_BAD)/$(1).gds $(2) \
                    > $(ECO_START_BAD)/$(1).log 2>&1 || { echo "FAIL eco_start_$(1): no copy"; tail -3 $(ECO_START_BAD)/$(1).log; exit 1; }
 eco_start_bad  = $(call eco_start,compare --record $(ECO_START_BAD)/record.txt $(1),$(2))
+
+# The patch step's bad cases take the routed chip that a change would start
+# from: the rebuilt base of a change, or this build's chip.
+ECO_PATCH_BASE ?= $(if $(filter eco,$(CHIP_VARIANT)),$(BASE_CHIP),$(CHIP_FINAL))/6_final.odb
+
+# A small netlist whose search gate is held open: the idle ratio passes and
+# the edges at the gate's output alone must fail it; then a gate output left
+# out of the dump, a gate that the netlist lacks, and an idle bound below
+# the netlist's figure
+gate_bad = $(PYTHON) scripts/check_idle_power.py --netlist $(GATE_BAD)/gate_held.v --top gate_held \
+  --clock clk 8.477 --libs $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --vcd $(CHECK_OUT)/$(1) \
+  --log $(GATE_BAD)/gate_held_output.txt --scope tb/dut --gates $(2) --out $(CHECK_OUT)/$(3)
 
 check-own-bad-cases:
 	@mkdir -p $(CHECK_OUT)
@@ -260,17 +367,45 @@ check-own-bad-cases:
 	  --top toggle --clock clk 8.4771 \
 	  --libs $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --vcd tests/cases/idle_power_bad/toggle.vcd \
 	  --log tests/cases/idle_power_bad/workload_output.txt --scope tb/dut --out build/own_checks/idle_power_bad,idle_power_bad)
+	@$(call expect_fail,$(PYTHON) scripts/enable_proof.py --patch tests/cases/enable_proof_bad/control_enable_link.patch \
+	  --out $(CHECK_OUT)/enable_proof_control_bad --timeout 240 u_control_gate,enable_proof_control_bad)
+	@grep -q "^ *FAIL  u_packet_unit\.u_packet_parser\." $(CHECK_OUT)/enable_proof_control_bad.log || \
+	  { echo "FAIL enable_proof_control_bad: no register of the parser named"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/enable_proof.py --patch tests/cases/enable_proof_bad/host_enable_transmitter.patch \
+	  --out $(CHECK_OUT)/enable_proof_host_bad --timeout 240 u_host_gate,enable_proof_host_bad)
+	@grep -q "^ *FAIL  u_packet_unit\.u_link_transmitter\.tx_valid " $(CHECK_OUT)/enable_proof_host_bad.log || \
+	  { echo "FAIL enable_proof_host_bad: the transmitter's valid is not named"; exit 1; }
+	@$(PYTHON) $(GATE_BAD)/gate_held_vcd.py $(CHECK_OUT)/gate_held.vcd
+	@$(PYTHON) $(GATE_BAD)/gate_held_vcd.py $(CHECK_OUT)/gate_unrecorded.vcd --omit u_clock_reset/u_pn_gate/clk_out
+	@$(call expect_fail,$(call gate_bad,gate_held.vcd,u_clock_reset/u_search_gate u_clock_reset/u_pn_gate,idle_power_gate_held),idle_power_gate_held)
+	@grep -q "^FAIL check_idle_power: u_clock_reset/u_search_gate: [0-9]* edges" $(CHECK_OUT)/idle_power_gate_held.log && \
+	  ! grep -q "^FAIL check_idle_power: u_clock_reset/u_pn_gate\|^FAIL check_idle_power: idle standard-cell" \
+	  $(CHECK_OUT)/idle_power_gate_held.log || { echo "FAIL idle_power_gate_held: not failed on the held gate alone"; exit 1; }
+	@$(call expect_fail,$(call gate_bad,gate_unrecorded.vcd,u_clock_reset/u_pn_gate,idle_power_gate_unrecorded),idle_power_gate_unrecorded)
+	@grep -q "^FAIL check_idle_power: u_clock_reset/u_pn_gate: the output net .* is not in" \
+	  $(CHECK_OUT)/idle_power_gate_unrecorded.log || { echo "FAIL idle_power_gate_unrecorded: not failed on the missing net"; exit 1; }
+	@$(call expect_fail,$(call gate_bad,gate_held.vcd,u_clock_reset/u_control_gate,idle_power_gate_unknown),idle_power_gate_unknown)
+	@grep -q "^FAIL check_idle_power: u_clock_reset/u_control_gate: 0 clock gate cells" \
+	  $(CHECK_OUT)/idle_power_gate_unknown.log || { echo "FAIL idle_power_gate_unknown: not failed on the missing gate"; exit 1; }
+	@$(call expect_fail,$(call gate_bad,gate_held.vcd,u_clock_reset/u_pn_gate,idle_power_over_bound) --idle-max-mw 0.01,idle_power_over_bound)
+	@grep -q "^FAIL check_idle_power: idle standard-cell power is [0-9.]* mW, over 0.01 mW" $(CHECK_OUT)/idle_power_over_bound.log && \
+	  [ $$(grep -c "^FAIL" $(CHECK_OUT)/idle_power_over_bound.log) -eq 1 ] || \
+	  { echo "FAIL idle_power_over_bound: not failed on the idle bound alone"; exit 1; }
 	@$(foreach case,$(basename $(notdir $(wildcard tests/cases/spares_bad/*.def))),$(call expect_fail,$(OPENROAD) -python -exit \
 	  scripts/check_spares.py tests/cases/spares_bad/$(case).def,spares_$(case));)
 	@DATABASE=$(call results,matched_filter)/6_final.odb OUT=$(CHECK_OUT)/spares_untouched.odb \
 	  $(OPENROAD) -no_init -exit tests/cases/spares_bad/untouched.tcl > $(CHECK_OUT)/spares_untouched_copy.log 2>&1 || \
 	  { echo "FAIL spares_untouched: no copy"; tail -3 $(CHECK_OUT)/spares_untouched_copy.log; exit 1; }
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHECK_OUT)/spares_untouched.odb,spares_untouched)
-	@sed 1d $(SPARES_USED) > $(CHECK_OUT)/spares_used_short.txt
+	$(if $(SPARES_USED),@sed 1d $(SPARES_USED) > $(CHECK_OUT)/spares_used_short.txt)
+	$(if $(SPARES_USED),@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHIP_FINAL)/6_final.odb \
+	  $(CHECK_OUT)/spares_used_short.txt,spares_unlisted))
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_spares.py $(CHIP_FINAL)/6_final.odb \
-	  $(CHECK_OUT)/spares_used_short.txt,spares_unlisted)
+	  tests/cases/spares_bad/named_unused.txt,spares_named_unused)
+	@grep -q "^  spare_0_nand2_0 is named as used but is still tied and open" $(CHECK_OUT)/spares_named_unused.log || \
+	  { echo "FAIL spares_named_unused: not failed on the spare named as used"; exit 1; }
 	@$(foreach case,new_cell too_many,$(call expect_fail,$(OPENROAD) -python -exit eco/apply_patch.py \
-	  $(BASE_CHIP)/6_final.odb tests/cases/eco_bad/$(case).json $(CHECK_OUT)/eco_patch_$(case).odb \
+	  $(ECO_PATCH_BASE) tests/cases/eco_bad/$(case).json $(CHECK_OUT)/eco_patch_$(case).odb \
 	  $(CHECK_OUT)/eco_patch_$(case),eco_patch_$(case));)
 	@$(call expect_fail,$(OPENROAD) -python -exit scripts/check_revision.py tests/cases/revision_bad/pairs.def $(REVISION),revision_pairs)
 	@$(OPENROAD) -python -exit tests/cases/revision_bad/damage.py $(CHIP_FINAL)/6_final.odb \

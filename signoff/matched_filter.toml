@@ -10,18 +10,11 @@ synth = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/1_2_yosys.v
 odb   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.odb"
 gds   = "build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.gds"
 
-# Release 1.2 takes the partition of release 1.1 as it was rebuilt. The
-# start is the rebuilt release 1.1 partition's DEF, which its own finish
-# stage writes from its final database. The check does not judge a start
-# file with the bytes of the final layout ("frozen.start is the final
-# layout itself"), and the rebuilt 1.1 database has exactly those bytes,
-# since the flow repeats at the record's thread count and seed and release
-# 1.2 does not change the partition. Read as DEF, the start is compared
-# with the final database item by item.
-[frozen]
-start  = "build/eco_base/checkout/build/matched_filter/results/ihp-sg13g2/matched_filter/base/6_final.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 does not change the partition"
+# No [frozen] table. Release 2.0 builds the partition from this commit, as
+# release 1.1 did, and no run of it rebuilds an earlier release to start a
+# compare from. The partition's sources are those of release 1.1, and make
+# signoff holds every layer of its GDS to release 1.2's record
+# (check-partition-unchanged).
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells

@@ -3,27 +3,25 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/pilot_scanner.limits.toml"
-design  = "designs/pilot_scanner.json"
+design  = "designs/pilot_scanner$cases.json"
 patience = 4
 
 # The flow's work folder; -D work=... judges another build of the same
-# sources. Release 1.2 is a metal-only change of release 1.1's routed chip:
-# the synthesis is the new RTL's, the layout the change's (flow variant eco).
+# sources. Release 2.0 builds the chip from its RTL on every layer, the base
+# variant; -D variant=eco judges a metal-only change of it, whose own
+# configuration then gives its [frozen] table.
 [vars]
 work    = "build/pilot_scanner"
-variant = "eco"
-base    = "build/eco_base/checkout/build"
+variant = "base"
+
+# -D cases=_gating takes the chip's second design description, whose bench
+# runs the idle and reset cases of release 2.0, for --only bench,gatesim.
+cases   = ""
 
 [files]
 synth = "$work/results/ihp-sg13g2/pilot_scanner/base/1_2_yosys.v"
 odb   = "$work/results/ihp-sg13g2/pilot_scanner/$variant/6_final.odb"
 gds   = "$work/results/ihp-sg13g2/pilot_scanner/$variant/6_final_sealed.gds"
-
-# Everything but metal is release 1.1's, rebuilt from its release commit
-[frozen]
-start  = "$base/pilot_scanner/results/ihp-sg13g2/pilot_scanner/base/6_final.odb"
-keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes Metal1 to Metal5 and their vias on release 1.1's chip, using spare cells that 1.1 placed"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad library beside the cells
@@ -103,6 +101,24 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name   = ["u_pad_host_tx_data_*/pad", "u_pad_host_tx_valid/pad", "u_pad_host_rx_ready/pad", "u_pad_scan_out_*/pad"]
 reason = "the outside pins of the output pads drive the board's 10 pF, which their tables cover and their Liberty limits do not"
+
+# ----------------------------------------------------------------------------
+# Bench runs beyond the design description's twelve
+# ----------------------------------------------------------------------------
+
+# The locked bench reads the idle and reset cases of release 2.0 from case
+# files of their own. signoff runs these for coverage and mutants; bench
+# and gatesim judge them through the second design description.
+[[extra_bench]]
+top      = "pilot_scanner_tb"
+files    = ["tb/pilot_scanner_tb_pkg.sv", "tb/pilot_scanner_tb.sv"]
+plusargs = ["+test=idle_link +seed=13",
+            "+test=capture_idle +seed=14",
+            "+test=power_up +seed=15 +verilator+rand+reset+2",
+            "+test=reset_cycles +seed=16 +verilator+rand+reset+2",
+            "+test=host_clear +seed=17",
+            "+test=host_clear +seed=19 +verilator+rand+reset+2",
+            "+test=strobe_idle +seed=18"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -206,7 +206,7 @@ proc branch_root {iterm} {
             return ""
         }
         set cell [$driver getInst]
-        if {[string match clock_tap_* [$cell getName]] || [$cell getName] eq "clock_core_root"
+        if {[string match clock_tap_* [$cell getName]] || [string match clock_*_root [$cell getName]]
             || ![string match sg13g2_buf* [[$cell getMaster] getName]]} {
             return [$cell getName]
         }
@@ -214,7 +214,7 @@ proc branch_root {iterm} {
     }
 }
 
-proc branch_means {} {
+proc branch_arrivals {} {
     set found {}
     foreach pin [all_registers -rise_clock clk -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -223,9 +223,17 @@ proc branch_means {} {
         }
         dict lappend found [branch_root $iterm] [get_property $pin arrival_max_rise]
     }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc branch_means {} {
     set means {}
-    dict for {root values} $found {
-        dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {root values} [branch_arrivals] {
+        dict set means $root [mean $values]
     }
     set partition [get_property [get_pins u_matched_filter/clk] arrival_max_rise]
     dict set means partition [expr {$partition + $::partition_inner}]
@@ -273,6 +281,11 @@ proc add_delay {name stages} {
     $iterm connect $input
 }
 
+# The host clock's two branches and the converter's branch run on clocks of
+# their own in the functional mode and meet the others only in test mode.
+set ::other_clock_roots {clock_host_root u_clock_reset/u_host_gate/u_cell u_clock_reset/u_host_clock_mux/u_cell
+                         u_clock_reset/u_adc_clock_mux/u_cell}
+
 set ::delay_count 0
 set stage_ns 0.12
 for {set round 0} {$round < 4} {incr round} {
@@ -280,14 +293,14 @@ for {set round 0} {$round < 4} {incr round} {
     set means [branch_means]
     set target 0.0
     dict for {name value} $means {
-        if {$name ni {u_clock_reset/u_host_clock_mux/u_cell u_clock_reset/u_adc_clock_mux/u_cell}} {
+        if {$name ni $::other_clock_roots} {
             set target [expr {max($target, $value)}]
         }
     }
     puts [format "clock: round %d, latest group %.3f ns" $round $target]
     set changed 0
     dict for {name value} $means {
-        if {$name in {u_clock_reset/u_host_clock_mux/u_cell u_clock_reset/u_adc_clock_mux/u_cell}} {
+        if {$name in $::other_clock_roots} {
             continue
         }
         set stages [expr {int(($target - $value) / $stage_ns)}]
@@ -311,12 +324,25 @@ for {set round 0} {$round < 4} {incr round} {
 # untimed. Each such branch arrives at its mean functional latency behind the
 # mux, moved by the difference between the clk input and the functional
 # input, and gets buf_2 stages ahead of the clk input to meet the others.
+# The host mux drives both host branches, whose registers count together.
 estimate_parasitics -placement
-set means [branch_means]
-foreach mux {u_clock_reset/u_host_clock_mux/u_cell u_clock_reset/u_adc_clock_mux/u_cell} {
+set arrivals [branch_arrivals]
+foreach {mux roots} {
+    u_clock_reset/u_host_clock_mux/u_cell {clock_host_root u_clock_reset/u_host_gate/u_cell}
+    u_clock_reset/u_adc_clock_mux/u_cell  {u_clock_reset/u_adc_clock_mux/u_cell}
+} {
+    set values {}
+    foreach root $roots {
+        if {[dict exists $arrivals $root]} {
+            lappend values {*}[dict get $arrivals $root]
+        }
+    }
+    if {[llength $values] == 0} {
+        error "clock: no register behind $mux"
+    }
     set functional [get_property [get_pins $mux/A0] arrival_max_rise]
     set test       [get_property [get_pins $mux/A1] arrival_max_rise]
-    set arrival    [expr {[dict get $means $mux] - $functional + $test}]
+    set arrival    [expr {[mean $values] - $functional + $test}]
     set stages     [expr {int(round(($target - $arrival) / $stage_ns))}]
     puts [format "clock: test mode %-40s %.3f ns, %d stages" $mux $arrival $stages]
     if {$stages > 0} {

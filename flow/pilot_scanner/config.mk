@@ -94,6 +94,7 @@ export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/revision_keep.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY     = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/clock_roots.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export SETUP_SLACK_MARGIN = 0.05

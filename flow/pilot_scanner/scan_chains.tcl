@@ -32,13 +32,15 @@ proc new_net {name} {
 # ----------------------------------------------------------------------------
 
 # A flip-flop's branch is the cell that drives its clock: the clk pad, one
-# of the three clock gates or one of the two test clock muxes.
+# of the five clock gates or one of the two test clock muxes.
 set branch_of_source {
     u_pad_clk                               core
+    u_clock_reset/u_control_gate/u_cell     control
     u_clock_reset/u_search_gate/u_cell      search
     u_clock_reset/u_pn_gate/u_cell          pn
     u_clock_reset/u_capture_gate/u_cell     capture
     u_clock_reset/u_host_clock_mux/u_cell   host
+    u_clock_reset/u_host_gate/u_cell        link
     u_clock_reset/u_adc_clock_mux/u_cell    adc
 }
 
@@ -111,7 +113,7 @@ proc ordered {branch} {
     return $flops
 }
 
-foreach branch {core search pn capture host adc} {
+foreach branch {core control search pn capture host link adc} {
     set order($branch) [ordered $branch]
     puts "scan: branch $branch [llength $order($branch)] flip-flops"
 }
@@ -122,10 +124,11 @@ foreach branch {core search pn capture host adc} {
 
 # Chains 0 and 1 start with the partition's two chains of about 1,286
 # flip-flops each and continue on the search branch. Chain 2 takes the rest
-# of the search branch and the PN branch, chain 3 the core, host, capture and
-# converter branches, so the four chains come out nearly equal. Chain 3 goes
-# through the host branch between two clk branches, so that every step of
-# it is between clocks that the functional constraints relate.
+# of the search branch and the PN branch, chain 3 the core, control, host,
+# link, capture and converter branches, so the four chains come out nearly
+# equal. Chain 3 goes through the two host branches between clk branches, so
+# that every step of it is between clocks that the functional constraints
+# relate.
 set partition_chain 1286
 set top_flops 0
 foreach branch [array names order] {
@@ -143,7 +146,7 @@ set split [expr {$search_count - 2 * $tail}]
 set plan(0) [list [lrange $search $split [expr {$split + $tail - 1}]]]
 set plan(1) [list [lrange $search [expr {$split + $tail}] end]]
 set plan(2) [list [lrange $search 0 [expr {$split - 1}]] $order(pn)]
-set plan(3) [list $order(core) $order(host) $order(capture) $order(adc)]
+set plan(3) [list $order(core) $order(control) $order(host) $order(link) $order(capture) $order(adc)]
 
 # ----------------------------------------------------------------------------
 # Stitching
