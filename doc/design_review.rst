@@ -213,3 +213,65 @@ Its findings are given below. E5 concerns release 1.2.
      - A STATUS reply takes and clears "strobe seen", and ``host_rst_n`` alone then cuts the reply, so the host never sees the strobe.
      - For release 1.2. No claim that a strobe is never lost; the flag's value after each reset alone, a cut reply included, is specified.
      - Specified in the interface, section 6.2 (strobe seen outcomes). Tested by the bench run ``resets_host``: its ``hrst_sweep`` applies ``host_rst_n`` alone in each cycle from before the take of a STATUS with the flag set to past its reply's last byte, and checks that the reply and the next STATUS carry the flag as that section gives for each cycle. The run passes on the RTL and, in signoff's gatesim check, on both netlists
+
+5. Release 2.0
+==============
+
+The plan for the idle-power revision was read against the requirements,
+the specification, the interface and the RTL of release 1.2 by a reviewer
+with no part in it. Its findings are given below.
+
+.. list-table:: Findings for release 2.0
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - With an enable registered from current values, the first byte taken at a host edge opens the host gate two edges later, when the input register already holds the second byte, so the type byte is lost. A SEARCH's push is set at the CHECK edge while no listed term holds at the next edge, so the push stays high and one SEARCH runs twice.
+     - Each enable register takes the next-state activity of its gate's registers, pushes and other outgoing pulses included (specification, section 4.2). Terms that would need a synchronizer's first stage (a FIFO's not-empty by its synchronized pointer, the host clear) and the resets drive the gate directly.
+     - The enable proof (``make check-enable-proof``); the lockstep with 1.2 (``make check-lockstep``) on every bench run, with ``idle_link`` (packets to an idle chip after long idles) and ``queue``
+   * - P2
+     - high
+     - Capture's clk-side registers and both sample buffers were in no always-on list and behind a gate with no capture term, so with capture on and no search queued every slot step and buffer write is lost.
+     - They are clocked by the control gate, whose enable holds while capture is on, a configuration differs from the one in force, a capture pulse is still high or a buffer is written.
+     - ``capture_idle`` (CONFIG with capture off, capture on with no search, buffer-ready bits and AGC in STATUS), the enable proof and the lockstep
+   * - P3
+     - high
+     - After ``rst_n`` alone in idle, ``link_open`` rises but ``host_rx_ready`` and its synchronizer sat behind the host gate, whose only reset term was ``host_rst_n``'s release, so ready stays low until ``host_rst_n`` is pulsed, also at power-up with ``rst_n`` released last.
+     - ``host_rx_ready``, the ``link_open`` synchronizer and the parser's ``link_open`` are always-on. Both gates are open while any reset or clear is asserted and for three edges after it.
+     - ``power_up`` (``rst_n`` released after ``host_rst_n``, each reset alone in idle then a packet), ``reset_cycles``, the four-state reset check
+   * - P4
+     - medium
+     - A host gate held on adds about 0.7 mW, so idle stays under 3.0 mW and a held-on enable passes the idle power check.
+     - The idle check counts the edges at every root gate's output in the idle window and fails on any.
+     - ``check-idle-power`` with the five gates; its bad cases: a held search gate in a small netlist, and the chip's final netlist with a gate's enable tied on
+   * - P5
+     - low
+     - IDENT carries the revision and a check byte that makes the sum zero (0xC7 with 0x12, 0xB9 with 0x20), so a lockstep compare that sets aside only the revision byte fails every IDENT case.
+     - The lockstep sets aside IDENT's revision and check bytes, found from the pins. The bench takes its expected packets from the case files, which the model writes with 0x20.
+     - ``check-lockstep`` (it reports the bytes set aside in each run)
+
+The suspicions that the reviewer could not show, each with its test, are
+given below.
+
+.. list-table:: Suspicions for release 2.0
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Suspicion
+     - Test
+   * - A gate closes while the parser is in its reply state, and ``status_take`` held high clears the always-on "strobe seen" flag at every edge.
+     - The parser's state outside RECEIVE holds the control gate open, so the gate cannot close in the reply state; the enable proof shows it for every register. ``strobe_idle`` raises a strobe in each of 48 cycles after a reply ends and around STATUS pairs to an idle chip.
+   * - A reset window that starts after ``host_clear`` falls misses a FIFO's synchronous clear and leaves a stale transmit write pointer.
+     - ``host_clear`` drives the control gate directly and the gate stays open three edges after it. ``host_clear`` (two seeds) pulses ``host_rst_n`` at lengths 4 to 12 in each of 24 cycles after a reply with the FIFO pointers at 8 and 12, each followed by a quiet window and an exact STATUS.
+   * - The four-state reset simulation finds unknown registers behind gates that open only at a reset's release.
+     - Every gate is open while its resets are low; ``check-reset-xcheck`` passes on the 2.0 RTL with no control output unknown after each reset.
+   * - Insertion delay against its 56 ps margin of 1.2 with a new root gate.
+     - ``check-insertion-pilot_scanner`` at the release run.
+   * - The sustained-search power of a second set of taps and balance stages.
+     - ``check-idle-power`` reports the sustained figure, held to 70.6 mW.

@@ -34,34 +34,36 @@ sit behind wrappers of their own. The clock names are those of section 4.
 
 .. table:: Units
 
-   ===============  =====================  ===============  ==============================================
-   Unit             Module                 Clock            Function
-   ===============  =====================  ===============  ==============================================
-   Converter        ``dual_adc``           ``adc_clk``      10-bit I and Q at 4 samples per chip (black box)
-   Capture          ``capture``            ``adc_clk``,     boundary registers, decimation to 2 samples per
-                                           ``clk_capture``  chip, AGC to 4-bit I/Q, snapshot stamp, packing
-                                                            of 8 samples per word
-   Sample buffers   ``sample_buffer`` x2   ``clk_core``     ping-pong snapshots, one filled while the other
-                                                            is replayed
-   Replay           ``replay``             ``clk_search``   one sample per cycle into the filter from any
-                                                            start sample, with the pass-start tag
-   PN generator     ``pn_generator``       ``clk_pn``       I and Q short codes, jump to any offset, next
-                                                            segment into the filter's shadow code
-   Matched filter   ``matched_filter``     ``clk_search``   ``SLICES`` slices of 12 chips, systolic partial
-                                                            sum, one correlation per cycle (hardened)
-   Accumulator      ``accumulator``        ``clk_search``   coherent adder over four partial-sum banks,
-                                                            squared magnitude, noncoherent adder over two
-                                                            energy stores
-   Sorter           ``sorter``             ``clk_search``   local-peak test, 16 entries, one
-                                                            compare-and-insert per cycle
-   Search control   ``search_control``     ``clk_core``     search queue, snapshot choice, pass sequencing,
-                                                            clock enables
-   Packet unit      ``packet_unit``        ``clk_host``,    link FIFOs across clocks, parser, report
-                                           ``clk_core``     builder, capture configuration
-   Clocks, resets   ``clock_reset``        all              sample-phase counter, strobe synchronizer,
-                                                            converter divider, gates, test muxes, reset
-                                                            synchronizers
-   ===============  =====================  ===============  ==============================================
+   ==============  ====================  ================  ================================================
+   Unit            Module                Clock             Function
+   ==============  ====================  ================  ================================================
+   Converter       ``dual_adc``          ``adc_clk``       10-bit I and Q at 4 samples per chip (black box)
+   Capture         ``capture``           ``adc_clk``,      boundary registers, decimation to 2 samples per
+                                         ``clk_capture``,  chip, AGC to 4-bit I/Q, snapshot stamp, packing
+                                         ``clk_control``   of 8 samples per word
+   Sample buffers  ``sample_buffer`` x2  ``clk_control``   ping-pong snapshots, one filled while the other
+                                                           is replayed
+   Replay          ``replay``            ``clk_search``    one sample per cycle into the filter from any
+                                                           start sample, with the pass-start tag
+   PN generator    ``pn_generator``      ``clk_pn``        I and Q short codes, jump to any offset, next
+                                                           segment into the filter's shadow code
+   Matched filter  ``matched_filter``    ``clk_search``    ``SLICES`` slices of 12 chips, systolic partial
+                                                           sum, one correlation per cycle (hardened)
+   Accumulator     ``accumulator``       ``clk_search``    coherent adder over four partial-sum banks,
+                                                           squared magnitude, noncoherent adder over two
+                                                           energy stores
+   Sorter          ``sorter``            ``clk_search``    local-peak test, 16 entries, one
+                                                           compare-and-insert per cycle
+   Search control  ``search_control``    ``clk_core``,     search queue, snapshot choice, pass sequencing,
+                                         ``clk_control``   clock enables
+   Packet unit     ``packet_unit``       ``clk_host``,     link FIFOs across clocks, parser, report
+                                         ``clk_link``,     builder, capture configuration
+                                         ``clk_core``,
+                                         ``clk_control``
+   Clocks, resets  ``clock_reset``       all               sample-phase counter, strobe synchronizer,
+                                                           converter divider, gates, test muxes, reset
+                                                           synchronizers
+   ==============  ====================  ================  ================================================
 
 1.3 Sizing parameter
 --------------------
@@ -291,10 +293,10 @@ is high.
    ``u_energy_store1``                                                                               word = offset[9:1]
    ======================  ================================  =========  ===========================  ==============================
 
-The sample buffers run on the ungated ``clk_core``, because capture writes
-one while replay reads the other. Their chip enables are low whenever neither
-side accesses them, so they draw little power when idle. The banks and stores
-run on ``clk_search``.
+The sample buffers run on ``clk_control``, because capture writes one while
+replay reads the other, and the control gate is open whenever either side
+accesses them. Their chip enables are low whenever neither side accesses
+them. The banks and stores run on ``clk_search``.
 
 3.2 Registered reads
 --------------------
@@ -340,14 +342,18 @@ the interface document, section 2.1. Uncertainty is 0.25 ns for setup and
    Clock            Source                                  Period         Use
    ===============  ======================================  =============  ================================================
    ``clk``          pad ``clk``                             8.4771 ns      main clock, 96 times the chip rate
-   ``clk_core``     ``clk`` through the test mux            8.4771 ns      packet unit's clk side, search control, sample
-                                                                           buffers, sample-phase counter, clock logic
-   ``clk_search``   gate on ``clk_core``                    8.4771 ns      replay, matched filter, accumulator, sorter,
+   ``clk_core``     ``clk``, ungated                        8.4771 ns      the always-on registers of section 4.2
+   ``clk_control``  gate on ``clk``                         8.4771 ns      packet unit's clk side, search control's queue
+                                                                           and search registers, capture's clk side,
+                                                                           sample buffers
+   ``clk_search``   gate on ``clk``                         8.4771 ns      replay, matched filter, accumulator, sorter,
                                                                            banks and stores
-   ``clk_capture``  gate on ``clk_core``                    8.4771 ns      capture's clk side and the converter divider
-   ``clk_pn``       gate on ``clk_core``                    8.4771 ns      PN generator
+   ``clk_capture``  gate on ``clk``                         8.4771 ns      capture pipeline and the converter divider
+   ``clk_pn``       gate on ``clk``                         8.4771 ns      PN generator
    ``adc_clk``      divide-by-24 of ``clk_capture``         203.45 ns      converter and capture boundary registers
-   ``clk_host``     pad ``host_clk`` through the test mux   20 ns          host side of the packet unit, asynchronous
+   ``clk_host``     pad ``host_clk`` through the test mux   20 ns          the host side's always-on registers,
+                                                                           asynchronous
+   ``clk_link``     gate on ``clk_host``                    20 ns          the rest of the host side of the packet unit
    ``clk`` (shift)  pad ``clk``                             40 ns          scan shift at 25 MHz in every branch
    ===============  ======================================  =============  ================================================
 
@@ -364,19 +370,106 @@ The converter's data window is timed against the converter's Liberty view
 ----------------
 
 Idle standard-cell power must be at most 15% of its value during sustained
-search, because handheld scanners idle on battery. The clock is therefore
-gated near the root, with three gates on ``clk_core``. The search gate is
-enabled while a search is queued, running or draining, and it stays on until
-the sorter has finished and the builder has read the entries. The capture
-gate follows the capture enable and also stops the divider. The PN gate is
-enabled by search control while the generator has work. Each enable rises one
-cycle before the first action of the logic that it clocks. When the chip is
-idle only the packet unit, search control, the sample-phase counter and the
-clock logic are clocked. The sample-phase counter is never gated, so the PN
-phase is kept through idle periods.
+search, and at most 3.0 mW from release 2.0 on (section 12), because
+handheld scanners idle on battery. The clock is therefore gated at the root
+by five gates. Each is the kit's latch-based gate ``sg13g2_slgcp_1`` inside
+the ``clock_gate`` wrapper, with its test-enable input driven by
+``test_mode``, so every branch runs in test mode. The gates, what they clock
+and when they pass an edge are listed below.
 
-Every gate is the kit's latch-based gate ``sg13g2_slgcp_1`` inside the
-``clock_gate`` wrapper, with its test-enable input driven by ``test_mode``.
+.. table:: Root clock gates
+
+   ==================  ============  ===============  ================================  ======================================
+   Gate                Input         Output           Clocks                            Open while
+   ==================  ============  ===============  ================================  ======================================
+   ``u_search_gate``   ``clk``       ``clk_search``   replay, partition, accumulator,   a search is queued, running or
+                                                      sorter, banks and stores          draining, or the core reset is low
+   ``u_pn_gate``       ``clk``       ``clk_pn``       PN generator                      the generator has a pass to load or
+                                                                                        shift, or the core reset is low
+   ``u_capture_gate``  ``clk``       ``clk_capture``  capture pipeline, divider         capture is on or the divider is
+                                                                                        finishing its period, or the core
+                                                                                        reset is low
+   ``u_control_gate``  ``clk``       ``clk_control``  parser, report builder, clk side  the next edge can change one of its
+                                                      of both FIFOs, search control's   registers (table below), a byte waits
+                                                      queue and search registers,       in the receive FIFO, ``host_clear``
+                                                      capture's clk side registers,     is high, the core reset is low, and
+                                                      both sample buffers               for three edges after a reset or clear
+   ``u_host_gate``     ``host_clk``  ``clk_link``     receiver's skid, receive FIFO     the next edge can change one of its
+                                                      write side, transmit FIFO read    registers (table below), a byte waits
+                                                      side, link transmitter            in the transmit FIFO, the host side's
+                                                                                        reset is low, and for three edges
+                                                                                        after it
+   ==================  ============  ===============  ================================  ======================================
+
+The search, PN and capture gates' enables rise one cycle before the first
+action of the logic that they clock. The partition's clock comes from the
+search gate.
+
+The registers that stay on the ungated branches ``clk_core`` and ``clk_host``
+are listed below. Everything else is behind a gate.
+
+.. table:: Always-on registers
+
+   ==========================  =====================================================================
+   Unit                        Registers
+   ==========================  =====================================================================
+   ``clock_reset``             sample-phase counter and modulo-48 count, strobe synchronizer and
+                               edge register, reset synchronizers, ``host_clear`` synchronizer,
+                               gate enable registers and their reset windows
+   ``report_builder``          "strobe seen" flag
+   ``packet_parser``           ``link_open``
+   ``link_receiver``           ``link_open`` synchronizer, input register (``valid`` history,
+                               ``armed``, taken byte), ``host_rx_ready``
+   ``async_fifo`` (both)       pointer synchronizers on each side
+   ``search_control``          state, queue count, search and PN gate enables
+   ==========================  =====================================================================
+
+The control and host gates' enables are registered at the clock centre. Each
+enable register takes, at every edge, the OR of the next-state activity of
+the registers that its gate clocks, outgoing pulses included, so that it is
+high in the cycle before every edge at which one of them would change. A term
+that looks at a register one edge late would lose the first byte of a packet
+to an idle chip, or leave a push set and run a search twice. The terms are
+listed below. Each is the condition under which some register of the unit
+can change at the edge after next, read from values of the current cycle.
+
+.. table:: Next-state activity terms
+
+   ==================  ==============================================================================
+   Unit                Term
+   ==================  ==============================================================================
+   parser              state other than RECEIVE, or a byte read in this cycle
+   report builder      busy, a report requested, or a reply waiting
+   search control      state other than IDLE, a queued search, a push, a buffer held, a sorter clear,
+                       a pass in the slot or its tag in the filter, a pass start or end, a buffer
+                       release, or the search gate's enable on
+   capture             capture on, a configuration that differs from the one in force, the divider's
+                       first cycle, a snapshot close, an active slot, or a buffer write
+   sample buffers      a write, a read, or read data due in the next cycle
+   divider             running
+   link receiver       a byte taken at this edge or at the last
+   link transmitter    ``host_tx_valid`` high or a byte read in this cycle
+   ==================  ==============================================================================
+
+Three terms come from synchronizer outputs, whose next-state values would be
+the synchronizers' first stages: a byte waiting in the receive FIFO by its
+synchronized write pointer, ``host_clear``, and a byte waiting in the
+transmit FIFO. They, and the resets, drive the gates' enables directly,
+without the register. Each gate stays open for three edges after its
+resets and, for the control gate, after ``host_clear`` falls.
+
+A signal from a gated branch into another branch holds its last value while
+its gate is closed. Every such signal is at its rest value whenever its gate
+can close: the reply and status takes, the push, the FIFO writes and reads,
+the buffer releases and the sorter clear are low, and every level equals the
+value that release 1.2 holds there. What the chip does at its pins is
+therefore that of release 1.2 in every cycle, except the revision and check
+bytes of IDENT. Three registers that moved in release 1.2 without effect at
+the pins now hold instead: the receiver's skid loads only a taken byte, the
+pass timer stops in IDLE (the first pass of every search comes from a fresh
+snapshot and is never compared), and each sample buffer's read register loads
+only in the cycle after a read. Section 12 gives how this is proved and
+tested.
 
 4.3 Modes
 ---------
@@ -435,17 +528,23 @@ is in reset. In test mode every asynchronous reset comes straight from the
 The main clock's branches all start at one point. A trunk of ``buf_16``
 repeaters 700 um apart runs from the east ``clk`` pad, first west along the
 pad's row and then south, to the clock centre 40 um west of the partition's
-clock pin, near the middle of the main clock's loads. The three gates and a
-root buffer for ``clk_core`` stand there. At the slow corner a ``buf_16``
+clock pin, near the middle of the main clock's loads. The five root gates,
+a root buffer for ``clk_core`` and the control gate's enable register stand
+there; the host mux, a root buffer for the always-on host registers, the
+host gate and its enable register stand beside the ``host_clk`` pad. At the slow corner a ``buf_16``
 stage takes about 0.1 ns and 700 um of Metal4 adds about 0.05 ns to the
 next, so the repeater count rather than the wire sets the delay.
 
-Each branch's registers are grouped in tiles of 400 um. Every tile has a tap
+Each branch's registers are grouped in tiles of 400 um, the control
+branch's and the always-on core branch's each on their own. Every tile has a tap
 buffer at the middle of its registers, fed from the branch root by a line of
 its own, first along y and then along x, so that no line crosses the
 partition. The partition and the memories block the core's middle, and a
 tree built over a whole branch had its nodes moved to their edges, which
-left unbuffered wires of 400 to 700 um. Under each tap the registers are
+left unbuffered wires of 400 to 700 um. A line whose upright leg would
+cross a memory with no opening of at least 40 um turns round the memory's
+open end instead, with its repeaters on that path and one at the corner,
+so that the balancing below sees the length that routing gives the line. Under each tap the registers are
 split by halving the longer side of their spread until at most 8 remain, and
 each group gets a ``buf_4`` leaf at its middle. The tree builder builds only
 the levels between a tap and its leaves, with ``buf_8`` stages. Left to
@@ -898,7 +997,8 @@ bit's load, where they are fixed. The bit's net joins one of the two on
 Metal1 or Metal2 only, so a change of metal alone switches the bit. The
 ties are joined to the supplies while their ``dont_touch`` mark is lifted,
 since global_connect passes over a cell that carries it. The
-revision is 0x11 in release 1.1. The part number, 0x5053, is fixed in the
+revision is 0x11 in release 1.1, 0x12 in release 1.2 and 0x20 in release
+2.0. The part number, 0x5053, is fixed in the
 RTL.
 
 11.3 Start point of a change
@@ -909,6 +1009,9 @@ thread count and seed, and a digest of every layer of both levels' sealed
 GDS. A metal-only change rebuilds 1.1 from its release commit with the same
 tools and thread count and stops unless every layer below Metal1 matches
 the record at both levels. It never starts from a build of newer sources.
+From release 2.0 on, the release and its record that a change starts from
+are make variables (``ECO_START``, the record of the release changed), and
+a change starts from release 2.0's record unless another is given.
 
 11.4 Release 1.2: a change in metal alone
 -----------------------------------------
@@ -1020,3 +1123,181 @@ other change to a group, the revision check reads 0x12, the scan shift
 check flushes the chain that holds the new register, and a layer compare
 shows the sealed GDS of 1.2 equal to the rebuilt 1.1's on every layer
 below Metal1, fill included, and the partition's equal on every layer.
+
+12. Release 2.0: idle power
+===========================
+
+Release 2.0 lowers the idle standard-cell power from release 1.2's 9.824 mW
+to at most 3.0 mW, because the scanners that carry this part idle on
+battery. It adds the control and host gates of section 4.2, so its RTL,
+every layer and the revision (0x20) change. Releases 1.0, 1.1 and 1.2 stay
+buildable from their commits. The partition does not change.
+
+12.1 Where the idle power goes in release 1.2
+---------------------------------------------
+
+The idle window of release 1.2's release run P22 was broken down by clock
+stage and by unit (scripts/idle_power_breakdown.py, ``make
+power-breakdown``), with the chip's and the partition's final netlists, both
+levels' sign-off parasitics at the typical corner and the window's activity
+from the workload on the final netlists. The script reads the idle check's
+own session and fails unless its rows add up to the check's figure. A
+register's clock pins are counted with the branch that reaches them,
+measured with its other pins held still, and the rest of its power with its
+unit. The rows are listed below.
+
+.. table:: Idle standard-cell power of release 1.2 (run P22)
+
+   ======================================  ===========================  ==============  ========
+   Group                                   Row                          Cells           mW
+   ======================================  ===========================  ==============  ========
+   trunk, ``clk`` pad to the root gates    trunk repeaters              3               0.1450
+                                           test-mode balance stages     21              0.0626
+                                           root gate cells              3               0.0053
+   core branch (``clk_core``)              root buffer                  1               0.0236
+                                           root fanout stages           2               0.1377
+                                           repeater lines               5               0.2082
+                                           balance stages               71              0.2420
+                                           taps                         11              0.2030
+                                           tree-builder levels          64              0.9586
+                                           leaf buffers                 168             1.6285
+                                           far-register siblings        9               0.0441
+                                           memory clock buffers         2               0.0194
+                                           register clock pins          1,062           5.3362
+   search, PN, capture, converter          cells and clock pins         721 and 2,564   0.0000
+   branches                                                             registers
+   host branch (``clk_host``)              test mux                     1               0.0050
+                                           tree-builder levels          9               0.0581
+                                           leaf buffers                 32              0.1318
+                                           far-register sibling         1               0.0021
+                                           register clock pins          219             0.4704
+   registers, all pins but the clock pins  ``u_clock_reset``            48              0.0438
+                                           ``u_search_control``         496             0.0222
+                                           other units                  3,392           0.0000
+   combinational logic                     ``u_capture``                1,637           0.0407
+                                           ``u_clock_reset``            259             0.0119
+                                           ``u_search_control``         2,870           0.0100
+                                           other units                                  0.0012
+   leakage                                 chip level                   36,046          0.0068
+   partition                               ``u_matched_filter``         22,595          0.0058
+   total                                                                                9.8239
+   ======================================  ===========================  ==============  ========
+
+The ungated core branch takes 8.80 mW, although nearly all of its 1,062
+registers hold their values through the window. Their clock pins split as
+2.494 mW in search control, 1.942 mW in the packet unit, 0.646 mW in the
+sample buffers' read registers, 0.158 mW in ``clock_reset`` and 0.096 mW in
+capture. Only the sample-phase counter and search control's pass timer
+change in the window.
+
+12.2 Target and margin
+----------------------
+
+In release 1.2's netlist the always-on logic of section 4.2 is 114
+registers, 77 on the core branch and 37 on the host branch, and the enable
+registers of the two new gates add one to each. In 1.2's placement the 77
+core registers lie under 6 of the core branch's 11 taps. The estimate below
+keeps those 6 taps with their lines and balance stages as P22 gives them,
+one root fanout stage, and one leaf buffer for every 8 registers at P22's
+mean leaf power. Every other figure is that of the same cells in P22.
+
+.. table:: Estimate of the idle power of release 2.0
+
+   =====================================================  ==============================  ========
+   Part                                                   Basis                           mW
+   =====================================================  ==============================  ========
+   trunk repeaters and test-mode balance stages           P22                             0.2076
+   five root gate cells                                   P22, two gates estimated        0.0078
+   core root buffer and one fanout stage                  P22, stage estimated            0.0925
+   lines, balance stages and taps of 6 always-on taps     P22, tap by tap                 0.2941
+   13 leaves and the tree levels above them               estimate                        0.1774
+   clock pins of 78 core registers                        P22, enable register estimated  0.3713
+   host test mux                                          P22                             0.0050
+   5 host leaves and the tree levels above them           estimate                        0.0297
+   clock pins of 38 host registers                        P22, enable register estimated  0.0817
+   always-on registers, all pins but the clock pins       P22                             0.0438
+   logic in the fan-in of the always-on registers         P22                             0.0541
+   leakage of the chip level and the partition            P22                             0.0126
+   total (estimate)                                                                       1.3776
+   =====================================================  ==============================  ========
+
+The estimate is 1.38 mW, a margin of 1.62 mW (54%) to the 3.0 mW target.
+Of it, 0.29 mW rests on means of P22 rather than on cells of 1.2, and the
+places and balance stages of 2.0 differ from 1.2's, so the whole figure is
+an estimate until the release run measures it. The pass timer of 1.2
+counts through the whole window, since it saturates only 65,535 cycles
+after reset or after a pass starts; it would hold the control gate open
+(9.28 mW) and stops in IDLE instead (section 4.2). A host gate held open
+would give 1.93 mW, under the target, so the idle check also counts the
+edges at every root gate's output in the idle window and fails on any.
+
+The targets of release 2.0, in addition to every target of the mission,
+are listed below.
+
+.. table:: Targets of release 2.0
+
+   =====================================================  ===================  ===========================
+   Figure                                                 Release 1.2 (P22)    Release 2.0
+   =====================================================  ===================  ===========================
+   idle standard-cell power, typical corner, sign-off     9.824 mW             at most 3.0 mW
+   parasitics, workload idle window, final netlists
+   sustained-search standard-cell power                   69.214 mW            at most 70.6 mW (1.2's
+                                                                               plus 2%)
+   behaviour at the pins                                                       1.2's in every cycle of
+                                                                               every bench case, IDENT's
+                                                                               revision and check bytes
+                                                                               aside
+   edges at the outputs of the control, host, search,     0 at the three       0 at the five gates
+   capture and PN gates in the idle window                gates of 1.2
+   main-clock insertion, slow corner, sign-off            3.444 ns             at most 3.5 ns
+   parasitics
+   =====================================================  ===================  ===========================
+
+12.3 Verification
+-----------------
+
+The testbench is locked before the change, so the one bench judges 1.2 and
+2.0. The checks of release 2.0 beyond those of section 10 are listed below.
+
+.. table:: Checks of release 2.0
+
+   =========================  ======================================================================
+   Check                      What it shows
+   =========================  ======================================================================
+   bench, gatesim             the locked bench's 12 runs pass on the RTL and on both levels' netlists
+   idle and reset cases       seven runs of the locked bench from case files of their own (second
+                              design description, designs/pilot_scanner_gating.json): packets to an
+                              idle chip, capture on with no search, each reset alone and both at
+                              their minimum lengths in each cycle of a transfer, the first access
+                              after each reset, STATUS with every other activity absent, a
+                              ``host_rst_n`` window against ``host_clear``
+   lockstep                   release 1.2's RTL, taken from the repository's history at commit
+                              7448a52, beside 2.0's on every bench case, every output pin compared
+                              in every cycle, IDENT's revision and check bytes aside
+   enable proof               for every register behind the control and host gates, D equals Q
+                              whenever the gate's enable is low; an undecided register fails
+   gate edges                 no edge at any root gate's output in the workload's idle window
+   four-state reset           no control output unknown after each reset (Icarus)
+   =========================  ======================================================================
+
+Each of these is seen to fail on a bad case: the lockstep and the proof on
+a copy of the RTL with one activity term dropped, the gate-edge count on the
+final netlist with a gate's enable held on. A mutant that holds an enable
+on changes no pin, so it survives the bench, and the gate-edge count's
+planted fault is its test.
+
+12.4 Layout
+-----------
+
+The chip is built again from its RTL with release 1.2's die, outline, pads,
+macros, converter and regions, by the all-layer flow of ``make signoff``.
+The partition does not change: it is built from the release's own sources,
+and its GDS is held layer by layer to release 1.2's record. The clock
+structure of section 4.6 gives the control branch its own taps and the
+always-on branch only those of its registers, and plans the clock lines
+round the memories at their routed length. Spare groups are placed again by
+the rule of section 11.1, the revision ties give 0x20, and the scan chains
+gain lockup latches where they pass between the new branches. The
+metal-only stages of release 1.2 stay in the repository with the release
+that they start from as a variable (section 11.3), and their bad cases run
+on this release's build.

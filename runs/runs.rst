@@ -85,6 +85,19 @@ decided something follow the table.
    H3     pilot_scanner   7448a52  hold mend, all  +0.393  0.000  +0.085  n/a       0      copy of P21's build, a delay cell by a 0.183 ns margin: SIGNOFF PASS, 33 passed
    P22    matched_filter  7448a52  make signoff    +1.504  0.000  +0.140  0         0      release 1.2 run, built from its commit; frozen 9 of 9; SIGNOFF PASS, 29 passed
    P22    pilot_scanner   7448a52  make signoff    +0.393  0.000  +0.085  n/a       0      release 1.2 run, P21's database; SIGNOFF PASS, 33 passed; 12 steps passed
+   I1     pilot_scanner   7448a52  power only      n/a     n/a    n/a     n/a       n/a    P22's build: idle 9.8239 mW by clock stage and unit, rows add up to report_power
+   I2     pilot_scanner   7448a52  power only      n/a     n/a    n/a     n/a       n/a    P22's netlist with the PN gate tied open: 24001 edges, the idle check fails
+   U1     pilot_scanner   338286a  function only   n/a     n/a    n/a     n/a       n/a    2.0 RTL: bench 16/16, coverage, mutants 26 of 30 and 20 of 20
+   L1     pilot_scanner   338286a  lockstep        n/a     n/a    n/a     n/a       n/a    19 runs against 7448a52's RTL, 0 pin differences; bad case 4 of 19 differ
+   N1     pilot_scanner   338286a  enable proof    n/a     n/a    n/a     n/a       n/a    control gate 124 of 124 proved, host gate 25 of 25; bad cases fail
+   Q0     matched_filter  338286a  routed, GDS     +1.504  0.000  +0.140  0         0      6_final.odb byte for byte P22's
+   Q1     pilot_scanner   338286a  placement       +0.135  0.000  -0.384  n/a       n/a    2.0 flow, gates and enables held at the clock centre; 52.49% placed
+   Q2     pilot_scanner   338286a  clock tree      -0.035  n/a    +0.125  n/a       n/a    control branch 10 taps, core 4; one flow-only scan path misses
+   Q3     pilot_scanner   338286a  global route    +0.040  0.000  +0.065  0         n/a    planned lines' guides within 1.3x; insertion estimate 3.521 ns
+   Q4     pilot_scanner   338286a  routed, sealed  +0.372  0.000  +0.122  0         0      planned lines routed within 1%; 49 spare groups, worst 136.0 um
+   Q5     matched_filter  338286a  signoff, full   +1.504  0.000  +0.140  0         0      Q0's partition: SIGNOFF PASS, 28 passed, record 22 of 22
+   Q6     pilot_scanner   338286a  signoff, part   +0.267  0.000  n/a     n/a       n/a    Q4's chip: 26 checks passed before drc, lvs, levels, record; insertion 3.248 ns
+   I3     pilot_scanner   338286a  power only      n/a     n/a    n/a     n/a       n/a    Q4's netlists: idle 1.5259 mW, search 70.1108 mW, 0 edges at 5 gates
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -248,6 +261,12 @@ P22 is ``make signoff`` at 8 threads in a clean clone of 7448a52 with an
 empty build folder and the specification's locked limits beside it, the
 release run of 1.2 that signed it off at both levels; its figures and DRC
 column are signoff's (runs/release_1_2.rst, section 13).
+I1 to I3, U1, L1, N1 and Q0 to Q6 are the runs of release 2.0
+(runs/release_2_0.rst). Q0 to Q6 were built from commit 338286a's RTL with
+the flow of the working tree that was committed as 429d374, at 8 threads
+and seed 7; Q1 to Q4 give the flow's own figures, Q5 and Q6 signoff's
+(Q6's WNS is flat timing's on sign-off parasitics, since its run had not
+ended when the table was written).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -260,4 +279,8 @@ P20's rebuild of release 1.1, in 8 minutes 7 seconds. At 246690a, with
 the longer strobe bench run, pinned to 5 cores beside P21, it passed its
 8 steps in 16 minutes 9 seconds, and at 3742386, pinned to 7 cores beside
 run H2, in 12 minutes 38 seconds. At 7448a52, pinned to 5 cores beside
-P22 and H3, it passed its 8 steps in 30 minutes 34 seconds.
+P22 and H3, it passed its 8 steps in 30 minutes 34 seconds. With the
+lockstep, the enable proof and the bench of the idle and reset cases added
+(working tree of 429d374), ``make test`` in a clean clone with an empty
+HOME, pinned to 10 cores beside run Q6, passed its 11 steps in 17 minutes
+6 seconds.

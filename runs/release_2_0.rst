@@ -1,0 +1,383 @@
+.. ----------------------------------------------------------------------------
+.. release_2_0.rst  Runs of release 2.0, the idle-power revision
+.. ----------------------------------------------------------------------------
+
+===============================
+Pilot PN Scanner: Release 2.0
+===============================
+
+Release 2.0 adds the control and host gates (specification, sections 4.2
+and 12) and reports revision 0x20. It changes the RTL, so the chip is built
+again from it on every layer; the partition does not change. The sections
+below give the runs that decided it: the idle-power breakdown of release
+1.2 (run I1), the gate-edge count (I2), the function checks of the new RTL
+(U1), the lockstep with release 1.2 (L1), the enable proof (N1) and the
+chip's first build (Q0 to Q6) with its idle power (I3).
+
+1. Idle power of release 1.2 by row (run I1)
+============================================
+
+The idle window of release 1.2's release run P22 was broken down by clock
+stage and unit on P22's build (commit 7448a52), with the chip's and the
+partition's final netlists, both levels' sign-off parasitics at the typical
+corner and the window's activity from the workload on the final netlists.
+``scripts/idle_power_breakdown.py`` reads the same session as the idle
+check, so its rows must add up to the check's figure, and they do.
+
+.. code-block:: text
+
+   idle    window 3387.0 to 105123.0 ns
+   idle    standard cells     9.8239 mW  (sequential 5.8769, combinational 0.0708, clock 3.8762), macros 0.0022 mW,
+           189499 pins annotated, 1263 drivers without parasitics
+     ungated core branch (clk_core)
+       tree builder levels                                                        64    0.9586   9.76%
+       leaf buffers                                                              168    1.6285  16.58%
+       register clock pins                                                      1062    5.3362  54.32%
+     search branch behind its gate
+       register clock pins                                                      2153    0.0000   0.00%
+     ungated host clock branch (host_clk)
+       register clock pins                                                       219    0.4704   4.79%
+     sum of the rows                                                                    9.8239 100.00%
+     report_power, standard cells (the idle check figure)                               9.8239
+
+The table of every row is in the specification, section 12.1. The ungated
+core branch takes 8.80 mW of the 9.82 mW, although nearly all of its 1,062
+registers hold their values through the window: 2.494 mW of its register
+clock pins are search control's, 1.942 mW the packet unit's, 0.646 mW the
+sample buffers' read registers. Only the sample-phase counter and search
+control's pass timer change in the window. The timer counts up to 65,535
+cycles after reset or a pass start, so it counts through the whole window;
+release 2.0 stops it in IDLE, where its count is never read, since a
+next-state enable would otherwise hold the control gate open.
+
+From the same data, the always-on logic of release 2.0 (114 registers of
+1.2 and the two new enable registers) is estimated at 1.38 mW, a margin of
+1.62 mW to the 3.0 mW target (specification, section 12.2). The estimate
+rests on 1.2's placement and balancing and on P22's means for 0.29 mW of
+it. The breakdown's own consistency test (rows against report_power) has no
+bad case.
+
+2. Edges at the root gates in the idle window (run I2)
+======================================================
+
+A host gate held open would add only about 0.55 mW (finding P4), so the
+idle check now also counts the edges at the output of every root gate named
+by ``--gates`` in the idle window's activity, and fails on any edge, on a
+gate that the netlist lacks and on an output net missing from the activity.
+On P22 with the three gates of 1.2 it passed. On a copy of P22's final
+netlist whose PN gate has its GATE pin tied high
+(tests/cases/idle_power_bad/hold_gate_open.py), run through the workload on
+the netlists again, the bench still passed and the check failed.
+
+.. code-block:: text
+
+   u_clock_reset/u_search_gate      u_clock_reset__u_search_gate__u_cell         clk_search                     0
+   u_clock_reset/u_pn_gate          u_clock_reset__u_pn_gate__u_cell             clk_pn                         0
+   u_clock_reset/u_capture_gate     u_clock_reset__u_capture_gate__u_cell        clk_capture                    0
+   PASS check_idle_power: idle at 14.19% of sustained search, no edge at 3 root gates
+
+   u_clock_reset/u_pn_gate          u_clock_reset__u_pn_gate__u_cell             clk_pn                     24001
+   ratio   15.51% of sustained search (at most 15%)
+   FAIL check_idle_power: u_clock_reset/u_pn_gate: 24001 edges at its output clk_pn in the idle window
+   FAIL check_idle_power: idle standard-cell power is 15.51% of sustained search
+
+Every gate of 1.2 held open also breaks the 15% ratio, so a small netlist
+with a held search gate (tests/cases/idle_power_bad/gate_held.v) shows the
+edge count failing on its own at a ratio of 6.02%. The check also holds the
+idle and search figures to the bounds that it is given (3.0 mW and
+70.6 mW at the chip); on the small netlist a bound of 0.01 mW fails it on
+the idle figure alone (0.0122 mW). The held-open case takes 10 minutes 28
+seconds a gate at 4 threads, most of it the Verilator build of the
+netlists.
+
+3. Function checks of the 2.0 RTL (run U1)
+==========================================
+
+``signoff run signoff/pilot_scanner.toml --only design,bench,coverage,mutants``
+on commit 338286a with the case files regenerated for revision 0x20 passed
+every group at 4 threads.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 94 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 121 s
+   PASS  mutants      2 of 2 items passed, 728 s
+           note: survivor 4 (all): rtl/matched_filter.sv:38: u_matched_filter.sample_start_q is never reset
+           note: survivor 5 (all): rtl/search_control.sv:143: u_search_control.span is never reset
+           note: survivor 15 (all): rtl/energy_store.sv:26: '!test_mode' stuck at 1, in the logic of u_energy_store0.macro_dout
+           note: survivor 17 (all): rtl/packet_unit.sv:269: u_packet_unit.core_active stuck at 1
+
+Survivor 17 holds the control gate's enable on. It changes no pin, as the
+plan expects of such a mutant, and the gate-edge count is its test: with the
+control gate open through the idle window the check fails on that gate's
+edges (the held-gate case of section 2, made for the control gate by
+``IDLE_GATE_FAULTS``). Survivors 4 and 15 survived release 1.2's release
+run P22 too (as 4 and 14), in code that release 2.0 does not change.
+Survivor 5, the lost reset of ``span``, is new in this draw, since the
+draw follows each expression's text and search control was rewritten.
+``span`` is loaded in START, and only SNAPSHOT (through the interval count)
+and ADVANCE read it, which START always precedes, so its reset value never
+reaches a pin and no test can catch the mutant. The bars of the check are
+met with these survivors.
+
+With the seven idle and reset cases added (commit c555330), the bench's 19
+runs pass on the 2.0 RTL and on the 1.2 RTL with its own case files, and the
+mutants draw 26 of 30 over all modules and 20 of 20 in control logic; the
+new runs caught no mutant that the 12 missed. The new runs passed on the
+1.2 netlists by hand (56 runs of signoff's gate-level benches, from three
+random starts and from all ones), since no 2.0 netlist existed then.
+
+4. Lockstep with release 1.2 (run L1)
+=====================================
+
+``scripts/lockstep.py`` builds release 1.2's RTL from commit 7448a52 beside
+the current RTL, under a wrapper with the chip's ports
+(tests/lockstep_pilot_scanner.sv) that feeds the bench the current copy's
+outputs and compares ``host_rx_ready``, ``host_tx_valid``,
+``host_tx_data``, ``scan_out`` and each copy's converter clock at both edges
+of ``clk`` and ``host_clk``, from the first sample with ``rst_n`` low. It
+recognizes IDENT replies from the pins and sets aside their revision and
+check bytes, also while the data pins hold the check byte after the packet.
+
+.. code-block:: text
+
+   runs: 12 from designs/pilot_scanner.json, 7 from designs/pilot_scanner_gating.json
+   PASS test=framing,seed=2: BENCH PASS, 773009 samples from clk cycle 20 to 271480, 0 differences,
+        64 IDENT bytes set aside in 32 replies (64 unequal, 1207 samples of a held byte), 2 s
+   PASS test=strobe,seed=9: BENCH PASS, 28633326 samples from clk cycle 20 to 10055269, 0 differences,
+        72 IDENT bytes set aside in 36 replies (72 unequal, 26272 samples of a held byte), 55 s
+   LOCKSTEP PASS: 19 runs, every output pin equal in every cycle, IDENT's revision and check bytes aside
+
+The bad case (tests/cases/lockstep_bad/control_enable_search.patch) drops
+search control's term from the control gate's enable, and 4 of the 19 runs
+fail on a pin.
+
+.. code-block:: text
+
+   FAIL test=framing,seed=2: LOCKSTEP DIFF at 1111648.077 ns, clk cycle 131122, host_clk cycle 55583,
+        pin host_tx_valid: current 0x0, reference 0x1
+   LOCKSTEP FAIL: 4 of 19 runs failed
+
+Dropping other single terms (the sample buffers', the divider's, the
+transmitter's read, the builder's waiting reply) changed no pin in the 12
+original runs, so the lockstep alone does not show that every term is
+needed; the enable proof of section 5 judges each register. The full check
+takes 1 minute 27 seconds at 4 threads, of which the strobe run takes 55 s.
+
+5. Enable proof (run N1)
+========================
+
+``scripts/enable_proof.py`` proves, for every register behind the control
+and host gates, that the gate's enable, the register's reset or D equal to
+Q holds at every cycle. It reads the RTL with read_slang, ties
+``test_mode`` and ``scan_en`` to 0, finds the registers by their clock net
+(the gate cell's GCLK) and gives each one an assertion of its own for SBY's
+``abc pdr``. Each gate is proved in a model of its own clock domain: every
+register steps at each cycle of one abstract clock, those behind another
+gate of the domain only while that gate's enable is high, and the other
+domain, the converter and the pins are free. The sample buffers' ports are
+modelled as the kit's model gives them, so a memory behind a gate is proved
+to have no access while the gate is closed. Anything not proved fails.
+
+.. code-block:: text
+
+   proof   u_clock_reset.u_control_gate: 124 proved, 0 failed, 0 undecided in 25 s (sby code 0)
+   proof   u_clock_reset.u_host_gate: 25 proved, 0 failed, 0 undecided in 2 s (sby code 0)
+   PASS enable_proof: every register behind u_clock_reset.u_control_gate, u_clock_reset.u_host_gate holds while its gate is closed
+
+The control gate clocks 120 registers (999 bits, the FIFO storage word by
+word) and 4 memory port checks, the host gate 25 registers (183 bits). The
+bad cases fail and name registers: ``link_active`` dropped from the
+control enable fails the parser's state (at step 8), the builder, the
+transmit FIFO, the capture configuration and the first queue entry, and
+``transmitter_active`` dropped from the host enable fails ``tx_valid``,
+``tx_data``, ``tx_last`` and the transmit FIFO's read pointer.
+
+.. code-block:: text
+
+   FAIL  u_packet_unit.u_packet_parser.state      2  packet_parser.sv:172  step 8
+   FAIL  u_packet_unit.u_link_transmitter.tx_valid   1  link_transmitter.sv:29  step 6
+
+Run on release 1.2's RTL for the gates of 1.2, which the rule of release
+2.0 does not bind, the proof passes the PN gate (11 registers in 8 s) and
+fails ``u_capture.small_add`` behind the capture gate, which closes as the
+reset ends while the register would load 2 from its zero sums; it is read
+only while capture runs, so the gate is open and the register reloaded
+first, and no pin sees it. Behind the search gate, 29 accumulator pipeline
+registers with no reset or enable fail at step 3, since that gate's enable
+is search control's state rather than the next state of the registers it
+clocks; ``stage_valid`` qualifies them further on, so no pin sees it, and
+443 others were still undecided after 30 minutes. Both findings hold for
+2.0, whose search and capture gates are 1.2's.
+
+Not covered by the proof: memory contents (only the enables), the gate
+cell's own latch and the enable's timing (left to static timing), test mode
+and scan shift, and the relations between the clock domains, which the free
+other domain over-approximates. The proof shows the gated design equal to
+the ungated one cycle by cycle; its equality with release 1.2 at the pins
+is the lockstep's.
+
+6. Idle power of the first 2.0 chip (run I3)
+============================================
+
+The workload ran on the final netlists of the chip of run Q4 (section 7)
+and of the partition of run Q0 (``scripts/power_sim.py`` at 4 threads, BENCH
+PASS, 251,721 cycles, ``pass_cycles`` 1214), and the idle check read them
+with the sign-off parasitics of runs Q5 and Q6 at the typical corner, with
+the five root gates and the bounds of release 2.0.
+
+.. code-block:: text
+
+   idle    standard cells     1.5259 mW  (sequential 0.5330, combinational 0.0622, clock 0.9308)
+   search  standard cells    70.1108 mW  (sequential 35.2498, combinational 10.0774, clock 24.7837)
+   Registers clocked in the idle window: 124 bits in 30 groups, 0.4800 mW at their clock pins
+   u_clock_reset/u_control_gate     u_clock_reset__u_control_gate__u_cell        clk_control           0
+   u_clock_reset/u_host_gate        u_clock_reset__u_host_gate__u_cell           clk_link              0
+   ratio   2.18% of sustained search (at most 15%)
+   idle    1.5259 mW (at most 3 mW)
+   search  70.1108 mW (at most 70.6 mW)
+   PASS check_idle_power: idle at 2.18% of sustained search, no edge at 5 root gates
+
+The breakdown of the same window gives where the 1.53 mW go, beside run
+I1's rows for release 1.2.
+
+.. table:: Idle standard-cell power, release 1.2 (I1) and the first 2.0 chip (I3)
+
+   ===========================================  =================  ==============
+   Part                                         1.2 (P22)          2.0 (Q4)
+   ===========================================  =================  ==============
+   trunk repeaters, balance stages, root gates  0.2129 mW          0.2349 mW
+   core branch, root to taps                    0.8145 mW          0.3067 mW
+   core branch, tree levels, leaves, siblings   2.6506 mW          0.3013 mW
+   core branch, register clock pins             5.3362 mW          0.3893 mW
+                                                (1,062 registers)  (82 registers)
+   host branch, clock cells                     0.1970 mW          0.0865 mW
+   host branch, register clock pins             0.4704 mW          0.0908 mW
+                                                (219 registers)    (42 registers)
+   control, host, search, PN, capture branches  0                  0
+   registers, other pins                        0.0660 mW          0.0486 mW
+   combinational logic                          0.0638 mW          0.0551 mW
+   leakage and partition                        0.0126 mW          0.0128 mW
+   total                                        9.8239 mW          1.5259 mW
+   ===========================================  =================  ==============
+
+The figure is 0.15 mW above section 12.2's estimate of 1.38 mW: the
+always-on core branch has 82 register clock pins where the estimate
+counted 78, its balance stages draw 0.139 mW (42 stages) and the trunk
+0.154 mW. Sustained search rose from 69.214 mW to 70.111 mW (1.3%), inside
+the 70.6 mW bound by 0.49 mW; the control branch's 10 taps, 182 leaves and
+line repeaters run through every search. These figures come from a build
+of the flow in progress and not from the release run.
+
+7. The first chip of release 2.0 (runs Q0 to Q6)
+================================================
+
+The chip was built from commit 338286a's RTL with the flow that was
+committed as 429d374, in a clone of its own at 8 threads and seed 7, stage
+by stage, and judged at placement and global routing before it was routed.
+The partition (Q0) came out with P22's database byte for byte and passed
+its sign-off (Q5: SIGNOFF PASS, 28 checks, record 22 of 22).
+
+The flow's clock structure puts the five root gates at the clock centre
+and the control and host enable registers 25 um from their gates
+(flow/pilot_scanner/clock_roots.tcl). The control branch has taps, lines
+and balance stages of its own and the always-on core branch keeps 4 taps
+and 13 leaves for its 82 registers. The branches compare with release 1.1's
+as follows.
+
+.. table:: Clock structure after the tree, release 1.1 (P19) and the first 2.0 chip (Q2)
+
+   ===========================  ===========  ====================
+   Item                         1.1          2.0
+   ===========================  ===========  ====================
+   taps: core, control          11, none     4, 10
+   taps: search, PN, capture    14, 2, 4     15, 3, 4
+   leaves: core, control        168, none    13, 182
+   leaves: search, PN, capture  349, 20, 47  384, 15, 54
+   host leaves                  32           8 always-on, 32 link
+   line repeaters               16           33
+   balance stages               147          238
+   ===========================  ===========  ====================
+
+A line whose upright leg would cross a memory with no opening of 40 um now
+turns round the memory's open end, with its repeaters on that path and one
+at the corner, so the balancing sees the length that routing gives it. In
+release 1.1 the line round sample buffer 1 was estimated at 404 um and
+routed at 1,744 um round the buffer's east end, which set the worst setup
+path and left insertion 56 ps inside its limit. The nine planned lines of
+2.0 routed within 1% of their plans.
+
+.. table:: Planned and routed length of the long clock lines (Q4)
+
+   ===========  ==========  ==========
+   Line         Plan        Routed
+   ===========  ==========  ==========
+   control_1_0  1,457.8 um  1,456.0 um
+   control_2_0  1,189.3 um  1,194.0 um
+   control_3_0  848.9 um    850.5 um
+   search_1_0   2,135.2 um  2,154.6 um
+   search_2_0   1,179.8 um  1,188.9 um
+   search_3_0   826.7 um    826.4 um
+   capture_1_0  1,561.4 um  1,559.0 um
+   capture_2_0  1,195.4 um  1,195.6 um
+   capture_3_0  853.3 um    855.2 um
+   ===========  ==========  ==========
+
+Global routing (Q3) ended with no overflow on any layer, setup +0.040 ns
+(a reset recovery path into replay, launched on the core branch and
+captured on a search tap) and hold +0.065 ns at the fast corner. Its
+insertion estimate read 3.521 ns; on release 1.1 the same estimate read
+3.613 ns where sign-off's parasitics gave 3.444 ns, so the chip was routed.
+Detailed routing ended with 0 violations and 0 antenna violations, and the
+flow's repair after routing left setup +0.372 ns at the slow corner and
+hold +0.122 ns at the fast corner (1.1: +0.392 and +0.085 ns).
+
+.. code-block:: text
+
+   DRT-0199 9813 -> 3701 -> 3207 -> 104 -> 7 -> 0
+   SLACK eco_after_flow   slow setup +0.372 hold +0.328 ; fast setup +2.612 hold +0.122
+   PASS check_insertion: 3.248 ns within 3.500 ns
+   PASS check_flat_timing: 6 sessions, every slack positive
+   PASS check_antenna_strict: 0 markers, none over the allowed ratio
+   PASS check_current_density: all 527681 supply segments within the technology LEF's DC limits, worst 54.1% of the limit on Metal1
+   PASS check_revision: 8 pairs abut beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision 0x20
+   PASS check_scan_shift: 4 chains of 1596, 1595, 1610, 1602 flip-flops, 3720 random bits each (seed 1); 128 unused spare flops outside the chains
+   PASS partition_unchanged: 25 layers of the partition as in runs/release/eco_start_1_2.txt
+
+The own checks on Q4 and the sign-off parasitics of Q5 and Q6 give the
+figures below beside release 1.2's.
+
+.. table:: First 2.0 chip against release 1.2
+
+   ====================================================  ==================  ==================
+   Figure                                                1.2 (P22)           2.0 (Q4 to Q6, I3)
+   ====================================================  ==================  ==================
+   main-clock insertion, sign-off's slow parasitics      3.444 ns            3.248 ns
+   setup, functional mode, slow corner, flat timing      +0.393 ns           +0.267 ns
+   idle standard-cell power                              9.824 mW            1.526 mW
+   sustained-search standard-cell power                  69.214 mW           70.111 mW
+   static IR drop, VDD                                   0.39% (4.63 mV)     0.39% (4.62 mV)
+   worst DC current density, Metal1                      52.3%               54.1%
+   core utilization, placed                              52.47%              52.49%
+   spare groups at the chip, worst register              46, 141.1 um        49, 136.0 um
+   scan chains (chip flip-flops and partition's)         1,594 to 1,614      1,595 to 1,610
+   ====================================================  ==================  ==================
+
+The chip's sign-off (Q6) passed 26 checks (lock, design, size, structure,
+equivalence, antenna, placement, bench, crossings, parasitics, electrical,
+slack 66 of 66, grid, corners, power, clocks, constraints, exceptions, SDC,
+routing, coverage, IR, macros, gatesim, RTL, mutants) before this record
+was written; its DRC, LVS, levels and record checks had not ended, so the
+chip has no verdict here and release 2.0 is not signed off. The setup
+slack fell from +0.393 to +0.267 ns: the balance target rose to 3.30 ns,
+set by 59 replay registers that placement put west of sample buffer 0 at
+the end of a 2,135 um line, and the balancing added 91 stages, which also
+costs search power. A repeater at the ``clk`` pad and one 30 um from each
+line's root are estimated from Q2's arrivals to take about 0.25 ns off
+every branch; they were not run.
+
+Not run on this chip: a complete ``make signoff``, the hand-off views and
+summary, and the ECO start record at a commit (it was written in the clone
+only, with tool lines equal to release 1.2's record).
