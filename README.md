@@ -21,6 +21,53 @@ east edge. The spare groups are too small to show at this scale.
 
 ## Status
 
+**Release 2.0** (idle power) is in work and not signed off. It adds a
+control gate and a host gate at the clock root, whose registered enables
+take the next-state activity of the registers behind them, and reports
+revision 0x20; at the pins it behaves as release 1.2 in every cycle, apart
+from IDENT's revision and check bytes (specification, sections 4.2 and
+12). Done so far ([runs/release_2_0.rst](runs/release_2_0.rst)):
+
+- RTL (338286a), model and cases (c555330): the locked bench's 12 runs
+  and 7 new runs of idle and reset cases pass on the RTL, coverage and
+  mutants pass (run U1).
+- Lockstep with release 1.2's RTL from commit 7448a52 on all 19 runs:
+  every output pin equal in every cycle, IDENT's two bytes aside (run L1);
+  it fails on a dropped enable term.
+- Enable proof: every register behind the control gate (124 of 124) and
+  the host gate (25 of 25) holds whenever its enable is low (run N1); it
+  fails on a dropped term.
+- The first chip of 2.0 (runs Q0 to Q6, built stage by stage at 8 threads,
+  not by `make signoff`): routed with 0 violations, insertion 3.248 ns,
+  idle 1.526 mW with no edge at any root gate's output, sustained search
+  70.111 mW (run I3). The partition passed its sign-off; the chip's passed
+  26 checks, with DRC, LVS, levels and record not ended when this was
+  written.
+
+The idle window of release 1.2 and of the first 2.0 chip, by group
+(runs I1 and I3, typical corner, sign-off parasitics, the workload on the
+final netlists):
+
+| Group | Release 1.2 (P22) | Release 2.0 so far (Q4, I3) |
+|---|---|---|
+| Trunk, balance stages and root gates | 0.213 mW | 0.235 mW |
+| Always-on core branch, root to taps | 0.815 mW | 0.307 mW |
+| Always-on core branch, tree levels, leaves | 2.651 mW | 0.301 mW |
+| Always-on core branch, register clock pins | 5.336 mW (1,062 registers) | 0.389 mW (82 registers) |
+| Host branch, clock cells and register clock pins | 0.667 mW (219 registers) | 0.177 mW (42 registers) |
+| Gated branches (control, host, search, PN, capture) | 0 | 0 |
+| Registers' other pins, logic, leakage, partition | 0.142 mW | 0.117 mW |
+| Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
+| Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
+
+Other figures of the first 2.0 chip against release 1.2: setup +0.267 ns
+against +0.393 ns (flat timing, functional mode, slow corner), hold after
+the flow's repair +0.122 ns at the fast corner (1.2 signed off at
++0.085 ns), insertion 3.248 against 3.444 ns, IR drop 0.39% (4.62 mV)
+against 0.39% (4.63 mV), worst current density 54.1% against 52.3% of the
+limit on Metal1, utilization 52.49% against 52.47%, 49 spare groups with
+the worst register 136.0 um from one against 46 and 141.1 um.
+
 **Release 1.2** is the release signed off: commit 7448a52, run P22
 (`make signoff` at 8 threads in a clean clone of that commit with an empty
 build folder and the specification's locked limits beside it, 3 hours 46
@@ -188,6 +235,27 @@ P22).
 
 Open:
 
+- Release 2.0 is not signed off: no `make signoff` of it has run, and
+  the first chip's sign-off (Q6) had not ended its DRC, LVS, levels and
+  record checks. Its setup slack fell to +0.267 ns because the balance
+  target rose to 3.30 ns with 59 replay registers placed at the end of the
+  longest line; a repeater at the `clk` pad and one at the head of each
+  line are estimated to take 0.25 ns off every branch and have not run.
+  Sustained search is 70.111 mW against the 70.6 mW bound, 0.49 mW inside
+  it, with 91 more balance stages than release 1.1 running through every
+  search. The records of runs I3 and Q0 to Q6 come from that build, not
+  from a release run, and the ECO start record of 2.0 is not committed.
+- The idle and reset cases of release 2.0 are judged on the netlists
+  through the chip's second design description, since signoff's own
+  bench and gatesim take only the design description's twelve runs; they
+  ran on the 2.0 netlists of Q4 by hand and not yet in a `make signoff`.
+  The proof of the search and capture gates, which the rule of release 2.0
+  does not bind, fails registers that no pin sees (runs/release_2_0.rst,
+  section 5).
+- A later metal-only change that adds an always-on register must take its
+  clock leaf from the ungated branch; the spare mapping's rule takes a
+  leaf from a tree with the same gates as the unit's own registers, which
+  now sit behind the control gate.
 - The hold repair by spare delay cells (specification, section 11.4, step
   6) found no miss in P22 and has mended only misses made by an extra
   margin: in its bad case, and in run H3, where such a mend went through
@@ -286,23 +354,35 @@ run P21, it passed its 8 steps in 16 minutes 9 seconds, and at 3742386 on
 7 cores in 12 minutes 38 seconds. At 7448a52, on 5 cores beside runs P22
 and H3, it passed its 8 steps in 30 minutes 34 seconds.
 
-`make signoff` makes release 1.2 as a metal-only change (specification,
-section 11.4): it rebuilds release 1.1 from its commit and matches it to
-its record, builds the unchanged partition from this commit beside that
-rebuild, synthesizes the new RTL, maps the logic patch onto spare cells,
-routes only the touched nets, mends hold misses by spare delay cells (from
-af6a080 on), adds the supply straps, writes the final views and the
-sealed GDS with fill redone around the changes, and times the paths
-through every net that it routed. It runs
+`make signoff` builds release 2.0 on every layer from its RTL: the
+partition from this commit, held layer by layer to release 1.2's record,
+the chip by the all-layer flow with seal and fill, both levels' sign-off,
+the idle and reset cases on the netlists (`-D cases=_gating`), the strict
+antenna reading, the ECO start record of 2.0, the own checks (with the
+enable proof, the lockstep with release 1.2 and the idle check's gate
+edges and bounds) and their bad cases, those of the metal-only stages on
+this build included, hand-off and summary. It has not run in full yet.
+`make test` adds to the steps below the idle and reset cases on the RTL,
+the enable proof and the lockstep; run by hand in a clean clone with an
+empty HOME beside run Q6, it passed its 11 steps in 17 minutes 6 seconds.
+
+At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
+change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
+its record, built the unchanged partition from this commit beside that
+rebuild, synthesized the new RTL, mapped the logic patch onto spare cells,
+routed only the touched nets, mended hold misses by spare delay cells (from
+af6a080 on), added the supply straps, wrote the final views and the
+sealed GDS with fill redone around the changes, and timed the paths
+through every net that it routed. It ran
 the full `signoff` on each level (the partition's while the chip's change
-is made, the stricter antenna reading beside the chip's), compares the
-layers of both levels with the rebuilt release 1.1, writes the ECO start
-record of release 1.2 (runs/release/eco_start_1_2.txt), then runs the
+is made, the stricter antenna reading beside the chip's), compared the
+layers of both levels with the rebuilt release 1.1, wrote the ECO start
+record of release 1.2 (runs/release/eco_start_1_2.txt), then ran the
 project's own checks (`make check-own`: four-state reset, utilization,
 insertion delay, current density, idle power, scan shift, flat timing,
 converter drop-in, spare groups and revision ties) and their bad cases, and
-writes the hand-off views with `make handoff` to build/handoff and the
-timing and power summary. Its summary line counts the steps that passed
+wrote the hand-off views with `make handoff` to build/handoff and the
+timing and power summary. Its summary line counted the steps that passed
 and failed. Run P22 took 3 hours 46 minutes at 8 threads, with five
 other cores busy for part of it: the rebuild of release 1.1 1 hour 37
 minutes, the change's stages 34 minutes beside the partition's sign-off
@@ -311,9 +391,12 @@ their bad cases 17 (run P21, at 4d85128: 3 hours 16 minutes).
 Other targets:
 `make seal` (chip GDS with seal ring and fill), `make place-pilot_scanner`,
 `make abstract-matched_filter`, `make views` (converter views),
-`make eco-base` (release 1.1 rebuilt in build/eco_base/checkout and
-matched to its record), `make check-eco-layers` (the layer compare of
-release 1.2 with the rebuilt release 1.1), `make check-antenna-strict`
+`make eco-base` (the release named by `ECO_START`'s record, 2.0 by
+default once its record is committed, rebuilt in build/eco_base/checkout
+and matched to it), `make check-eco-layers` (the layer compare of a
+metal-only change with its rebuilt base), `make check-lockstep`,
+`make check-enable-proof`, `make power-breakdown` (the idle window by
+clock stage and unit), `make check-antenna-strict`
 (the stricter antenna reading of the sealed chip), `make eco-picture` (the
 close-up of the change's wires), `scripts/trial_synthesis.sh OUT 6 8 10`
 (cell counts by unit), and `ODB=... LIBS=... openroad -no_init -exit
@@ -325,7 +408,8 @@ at the corner of the Liberty files given).
 The project needs the machine's `signoff` command (its sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts at
 `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
-Python 3 and the IHP SG13G2 kit at `$PDK_ROOT`.
+Python 3, SBY with Yosys's ABC for the enable proof, and the IHP SG13G2
+kit at `$PDK_ROOT`.
 
 ## Repository
 
