@@ -378,6 +378,11 @@ costs search power. A repeater at the ``clk`` pad and one 30 um from each
 line's root are estimated from Q2's arrivals to take about 0.25 ns off
 every branch; they were not run.
 
+The seven idle and reset runs passed on this chip's netlists through the
+second design description (``signoff run signoff/pilot_scanner.toml -D
+cases=_gating --only design,bench,gatesim``: bench 11 of 11, gatesim 14 of
+14 in 128 s).
+
 Not run on this chip: a complete ``make signoff``, the hand-off views and
 summary, and the ECO start record at a commit (it was written in the clone
 only, with tool lines equal to release 1.2's record).
