@@ -27,16 +27,16 @@ pilot_scanner,bench_search_cycles,36610
 pilot_scanner,bench_search_end_ns,2.09376e+06
 pilot_scanner,bench_search_passes,30
 pilot_scanner,bench_search_start_ns,1.8004e+06
-pilot_scanner,cell_area_um2,538793
+pilot_scanner,cell_area_um2,547836
 pilot_scanner,core_area_um2,3.92563e+06
 pilot_scanner,die_area_um2,7.20214e+06
-pilot_scanner,excepted_endpoints,254
+pilot_scanner,excepted_endpoints,248
 pilot_scanner,exceptions,12
-pilot_scanner,hold_slack_ns,0.08463
+pilot_scanner,hold_slack_ns,0.122729
 pilot_scanner,max_delays_ns,8
 pilot_scanner,period_ns,8.4771
-pilot_scanner,power_mw,44.8924
-pilot_scanner,setup_slack_ns,0.39294
-pilot_scanner,synth_cells,28546
-pilot_scanner,timed_endpoints,28513
-pilot_scanner,wire_length_um,1.77156e+06
+pilot_scanner,power_mw,45.7795
+pilot_scanner,setup_slack_ns,0.372161
+pilot_scanner,synth_cells,28926
+pilot_scanner,timed_endpoints,28601
+pilot_scanner,wire_length_um,1.83495e+06
