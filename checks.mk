@@ -4,6 +4,15 @@
 
 CHECK_OUT     := $(BUILD)/own_checks
 CHECK_THREADS ?= 2
+
+# A bad case runs its check, which must fail (expect_fail) or pass with a
+# given line (expect_pass), with its log in CHECK_OUT. They are defined here,
+# ahead of every rule that eval expands when the file is read: a rule
+# expanded before them would get an empty command in their place.
+expect_fail = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1; then echo "FAIL $(2): passed a bad case"; exit 1; fi; \
+                grep "^FAIL" $(CHECK_OUT)/$(2).log | head -3; echo "PASS $(2): the bad case fails"; }
+expect_pass = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1 && grep -q "$(3)" $(CHECK_OUT)/$(2).log; then \
+                  echo "PASS $(2): $(4)"; else echo "FAIL $(2): $(4) not seen"; tail -3 $(CHECK_OUT)/$(2).log; exit 1; fi; }
 PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_NAMES    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -298,13 +307,9 @@ check-antenna-strict:
 	  --out $(CHECK_OUT)/antenna_strict --threads 1
 
 # ----------------------------------------------------------------------------
-# Bad cases: each check must fail on its own
+# Bad cases: each check must fail on its own (expect_fail and expect_pass are
+# defined at the top of this file)
 # ----------------------------------------------------------------------------
-
-expect_fail = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1; then echo "FAIL $(2): passed a bad case"; exit 1; fi; \
-                grep "^FAIL" $(CHECK_OUT)/$(2).log | head -3; echo "PASS $(2): the bad case fails"; }
-expect_pass = { if $(1) > $(CHECK_OUT)/$(2).log 2>&1 && grep -q "$(3)" $(CHECK_OUT)/$(2).log; then \
-                  echo "PASS $(2): $(4)"; else echo "FAIL $(2): $(4) not seen"; tail -3 $(CHECK_OUT)/$(2).log; exit 1; fi; }
 
 # The build's partition GDS, copied with new cell names and one instance
 # flattened, then with one Activ or one Metal2 shape moved by 0.1 um
