@@ -1253,6 +1253,11 @@ are listed below.
    parasitics
    =====================================================  ===================  ===========================
 
+The release run of 2.0 (run P23, runs/release_2_0.rst, section 9) measured
+1.526 mW in the idle window, 70.111 mW in sustained search, no edge at any
+of the five gates, no pin difference from 1.2 in any of the 19 runs, and
+an insertion of 3.248 ns.
+
 12.3 Verification
 -----------------
 

@@ -11,8 +11,12 @@ and 12) and reports revision 0x20. It changes the RTL, so the chip is built
 again from it on every layer; the partition does not change. The sections
 below give the runs that decided it: the idle-power breakdown of release
 1.2 (run I1), the gate-edge count (I2), the function checks of the new RTL
-(U1), the lockstep with release 1.2 (L1), the enable proof (N1) and the
-chip's first build (Q0 to Q6) with its idle power (I3).
+(U1), the lockstep with release 1.2 (L1), the enable proof (N1), the
+chip's first build (Q0 to Q6 and Q8) with its idle power (I3), the record
+baseline of 2.0 (Q7), the release run P23, in which both levels passed
+signoff and every own check passed but the step of the bad cases failed,
+the held-gate bad cases with that fault mended (J1), and an experiment
+with clock repeaters for a later revision (X1).
 
 1. Idle power of release 1.2 by row (run I1)
 ============================================
@@ -358,7 +362,7 @@ figures below beside release 1.2's.
    setup, functional mode, slow corner, flat timing      +0.393 ns           +0.267 ns
    idle standard-cell power                              9.824 mW            1.526 mW
    sustained-search standard-cell power                  69.214 mW           70.111 mW
-   static IR drop, VDD                                   0.39% (4.63 mV)     0.39% (4.62 mV)
+   static IR drop, VDD (Q6; P23 below)                   0.39% (4.63 mV)     0.39% (4.62 mV)
    worst DC current density, Metal1                      52.3%               54.1%
    core utilization, placed                              52.47%              52.49%
    spare groups at the chip, worst register              46, 141.1 um        49, 136.0 um
@@ -371,12 +375,32 @@ slack 66 of 66, grid, corners, power, clocks, constraints, exceptions, SDC,
 routing, coverage, IR, macros, gatesim, RTL, mutants) before this record
 was written; its DRC, LVS, levels and record checks had not ended, so the
 chip has no verdict here and release 2.0 is not signed off. The setup
-slack fell from +0.393 to +0.267 ns: the balance target rose to 3.30 ns,
-set by 59 replay registers that placement put west of sample buffer 0 at
-the end of a 2,135 um line, and the balancing added 91 stages, which also
-costs search power. A repeater at the ``clk`` pad and one 30 um from each
-line's root are estimated from Q2's arrivals to take about 0.25 ns off
-every branch; they were not run.
+slack of the flat timing fell from +0.393 to +0.267 ns, but not through
+the clock tree's balance target, which rose to 3.30 ns, set by 59 replay
+registers that placement put west of sample buffer 0 at the end of a
+2,135 um line (the balancing added 91 stages, which also costs search
+power). The paths (read in run P23, whose database is Q4's, section 9)
+show that the worst setup path of both
+the flat timing (+0.267 ns) and signoff (+0.372 ns) is the input port
+``scan_in[1]`` into the partition's first scan register in the
+functional mode, where the port's 4.24 ns input budget meets five hold
+delay cells (``dlygate4sd3_1``, 4.3 ns in all) and a partition clock
+pin that the tree reaches 1.89 ns after the edge. In release 1.2 the same
+path had four such cells and +0.741 ns. The worst path between
+registers reads +0.609 ns in signoff (a reset recovery path from the
+core reset synchronizer into replay), against +0.393 ns in release 1.2
+(capture into search control). A repeater at the ``clk`` pad and one
+30 um from each line's root were estimated from Q2's arrivals to take
+about 0.25 ns off every branch; run X1 tried them (section 10).
+
+Q6 ended at the stop of its session with DRC, LVS, levels and record
+unjudged. Q8 judged those three on Q4's build (``signoff run
+signoff/pilot_scanner.toml --only drc,lvs,levels -j 3``, beside the
+release run): DRC 3 of 3 items in 4,368 s (0 violations; the 884 markers
+where a bond pad meets its I/O cell lie inside the kit's black boxes and
+are not counted), LVS 28 of 28 in 1,529 s, levels 1 of 1 (SIGNOFF
+PARTIAL, 3 passed). The record check was judged by the release run
+against Q7's baseline (sections 8 and 9).
 
 The seven idle and reset runs passed on this chip's netlists through the
 second design description (``signoff run signoff/pilot_scanner.toml -D
@@ -386,3 +410,206 @@ cases=_gating --only design,bench,gatesim``: bench 11 of 11, gatesim 14 of
 Not run on this chip: a complete ``make signoff``, the hand-off views and
 summary, and the ECO start record at a commit (it was written in the clone
 only, with tool lines equal to release 1.2's record).
+
+8. The record baseline of 2.0 (run Q7)
+======================================
+
+signoff's ``record`` check holds a run's main figures within 2% of
+runs/signoff.csv (a slack within 2% of the period). Release 2.0 rebuilds
+the chip on every layer, so the baseline of release 1.2 could not judge
+it: Q4's wire length lies 3.6% and its power 2.0% from it. Q7 ran
+``signoff run signoff/pilot_scanner.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on Q4's build (8 jobs, 5 minutes; SIGNOFF PARTIAL, 8 passed), which wrote
+21 figures of the chip to runs/signoff.csv. The partition's rows were not
+rewritten; its database is release 1.2's byte for byte (Q0) and Q5 passed
+its record check, 22 of 22.
+
+.. table:: Chip rows of runs/signoff.csv, release 1.2 (run R6's baseline) and 2.0 (Q7)
+
+   ===================  ==========  ==========  ==========================================
+   Figure               1.2         2.0         Why it moved
+   ===================  ==========  ==========  ==========================================
+   wire_length_um       1,771,563   1,834,950   +3.6%: the control branch's taps and lines,
+                                                the lines planned round the memories
+   cell_area_um2        538,793     547,836     +1.7%: 91 more balance stages, 17 more
+                                                line repeaters, the root gates and enable
+                                                logic, spare groups placed again (49)
+   synth_cells          28,546      28,926      +380: two root gates, their registered
+                                                enables and terms, the split
+                                                search-control state logic
+   timed_endpoints      28,513      28,601      +88: the new registers and gate pins
+   power_mw             44.892      45.780      +2.0%: sustained workload, clock stages
+   setup_slack_ns       +0.393      +0.372      the worst path is now the input port
+                                                scan_in[1] into the partition, with
+                                                five hold delay cells; between
+                                                registers +0.609 (section 7)
+   hold_slack_ns        +0.085      +0.123      chip rebuilt, hold repaired again
+   excepted_endpoints   254         248         not traced by name
+   ===================  ==========  ==========  ==========================================
+
+The bench's figures, the areas of die and core, the period, the 12
+exceptions and their 8 ns bound did not move. The baseline was committed
+as afa3104, the commit of the release run (section 9), so that the release
+run's ``record`` check judges 2.0 against 2.0's first chip.
+
+9. Release run P23
+==================
+
+P23 is ``make signoff NUM_CORES=8 OR_SEED=7`` in a clean clone of afa3104
+with an empty build folder and the specification's locked limits and bench
+beside the clone, pinned to ten cores, started at 03:42:58 (UTC); runs Q7
+(before it), Q8 and X1 used the other five cores for part of it. Commit
+afa3104 is the flow of 429d374 with the record baseline of section 8.
+Both levels are SIGNOFF PASS and every own check passed; the step of the
+bad cases failed, so P23 is not a complete release run:
+
+.. table:: Steps of P23
+
+   ======================  ======  ========  ===========================================================
+   Step                    Result  Ended     Line
+   ======================  ======  ========  ===========================================================
+   build-matched_filter    PASS    03:54:27  the partition built from afa3104 (10 min)
+   signoff-matched_filter  PASS    04:17:55  SIGNOFF PASS matched_filter: 28 passed; not applicable:
+                                             frozen, macros, rebuilt, levels, goals, faults
+   build-pilot_scanner     PASS    05:44:40  the chip from synthesis to the sealed GDS with fill
+   eco-test-modes          PASS    05:44:41  no test-mode repair session stopped
+   antenna-strict          PASS    06:26:39  31 rules, 0 markers, deck 42.0 min
+   signoff-pilot_scanner   PASS    06:53:06  SIGNOFF PASS pilot_scanner: 32 passed; not applicable:
+                                             frozen, rebuilt
+   bench-gating            PASS    06:54:40  the idle and reset runs on the netlists: bench 11 of 11,
+                                             gatesim 14 of 14 (SIGNOFF PARTIAL by construction)
+   eco-start               PASS    06:58:37  ECO START RECORD PASS (runs/release/eco_start_2_0.txt)
+   partition-unchanged     PASS    06:58:37  25 layers of the partition as in eco_start_1_2.txt
+   own-checks              PASS    07:28:53  every own check passed (below)
+   own-bad-cases           FAIL    08:05:05  every case ended as it should up to the held-gate cases on
+                                             the final netlist: "FAIL idle_power_open_u_control_gate:
+                                             not failed on the edges of u_clock_reset/u_control_gate"
+   handoff                 PASS    08:06:01  views of both levels; PAD LIST PASS
+   summary                 PASS    08:06:18  PASS instrument_summary
+   ======================  ======  ========  ===========================================================
+
+Its summary line was ``12 passed, 1 failed`` after 4 hours 23 minutes.
+The step of the bad cases printed 63 PASS lines (its cases up to the
+lockstep's) before the first held-gate case failed; make stopped the step
+there. That case never ran the idle check on its copy of the netlist: the
+rule ``check-idle-gate-open-GATE`` is written by ``eval`` while checks.mk
+is read, and ``expect_fail``, which runs the check and writes its log, was
+defined further down the file, so the rule held an empty command in its
+place and the following ``grep`` found no log::
+
+   grep: .../build/own_checks/idle_power_open_u_control_gate.log: No such file or directory
+   FAIL idle_power_open_u_control_gate: not failed on the edges of u_clock_reset/u_control_gate
+
+The fault is in the harness of the bad case, not in the chip or in the
+idle check, and the case failed as a case that cannot run must. The held
+gate's simulation had run (its power_sim folder was written). Run J1
+(section 9.1) ran both held-gate cases with the definitions moved to the
+top of checks.mk.
+
+Both final databases repeat earlier builds byte for byte: the chip's
+6_final.odb has the sha256 of Q4's (f3d68bdf...), the partition's that of
+release 1.2's (9da6561f...), and the ECO start record of 2.0 differs from
+the one written on Q4's build in its commit and local-changes lines alone.
+Every figure of the chip's report that Q7 recorded came out equal, and the
+record check passed 23 of 23 (22 of 22 at the partition). The chip's
+judged items of note::
+
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  bench        16 of 16 items passed, 279 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 786 s
+   PASS  mutants      2 of 2 items passed, 2555 s      (survivors 4, 5, 15 and 17, section 3)
+   PASS  lvs          28 of 28 items passed, 2057 s
+   PASS  drc          3 of 3 items passed, 3966 s      (partition 3 of 3 in 1027 s)
+   PASS  faults       6 of 6 items passed, 138 s
+   PASS  record       23 of 23 items passed, 0 s
+
+The own checks printed the figures of sections 6 and 7 again, among them::
+
+   PASS reset_xcheck: host_rx_ready, host_tx_valid, scan_out and u_dual_adc.clk known after every reset
+   PASS check_utilization: 52.49% within 2.5 points of 52%
+   PASS check_insertion: 1.048 ns within 1.100 ns
+   PASS check_insertion: 3.248 ns within 3.500 ns
+   PASS check_current_density: all 527681 supply segments within the technology LEF's DC limits, worst 54.1% of the limit on Metal1
+   idle    1.5259 mW (at most 3 mW)
+   search  70.1108 mW (at most 70.6 mW)
+   PASS check_idle_power: idle at 2.18% of sustained search, no edge at 5 root gates
+   PASS check_scan_shift: 4 chains of 1596, 1595, 1610, 1602 flip-flops, 3720 random bits each (seed 1); 128 unused spare flops outside the chains
+   PASS check_flat_timing: 6 sessions, every slack positive
+   CONVERTER DROP-IN PASS
+   PASS check_spares: 15 complete groups, every input tied in its group, every output open, every register within 150 um of a group (worst 137.0 um)
+   PASS check_spares: 49 complete groups, every input tied in its group, every output open, every register within 150 um of a group (worst 136.0 um)
+   PASS check_revision: 8 pairs abut beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision 0x20
+   PASS enable_proof: every register behind u_clock_reset.u_control_gate, u_clock_reset.u_host_gate holds while its gate is closed
+   LOCKSTEP PASS: 19 runs, every output pin equal in every cycle, IDENT's revision and check bytes aside
+
+signoff's static IR drop of the chip reads 0.44% (5.26 mV) on VDD and
+0.35% (4.15 mV) on VSS, at balance stages by the clock centre, against
+0.39% (4.63 mV) and 0.29% in release 1.2. Q6 had read 0.39% (4.62 mV) on
+the same database because its power check ran before the partition's
+sign-off had ended, and so counted the partition only by its Liberty view
+(40.0 mW of VDD power against P23's 45.8 mW, where the partition counts
+with the 5.757 mW of its own run).
+
+Flat timing of both netlists with their sign-off parasitics gave, in the
+functional mode, setup +0.267 ns at the slow corner (the port
+``scan_in[1]`` into the partition's ``sample_valid_q``, section 7) and
+hold +0.123 ns at the fast corner (``u_accumulator/energy_count[6]`` into
+energy store 1), and in shift and capture hold +0.126 ns at the fast
+corner.
+
+9.1 The held-gate cases with their rule mended (run J1)
+-------------------------------------------------------
+
+J1 ran ``make -j2 -k check-idle-gates-bad`` on P23's build with the
+checks.mk of commit 30073df, which defines ``expect_fail`` and
+``expect_pass`` at the top of the file. Each case ties one gate's enable on
+in a copy of the chip's final netlist
+(tests/cases/idle_power_bad/hold_gate_open.py), runs the workload on it and
+the partition's netlist, and must fail the idle check on that gate's edges::
+
+   FAIL check_idle_power: u_clock_reset/u_control_gate: 24001 edges at its output clk_control in the idle window
+   PASS idle_power_open_u_control_gate: the bad case fails
+   FAIL check_idle_power: u_clock_reset/u_host_gate: 10174 edges at its output clk_link in the idle window
+   PASS idle_power_open_u_host_gate: the bad case fails
+
+With the control gate held open the idle window reads 9.964 mW (14.21% of
+sustained search), with the host gate held open 2.103 mW (2.97%). The
+held host gate stays under the 3.0 mW target, as finding P4 expected, and
+only the edge count catches it; the held control gate is the test of
+mutant survivor 17 (section 3). The two cases took 17 minutes at two jobs.
+A release run of commit 30073df, which would run these cases inside
+``make signoff``, has not run.
+
+10. Repeaters at the clock pad and at each line's head (run X1)
+===============================================================
+
+Section 7 left the balance target at 3.30 ns, set by replay registers at
+the end of the 2,135 um search line, and estimated from Q2's arrivals that
+a repeater at the ``clk`` pad and one 30 um from each line's root would
+take about 0.25 ns off every branch. X1 tried both on a copy of Q4's build
+from the clock tree on (the trunk's first ``buf_16`` 40 um from the pad,
+then repeaters evenly to the clock centre; each line's first repeater
+30 um from its root), at 4 threads and seed 7, and was judged at global
+routing. It is an experiment for a later revision: release 2.0's flow and
+run P23 do not hold it. The change to flow/pilot_scanner/clock_prepare.tcl
+is kept as runs/experiments/x1_clock_heads.patch.
+
+.. table:: X1 against Q2 and Q3 (the same placement)
+
+   ===============================================  ==========  ==========
+   Figure                                           Q2, Q3      X1
+   ===============================================  ==========  ==========
+   latest branch after balancing (tree builder)     3.304 ns    3.192 ns
+   balance stages added in the two rounds           214         194
+   global route overflow                            0           0
+   setup, slow corner, global-route parasitics      +0.040 ns   +0.089 ns
+   hold, fast corner, global-route parasitics       +0.065 ns   +0.064 ns
+   insertion estimate on global routes (slow)       3.521 ns    3.365 ns
+   ===============================================  ==========  ==========
+
+The repeaters took 0.11 ns off the balance target and 0.16 ns off the
+insertion estimate, less than the 0.25 ns estimated, and gave 0.049 ns of
+setup at global routing. X1 was not routed; its power in the workload was
+not measured.

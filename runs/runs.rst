@@ -98,6 +98,12 @@ decided something follow the table.
    Q5     matched_filter  338286a  signoff, full   +1.504  0.000  +0.140  0         0      Q0's partition: SIGNOFF PASS, 28 passed, record 22 of 22
    Q6     pilot_scanner   338286a  signoff, part   +0.267  0.000  n/a     n/a       n/a    Q4's chip: 26 checks passed before drc, lvs, levels, record; insertion 3.248 ns
    I3     pilot_scanner   338286a  power only      n/a     n/a    n/a     n/a       n/a    Q4's netlists: idle 1.5259 mW, search 70.1108 mW, 0 edges at 5 gates
+   Q7     pilot_scanner   338286a  record only     +0.372  0.000  +0.123  n/a       n/a    Q4's chip, 8 checks: 21 figures written to runs/signoff.csv (afa3104)
+   Q8     pilot_scanner   338286a  signoff, part   n/a     n/a    n/a     0         0      Q4's chip: DRC 3 of 3, LVS 28 of 28, levels 1 of 1
+   X1     pilot_scanner   429d374  global route    +0.089  0.000  +0.064  0         n/a    Q4's copy from CTS, repeaters at the clk pad and line heads; insertion estimate 3.365 ns
+   P23    matched_filter  afa3104  make signoff    +1.504  0.000  +0.140  0         0      release 2.0 run; release 1.2's database byte for byte; SIGNOFF PASS, 28 passed
+   P23    pilot_scanner   afa3104  make signoff    +0.372  0.000  +0.123  n/a       0      release 2.0 run, Q4's database byte for byte; SIGNOFF PASS, 32 passed; 12 of 13 steps, bad cases failed (harness, see J1)
+   J1     pilot_scanner   30073df  bad cases only  n/a     n/a    n/a     n/a       n/a    P23's build: control and host gates held open on the final netlist, the idle check fails on each
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -266,7 +272,18 @@ I1 to I3, U1, L1, N1 and Q0 to Q6 are the runs of release 2.0
 the flow of the working tree that was committed as 429d374, at 8 threads
 and seed 7; Q1 to Q4 give the flow's own figures, Q5 and Q6 signoff's
 (Q6's WNS is flat timing's on sign-off parasitics, since its run had not
-ended when the table was written).
+ended when the table was written). Q7 wrote the record baseline of 2.0
+from Q4's build, Q8 judged DRC, LVS and levels on it, and X1 tried
+repeaters at the clock pad and the line heads on a copy of it from the
+clock tree to global routing (flow of 429d374 with
+runs/experiments/x1_clock_heads.patch, 4 threads). P23 is ``make
+signoff`` at 8 threads in a clean clone of afa3104 with an empty build
+folder and the specification's locked limits and bench beside it, the
+release run of 2.0: both levels SIGNOFF PASS and every own check passed,
+but its step of the bad cases failed on a fault of the held-gate cases'
+rule, so it is not a complete release run; its figures and DRC column are
+signoff's (runs/release_2_0.rst, section 9). J1 ran the held-gate cases
+on P23's build with that rule mended (30073df).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8

@@ -12,8 +12,8 @@ the logic.
 
 ![Chip after routing](runs/pictures/pilot_scanner_routed.png)
 
-The chip of release 1.2 (run P22), whose cells and places are release
-1.1's: pads on four sides, the
+The chip of release 2.0 (run P23), built again on every layer with release
+1.2's die, pads, macros and regions: pads on four sides, the
 converter in the southwest corner, the partial-sum banks and energy stores
 up the west edge, the sample buffers on the south edge with capture and
 replay in the channel between them, and the filter partition against the
@@ -21,34 +21,63 @@ east edge. The spare groups are too small to show at this scale.
 
 ## Status
 
-**Release 2.0** (idle power) is in work and not signed off. It adds a
-control gate and a host gate at the clock root, whose registered enables
+**Release 2.0** (idle power) passed `signoff` at both levels in its
+release run, but not every step of that run, so it is not yet a release:
+release 1.2 stays the last release with a complete release run. Run P23
+(`make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of commit afa3104
+with an empty build folder and the specification's locked limits and bench
+beside it, 4 hours 23 minutes) passed 12 of its 13 steps. Release 2.0 adds
+a control gate and a host gate at the clock root, whose registered enables
 take the next-state activity of the registers behind them, and reports
 revision 0x20; at the pins it behaves as release 1.2 in every cycle, apart
 from IDENT's revision and check bytes (specification, sections 4.2 and
-12). Done so far ([runs/release_2_0.rst](runs/release_2_0.rst)):
+12). In P23 ([runs/release_2_0.rst](runs/release_2_0.rst), section 9):
 
-- RTL (338286a), model and cases (c555330): the locked bench's 12 runs
-  and 7 new runs of idle and reset cases pass on the RTL, coverage and
-  mutants pass (run U1).
-- Lockstep with release 1.2's RTL from commit 7448a52 on all 19 runs:
-  every output pin equal in every cycle, IDENT's two bytes aside (run L1);
-  it fails on a dropped enable term.
-- Enable proof: every register behind the control gate (124 of 124) and
-  the host gate (25 of 25) holds whenever its enable is low (run N1); it
-  fails on a dropped term.
-- The first chip of 2.0 (runs Q0 to Q6, built stage by stage at 8 threads,
-  not by `make signoff`): routed with 0 violations, insertion 3.248 ns,
-  idle 1.526 mW with no edge at any root gate's output, sustained search
-  70.111 mW (run I3). The partition passed its sign-off; the chip's passed
-  26 checks, with DRC, LVS, levels and record not ended when this was
-  written.
+- The partition, built from afa3104, has release 1.2's database byte for
+  byte, and its 25 layers equal release 1.2's ECO start record; SIGNOFF
+  PASS with 28 checks.
+- The chip, built on every layer from the 2.0 RTL: SIGNOFF PASS with 32
+  checks, DRC 0 and LVS clean among them, and the record within 2% of the
+  2.0 baseline (run Q7). Its final database is that of run Q4, byte for
+  byte.
+- The seven idle and reset runs passed on the netlists through the
+  chip's second design description (bench 11 of 11, gatesim 14 of 14).
+- The strict antenna reading found 0 markers. Every own check passed:
+  four-state reset, utilization 52.49%, insertion 3.248 ns, current
+  density 54.1%, idle 1.526 mW and search 70.111 mW with no edge at the
+  five root gates, scan shift of 4 chains, flat timing, converter drop-in,
+  spares, revision 0x20, the enable proof and the lockstep on 19 runs.
+- The step of the bad cases failed. Every case before the last two
+  ended as it should (63 PASS lines: the lockstep's, the enable proof's,
+  the small held-gate netlists' and the metal-only stages' among them),
+  but the case that holds the control gate open on the final netlist
+  never ran the idle check: checks.mk defined `expect_fail` after the
+  rule that the file expands when it is read, so that rule had an empty
+  command in its place, and the case failed on its missing log; make then
+  stopped before the host gate's case, which had the same fault. The
+  definitions now come first (30073df); with the fix, on P23's build, each case fails the
+  idle check on its gate's edges (run J1: 24,001 edges at the control
+  gate's output, 10,174 at the host gate's; held open, the host gate
+  leaves idle at 2.103 mW, under its target, so only the edge count
+  catches it).
+  A release run of the fixed commit has not run.
+- The ECO start record of 2.0 (runs/release/eco_start_2_0.txt: tool
+  versions, threads, seed and the layer digests of both levels), the
+  hand-off views, the pad list and the timing and power summary.
 
-The idle window of release 1.2 and of the first 2.0 chip, by group
-(runs I1 and I3, typical corner, sign-off parasitics, the workload on the
-final netlists):
+Before the release run: the RTL, model and cases passed the locked bench
+(12 runs) and 7 new runs, coverage and mutants (run U1); the lockstep
+with release 1.2's RTL from commit 7448a52 matched every output pin in
+every cycle on all 19 runs, IDENT's two bytes aside (run L1); the enable
+proof held every register behind the control gate (124 of 124) and the
+host gate (25 of 25) (run N1). Both fail on their bad cases.
 
-| Group | Release 1.2 (P22) | Release 2.0 so far (Q4, I3) |
+The idle window of release 1.2 and of release 2.0, by group (runs I1 and
+I3, typical corner, sign-off parasitics, the workload on the final
+netlists; I3 read Q4's database, which P23 rebuilt byte for byte, and
+P23's idle check gave the same totals):
+
+| Group | Release 1.2 (P22) | Release 2.0 (I3, P23) |
 |---|---|---|
 | Trunk, balance stages and root gates | 0.213 mW | 0.235 mW |
 | Always-on core branch, root to taps | 0.815 mW | 0.307 mW |
@@ -60,15 +89,35 @@ final netlists):
 | Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
 | Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
 
-Other figures of the first 2.0 chip against release 1.2: setup +0.267 ns
-against +0.393 ns (flat timing, functional mode, slow corner), hold after
-the flow's repair +0.122 ns at the fast corner (1.2 signed off at
-+0.085 ns), insertion 3.248 against 3.444 ns, IR drop 0.39% (4.62 mV)
-against 0.39% (4.63 mV), worst current density 54.1% against 52.3% of the
-limit on Metal1, utilization 52.49% against 52.47%, 49 spare groups with
-the worst register 136.0 um from one against 46 and 141.1 um.
+### Release 2.0 (run P23) against release 1.2 (run P22)
 
-**Release 1.2** is the release signed off: commit 7448a52, run P22
+| Figure | Release 1.2 (P22) | Release 2.0 (P23) |
+|---|---|---|
+| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns |
+| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns |
+| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns |
+| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns |
+| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV), at a balance stage by the clock centre |
+| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 |
+| Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 |
+| Cells placed at the chip, cell area | 36,247, 538,793 um^2 | 37,220, 547,836 um^2 |
+| Core utilization, placed, spare cells included | 52.47% | 52.49% |
+| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um |
+| Wire length at the chip, vias | 1.772e6 um, 227,161 | 1.835e6 um, 232,303 |
+| Power in signoff's workload | 44.89 mW | 45.78 mW |
+| Strict antenna reading | 0 markers | 0 markers |
+
+The worst setup path of release 2.0, in signoff (+0.372 ns) and in flat
+timing of both netlists (+0.267 ns), is the input port `scan_in[1]` into
+the partition's first scan register in the functional mode: its 4.24 ns
+input budget meets five hold delay cells (4.3 ns) that hold repair put on
+the port; on the same path release 1.2 had four and +0.741 ns. Between registers,
+signoff reads +0.609 ns (a reset recovery path into replay), against
++0.393 ns in release 1.2 (runs/release_2_0.rst, section 7).
+
+### Earlier releases
+
+**Release 1.2** was signed off at commit 7448a52 by run P22
 (`make signoff` at 8 threads in a clean clone of that commit with an empty
 build folder and the specification's locked limits beside it, 3 hours 46
 minutes). It adds the "strobe seen" flag (bit 4 of the STATUS flags) and
@@ -177,11 +226,10 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives release 1.1 (run P19), whose cells and places release 1.2
-keeps; the figures of the signed-off release 1.2 (runs P21 and P22, one
-database) that differ stand beside them in the table above, and its
-sign-off is in the Status section. Each figure names
-the run that made it; runs are listed in
+The table gives release 2.0 as its release run P23 measured it (commit
+afa3104: both levels SIGNOFF PASS, every own check passed, the step of the
+bad cases failed; see Status); the figures of releases 1.1 and 1.2 stand
+beside it in the Status section's tables. Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
 abstract or on the kit's typical-only timing of the analog pads are
@@ -189,29 +237,32 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.388 ns in the functional mode, +9.863 ns in shift and capture at 40 ns; partition +1.504 ns | P19 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.085 ns in the functional mode and +0.120 ns in shift and capture at the fast corner; partition +0.140 ns | P19 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P19 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.207 ns (host_tx_valid hold, fast corner), in the timing and power summary that make signoff writes (runs/release/instrument_summary.rst) | P19 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P19 |
-| Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P19 bench |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,594, 1,593, 1,614 and 1,592 flip-flops flushed by the scan shift simulation, the 122 spare flip-flops outside them | P19, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.323 ns, slow corner with derates, to the latest register (u_clock_reset/adc_clk_q) with the flow's extracted parasitics; 3.436 ns to the same register with sign-off's slow-corner parasitics in flat timing; the partition's share 1.019 ns within its 1.1 ns (specification, section 5.3) | P19, own check |
-| Idle standard-cell power, no search queued, capture off | 15% of sustained search | 14.18% (9.81 of 69.20 mW), typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included | P19, own check |
-| Core utilization at RTL freeze | 52% | 52.47% placed, spare cells included (52.07% in release 1.0) | P19, own check |
-| Spare groups (release 1.1) | every register within 150 um of a group | chip 46 groups, 920 cells, worst register 141.1 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P19, own check |
-| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x11 | P19, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P19 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.46% (5.56 mV); partition 0.006% | P19 |
-| DC electromigration | technology LEF | all 523,034 supply segments that ir solves within their limits, worst 91.4% of the limit on Metal1 (71.7% in release 1.0) | P19, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P19 bench |
-| Cells | about 30,000 | 28,587 synthesized at the chip (synth_cells) and 21,484 in the partition | P19 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P19 |
-| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels. The stricter antenna reading run by hand on release 1.0 (no marker on P13 or P14; runs/chip_closure.rst, sections 3.4 and 5.3) was not run on release 1.1 | P19 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P19, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database, runs/release/pad_list.rst) | P19 |
-| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst) | P19 |
-| Flat timing across both levels | every mode and corner | both netlists with their sign-off parasitics in 6 sessions: setup +0.388 ns in the functional mode at the slow corner, hold +0.085 ns in the functional mode and +0.120 ns in shift and capture at the fast corner | P19, own check |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.372 ns in the functional mode (the port `scan_in[1]` into the partition; +0.609 ns between registers), +8.872 ns in shift and capture at 40 ns; partition +1.504 ns | P23 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.123 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | P23 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P23 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.188 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes (runs/release/instrument_summary.rst) | P23 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P23 |
+| Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P23 bench |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,596, 1,595, 1,610 and 1,602 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 128 spare flip-flops outside them | P23, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.248 ns, slow corner with derates and sign-off's slow-corner parasitics, to the latest register (u_clock_reset/phase_count[12]); the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | P23, own check |
+| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.526 mW, 2.18% of 70.111 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | P23, own check |
+| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.111 mW | P23, own check |
+| Core utilization at RTL freeze | 52% | 52.49% placed, spare cells included (52.47% in releases 1.1 and 1.2) | P23, own check |
+| Spare groups (release 1.1) | every register within 150 um of a group | chip 49 groups, worst register 136.0 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P23, own check |
+| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | P23, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P23 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.44% (5.26 mV); partition 0.006% | P23 |
+| DC electromigration | technology LEF | all 527,681 supply segments that ir solves within their limits, worst 54.1% of the limit on Metal1 | P23, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P23 bench |
+| Cells | about 30,000 | 28,926 synthesized at the chip (synth_cells) and 21,484 in the partition | P23 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P23 |
+| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 0 markers | P23 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P23, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database, runs/release/pad_list.rst) | P23 |
+| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/release_2_0.rst, section 3) | P23 |
+| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference | P23, own check |
+| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | P23, own check |
+| Flat timing across both levels | every mode and corner | both netlists with their sign-off parasitics in 6 sessions: setup +0.267 ns in the functional mode at the slow corner, hold +0.123 ns in the functional mode and +0.126 ns in shift and capture at the fast corner | P23, own check |
 
 ## What is closed and what is open
 
@@ -226,7 +277,12 @@ converter drop-in check, the pad list, the timing and power summary and
 the ECO start record. For release 1.2: the specification and RTL of the
 flag, its tests and faults, every stage of the metal-only change in
 `make signoff`, and its release run P22, in which every step passed and
-both levels are SIGNOFF PASS. Findings of
+both levels are SIGNOFF PASS. For release 2.0: the idle-power breakdown
+of release 1.2, the specification and RTL of the control and host gates,
+the idle and reset cases, the lockstep with release 1.2, the enable proof,
+the idle check with its gate edges and bounds, the all-layer flow with
+the planned clock lines, and the release run P23, in which both levels
+are SIGNOFF PASS and every own check passed. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
 reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
 Metal1 current density is back to 52.3% by supply straps in metal, and
@@ -235,21 +291,29 @@ P22).
 
 Open:
 
-- Release 2.0 is not signed off: no `make signoff` of it has run, and
-  the first chip's sign-off (Q6) had not ended its DRC, LVS, levels and
-  record checks. Its setup slack fell to +0.267 ns because the balance
-  target rose to 3.30 ns with 59 replay registers placed at the end of the
-  longest line; a repeater at the `clk` pad and one at the head of each
-  line are estimated to take 0.25 ns off every branch and have not run.
-  Sustained search is 70.111 mW against the 70.6 mW bound, 0.49 mW inside
-  it, with 91 more balance stages than release 1.1 running through every
-  search. The records of runs I3 and Q0 to Q6 come from that build, not
-  from a release run, and the ECO start record of 2.0 is not committed.
+- Release 2.0 has no complete release run. In run P23 both levels are
+  SIGNOFF PASS and every own check passed, but the step of the bad cases
+  failed on the held-gate cases' rule, mended in 30073df and shown to work
+  on P23's build (run J1). `make signoff` from a clean checkout of a
+  commit holding that fix has not run; its chip and partition should
+  repeat P23's databases, since no design or flow file changed.
+- Sustained search is 70.111 mW against the 70.6 mW bound of release 2.0,
+  0.49 mW inside it; the balancing added 91 stages to release 1.1's tree,
+  and every one runs through every search (runs/release_2_0.rst,
+  section 7).
+- The worst setup path (+0.372 ns in signoff, +0.267 ns in flat timing)
+  is the functional-mode timing of the input port `scan_in[1]` through
+  five hold delay cells into the partition. The balance target rose to
+  3.30 ns with 59 replay registers at the end of the longest line; run X1
+  took 0.11 ns off it and 0.16 ns off the insertion estimate with a
+  repeater at the `clk` pad and at each line's head, and gave 0.049 ns
+  of setup at global routing. X1 was not routed and is not in release
+  2.0 (runs/experiments/x1_clock_heads.patch).
 - The idle and reset cases of release 2.0 are judged on the netlists
   through the chip's second design description, since signoff's own
-  bench and gatesim take only the design description's twelve runs; on
-  the netlists of Q4 that run passed (bench 11 of 11, gatesim 14 of 14),
-  but not yet inside a `make signoff`.
+  bench and gatesim take only the design description's twelve runs;
+  `make signoff` runs it as a step of its own (P23: bench 11 of 11,
+  gatesim 14 of 14), whose verdict is SIGNOFF PARTIAL by construction.
   The proof of the search and capture gates, which the rule of release 2.0
   does not bind, fails registers that no pin sees (runs/release_2_0.rst,
   section 5).
@@ -258,48 +322,41 @@ Open:
   leaf from a tree with the same gates as the unit's own registers, which
   now sit behind the control gate.
 - The hold repair by spare delay cells (specification, section 11.4, step
-  6) found no miss in P22 and has mended only misses made by an extra
-  margin: in its bad case, and in run H3, where such a mend went through
-  the supply straps, finishing, seal and fill, both levels' sign-off
-  (SIGNOFF PASS), the strict antenna reading and the own checks
-  (runs/release_1_2.rst, section 12). Its setup bound leaves out the
-  added wire on the endpoint's net, and two misses beside one group
-  compete for its single delay cell.
+  6) has mended only misses made by an extra margin: in its bad case, and
+  in run H3 on release 1.2 (runs/release_1_2.rst, section 12). Its setup
+  bound leaves out the added wire on the endpoint's net, and two misses
+  beside one group compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
-  208 fF with a 1.32 ns edge) was not fixed in the flow. Three attempts
-  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5): a 0.75 ns
-  transition limit in the placement repair removed the path but detoured a
-  clock line (insertion 3.650 ns against 3.5 ns); a resize-only repair
-  after the tree lost its gain at global routing; the limit with lower
-  layer adjustments gave +0.375 ns after the ECO against P15's +0.606 ns.
-  The worst path now runs from the capture unit to the search controller
-  (+0.388 ns in P19, +0.393 ns in P21 and P22), limited by the skew of a clock line
-  routed round sample buffer 1, which the tap balancing estimates as
-  straight, and by a data net that routing detours.
+  208 fF with a 1.32 ns edge) was not fixed in the flow; three attempts
+  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). Release
+  2.0 was built again from its RTL and this path was not looked for in
+  it.
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
   estimate (+0.311 ns) and its extracted result (-0.074 ns) differed; the
   cause of that estimate was not traced.
 - The repair after global routing counts antenna diodes as loads; in run
   A1 it put a buf_1 behind two diodes and added 0.48 ns to a path. The
   flow does not meet this case, and nothing guards against it.
-- Which clock line a crowded channel mouth gives up is close to chance in
-  global routing (run W1: three of seven router seeds detoured one).
-  Insertion is 3.444 ns in P22 with sign-off's slow-corner parasitics,
-  0.056 ns inside the 3.5 ns limit.
-- The worst register of the chip lies 141.1 um from a spare group,
+- Insertion is 3.248 ns in P23 with sign-off's slow-corner parasitics,
+  0.252 ns inside the 3.5 ns limit; the nine long clock lines are planned
+  round the memories and routed within 1% of their plans, where release
+  1.1 left the choice of detour to global routing (run W1: three of seven
+  router seeds detoured one line).
+- The worst register of the chip lies 136.0 um from a spare group,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
 - The bench's strobe on the sample-phase counter's own zero and one cycle
   either side (run Z1) is not tested with capture off or in a slot's
-  first cycle, or at other capture lengths. The bench's runs take 36.5 s
-  on the RTL on an idle machine (Z1), and took 50 s at the chip and 42 s
-  in the partition under the load of run P22, over the 40 s that signoff
-  advises for gate simulation and mutants (a note, not a failure). Mutant survivors that no pin can reveal are listed
-  in [runs/bench_mutants.rst](runs/bench_mutants.rst). The figures that
-  rest on the converter's abstract stay estimates until its layout and
-  views are dropped in.
+  first cycle, or at other capture lengths. The bench's runs took 49 s at
+  the chip and 50 s in the partition under the load of run P23, over the
+  40 s that signoff advises for gate simulation and mutants (a note, not
+  a failure). Mutant survivors that no pin can reveal are listed in
+  [runs/bench_mutants.rst](runs/bench_mutants.rst), the enable held on
+  (`core_active` stuck at 1) with the held-gate fault as its test. The
+  figures that rest on the converter's abstract stay estimates until its
+  layout and views are dropped in.
 
-## Rebuilding releases 1.0, 1.1 and 1.2
+## Rebuilding releases
 
 Each release is rebuilt from its own commit, never from newer sources, in
 a clean clone with an empty build folder, at the thread count and seed of
@@ -317,6 +374,11 @@ its release run:
     git checkout 7448a52
     make signoff NUM_CORES=8 OR_SEED=7
 
+    # release 2.0 as run P23 built it (its step of the bad cases fails)
+    git clone REPOSITORY pilot_scanner_2_0 && cd pilot_scanner_2_0
+    git checkout afa3104
+    make signoff NUM_CORES=8 OR_SEED=7
+
 The same tools give the same databases at the same thread count (run P14
 repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
 release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
@@ -325,6 +387,12 @@ seal`, then a compare of every layer of both levels and of the tool lines
 with runs/release/eco_start_1_1.txt), and stops with a plain message on
 any difference. Runs M1, P20, P21 and P22 matched every layer in that way. The
 clone must hold the history back to 6ba9312 (no shallow clone).
+Release 2.0's `make signoff` builds every layer from its own commit, and
+its lockstep takes release 1.2's RTL from commit 7448a52 of the same
+history; run P23 gave the chip's database of run Q4 byte for byte, and
+the partition's of release 1.2. A later metal-only change starts from 2.0
+through `make eco-base`, which rebuilds the release that
+runs/release/eco_start_2_0.txt names and matches every layer to it.
 
 ## RTL freeze
 
@@ -362,7 +430,9 @@ the idle and reset cases on the netlists (`-D cases=_gating`), the strict
 antenna reading, the ECO start record of 2.0, the own checks (with the
 enable proof, the lockstep with release 1.2 and the idle check's gate
 edges and bounds) and their bad cases, those of the metal-only stages on
-this build included, hand-off and summary. It has not run in full yet.
+this build included, hand-off and summary. Run P23 did so at afa3104 in
+4 hours 23 minutes at 8 threads (section 9 of runs/release_2_0.rst gives
+each step's time); its step of the bad cases failed (Status).
 `make test` adds to the steps below the idle and reset cases on the RTL,
 the enable proof and the lockstep; run by hand in a clean clone with an
 empty HOME beside run Q6, it passed its 11 steps in 17 minutes 6 seconds.
