@@ -300,4 +300,5 @@ P22 and H3, it passed its 8 steps in 30 minutes 34 seconds. With the
 lockstep, the enable proof and the bench of the idle and reset cases added
 (working tree of 429d374), ``make test`` in a clean clone with an empty
 HOME, pinned to 10 cores beside run Q6, passed its 11 steps in 17 minutes
-6 seconds.
+6 seconds; ``.ci/run`` at 885e639, in a clean clone with an empty HOME
+pinned to 14 cores, passed them in 17 minutes 4 seconds.

@@ -435,7 +435,9 @@ this build included, hand-off and summary. Run P23 did so at afa3104 in
 each step's time); its step of the bad cases failed (Status).
 `make test` adds to the steps below the idle and reset cases on the RTL,
 the enable proof and the lockstep; run by hand in a clean clone with an
-empty HOME beside run Q6, it passed its 11 steps in 17 minutes 6 seconds.
+empty HOME beside run Q6, it passed its 11 steps in 17 minutes 6 seconds,
+and by `.ci/run` at 885e639, pinned to 14 cores of an otherwise idle
+machine, in 17 minutes 4 seconds.
 
 At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
 change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
