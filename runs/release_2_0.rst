@@ -393,8 +393,8 @@ core reset synchronizer into replay), against +0.393 ns in release 1.2
 30 um from each line's root were estimated from Q2's arrivals to take
 about 0.25 ns off every branch; run X1 tried them (section 10).
 
-Q6 ended at the stop of its session with DRC, LVS, levels and record
-unjudged. Q8 judged those three on Q4's build (``signoff run
+Q6 was ended before its DRC, LVS, levels and record checks had
+finished. Q8 judged those three on Q4's build (``signoff run
 signoff/pilot_scanner.toml --only drc,lvs,levels -j 3``, beside the
 release run): DRC 3 of 3 items in 4,368 s (0 violations; the 884 markers
 where a bond pad meets its I/O cell lie inside the kit's black boxes and
