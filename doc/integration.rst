@@ -103,10 +103,15 @@ every corner.
    ===========================  ==============================================================
    clock period                 203.45 ns (main clock over 24), checked in the views against
                                 a minimum of 203 ns
-   clock duty                   50% by construction, 45 to 55% accepted, so each phase lasts
-                                at least 91.55 ns
+   clock duty                   50%, every high phase 12 clk cycles (101.7 ns) and every low
+                                phase at least 12, through a chip reset too; 45 to 55%
+                                accepted, so each phase lasts at least 91.55 ns
    clock in test mode           held low
-   clock with capture off       stopped
+   clock with capture off       stopped low after the period in progress
+   clock at ``rst_n``           stopped low after the high phase in progress, at most 12 clk
+                                cycles after ``rst_n`` falls
+   clock from power-up          undefined until 13 clk cycles after ``rst_n`` first falls, then
+                                low until capture is turned on
    data valid                   6 ns after the rising edge of ``clk``
    data held                    1 ns after the next rising edge
    data output load             at most 0.1 pF, with transitions of 0.15 to 0.6 ns
@@ -429,14 +434,23 @@ of this section.
 When ``test_mode`` is released, every flip-flop, synchronizer stage and FIFO
 pointer holds whatever the last scan pattern left, and no reset synchronizer
 has run. Both resets are therefore required after ``test_mode`` is released,
-and likewise after power-up. The sequence below is sufficient.
+and likewise after power-up. The converter clock register and its history are
+not reset (interface, section 2.2), so the resets must begin while
+``test_mode`` still holds ``adc_clk`` low. The sequence below is sufficient,
+and the converter sees no edge from it.
 
-1. Drive ``scan_en`` low, then ``test_mode`` low.
+1. Drive ``scan_en`` low.
 2. With ``clk`` and ``host_clk`` running, drive ``rst_n`` and ``host_rst_n``
-   low for at least the minimum lengths of the interface document, section 2.2.
-3. Release both resets. The order of release is free.
-4. Wait for ``host_rx_ready`` to rise, and hold ``host_rx_valid`` low for at
+   low, and keep ``test_mode`` high for at least 13 clk cycles after that.
+3. Drive ``test_mode`` low, and keep both resets low for at least their
+   minimum lengths of the interface document, section 2.2, after that.
+4. Release both resets. The order of release is free.
+5. Wait for ``host_rx_ready`` to rise, and hold ``host_rx_valid`` low for at
    least one ``host_clk`` cycle before the first packet.
+
+After power-up ``adc_clk`` is undefined until 13 clk cycles after ``rst_n``
+first falls, with ``clk`` running, and low from then until capture is
+turned on.
 
 After the resets capture is off and the configuration is 0x0000. A CONFIG
 packet turns capture on, and searches may be sent as soon as the link accepts

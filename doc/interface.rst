@@ -77,12 +77,22 @@ pipeline and handshake that the reset must clear.
    ==========  ===========================  ===========================================
    Reset       Minimum low time             Clears
    ==========  ===========================  ===========================================
-   rst_n       8 clk cycles (67.8 ns)       every clk and adc_clk register, the host_clk
-                                            registers of the link, stops adc_clk
+   rst_n       8 clk cycles (67.8 ns)       every clk and adc_clk register but the
+                                            converter clock register and its history,
+                                            the host_clk registers of the link, stops
+                                            adc_clk (below)
    host_rst_n  4 host_clk cycles (80 ns)    every host_clk register, and through a
                                             synchronizer the clk side of both link FIFOs,
                                             the packet parser and the report builder
    ==========  ===========================  ===========================================
+
+``rst_n`` never shortens a phase of ``adc_clk``. When ``rst_n`` falls in a
+low phase, ``adc_clk`` stays low. In a high phase, it falls 12 clk cycles
+after its rising edge, as in normal operation. So ``adc_clk`` is low at most
+12 clk cycles after ``rst_n`` falls, and stays low until capture is turned
+on after the reset. From power-up ``adc_clk`` is undefined until 13 clk
+cycles after ``rst_n`` first falls, with ``clk`` running, and low from then
+until capture is turned on.
 
 ``host_rst_n`` never clears a clk register asynchronously. It is brought into
 the clk domain through a two-stage synchronizer and used there as a
@@ -190,7 +200,8 @@ first; unused entries are all zero.
 In a REPORT, ``stamp`` is the stamp of the first snapshot that the search
 used (22 bits, upper two bits 0), ``entries`` is the number of valid
 entries (0 to 16), ``count`` is the entry's interval count and ``phase`` is
-the sub-half-chip phase of the snapshot that its window used (section 6.4).
+the sub-half-chip phase of the snapshot that held its window's last interval
+(section 6.4).
 
 .. table:: Reject codes
 
@@ -201,10 +212,11 @@ the sub-half-chip phase of the snapshot that its window used (section 6.4).
    2     BAD_SETTING     windows not in 1..64, coherent not in 1..16, intervals 0,
                          or shift above 31
    3     TOO_LONG        24 x SLICES x coherent + 1023 exceeds the capture length
-                         in force when the packet is parsed
+                         of the last CONFIG accepted
    4     SHORT_SNAPSHOT  a snapshot chosen for the search is shorter than one
-                         interval (the capture length changed after queueing);
-                         the search ends at once with no REPORT
+                         interval (a snapshot taken at a shorter length than the
+                         search was checked against); the search ends at once
+                         with no REPORT
    ====  ==============  =======================================================
 
 The STATUS reply holds the fields below.
@@ -216,8 +228,11 @@ The STATUS reply holds the fields below.
    ===========  ====================================================================
    dropped      dropped-packet count, saturating at 255
    queue        number of searches queued, not counting the running one
-   flags        bit 0 search running (also while it waits for a snapshot), bit 1 capture enabled, bit 2 buffer 0 ready,
-                bit 3 buffer 1 ready, bit 4 strobe seen (section 6.2, from release 1.2), other bits 0
+   flags        bit 0 search running (also while it waits for a snapshot), bit 1
+                capture enabled, bit 2 buffer 0 holds a snapshot (from its slot's
+                end until the search that used it releases it), bit 3 the same for
+                buffer 1, bit 4 strobe seen (section 6.2, from release 1.2), other
+                bits 0
    agc          AGC shift that the next snapshot will use (0 to 10)
    pass_cycles  longest interval, in clk cycles, between the starts of consecutive
                 passes that replayed one snapshot in the last search that ended,
@@ -279,7 +294,7 @@ arises later; when both arise in one cycle the order is free (the chip
 sends the parser's reply first). A packet that is complete in the RX FIFO
 when host_rst_n falls may still take effect in the two or three clk cycles
 before the clear; the order of the two is free. A search end that finds
-the builder busy waits for it, and
+the builder busy or in its clear waits for it, and
 the next search does not start until the previous search's entries have
 been handed over.
 
@@ -288,10 +303,11 @@ been handed over.
 
 The CONFIG packet writes the 16-bit capture configuration below. Reset
 value is 0x0000. A new value is taken by capture at the next snapshot
-boundary (section 6.5), never inside a snapshot. Two cases act at once: a
-configuration that clears enable, and any configuration written while
-capture is off. Search settings travel in
-each SEARCH packet and are copied into the queue with it.
+boundary (section 6.5), never inside a snapshot, and the first edge of
+``adc_clk`` after capture is turned on is such a boundary. Two cases act at
+once: a configuration that clears enable, and any configuration written
+while capture is off. Search settings travel in each SEARCH packet and are
+copied into the queue with it.
 
 .. table:: Capture configuration
 
@@ -340,7 +356,9 @@ follows edge j is called converter sample a(j); it is the signal at edge j.
 ------------------------
 
 A free-running 22-bit counter counts clk cycles modulo 3,145,728 (48 x 65,536,
-one PN period). ``gps_strobe`` enters through a two-stage synchronizer; if
+one PN period). It reads 0 after the second clk edge after ``rst_n`` rises.
+``gps_strobe`` is high for at least two clk cycles, and low for at least two
+between strobes. It enters through a two-stage synchronizer; if
 ``gps_strobe`` is first seen high at clk edge e, the counter reads 0 after
 edge e+2 and n after edge e+2+n. When the strobe finds the counter already
 at 0 nothing changes; otherwise the phase has jumped. The counter runs in
@@ -409,10 +427,11 @@ snapshot just taken. Of its 2 x L parts (I and Q of every sample, L the
 length), ``over`` counts parts with floor(d / 2^s) outside -7..+7 and
 ``small`` counts parts with a magnitude of v below 2. If over > L / 8 and s < 10, the
 shift rises by 1. Otherwise, if small > L and s > 0, it falls by 1. A
-discarded snapshot leaves the shift unchanged. A configuration that differs
-from the one in force and has agc_auto set loads agc_shift as the starting
-value when it is taken, and the snapshot that ends at that boundary then
-makes no step. A CONFIG equal to the configuration in force changes nothing.
+discarded snapshot leaves the shift unchanged. A CONFIG equal in effect to
+the configuration in force (agc_shift 11 to 15 as 10, length 6 and 7 as 5)
+changes nothing. A configuration that differs from it and has agc_auto set
+loads agc_shift as the starting value when it is taken, and the snapshot
+that ends at that boundary then makes no step.
 Whenever a configuration is taken, in either mode, the shift that STATUS
 reports as ``agc`` becomes its agc_shift (limited to 10), so after a CONFIG
 written with capture off STATUS reads it at once.
@@ -436,10 +455,12 @@ Snapshots are taken on a fixed grid of back-to-back slots of L samples
 alternate between buffer 0 and buffer 1. A slot fills its buffer only when
 that buffer is free at the slot's first edge; otherwise the slot is skipped.
 A slot is discarded, and its buffer stays free, when the sample-phase
-counter jumps during it or capture is turned off. A new capture
-configuration is taken at a slot boundary, and a new length starts the grid
-afresh at that boundary with buffer 0. A buffer holds its snapshot, with its stamp,
-length and phase, until the search that used it releases it.
+counter jumps during it or at the edge that ends it, or when capture is
+turned off. A jump at the edge that ends one slot and begins the next leaves
+the next slot in place, with stamp 0. A new capture configuration is taken
+at a slot boundary, and a length that differs in effect starts the grid
+afresh at that boundary with buffer 0. A buffer holds its snapshot, with its
+stamp, length and phase, until the search that used it releases it.
 
 7. Searches
 ===========
@@ -531,9 +552,9 @@ goes below every entry of equal or greater energy, so an entry already held
 wins a tie. When the list is full, a peak whose energy is not greater than
 the last entry's is dropped, and otherwise the last entry falls out. The
 REPORT lists the entries in list order with their offset, energy, interval
-count and the phase of the snapshot that the window used. The list is
-cleared for the next search when the REPORT's entries are handed to the
-builder.
+count and the phase of the snapshot that held the window's last interval.
+The list is cleared for the next search when the REPORT's entries are
+handed to the builder.
 
 9. Timing figures
 =================
@@ -548,8 +569,9 @@ per clk cycle within a pass.
    =============================  ===================================================
    samples per pass               24 x SLICES + 1,022 = 1,214
    pass start to pass start       at most 1,300 clk cycles on one snapshot
-   reply to STATUS, IDENT or      at most 200 clk cycles after the packet's last byte
-   REJECT                         has been taken, with the builder idle
+   reply to STATUS, IDENT or      its first byte at most 200 clk cycles after the
+   REJECT                         packet's last byte has been taken, with the
+                                  builder idle
    =============================  ===================================================
 
 10. Test mode

@@ -360,7 +360,15 @@ the interface document, section 2.1. Uncertainty is 0.25 ns for setup and
 ``adc_clk`` comes from a register in ``clock_reset`` through one kit cell
 with a fixed instance name, and is declared there as a generated clock of
 ``clk`` divided by 24. It is high for 12 ``clk`` cycles and low for 12, and
-it starts at a phase count that is a multiple of 48. Because it is a
+it starts at a phase count that is a multiple of 48. The converter has no
+reset, so the core reset must not shorten a phase. The register
+(``adc_clk_q``) is therefore not reset: it rises with the divider and falls
+12 edges after that rise, which it reads from a 12-stage history of the
+divider that the reset does not clear either. A reset in a high phase clears
+the divider at once, but ``adc_clk`` still falls only 12 ``clk`` cycles
+after its rise and then stays low. The history fills with the divider's
+reset value within 12 edges, which brings ``adc_clk_q`` to a known low after
+power-up. Because it is a
 generated clock of ``clk``, the capture boundary registers hand each sample to
 ``clk_capture`` registers as a synchronous transfer at a fixed divider phase.
 The converter's data window is timed against the converter's Liberty view
@@ -386,9 +394,9 @@ and when they pass an edge are listed below.
                                                       sorter, banks and stores          draining, or the core reset is low
    ``u_pn_gate``       ``clk``       ``clk_pn``       PN generator                      the generator has a pass to load or
                                                                                         shift, or the core reset is low
-   ``u_capture_gate``  ``clk``       ``clk_capture``  capture pipeline, divider         capture is on or the divider is
-                                                                                        finishing its period, or the core
-                                                                                        reset is low
+   ``u_capture_gate``  ``clk``       ``clk_capture``  capture pipeline, divider         capture is on, the divider is
+                                                                                        finishing its period or ``adc_clk_q``
+                                                                                        is high, or the core reset is low
    ``u_control_gate``  ``clk``       ``clk_control``  parser, report builder, clk side  the next edge can change one of its
                                                       of both FIFOs, search control's   registers (table below), a byte waits
                                                       queue and search registers,       in the receive FIFO, ``host_clear``
@@ -583,7 +591,10 @@ interface as listed below.
    clock, reset  ``clk``, ``rst_n``                                ``clk_search``, ``rst_core_n``
    samples       ``sample_data[7:0]``, ``sample_valid``,           replay
                  ``sample_start``
-   code          ``pn_data[1:0]``, ``pn_shift``                    PN generator
+   code          ``pn_data[1:0]``, ``pn_shift``, with              PN generator
+                 ``pn_data[0]`` the I chip and ``pn_data[1]`` the
+                 Q chip (1 for -1), a segment's chips from chip 0
+                 on, one in each cycle with ``pn_shift`` high
    correlations  ``corr_i[11:0]``, ``corr_q[11:0]``,               accumulator
                  ``corr_valid``, ``corr_start``
    scan          ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``  top scan chains 0 and 1

@@ -146,6 +146,7 @@ module clock_reset (
   // ----------------------------------------------------------------------------
 
   logic adc_running;
+  logic adc_clk_q;
   logic in_reset;
   logic search_clock_enable;
   logic pn_clock_enable;
@@ -156,10 +157,11 @@ module clock_reset (
   // closed gate would otherwise never see the reset.
   assign in_reset = ~rst_core_n;
 
-  // The divider keeps its clock until it has finished its period
+  // The divider and the converter clock register keep their clock until
+  // the period or high phase in progress has ended
   assign search_clock_enable  = search_clock_on | in_reset;
   assign pn_clock_enable      = pn_clock_on | in_reset;
-  assign capture_clock_enable = capture_run | adc_running | in_reset;
+  assign capture_clock_enable = capture_run | adc_running | adc_clk_q | in_reset;
 
   clock_gate u_search_gate (
     .clk_in      (clk),
@@ -264,52 +266,92 @@ module clock_reset (
   // Converter divider
   // ----------------------------------------------------------------------------
 
-  // adc_phase rests at 23 with adc_clk low, so a start is the step from 23 to 0.
+  // adc_phase rests at 23 with adc_level low, so a start is the step from 23 to 0.
   // Once capture drops the period runs out, so the converter never sees a
   // short pulse; a start then needs the counter to reach a multiple of 48.
-  logic adc_clk_q;
-  logic adc_stopping;
-  logic period_end;
-  logic winding;
-  logic start_allowed;
-  logic adc_start;
+  logic       adc_level;
+  logic       adc_stopping;
+  logic       period_end;
+  logic       winding;
+  logic       start_allowed;
+  logic       adc_start;
+  logic [4:0] adc_phase_next;
+  logic       adc_level_next;
+  logic       adc_running_next;
+  logic       adc_stopping_next;
+  logic       adc_first_next;
 
   assign period_end    = adc_phase == ADC_LAST;
   assign winding       = adc_stopping | ~capture_run;
   assign start_allowed = strobe_edge | (phase_mod48 == MOD48_LAST);
   assign adc_start     = capture_run & start_allowed & period_end & (~adc_running | adc_stopping);
 
-  always_ff @(posedge clk_capture or negedge rst_core_n) begin : p_divider
-    if (!rst_core_n) begin
-      adc_phase    <= ADC_LAST;
-      adc_clk_q    <= 1'b0;
-      adc_running  <= 1'b0;
-      adc_stopping <= 1'b0;
-      adc_first    <= 1'b0;
-    end else if (adc_start) begin
-      adc_phase    <= '0;
-      adc_clk_q    <= 1'b1;
-      adc_running  <= 1'b1;
-      adc_stopping <= 1'b0;
-      adc_first    <= 1'b1;
+  always_comb begin : p_divider_next
+    adc_phase_next    = adc_phase;
+    adc_level_next    = adc_level;
+    adc_running_next  = adc_running;
+    adc_stopping_next = adc_stopping;
+    adc_first_next    = adc_first;
+
+    if (adc_start) begin
+      adc_phase_next    = '0;
+      adc_level_next    = 1'b1;
+      adc_running_next  = 1'b1;
+      adc_stopping_next = 1'b0;
+      adc_first_next    = 1'b1;
     end else if (adc_running && period_end && winding) begin
-      adc_running  <= 1'b0;
-      adc_stopping <= 1'b0;
+      adc_running_next  = 1'b0;
+      adc_stopping_next = 1'b0;
     end else if (adc_running) begin
-      adc_stopping <= winding;
-      adc_first    <= 1'b0;
+      adc_stopping_next = winding;
+      adc_first_next    = 1'b0;
 
       if (period_end) begin
-        adc_phase <= '0;
-        adc_clk_q <= 1'b1;
+        adc_phase_next = '0;
+        adc_level_next = 1'b1;
       end else begin
-        adc_phase <= adc_phase + 5'd1;
+        adc_phase_next = adc_phase + 5'd1;
       end
 
       if (adc_phase == ADC_FALL) begin
-        adc_clk_q <= 1'b0;
+        adc_level_next = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk_capture or negedge rst_core_n) begin : p_divider
+    if (!rst_core_n) begin
+      adc_phase    <= ADC_LAST;
+      adc_level    <= 1'b0;
+      adc_running  <= 1'b0;
+      adc_stopping <= 1'b0;
+      adc_first    <= 1'b0;
+    end else begin
+      adc_phase    <= adc_phase_next;
+      adc_level    <= adc_level_next;
+      adc_running  <= adc_running_next;
+      adc_stopping <= adc_stopping_next;
+      adc_first    <= adc_first_next;
+    end
+  end
+
+  // Converter clock register
+  // The converter has no reset, so a core reset must not end its high phase
+  // early. adc_clk_q rises with the divider and stays high until 12 edges
+  // after that rise, which it reads from the divider's unreset history, so a
+  // reset that clears the divider mid-phase still leaves the full 12 cycles.
+  // The history fills with the divider's reset value within 12 edges, which
+  // also brings adc_clk_q to a known low after power-up.
+  logic [11:0] adc_history;
+  logic        adc_rise;
+  logic        adc_high_next;
+
+  assign adc_rise      = adc_level_next & ~adc_history[0];
+  assign adc_high_next = adc_rise | (|(adc_history[10:0] & ~adc_history[11:1]));
+
+  always_ff @(posedge clk_capture) begin : p_converter_clock
+    adc_history <= {adc_history[10:0], adc_level_next};
+    adc_clk_q   <= adc_high_next;
   end
 
   // Fixed instance name: the generated clock is defined on its output
