@@ -393,6 +393,7 @@ signoff:
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases \
 	  check-eco-hold-bad-cases check-partition-unchanged-bad-case check-lockstep-bad-case check-idle-gates-bad \
+	  check-adc-clock-bad-case \
 	  $(ECO_BAD_BUILD))
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
@@ -413,6 +414,7 @@ test:
 	   $(call ci_step,bench-gating,signoff run signoff/pilot_scanner.toml -D cases=_gating --only design$(comma)bench \
 	     -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner_gating); \
 	   $(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck); \
+	   $(call ci_step,adc-clock,$(MAKE) --no-print-directory check-adc-clock check-adc-clock-bad-case); \
 	   $(call ci_step,enable-proof,$(MAKE) --no-print-directory check-enable-proof); \
 	   $(call ci_step,lockstep,$(MAKE) --no-print-directory check-lockstep CHECK_THREADS=4); \
 	 } > $(CI_OUT)/function.log 2>&1 & \

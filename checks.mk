@@ -52,11 +52,11 @@ fast_libs = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib))) \
             views/dual_adc_fast.lib $(BUILD)/matched_filter/abstract/fast/matched_filter.lib
 
-.PHONY: check-own check-reset-xcheck check-utilization check-current-density check-idle-power \
+.PHONY: check-own check-reset-xcheck check-adc-clock check-adc-clock-bad-case check-utilization check-current-density check-idle-power \
         check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
         check-converter-dropin check-spares-matched_filter check-spares-pilot_scanner check-revision
 
-check-own: check-reset-xcheck check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
+check-own: check-reset-xcheck check-adc-clock check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
            check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin \
            check-spares-matched_filter check-spares-pilot_scanner check-revision check-enable-proof check-lockstep
 
@@ -95,6 +95,20 @@ check-revision:
 
 check-reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --out build/own_checks/reset_xcheck
+
+# ----------------------------------------------------------------------------
+# Converter clock across resets
+# ----------------------------------------------------------------------------
+
+check-adc-clock:
+	$(PYTHON) scripts/adc_clock_check.py --out build/own_checks/adc_clock
+
+# The divider of release 2.0 before its converter clock register, whose
+# reset ends a high phase at once
+check-adc-clock-bad-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(call expect_fail,$(PYTHON) scripts/adc_clock_check.py --skip-deposit \
+	  --replace tests/cases/adc_clock_bad/clock_reset.sv --out build/own_checks/adc_clock_bad,adc_clock_bad)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -451,6 +451,9 @@ and the converter sees no edge from it.
 After power-up ``adc_clk`` is undefined until 13 clk cycles after ``rst_n``
 first falls, with ``clk`` running, and low from then until capture is
 turned on.
+``test_mode`` holds ``adc_clk`` low at once and would cut a high phase, so
+it is raised only after capture has been turned off and ``adc_clk`` has
+stopped, or during a reset once ``adc_clk`` is low.
 
 After the resets capture is off and the configuration is 0x0000. A CONFIG
 packet turns capture on, and searches may be sent as soon as the link accepts
