@@ -284,6 +284,9 @@ check-enable-proof:
 # enable, and must fail on a pin.
 LOCKSTEP_RELEASE ?= 7448a52
 LOCKSTEP_BAD     := tests/cases/lockstep_bad/control_enable_search.patch
+# A high phase one cycle longer in every period, which the converter
+# clock's set-aside at a core reset must not hide
+LOCKSTEP_BAD_CLOCK := tests/cases/lockstep_bad/converter_phase_long.patch
 
 .PHONY: check-lockstep check-lockstep-bad-case
 
@@ -296,6 +299,10 @@ check-lockstep-bad-case:
 	  --patch $(LOCKSTEP_BAD) --out $(CHECK_OUT)/lockstep_bad,lockstep_bad)
 	@grep -q "^FAIL .*: LOCKSTEP DIFF at " $(CHECK_OUT)/lockstep_bad.log || \
 	  { echo "FAIL lockstep_bad: no pin difference seen"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/lockstep.py --release $(LOCKSTEP_RELEASE) --threads $(CHECK_THREADS) \
+	  --patch $(LOCKSTEP_BAD_CLOCK) --out $(CHECK_OUT)/lockstep_bad_clock,lockstep_bad_clock)
+	@grep -q "^FAIL .*: LOCKSTEP DIFF at .*pin u_dual_adc.clk: current 0x1, reference 0x0" $(CHECK_OUT)/lockstep_bad_clock.log || \
+	  { echo "FAIL lockstep_bad_clock: no converter clock difference seen"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Converter drop-in

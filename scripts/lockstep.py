@@ -218,6 +218,7 @@ ASIDE   = re.compile(r"^LOCKSTEP set aside (\d+) IDENT bytes \(revision and chec
                      r"(\d+) of them unequal$", re.M)
 HELD    = re.compile(r"^LOCKSTEP host_tx_data set aside at (\d+) samples, (\d+) of them with the byte held after "
                      r"its packet$", re.M)
+CLOCK   = re.compile(r"^LOCKSTEP u_dual_adc.clk set aside at (\d+) samples, in (\d+) high phases that rst_n met$", re.M)
 
 
 def judge(code, text):
@@ -228,6 +229,7 @@ def judge(code, text):
     summary = SUMMARY.search(text)
     aside = ASIDE.search(text)
     held = HELD.search(text)
+    clock = CLOCK.search(text)
     reasons = []
     if differences:
         reasons.append(differences[0])
@@ -237,13 +239,13 @@ def judge(code, text):
         reasons.append("the bench did not end in BENCH PASS")
     if code is not None and code != 0:
         reasons.append(f"the simulator stopped with code {code}")
-    if not summary or not aside or not held:
+    if not summary or not aside or not held or not clock:
         reasons.append("no lockstep summary")
     elif int(summary.group(1)) == 0:
         reasons.append("no pin was compared, since rst_n never fell")
     elif int(summary.group(6)) != len(differences):
         reasons.append("the summary's difference count disagrees with the lines")
-    return reasons, summary, aside, held
+    return reasons, summary, aside, held, clock
 
 
 def run(simulator, plusargs, period_ns, log):
@@ -258,10 +260,10 @@ def run(simulator, plusargs, period_ns, log):
         timed_out = True
         code, text = None, (expired.stdout or b"").decode(errors="replace")
     log.write_text(" ".join(command) + "\n" + text)
-    reasons, summary, aside, held = judge(code, text)
+    reasons, summary, aside, held, clock = judge(code, text)
     if timed_out:
         reasons.insert(0, f"ran past {RUN_TIMEOUT_S} s")
-    return reasons, summary, aside, held, time.time() - started
+    return reasons, summary, aside, held, clock, time.time() - started
 
 
 # ----------------------------------------------------------------------------
@@ -342,16 +344,21 @@ def main():
         old.unlink()
     started = time.time()
     failed = 0
+    clock_samples = 0
+    kept_phases = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         futures = [pool.submit(run, simulator, plusargs, period_ns, logs / f"{name}.log")
                    for simulator, plusargs, name in jobs]
         for (simulator, plusargs, name), future in zip(jobs, futures):
-            reasons, summary, aside, held, seconds = future.result()
-            if summary and aside and held:
+            reasons, summary, aside, held, clock, seconds = future.result()
+            if summary and aside and held and clock:
                 figures = (f"{summary.group(1)} samples from clk cycle {summary.group(3)} to {summary.group(5)}, "
                            f"{summary.group(6)} differences, {aside.group(1)} IDENT bytes set aside in "
                            f"{aside.group(2)} replies ({aside.group(3)} unequal, {held.group(2)} samples of a "
-                           f"held byte)")
+                           f"held byte), converter clock set aside at {clock.group(1)} samples in "
+                           f"{clock.group(2)} kept high phases")
+                clock_samples += int(clock.group(1))
+                kept_phases += int(clock.group(2))
             else:
                 figures = "no lockstep summary"
             if reasons:
@@ -364,7 +371,8 @@ def main():
     if failed:
         print(f"LOCKSTEP FAIL: {failed} of {len(jobs)} runs failed")
         sys.exit(1)
-    print(f"LOCKSTEP PASS: {len(jobs)} runs, every output pin equal in every cycle, IDENT's revision and check bytes aside")
+    print(f"LOCKSTEP PASS: {len(jobs)} runs, every output pin equal in every cycle, IDENT's revision and check bytes aside, "
+          f"and the converter clock in {kept_phases} high phases that rst_n met ({clock_samples} samples)")
 
 
 if __name__ == "__main__":

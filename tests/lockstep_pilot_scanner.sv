@@ -171,6 +171,39 @@ module pilot_scanner (
   longint  samples_aside  = 0;
   longint  samples_held   = 0;
 
+  // Converter clock at a core reset
+  // From release 2.0 a high phase that rst_n meets lasts its 12 clk cycles,
+  // where release 1.2 ended it at once. A difference is set aside only while
+  // the current copy holds that phase: both clocks high at the last sample
+  // before rst_n fell, the current one high at every sample since, and at
+  // most 12 clk cycles after rst_n fell.
+  localparam int KEPT_PHASE_CYCLES = 12;
+
+  logic    last_rst_n              = 1'b1;
+  logic    last_current_clock      = 1'b0;
+  logic    last_reference_clock    = 1'b0;
+  bit      phase_kept              = 1'b0;
+  longint  reset_cycle             = 0;
+  longint  clock_samples_aside     = 0;
+  longint  kept_phases             = 0;
+
+  function automatic bit clock_aside();
+    return phase_kept && current_converter_clock === 1'b1 && reference_converter_clock === 1'b0 &&
+           clk_cycles - reset_cycle <= KEPT_PHASE_CYCLES;
+  endfunction
+
+  task automatic track_reset();
+    if (last_rst_n === 1'b1 && rst_n === 1'b0) begin
+      phase_kept  = last_current_clock === 1'b1 && last_reference_clock === 1'b1;
+      reset_cycle = clk_cycles;
+      if (phase_kept) kept_phases++;
+    end
+    if (current_converter_clock !== 1'b1) phase_kept = 1'b0;
+    last_rst_n           = rst_n;
+    last_current_clock   = current_converter_clock;
+    last_reference_clock = reference_converter_clock;
+  endtask
+
   task automatic report(input string pin, input logic [7:0] current, input logic [7:0] reference);
     $display("LOCKSTEP DIFF at %0.3f ns, clk cycle %0d, host_clk cycle %0d, pin %s: current 0x%0h, reference 0x%0h",
              $realtime, clk_cycles, host_cycles, pin, current, reference);
@@ -188,7 +221,9 @@ module pilot_scanner (
       report("host_tx_data", current_tx_data, reference_tx_data);
     end
     if (current_scan_out !== reference_scan_out) report("scan_out", 8'(current_scan_out), 8'(reference_scan_out));
-    if (current_converter_clock !== reference_converter_clock)
+    if (clock_aside())
+      clock_samples_aside++;
+    else if (current_converter_clock !== reference_converter_clock)
       report("u_dual_adc.clk", 8'(current_converter_clock), 8'(reference_converter_clock));
   endtask
 
@@ -230,6 +265,7 @@ module pilot_scanner (
     end
 
     if (armed) begin
+      track_reset();
       compare();
       if (differences > 0) begin
         $display("LOCKSTEP FAIL: the copies differ at a pin");
@@ -248,6 +284,8 @@ module pilot_scanner (
              bytes_aside, ident_replies, bytes_unequal);
     $display("LOCKSTEP host_tx_data set aside at %0d samples, %0d of them with the byte held after its packet",
              samples_aside, samples_held);
+    $display("LOCKSTEP u_dual_adc.clk set aside at %0d samples, in %0d high phases that rst_n met",
+             clock_samples_aside, kept_phases);
   end
 
 endmodule
