@@ -230,7 +230,7 @@ power-breakdown:
 # workload and the idle check, which must fail on that gate's edges. Each
 # gate takes about 8 minutes of simulation at 4 threads and 2.5 minutes of
 # the check.
-IDLE_GATE_FAULTS ?= u_clock_reset/u_control_gate u_clock_reset/u_host_gate
+IDLE_GATE_FAULTS ?= u_clock_reset/u_control_gate u_clock_reset/u_host_gate u_clock_reset/u_capture_gate
 IDLE_GATE_OPEN   := $(CHECK_OUT)/idle_power_gate_open
 GATE_BAD         := tests/cases/idle_power_bad
 

@@ -608,3 +608,33 @@ alone takes three quarters of it. The cost lies in the three waits for the
 counter to come round, which no shorter sequence at the pins can avoid,
 because every strobe taken restarts the count. The partition's checks were
 not run again, since nothing of its own bench changed.
+
+7. Converter clock register
+===========================
+
+Run U2 is ``signoff run signoff/pilot_scanner.toml --only
+lock,design,bench,coverage,mutants -j 8`` at d9945b6, where ``adc_clk_q``
+is no longer reset and falls 12 edges after its rise (runs/release_2_0.rst,
+section 11). The changed expressions of ``clock_reset`` took one new
+mutant into the control draw. The results are given below.
+
+.. table:: Function checks with the converter clock register (run U2)
+
+   ======================  ==================================================
+   Check                   Result
+   ======================  ==================================================
+   bench                   16 of 16 items, runs 76 s in all beside two
+                           flow runs
+   coverage                lines 99.8%, branches 99.3% by the design's bench
+   mutants, all            26 of 30 (86.7%), survivors 4, 5, 15 and 17 as in
+                           release 2.0's draw
+   mutants, control        19 of 20 (95.0%), survivor 93
+   ======================  ==================================================
+
+Survivor 93 holds the capture gate's enable terms at 1 (``capture_run |
+adc_running | adc_clk_q`` in ``capture_clock_enable``), so ``clk_capture``
+runs in every cycle. The divider and the converter clock register then
+change nothing while capture is off, so no output differs. Its test is the
+idle check's edge count at ``u_capture_gate``: the held-gate case that
+ties the capture gate's enable high on the final netlist joins those of the
+control and host gates in the bad cases of ``make signoff``.

@@ -104,6 +104,14 @@ decided something follow the table.
    P23    matched_filter  afa3104  make signoff    +1.504  0.000  +0.140  0         0      release 2.0 run; release 1.2's database byte for byte; SIGNOFF PASS, 28 passed
    P23    pilot_scanner   afa3104  make signoff    +0.372  0.000  +0.123  n/a       0      release 2.0 run, Q4's database byte for byte; SIGNOFF PASS, 32 passed; 12 of 13 steps, bad cases failed (harness, see J1)
    J1     pilot_scanner   30073df  bad cases only  n/a     n/a    n/a     n/a       n/a    P23's build: control and host gates held open on the final netlist, the idle check fails on each
+   T2     chip            23e84c3  trial synth     n/a     n/a    n/a     n/a       n/a    31,457 instances, 31,428 by sign-off's rule; filter 10,477 / 14,002 / 17,518 at 6 / 8 / 10 slices
+   T3     matched_filter  23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    21,484 cells, the flow's synthesis step alone
+   T4     pilot_scanner   23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    28,926 cells outside the partition, the flow's synthesis step alone
+   T5     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    Yosys's default ABC script, no Kogge-Stone map: 31,654 cells
+   T6     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    Yosys's default ABC script: 32,071 cells
+   T7     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    area script cut after map -B 0.9: 47,413 cells
+   T8     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    no Kogge-Stone map: 49,868 cells
+   T9     matched_filter  23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    6 and 10 slices: 16,142 and 26,826 cells
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
