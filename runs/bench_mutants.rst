@@ -637,4 +637,6 @@ runs in every cycle. The divider and the converter clock register then
 change nothing while capture is off, so no output differs. Its test is the
 idle check's edge count at ``u_capture_gate``: the held-gate case that
 ties the capture gate's enable high on the final netlist joins those of the
-control and host gates in the bad cases of ``make signoff``.
+control and host gates in the bad cases of ``make signoff``. On run S1's
+final netlist it fails the idle check on 24,001 edges at ``clk_capture``
+in the idle window.

@@ -15,8 +15,9 @@ below give the runs that decided it: the idle-power breakdown of release
 chip's first build (Q0 to Q6 and Q8) with its idle power (I3), the record
 baseline of 2.0 (Q7), the release run P23, in which both levels passed
 signoff and every own check passed but the step of the bad cases failed,
-the held-gate bad cases with that fault mended (J1), and an experiment
-with clock repeaters for a later revision (X1).
+the held-gate bad cases with that fault mended (J1), an experiment
+with clock repeaters for a later revision (X1), and the converter clock
+register with the chip built again from it (C1, U2, L2 and S1).
 
 1. Idle power of release 1.2 by row (run I1)
 ============================================
@@ -613,3 +614,182 @@ The repeaters took 0.11 ns off the balance target and 0.16 ns off the
 insertion estimate, less than the 0.25 ns estimated, and gave 0.049 ns of
 setup at global routing. X1 was not routed; its power in the workload was
 not measured.
+
+11. Converter clock across resets (runs C1, U2, L2 and S1)
+==========================================================
+
+In the chip of P23 the core reset cleared the divider's output register
+``adc_clk_q`` asynchronously, and ``adc_clk`` ran from it through
+``u_adc_clk_and`` to the converter, so an ``rst_n`` that fell in a high
+phase ended that phase at once, at any width. The converter has no reset,
+and its slow-corner Liberty view gives ``min_pulse_width_high`` 91.553 ns.
+The bench's converter model pauses its checks while the core reset is
+low, so no bench run saw it. The same path served the exit from test mode,
+where the AND gate opened on whatever the last scan pattern had left in
+``adc_clk_q``.
+
+Commit d9945b6 leaves the divider's registers and their asynchronous reset
+as they were, and computes their next state apart from them.
+``adc_clk_q`` is no longer reset. It rises with the divider and falls 12
+edges after that rise, which it reads from a 12-stage history of the
+divider's next level that the reset does not clear either. The capture
+gate stays open while ``adc_clk_q`` is high. The history fills with the
+divider's reset value within 12 edges, so ``adc_clk_q`` is low 13 clk
+cycles after ``rst_n`` first falls from power-up, which the four-state
+reset check confirms at the chip. The integration notes (section 4) assert
+both resets while ``test_mode`` still holds ``adc_clk`` low, and release
+``test_mode`` 13 clk cycles later.
+
+C1 is the check of the converter clock (``make check-adc-clock``):
+``clock_reset`` with its wrappers in Icarus, every phase at its
+``adc_clk`` output measured. Its cases are ``rst_n`` asserted at each of
+the 24 divider phases at 0.3, 2.0, 4.24, 6.5 and 8.2 ns after the clk edge
+for 8 cycles, six resets of 40 cycles, a fall 20 ns after a rise, capture
+turned off in either phase, power-up from unknown registers, and the
+test-mode exit of the integration notes from 8 patterns deposited in the
+divider's registers.
+
+.. table:: Converter clock check before and after the register (run C1)
+
+   ==========================  =========================  =====================
+   Figure                      Divider of 23e84c3         d9945b6
+   ==========================  =========================  =====================
+   cases run                   134 (no test-mode          142
+                               deposits)
+   high phases measured        1,044                      1,076
+   faults                      64                         0
+   shortest high phase         0.300 ns                   101.725 ns
+   shortest low phase          101.725 ns                 101.725 ns
+   ==========================  =========================  =====================
+
+The 64 faults are the 60 resets that meet phases 0 to 11, the three long
+resets that meet a high phase and the fall 20 ns after a rise (a high
+phase of 20.000 ns). Copies of the new RTL with the test-mode AND gate
+removed, a 25-cycle divider, an 11-stage history or ``adc_clk_q`` left out
+of the capture gate's enable each fail C1. Removing ``in_reset`` from the
+capture gate's enable does not: Icarus clocks the history on the unknown
+edges of the gated clock at power-up, where silicon may stop. Entering
+test mode in a high phase still cuts it, since ``test_mode`` holds
+``adc_clk`` low at once; the integration notes raise ``test_mode`` only
+with ``adc_clk`` stopped, and no case covers it.
+
+U2 ran the function checks at d9945b6 (runs/bench_mutants.rst, section
+7): bench 16 of 16, coverage 99.8% of lines and 99.3% of branches, mutants
+26 of 30 and 19 of 20. Its one new survivor holds the capture gate's
+enable terms at 1, which changes no output. The held-gate case of the
+capture gate on the final netlist is its test.
+
+L2 is the lockstep with release 1.2 on the new RTL. Its first form failed
+the test-mode run at clk cycle 276 on ``u_dual_adc.clk`` (current 1,
+reference 0): the reset there meets the pulse that test mode's exit left,
+and release 1.2 ended it at once. The lockstep now sets aside a difference
+at the converter clock only while the current copy holds a high phase
+that ``rst_n`` met, at most 12 clk cycles (f0c4937). The 19 runs then pass,
+with one kept phase of 6 samples, and a copy whose high phase lasts 13
+cycles fails at the pin in the workload run.
+
+12. The chip with the converter clock register (run S1)
+=======================================================
+
+S1 built both levels from commit d9945b6 in a clean clone with an empty
+build folder, by ``make abstract-matched_filter`` and ``make seal`` at 8
+threads and seed 7, pinned to seven cores beside runs U2 and C1. The
+clone was then brought to 935227a, whose flow inputs are those of
+d9945b6, so no stage was redone, and the steps of ``make signoff`` after
+the build ran one by one on that build: the sign-off of each level, the
+strict antenna reading, the idle and reset runs on the netlists, the ECO
+start record, the partition's layers, the own checks and their bad cases,
+hand-off and summary. The bad cases ran as one make command, which a
+wrapper target started with ``--eval``. Make passed that text on to the
+lockstep's Verilator build, which then failed, so the lockstep's, the
+converter clock's and the held-gate bad cases ran again without it.
+
+The partition has release 1.2's database byte for byte (9da6561f...) and
+is SIGNOFF PASS with 28 checks. The chip is SIGNOFF FAIL::
+
+   FAIL  parasitics   0 of 3 items passed, 380 s
+           fail slow_1p08V_125C: 1 of 36483 loaded nets have no or partial parasitics (unrouted or open?): spare_48_low_2
+   PASS  slack        66 of 66 items passed, 385 s
+   PASS  lvs          28 of 28 items passed, 2101 s
+   PASS  drc          3 of 3 items passed, 5466 s
+   PASS  faults       6 of 6 items passed, 228 s
+   FAIL  record       22 of 23 items passed, 0 s
+           fail setup_slack_ns: 0.004397, recorded as 0.37216 (within 0.17)
+   SIGNOFF FAIL pilot_scanner (not signed off): 30 passed; failed: parasitics, record; not applicable: frozen, rebuilt
+
+``spare_48_low_2`` joins the tie-low cell of spare group 48 to eight
+inputs of its spares and its diode. Its route climbs from the tie on
+Metal2 to a via at (1351.68, 2260.44), takes a 0.42 um Metal3 jog north
+to (1351.68, 2260.86), runs west on Metal3 and drops through a second via
+at (1350.24, 2260.86) to the row above. The extracted net falls into two
+parts at that jog: the tie, the diode and ``spare_48_o21ai`` in one, the
+delay cell, ``spare_48_a21oi`` and ``spare_48_buf`` in the other. LVS,
+which reads the drawn layers, finds the net whole, and the router reports
+no open net. The flat timing check stops on the same driver
+(``spare_48_tielo_2/L_LO`` partly annotated). A trial on a copy of the
+final database that routed this net alone again (``eco/route_touched.tcl``)
+ran 39 rounds of the detailed router's repair with one violation left,
+and was stopped.
+
+The worst setup path is new to this layout:
+
+.. table:: Worst setup path of S1, functional mode, slow corner, signoff
+
+   =====================================  ========  ========  ==========
+   Pin                                    Load fF   Edge ns   Delay ns
+   =====================================  ========  ========  ==========
+   u_capture/last_ready, Q                167.4     0.864     0.969
+   u_capture/_2556_ (a21oi_2), Y          175.3     1.187     1.239
+   u_search_control/wire12784 (buf_8)     291.3     0.248     0.596
+   u_search_control/_3803_ (o21ai_1), Y   112.6     1.695     1.403
+   u_search_control/quotient[21], D       n/a       0.109     arrival 10.773
+   =====================================  ========  ========  ==========
+
+It is launched from the control branch's tap 2_0 at 2.992 ns and captured
+on tap 1_2 at 2.699 ns, and ends at +0.004 ns. The flow's own reading
+after its ECO was +0.007 ns (eco_after_flow), and after global routing
++0.188 ns, so the repair after routing did not mend the two weak drivers.
+Release 1.0's weak path (runs/release_1_1.rst, section 5) was of the same
+kind.
+
+Every other figure of the record is within 2% of Q7's baseline. S1's
+against P23's:
+
+.. table:: S1 against P23
+
+   ====================================  ======================  ======================
+   Figure                                P23                     S1
+   ====================================  ======================  ======================
+   synth_cells                           28,926                  28,850
+   cell_area_um2                         547,836                 547,200
+   wire_length_um                        1,834,950               1,842,200
+   power_mw                              45.780                  45.893
+   setup_slack_ns                        +0.372                  +0.004
+   hold_slack_ns                         +0.123                  +0.116
+   timed_endpoints                       28,601                  28,679
+   static IR drop, VDD                   0.44%                   0.38%
+   insertion (own check)                 3.248 ns                3.283 ns
+   idle and search power (own check)     1.526 and 70.111 mW     1.555 and 70.243 mW
+   current density, Metal1               54.1%                   36.4%
+   spare groups, worst register          49, 136.0 um            51, 136.5 um
+   strict antenna reading                0 markers               20 markers, none over
+   ====================================  ======================  ======================
+
+The other steps ended as follows. The idle and reset runs on the netlists
+passed (bench 11 of 11, gatesim 14 of 14). The ECO start record was
+written (ECO START RECORD PASS) and the partition's 25 layers equal release
+1.2's record; neither output is committed. Every own check passed but
+flat timing: the converter clock check (142 cases), utilization 52.57%,
+insertion 3.283 ns, current density, idle and search power with no edge
+at the five root gates, scan shift of 4 chains of 1,599, 1,598, 1,604
+and 1,615 flip-flops, converter drop-in, spares, revision 0x20, the enable
+proof and the lockstep (one kept phase, 6 samples). Every bad case ended
+as it must, among them the hold stage's five, set on this chip (935227a),
+and the gates held open on the final netlist, which fail the idle check on
+24,001 edges at the control gate, 10,174 at the host gate and 24,001 at the
+capture gate. Hand-off wrote the views and the pad list
+(PAD LIST PASS), and the timing and power summary gave a least pin slack
+of +2.205 ns at the fast corner.
+
+The layout picture of S1's chip (``scripts/layout_picture.tcl`` on its
+final database) is runs/pictures/pilot_scanner_s1_routed.png.

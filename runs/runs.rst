@@ -112,6 +112,11 @@ decided something follow the table.
    T7     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    area script cut after map -B 0.9: 47,413 cells
    T8     both            23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    no Kogge-Stone map: 49,868 cells
    T9     matched_filter  23e84c3  flow synth      n/a     n/a    n/a     n/a       n/a    6 and 10 slices: 16,142 and 26,826 cells
+   C1     pilot_scanner   d9945b6  function only   n/a     n/a    n/a     n/a       n/a    converter clock check: 142 cases, every high phase 101.725 ns; 23e84c3's divider 64 faults
+   U2     pilot_scanner   d9945b6  function only   n/a     n/a    n/a     n/a       n/a    bench 16/16, coverage, mutants 26 of 30 and 19 of 20 (survivor 93: capture gate enable)
+   L2     pilot_scanner   f0c4937  lockstep        n/a     n/a    n/a     n/a       n/a    19 runs against 7448a52, one kept converter clock phase set aside; both bad cases fail
+   S1     matched_filter  d9945b6  signoff, full   +1.504  0.000  +0.140  0         0      release 1.2's database byte for byte; SIGNOFF PASS, 28 passed
+   S1     pilot_scanner   d9945b6  signoff, full   +0.004  0.000  +0.116  n/a       0      converter clock register; SIGNOFF FAIL, 30 passed, parasitics and record failed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -291,7 +296,12 @@ release run of 2.0: both levels SIGNOFF PASS and every own check passed,
 but its step of the bad cases failed on a fault of the held-gate cases'
 rule, so it is not a complete release run; its figures and DRC column are
 signoff's (runs/release_2_0.rst, section 9). J1 ran the held-gate cases
-on P23's build with that rule mended (30073df).
+on P23's build with that rule mended (30073df). T2 to T9 counted cells
+by the trial and the flow's synthesis steps (runs/trial_synthesis.rst,
+section 4). C1, U2 and L2 checked the converter clock register's RTL, and
+S1 built both levels from it at 8 threads, ran the sign-off steps of
+``make signoff`` on that build from 935227a and is not signed off at the
+chip (runs/release_2_0.rst, sections 11 and 12).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -309,4 +319,7 @@ lockstep, the enable proof and the bench of the idle and reset cases added
 (working tree of 429d374), ``make test`` in a clean clone with an empty
 HOME, pinned to 10 cores beside run Q6, passed its 11 steps in 17 minutes
 6 seconds; ``.ci/run`` at 885e639, in a clean clone with an empty HOME
-pinned to 14 cores, passed them in 17 minutes 4 seconds.
+pinned to 14 cores, passed them in 17 minutes 4 seconds. With the converter clock check
+and its bad case as a twelfth step, ``.ci/run`` at 935227a, in a clean
+clone with an empty HOME pinned to 10 cores beside S1's sign-off, passed
+its 12 steps in 29 minutes 2 seconds.

@@ -21,58 +21,62 @@ east edge. The spare groups are too small to show at this scale.
 
 ## Status
 
-**Release 2.0** (idle power) passed `signoff` at both levels in its
-release run, but not every step of that run, so it is not yet a release:
-release 1.2 stays the last release with a complete release run. Run P23
-(`make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of commit afa3104
-with an empty build folder and the specification's locked limits and bench
-beside it, 4 hours 23 minutes) passed 12 of its 13 steps. Release 2.0 adds
-a control gate and a host gate at the clock root, whose registered enables
-take the next-state activity of the registers behind them, and reports
-revision 0x20; at the pins it behaves as release 1.2 in every cycle, apart
-from IDENT's revision and check bytes (specification, sections 4.2 and
-12). In P23 ([runs/release_2_0.rst](runs/release_2_0.rst), section 9):
+**Release 1.2** stays the last release with a complete release run.
+**Release 2.0** (idle power) adds a control gate and a host gate at the
+clock root, whose registered enables take the next-state activity of the
+registers behind them, keeps every phase of the converter clock whole
+across a chip reset, and reports revision 0x20. At the pins it behaves as
+release 1.2 in every cycle, apart from IDENT's revision and check bytes
+and the converter clock's high phase that a chip reset meets (specification,
+sections 4.1, 4.2 and 12; interface, section 2.2). It is not yet a
+release: its chip, built again from the converter clock's RTL, does not
+pass sign-off.
 
-- The partition, built from afa3104, has release 1.2's database byte for
-  byte, and its 25 layers equal release 1.2's ECO start record; SIGNOFF
-  PASS with 28 checks.
-- The chip, built on every layer from the 2.0 RTL: SIGNOFF PASS with 32
-  checks, DRC 0 and LVS clean among them, and the record within 2% of the
-  2.0 baseline (run Q7). Its final database is that of run Q4, byte for
-  byte.
-- The seven idle and reset runs passed on the netlists through the
-  chip's second design description (bench 11 of 11, gatesim 14 of 14).
-- The strict antenna reading found 0 markers. Every own check passed:
-  four-state reset, utilization 52.49%, insertion 3.248 ns, current
-  density 54.1%, idle 1.526 mW and search 70.111 mW with no edge at the
-  five root gates, scan shift of 4 chains, flat timing, converter drop-in,
-  spares, revision 0x20, the enable proof and the lockstep on 19 runs.
-- The step of the bad cases failed. Every case before the last two
-  ended as it should (63 PASS lines: the lockstep's, the enable proof's,
-  the small held-gate netlists' and the metal-only stages' among them),
-  but the case that holds the control gate open on the final netlist
-  never ran the idle check: checks.mk defined `expect_fail` after the
-  rule that the file expands when it is read, so that rule had an empty
-  command in its place, and the case failed on its missing log; make then
-  stopped before the host gate's case, which had the same fault. The
-  definitions now come first (30073df); with the fix, on P23's build, each case fails the
-  idle check on its gate's edges (run J1: 24,001 edges at the control
-  gate's output, 10,174 at the host gate's; held open, the host gate
-  leaves idle at 2.103 mW, under its target, so only the edge count
-  catches it).
-  A release run of the fixed commit has not run.
-- The ECO start record of 2.0 (runs/release/eco_start_2_0.txt: tool
-  versions, threads, seed and the layer digests of both levels), the
-  hand-off views, the pad list and the timing and power summary.
+Run S1 built the chip on every layer from commit d9945b6, where the
+converter clock register came in (the Makefile's `abstract-matched_filter`
+and `seal` targets at 8 threads and seed 7 in a clean clone), and ran the
+steps of `make signoff` after the build one by one on that build from
+commit 935227a, whose flow inputs are those of d9945b6
+([runs/release_2_0.rst](runs/release_2_0.rst), section 12). In S1:
 
-Before the release run: the RTL, model and cases passed the locked bench
-(12 runs) and 7 new runs, coverage and mutants (run U1); the lockstep
-with release 1.2's RTL from commit 7448a52 matched every output pin in
-every cycle on all 19 runs, IDENT's two bytes aside (run L1); the enable
-proof held every register behind the control gate (124 of 124) and the
-host gate (25 of 25) (run N1). Both fail on their bad cases.
+- The partition has release 1.2's database byte for byte, and its 25
+  layers equal release 1.2's ECO start record; SIGNOFF PASS with 28
+  checks.
+- The chip is SIGNOFF FAIL, with 30 checks passed and two failed. DRC
+  (3 of 3), LVS (28 of 28), bench, gatesim, coverage, mutants, slack,
+  power, IR drop and faults (6 of 6) are among those passed.
+  `parasitics` fails because the extraction splits the tie-low net
+  `spare_48_low_2` of spare group 48 in two at a 0.42 um Metal3 jog
+  between two vias, which LVS reads as one net. `record` fails on setup
+  slack alone (22 of 23 figures within 2%): +0.004 ns against the
+  baseline's +0.372 ns.
+- The worst setup path, +0.004 ns in signoff and in flat timing, runs from
+  `u_capture/last_ready` to `u_search_control/quotient[21]`
+  through an `a21oi_2` that drives 175 fF with a 1.19 ns edge and an
+  `o21ai_1` that drives 113 fF with a 1.69 ns edge.
+- The seven idle and reset runs passed on the netlists (bench 11 of 11,
+  gatesim 14 of 14), and the strict antenna reading passed (20 markers,
+  none over the allowed ratio).
+- Every own check passed but flat timing, which stops on the same split
+  net as an input it cannot annotate: four-state reset, the converter
+  clock check (142 cases, every high phase 101.725 ns), utilization
+  52.57%, insertion 3.283 ns, current density 36.4%, idle 1.555 mW and
+  search 70.243 mW with no edge at the five root gates, scan shift of 4
+  chains, converter drop-in, spares, revision 0x20, the enable proof and
+  the lockstep on 19 runs.
+- Every bad case ended as it must, the hold stage's five set on this chip
+  and the held capture gate among them. The ECO start record, the
+  hand-off views, the pad list and the timing and power summary were
+  written on this build but not committed, since the chip is not signed
+  off.
 
-The idle window of release 1.2 and of release 2.0, by group (runs I1 and
+The first chip of release 2.0, before the converter clock register, was
+built by run P23 (`make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
+commit afa3104, 4 hours 23 minutes): both levels SIGNOFF PASS and every
+own check passed, but the step of the bad cases failed on a fault of its
+harness, since mended (runs/release_2_0.rst, section 9).
+
+The idle window of release 1.2 and of release 2.0's first chip, by group (runs I1 and
 I3, typical corner, sign-off parasitics, the workload on the final
 netlists; I3 read Q4's database, which P23 rebuilt byte for byte, and
 P23's idle check gave the same totals):
@@ -89,31 +93,35 @@ P23's idle check gave the same totals):
 | Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
 | Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
 
-### Release 2.0 (run P23) against release 1.2 (run P22)
+### Release 2.0's chips (runs P23 and S1) against release 1.2 (run P22)
 
-| Figure | Release 1.2 (P22) | Release 2.0 (P23) |
-|---|---|---|
-| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns |
-| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns |
-| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns |
-| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns |
-| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV), at a balance stage by the clock centre |
-| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 |
-| Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 |
-| Cells placed at the chip, cell area | 36,247, 538,793 um^2 | 37,220, 547,836 um^2 |
-| Core utilization, placed, spare cells included | 52.47% | 52.49% |
-| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um |
-| Wire length at the chip, vias | 1.772e6 um, 227,161 | 1.835e6 um, 232,303 |
-| Power in signoff's workload | 44.89 mW | 45.78 mW |
-| Strict antenna reading | 0 markers | 0 markers |
+| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S1) |
+|---|---|---|---|
+| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF FAIL, 30 passed, parasitics and record failed |
+| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.004 ns, partition +1.504 ns |
+| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.004 ns |
+| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.116 ns, partition +0.140 ns |
+| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns |
+| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) |
+| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 |
+| Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 | 28,850 |
+| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,200 um^2 |
+| Core utilization, placed, spare cells included | 52.47% | 52.49% | 52.57% |
+| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um |
+| Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um |
+| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.89 mW |
+| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.555 and 70.243 mW |
+| Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio |
 
-The worst setup path of release 2.0, in signoff (+0.372 ns) and in flat
-timing of both netlists (+0.267 ns), is the input port `scan_in[1]` into
-the partition's first scan register in the functional mode: its 4.24 ns
-input budget meets five hold delay cells (4.3 ns) that hold repair put on
-the port; on the same path release 1.2 had four and +0.741 ns. Between registers,
-signoff reads +0.609 ns (a reset recovery path into replay), against
-+0.393 ns in release 1.2 (runs/release_2_0.rst, section 7).
+The worst setup path of S1, +0.004 ns in signoff and in flat timing, runs
+from `u_capture/last_ready` to `u_search_control/quotient[21]`. Two weak
+drivers on it take 2.64 ns: an `a21oi_2` in capture drives 175 fF towards
+search control with a 1.19 ns edge, and an `o21ai_1` drives 113 fF with a
+1.69 ns edge. The launch is on the control branch's tap 2_0 and the
+capture on tap 1_2, 0.29 ns earlier. In P23 the worst path was the input
+port `scan_in[1]` into the partition through five hold delay cells
+(+0.372 ns), and between registers +0.609 ns (runs/release_2_0.rst,
+sections 7 and 12).
 
 ### Earlier releases
 
@@ -226,10 +234,11 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives release 2.0 as its release run P23 measured it (commit
-afa3104: both levels SIGNOFF PASS, every own check passed, the step of the
-bad cases failed; see Status); the figures of releases 1.1 and 1.2 stand
-beside it in the Status section's tables. Each figure names the run that made it; runs are listed in
+The table gives release 2.0 as run S1 measured it: the chip built from
+the converter clock's RTL (commit d9945b6) with the sign-off steps of
+935227a, which is not signed off (Status). The figures of release 2.0's
+first chip and of releases 1.1 and 1.2 stand beside it in the Status
+section's tables. Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
 abstract or on the kit's typical-only timing of the analog pads are
@@ -237,32 +246,33 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.372 ns in the functional mode (the port `scan_in[1]` into the partition; +0.609 ns between registers), +8.872 ns in shift and capture at 40 ns; partition +1.504 ns | P23 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.123 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | P23 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P23 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.188 ns (host_rx_ready hold, fast corner), in the timing and power summary that make signoff writes (runs/release/instrument_summary.rst) | P23 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P23 |
-| Converter clock generated, 45 to 55% duty | duty by construction | the divider runs at main/24 with 12 high and 12 low cycles; bench run `strobe` checks the duty at the converter model | P23 bench |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,596, 1,595, 1,610 and 1,602 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 128 spare flip-flops outside them | P23, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.248 ns, slow corner with derates and sign-off's slow-corner parasitics, to the latest register (u_clock_reset/phase_count[12]); the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | P23, own check |
-| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.526 mW, 2.18% of 70.111 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | P23, own check |
-| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.111 mW | P23, own check |
-| Core utilization at RTL freeze | 52% | 52.49% placed, spare cells included (52.47% in releases 1.1 and 1.2) | P23, own check |
-| Spare groups (release 1.1) | every register within 150 um of a group | chip 49 groups, worst register 136.0 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P23, own check |
-| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | P23, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P23 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.44% (5.26 mV); partition 0.006% | P23 |
-| DC electromigration | technology LEF | all 527,681 supply segments that ir solves within their limits, worst 54.1% of the limit on Metal1 | P23, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P23 bench |
-| Cells | about 30,000 | 28,926 synthesized at the chip (synth_cells) and 21,484 in the partition | P23 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P23 |
-| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 0 markers | P23 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P23, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database, runs/release/pad_list.rst) | P23 |
-| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/release_2_0.rst, section 3) | P23 |
-| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference | P23, own check |
-| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | P23, own check |
-| Flat timing across both levels | every mode and corner | both netlists with their sign-off parasitics in 6 sessions: setup +0.267 ns in the functional mode at the slow corner, hold +0.123 ns in the functional mode and +0.126 ns in shift and capture at the fast corner | P23, own check |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.004 ns in the functional mode (`u_capture/last_ready` to `u_search_control/quotient[21]`), +9.071 ns in shift and capture at 40 ns; partition +1.504 ns | S1 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.116 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | S1 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | S1 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.205 ns (fast corner), in the timing and power summary of `make summary` | S1 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | S1 |
+| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), S1 |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | S1, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.283 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | S1, own check |
+| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.555 mW, 2.21% of 70.243 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | S1, own check |
+| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.243 mW | S1, own check |
+| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | S1, own check |
+| Spare groups (release 1.1) | every register within 150 um of a group | chip 51 groups, worst register 136.5 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | S1, own check |
+| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | S1, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | S1 |
+| Parasitics of every loaded net | complete | missed: the extraction splits `spare_48_low_2`, a spare group's tie-low net, at a 0.42 um Metal3 jog between two vias; LVS reads it as one net | S1 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.38% (4.59 mV); partition 0.006% | S1 |
+| DC electromigration | technology LEF | all 528,098 supply segments that ir solves within their limits, worst 36.4% of the limit on Metal1 | S1, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | S1 bench |
+| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, T2 to T4 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | S1 |
+| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 20 markers, none over the allowed ratio | S1 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | S1, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | S1 |
+| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | S1 |
+| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | S1, own check |
+| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | S1, own check |
+| Flat timing across both levels | every mode and corner | not judged: the check stops on the partly extracted net `spare_48_low_2`; its six sessions read setup +0.004 ns in the functional mode at the slow corner and hold +0.116 ns at the fast corner | S1, own check |
 
 ## What is closed and what is open
 
@@ -281,8 +291,9 @@ both levels are SIGNOFF PASS. For release 2.0: the idle-power breakdown
 of release 1.2, the specification and RTL of the control and host gates,
 the idle and reset cases, the lockstep with release 1.2, the enable proof,
 the idle check with its gate edges and bounds, the all-layer flow with
-the planned clock lines, and the release run P23, in which both levels
-are SIGNOFF PASS and every own check passed. Findings of
+the planned clock lines, the converter clock register with its check
+and the test-mode exit of the integration notes, and the chip's build
+from that RTL (run S1), in which the partition is SIGNOFF PASS. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
 reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
 Metal1 current density is back to 52.3% by supply straps in metal, and
@@ -291,28 +302,54 @@ P22).
 
 Open:
 
-- Release 2.0 has no complete release run. In run P23 both levels are
-  SIGNOFF PASS and every own check passed, but the step of the bad cases
-  failed on the held-gate cases' rule, mended in 30073df and shown to work
-  on P23's build (run J1). `make signoff` from a clean checkout of a
-  commit holding that fix has not run; its chip and partition should
-  repeat P23's databases, since no design or flow file changed.
-- Sustained search is 70.111 mW against the 70.6 mW bound of release 2.0,
-  0.49 mW inside it; the balancing added 91 stages to release 1.1's tree,
-  and every one runs through every search (runs/release_2_0.rst,
-  section 7).
-- The worst setup path (+0.372 ns in signoff, +0.267 ns in flat timing)
-  is the functional-mode timing of the input port `scan_in[1]` through
-  five hold delay cells into the partition. The balance target rose to
-  3.30 ns with 59 replay registers at the end of the longest line; run X1
-  took 0.11 ns off it and 0.16 ns off the insertion estimate with a
-  repeater at the `clk` pad and at each line's head, and gave 0.049 ns
-  of setup at global routing. X1 was not routed and is not in release
-  2.0 (runs/experiments/x1_clock_heads.patch).
+- The chip of release 2.0 with the converter clock register is not
+  signed off (run S1). Signoff's extraction splits the spare tie-low net
+  `spare_48_low_2` at a 0.42 um Metal3 jog between two vias, so
+  `parasitics` and the own flat timing check fail on it, though LVS
+  reads the net whole; rerouting that net alone on the routed database
+  did not converge in a trial (the router's repair stopped on one
+  violation). Its worst setup path has +0.004 ns, through an `a21oi_2`
+  driving 175 fF and an `o21ai_1` driving 113 fF from capture into search
+  control, and `record` fails on it against the baseline's +0.372 ns.
+  The flow needs a remedy for both before the release run, and the record
+  baseline and the hold stage's bad cases of release 2.0 must then be set
+  on the chip that it builds.
+- Release 2.0 has no complete release run. Its first chip, before the
+  converter clock register, passed signoff at both levels in run P23,
+  whose step of the bad cases failed on a fault of its harness (mended in
+  30073df, run J1).
+- The chip misses the estimate of about 30,000 cells: the flow
+  synthesizes 50,334 cells in S1, 28,850 outside the partition and 21,484
+  in it, 68% over. The flow maps with its area script (ABC's `map` under
+  a buf_4 drive and 6 fF load, then `buffer -c`), which gives smaller
+  cells and more of them than the default script of the trial synthesis,
+  on whose count the choice of 8 slices rests. At 23e84c3 the trial gives
+  31,428 cells and the flow 50,410, with the same 6,421 registers and 22%
+  more standard-cell area in the flow's netlists (runs T2 to T8;
+  runs/trial_synthesis.rst, section 4). On the flow's count no accepted
+  slice count comes near the estimate, since the cells outside the
+  partition come to 28,850 alone.
+- Sustained search is 70.243 mW in S1 against the 70.6 mW bound of
+  release 2.0, 0.36 mW inside it; the balancing added 91 stages to
+  release 1.1's tree, and every one runs through every search
+  (runs/release_2_0.rst, section 7).
+- The converter clock: entering test mode in a high phase cuts it, since
+  `test_mode` holds `adc_clk` low at once; the integration notes raise
+  `test_mode` only with `adc_clk` stopped, and no case covers it. From
+  power-up `adc_clk` is undefined until 13 clk cycles after `rst_n` first
+  falls. The converter clock check does not fail when the capture gate's
+  enable loses its reset term, since Icarus clocks the history on the
+  unknown edges of the gated clock at power-up.
+- The balance target of the first chip rose to 3.30 ns with 59 replay
+  registers at the end of the longest line; run X1 took 0.11 ns off it
+  and 0.16 ns off the insertion estimate with a repeater at the `clk` pad
+  and at each line's head, and gave 0.049 ns of setup at global routing.
+  X1 was not routed and is not in the flow
+  (runs/experiments/x1_clock_heads.patch).
 - The idle and reset cases of release 2.0 are judged on the netlists
   through the chip's second design description, since signoff's own
   bench and gatesim take only the design description's twelve runs;
-  `make signoff` runs it as a step of its own (P23: bench 11 of 11,
+  `make signoff` runs it as a step of its own (S1: bench 11 of 11,
   gatesim 14 of 14), whose verdict is SIGNOFF PARTIAL by construction.
   The proof of the search and capture gates, which the rule of release 2.0
   does not bind, fails registers that no pin sees (runs/release_2_0.rst,
@@ -328,21 +365,20 @@ Open:
   beside one group compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow; three attempts
-  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). Release
-  2.0 was built again from its RTL and this path was not looked for in
-  it.
+  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). S1's
+  worst path has the same kind of weak drivers (above).
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
   estimate (+0.311 ns) and its extracted result (-0.074 ns) differed; the
   cause of that estimate was not traced.
 - The repair after global routing counts antenna diodes as loads; in run
   A1 it put a buf_1 behind two diodes and added 0.48 ns to a path. The
   flow does not meet this case, and nothing guards against it.
-- Insertion is 3.248 ns in P23 with sign-off's slow-corner parasitics,
-  0.252 ns inside the 3.5 ns limit; the nine long clock lines are planned
+- Insertion is 3.283 ns in S1 with sign-off's slow-corner parasitics,
+  0.217 ns inside the 3.5 ns limit; the nine long clock lines are planned
   round the memories and routed within 1% of their plans, where release
   1.1 left the choice of detour to global routing (run W1: three of seven
   router seeds detoured one line).
-- The worst register of the chip lies 136.0 um from a spare group,
+- The worst register of the chip lies 136.5 um from a spare group in S1,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
 - The bench's strobe on the sample-phase counter's own zero and one cycle
@@ -374,10 +410,15 @@ its release run:
     git checkout 7448a52
     make signoff NUM_CORES=8 OR_SEED=7
 
-    # release 2.0 as run P23 built it (its step of the bad cases fails)
+    # release 2.0's first chip as run P23 built it (its step of the bad cases fails)
     git clone REPOSITORY pilot_scanner_2_0 && cd pilot_scanner_2_0
     git checkout afa3104
     make signoff NUM_CORES=8 OR_SEED=7
+
+    # the chip with the converter clock register as run S1 built it
+    git clone REPOSITORY pilot_scanner_s1 && cd pilot_scanner_s1
+    git checkout d9945b6
+    make abstract-matched_filter seal NUM_CORES=8 OR_SEED=7
 
 The same tools give the same databases at the same thread count (run P14
 repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
@@ -390,9 +431,11 @@ clone must hold the history back to 6ba9312 (no shallow clone).
 Release 2.0's `make signoff` builds every layer from its own commit, and
 its lockstep takes release 1.2's RTL from commit 7448a52 of the same
 history; run P23 gave the chip's database of run Q4 byte for byte, and
-the partition's of release 1.2. A later metal-only change starts from 2.0
-through `make eco-base`, which rebuilds the release that
-runs/release/eco_start_2_0.txt names and matches every layer to it.
+the partition's of release 1.2. The committed runs/release/eco_start_2_0.txt
+is the record of P23's build at afa3104, before the converter clock
+register; release 2.0's release run writes it anew. A later metal-only
+change starts from 2.0 through `make eco-base`, which rebuilds the
+release that the record names and matches every layer to it.
 
 ## RTL freeze
 
@@ -432,12 +475,17 @@ enable proof, the lockstep with release 1.2 and the idle check's gate
 edges and bounds) and their bad cases, those of the metal-only stages on
 this build included, hand-off and summary. Run P23 did so at afa3104 in
 4 hours 23 minutes at 8 threads (section 9 of runs/release_2_0.rst gives
-each step's time); its step of the bad cases failed (Status).
+each step's time); its step of the bad cases failed (Status). The own
+checks include the converter clock check (`make check-adc-clock`) and its
+bad case, the divider before its register.
 `make test` adds to the steps below the idle and reset cases on the RTL,
-the enable proof and the lockstep; run by hand in a clean clone with an
-empty HOME beside run Q6, it passed its 11 steps in 17 minutes 6 seconds,
-and by `.ci/run` at 885e639, pinned to 14 cores of an otherwise idle
-machine, in 17 minutes 4 seconds.
+the enable proof, the lockstep and the converter clock check with its bad
+case; run by hand in a clean clone with an empty HOME beside run Q6, it
+passed its 11 steps of that time in 17 minutes 6 seconds, and by `.ci/run`
+at 885e639, pinned to 14 cores of an otherwise idle machine, in 17 minutes
+4 seconds. With the converter clock check, `.ci/run` at 935227a in a clean
+clone with an empty HOME, pinned to 10 cores beside run S1's sign-off,
+passed its 12 steps in 29 minutes 2 seconds.
 
 At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
 change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
