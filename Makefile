@@ -59,9 +59,10 @@ inputs_place     = $(wildcard flow/$(1)/place.tcl flow/$(1)/scan_stitch.tcl flow
 inputs_cts       = $(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/clock_roots.tcl \
                      flow/$(1)/test_hold.tcl)
 inputs_route     = $(wildcard flow/$(1)/route.tcl flow/$(1)/global_route.tcl flow/$(1)/route_repair.tcl \
-                     flow/$(1)/wire_rc.tcl flow/$(1)/eco.tcl flow/$(1)/partition_diodes.tcl \
+                     flow/$(1)/wire_rc.tcl flow/$(1)/partition_diodes.tcl \
                      flow/$(1)/revision_route.tcl) \
                    flow/lib/global_route.tcl
+inputs_eco       = flow/$(1)/eco.tcl flow/lib/whole_nets.tcl scripts/spef_whole.py
 inputs_finish    = $(wildcard flow/$(1)/finish.tcl)
 
 section_synth     = Setup,Synthesis
@@ -125,12 +126,18 @@ route-$(1): cts-$(1)
 	$(call orfs,$(1)) route
 
 # A block with eco.tcl repairs its routed database once for each new route,
-# before the finishing stages: with the flow's constraints first, then the
-# hold of each test mode. A test-mode session that stops writes nothing, so
-# the build goes on from the database before it; the stopped modes are listed
-# in eco_failed and make signoff reports them.
+# and again when the content of its ECO inputs changes, before the finishing
+# stages: with the flow's constraints first, then the hold of each test mode.
+# A test-mode session that stops writes nothing, so the build goes on from the
+# database before it; the stopped modes are listed in eco_failed and make
+# signoff reports them. Every net that extraction then reads in parts is
+# routed again (whole_nets.tcl), and a net left in parts stops the build.
 eco-$(1): route-$(1)
-	$(if $(wildcard flow/$(1)/eco.tcl),@if [ ! $(BUILD)/$(1)/stamps/eco -nt $(call results,$(1))/5_3_fillcell.odb ]; then \
+	$(if $(wildcard flow/$(1)/eco.tcl),@mkdir -p $(BUILD)/$(1)/stamps; \
+	sh scripts/stage_digest.sh flow/$(1)/config.mk "" $(sort $(inputs_eco)) > $(BUILD)/$(1)/stamps/eco_inputs.new; \
+	if [ ! $(BUILD)/$(1)/stamps/eco -nt $(call results,$(1))/5_3_fillcell.odb ] || \
+	   ! cmp -s $(BUILD)/$(1)/stamps/eco_inputs.new $(BUILD)/$(1)/stamps/eco_inputs; then \
+	  rm -f $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/stamps/eco_inputs; \
 	  $(call orfs,$(1)) do-5_route || exit 1; \
 	  rm -f $(BUILD)/$(1)/stamps/eco_failed; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_flow ECO_MODE=flow || exit 1; \
@@ -139,7 +146,12 @@ eco-$(1): route-$(1)
 	      ECO_MODE=$$$$mode || { echo "eco: the $$$$mode session stopped and its hold is repaired only at the tree"; \
 	                             echo $$$$mode >> $(BUILD)/$(1)/stamps/eco_failed; }; \
 	  done; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/whole_nets.tcl RUN_LOG_NAME_STEM=5_5_whole_nets \
+	    WHOLE_NETS_CHECK="$(PYTHON) $(CURDIR)/scripts/spef_whole.py" || exit 1; \
+	  mv $(BUILD)/$(1)/stamps/eco_inputs.new $(BUILD)/$(1)/stamps/eco_inputs; \
 	  touch $(BUILD)/$(1)/stamps/eco; \
+	else \
+	  rm -f $(BUILD)/$(1)/stamps/eco_inputs.new; \
 	fi)
 
 # The flow's GDS rule has a phony prerequisite, so every call of its finish
@@ -393,7 +405,7 @@ signoff:
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases \
 	  check-eco-hold-bad-cases check-partition-unchanged-bad-case check-lockstep-bad-case check-idle-gates-bad \
-	  check-adc-clock-bad-case \
+	  check-adc-clock-bad-case check-spef-whole-bad-case \
 	  $(ECO_BAD_BUILD))
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
@@ -415,6 +427,7 @@ test:
 	     -j $(NUM_CORES) --out $(CI_OUT)/pilot_scanner_gating); \
 	   $(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck); \
 	   $(call ci_step,adc-clock,$(MAKE) --no-print-directory check-adc-clock check-adc-clock-bad-case); \
+	   $(call ci_step,spef-whole,$(MAKE) --no-print-directory check-spef-whole-bad-case); \
 	   $(call ci_step,enable-proof,$(MAKE) --no-print-directory check-enable-proof); \
 	   $(call ci_step,lockstep,$(MAKE) --no-print-directory check-lockstep CHECK_THREADS=4); \
 	 } > $(CI_OUT)/function.log 2>&1 & \

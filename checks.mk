@@ -52,7 +52,7 @@ fast_libs = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib))) \
             views/dual_adc_fast.lib $(BUILD)/matched_filter/abstract/fast/matched_filter.lib
 
-.PHONY: check-own check-reset-xcheck check-adc-clock check-adc-clock-bad-case check-utilization check-current-density check-idle-power \
+.PHONY: check-own check-reset-xcheck check-adc-clock check-adc-clock-bad-case check-spef-whole-bad-case check-utilization check-current-density check-idle-power \
         check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
         check-converter-dropin check-spares-matched_filter check-spares-pilot_scanner check-revision
 
@@ -109,6 +109,19 @@ check-adc-clock-bad-case:
 	@mkdir -p $(CHECK_OUT)
 	@$(call expect_fail,$(PYTHON) scripts/adc_clock_check.py --skip-deposit \
 	  --replace tests/cases/adc_clock_bad/clock_reset.sv --out build/own_checks/adc_clock_bad,adc_clock_bad)
+
+# ----------------------------------------------------------------------------
+# Nets extracted in parts
+# ----------------------------------------------------------------------------
+
+# The flow's whole_nets stage lists, from a SPEF file, the nets whose
+# resistors leave a connection apart. Its reader fails on a net in parts and
+# on a line that it cannot read, and passes the whole counterpart.
+check-spef-whole-bad-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(call expect_fail,$(PYTHON) scripts/spef_whole.py tests/cases/spef_whole_bad/split.spef,spef_whole_split)
+	@$(call expect_fail,$(PYTHON) scripts/spef_whole.py tests/cases/spef_whole_bad/unread.spef,spef_whole_unread)
+	@$(call expect_pass,$(PYTHON) scripts/spef_whole.py tests/cases/spef_whole_bad/whole.spef,spef_whole_whole,^PASS spef_whole: 2 nets,the whole case passes)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

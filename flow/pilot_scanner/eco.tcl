@@ -184,8 +184,16 @@ report_electrical eco_design_$mode
 # -0.074 ns, as sign-off found. On a copy of the same database, the repair
 # without swaps upsized the path's buf_4 to a buf_8 instead, estimated at
 # +0.397 ns and extracted at +0.392 ns.
+#
+# The margin is the routed chip's own. With the placement stages' 0.05 ns,
+# run S1's repair found no path to mend at +0.072 ns by the estimate; its
+# routed worst path, through an a21oi_2 into 175 fF and an o21ai_1 into
+# 113 fF, then read +0.007 ns here and +0.004 ns at sign-off. Every path
+# under 0.40 ns by the estimate is repaired, so that a loss of that size
+# after routing leaves about 0.33 ns.
+set setup_margin 0.40
 if {$mode eq "flow"} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_slack_summary eco_repair_$mode slow
