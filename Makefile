@@ -389,12 +389,20 @@ ECO_BAD_BUILD = ECO_BAD_CHIP=$(BASE_SEALED) ECO_BAD_PARTITION=$(call results,mat
                 ECO_HOLD_SDC=$(call results,pilot_scanner)/6_final.sdc ECO_HOLD_SPARES=/dev/null \
                 ECO_HOLD_CASES=tests/cases/eco_hold_bad/release_$(RELEASE).txt
 
-.PHONY: signoff
+# signoff-chip-steps runs the steps after the two builds and the partition's
+# sign-off, and ends with the tally of every step in SIGNOFF_RUN. Alone, it
+# judges a build that is already there: empty SIGNOFF_RUN first, since the
+# tally adds up.
+.PHONY: signoff signoff-chip-steps
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_step,build-matched_filter,$(MAKE) --no-print-directory abstract-matched_filter)
 	@{ $(call signoff_step,signoff-matched_filter,signoff run signoff/matched_filter.toml -j 4 --out $(SIGNOFF_DIR)/matched_filter_full); } & \
 	 $(call signoff_step,build-pilot_scanner,$(MAKE) --no-print-directory seal); wait
+	@$(MAKE) --no-print-directory signoff-chip-steps
+
+signoff-chip-steps:
+	@mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_step,eco-test-modes,! cat $(BUILD)/pilot_scanner/stamps/eco_failed 2>/dev/null)
 	@{ $(call signoff_step,antenna-strict,$(MAKE) --no-print-directory check-antenna-strict); } & \
 	 $(call signoff_step,signoff-pilot_scanner,signoff run signoff/pilot_scanner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pilot_scanner_full); wait
