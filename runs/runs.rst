@@ -117,6 +117,9 @@ decided something follow the table.
    L2     pilot_scanner   f0c4937  lockstep        n/a     n/a    n/a     n/a       n/a    19 runs against 7448a52, one kept converter clock phase set aside; both bad cases fail
    S1     matched_filter  d9945b6  signoff, full   +1.504  0.000  +0.140  0         0      release 1.2's database byte for byte; SIGNOFF PASS, 28 passed
    S1     pilot_scanner   d9945b6  signoff, full   +0.004  0.000  +0.116  n/a       0      converter clock register; SIGNOFF FAIL, 30 passed, parasitics and record failed
+   W2     pilot_scanner   (tree)   reroute, 1 net  n/a     n/a    n/a     n/a       0      copy of S1's final database, spare_48_low_2 routed again; 36,483 nets whole
+   S2     matched_filter  6d7c7a8  signoff, full   +1.504  0.000  +0.140  0         0      S1's partition, SIGNOFF PASS, 28 passed
+   S2     pilot_scanner   6d7c7a8  signoff, full   +0.299  0.000  +0.114  n/a       0      S1's copy from the ECO: 0.40 ns setup margin, whole-nets stage; SIGNOFF PASS, 32 passed
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -301,7 +304,12 @@ by the trial and the flow's synthesis steps (runs/trial_synthesis.rst,
 section 4). C1, U2 and L2 checked the converter clock register's RTL, and
 S1 built both levels from it at 8 threads, ran the sign-off steps of
 ``make signoff`` on that build from 935227a and is not signed off at the
-chip (runs/release_2_0.rst, sections 11 and 12).
+chip (runs/release_2_0.rst, sections 11 and 12). W2 routed S1's split
+tie net again on a copy of S1's final database (4 threads); its DRC
+column is the detailed router's. S2 redid the ECO and every later stage
+of S1's build at 6d7c7a8 (8 threads, seed 7) and ran the sign-off steps
+after the build by ``make signoff-chip-steps`` at b8ba9c8; its figures
+and DRC column are signoff's (runs/release_2_0.rst, section 13).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -322,4 +330,7 @@ HOME, pinned to 10 cores beside run Q6, passed its 11 steps in 17 minutes
 pinned to 14 cores, passed them in 17 minutes 4 seconds. With the converter clock check
 and its bad case as a twelfth step, ``.ci/run`` at 935227a, in a clean
 clone with an empty HOME pinned to 10 cores beside S1's sign-off, passed
-its 12 steps in 29 minutes 2 seconds.
+its 12 steps in 29 minutes 2 seconds. With the reader of the whole-nets
+stage and its bad cases as a thirteenth step, ``.ci/run`` at b8ba9c8, in
+a clean clone with an empty HOME pinned to 5 cores beside S2's sign-off,
+passed its 13 steps in 39 minutes 33 seconds.

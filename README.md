@@ -10,14 +10,16 @@ byte-wide host link. The matched filter is a hardened partition; the chip
 holds the pad ring, the converter abstract, the eight SRAMs and the rest of
 the logic.
 
-![Chip after routing](runs/pictures/pilot_scanner_routed.png)
+![Chip after routing](runs/pictures/pilot_scanner_s2_routed.png)
 
-The chip of release 2.0 (run P23), built again on every layer with release
-1.2's die, pads, macros and regions: pads on four sides, the
-converter in the southwest corner, the partial-sum banks and energy stores
-up the west edge, the sample buffers on the south edge with capture and
-replay in the channel between them, and the filter partition against the
-east edge. The spare groups are too small to show at this scale.
+The chip of release 2.0 with the converter clock register (run S2), built
+again on every layer with release 1.2's die, pads, macros and regions:
+pads on four sides, the converter in the southwest corner, the
+partial-sum banks and energy stores up the west edge, the sample buffers
+on the south edge with capture and replay in the channel between them,
+and the filter partition against the east edge. The spare groups are too
+small to show at this scale. Release 2.0's first chip (run P23) is
+runs/pictures/pilot_scanner_routed.png.
 
 ## Status
 
@@ -28,47 +30,63 @@ registers behind them, keeps every phase of the converter clock whole
 across a chip reset, and reports revision 0x20. At the pins it behaves as
 release 1.2 in every cycle, apart from IDENT's revision and check bytes
 and the converter clock's high phase that a chip reset meets (specification,
-sections 4.1, 4.2 and 12; interface, section 2.2). It is not yet a
-release: its chip, built again from the converter clock's RTL, does not
-pass sign-off.
+sections 4.1, 4.2 and 12; interface, section 2.2). Its chip, built again
+from the converter clock's RTL, is signed off at both levels (run S2),
+but release 2.0 has no release run of one commit from a clean checkout
+yet.
 
-Run S1 built the chip on every layer from commit d9945b6, where the
-converter clock register came in (the Makefile's `abstract-matched_filter`
-and `seal` targets at 8 threads and seed 7 in a clean clone), and ran the
-steps of `make signoff` after the build one by one on that build from
-commit 935227a, whose flow inputs are those of d9945b6
-([runs/release_2_0.rst](runs/release_2_0.rst), section 12). In S1:
+Run S2 signed off the chip built from the converter clock's RTL. It took
+a copy of run S1's build folders (both levels built from commit d9945b6
+in a clean clone at 8 threads and seed 7) and redid the ECO stage and
+every later stage at commit 6d7c7a8. Those two stages changed there:
 
-- The partition has release 1.2's database byte for byte, and its 25
-  layers equal release 1.2's ECO start record; SIGNOFF PASS with 28
-  checks.
-- The chip is SIGNOFF FAIL, with 30 checks passed and two failed. DRC
-  (3 of 3), LVS (28 of 28), bench, gatesim, coverage, mutants, slack,
-  power, IR drop and faults (6 of 6) are among those passed.
-  `parasitics` fails because the extraction splits the tie-low net
-  `spare_48_low_2` of spare group 48 in two at a 0.42 um Metal3 jog
-  between two vias, which LVS reads as one net. `record` fails on setup
-  slack alone (22 of 23 figures within 2%): +0.004 ns against the
-  baseline's +0.372 ns.
-- The worst setup path, +0.004 ns in signoff and in flat timing, runs from
-  `u_capture/last_ready` to `u_search_control/quotient[21]`
-  through an `a21oi_2` that drives 175 fF with a 1.19 ns edge and an
-  `o21ai_1` that drives 113 fF with a 1.69 ns edge.
-- The seven idle and reset runs passed on the netlists (bench 11 of 11,
-  gatesim 14 of 14), and the strict antenna reading passed (20 markers,
-  none over the allowed ratio).
-- Every own check passed but flat timing, which stops on the same split
-  net as an input it cannot annotate: four-state reset, the converter
-  clock check (142 cases, every high phase 101.725 ns), utilization
-  52.57%, insertion 3.283 ns, current density 36.4%, idle 1.555 mW and
-  search 70.243 mW with no edge at the five root gates, scan shift of 4
-  chains, converter drop-in, spares, revision 0x20, the enable proof and
-  the lockstep on 19 runs.
-- Every bad case ended as it must, the hold stage's five set on this chip
-  and the held capture gate among them. The ECO start record, the
-  hand-off views, the pad list and the timing and power summary were
-  written on this build but not committed, since the chip is not signed
-  off.
+- the ECO repairs every setup path under 0.40 ns by its estimate, where
+  S1's margin of 0.05 ns left a path that signoff read at +0.004 ns;
+- a new stage routes again every net that extraction reads in parts.
+
+The steps of `make signoff` after the build then ran on that build by
+`make signoff-chip-steps` at b8ba9c8 (runs/release_2_0.rst, section 13).
+In S2:
+
+- The partition has release 1.2's database byte for byte and is SIGNOFF
+  PASS with 28 checks.
+- The chip is SIGNOFF PASS with 32 checks, DRC (3 of 3), LVS (28 of 28),
+  parasitics (3 of 3), slack (66 of 66) and the record (23 of 23) among
+  them. Setup is +0.299 ns in the functional mode at the slow corner,
+  from `u_replay/read_pointer[0]` to `u_replay/sample_data[2]`, and hold
+  +0.114 ns at the fast corner.
+- The ECO's setup repair upsized `u_capture/last_ready` to an
+  `sdfrbpq_2` (the start of S1's worst path) and `u_replay/_3195_` to a
+  `nor2_2`, and the capture session's slew repair then upsized
+  `u_capture/buffer_stamp0[2]`. `spare_48_low_2` was still in two parts
+  after the ECO. The new stage routed it again in one round (router
+  violations 0), and all 36,483 nets are then extracted whole.
+- The idle and reset runs passed on the netlists (bench 11 of 11 and
+  gatesim 14 of 14 with `-D cases=_gating`), the strict antenna reading passed (20 markers,
+  none over the allowed ratio), the ECO start record was written and the
+  partition's layers equal release 1.2's record.
+- Every own check passed, flat timing among them (6 sessions, setup
+  +0.299 ns and hold +0.114 ns as in signoff): four-state reset, the
+  converter clock check (142 cases, every high phase 101.725 ns),
+  utilization 52.57%, insertion 3.283 ns, current density 36.4%, idle
+  1.557 mW and search 70.248 mW with no edge at the five root gates, scan
+  shift of 4 chains, converter drop-in, spares, revision 0x20, the enable
+  proof and the lockstep on 19 runs.
+- Every bad case ended as it must: the hold stage's five set on S1's chip
+  end on S2's with the same slacks, the gates held open fail the idle
+  check (24,001 edges at the control gate, 10,174 at the host gate,
+  24,001 at the capture gate), and the whole-nets reader fails on a net
+  in parts. Hand-off wrote the views and the pad list (PAD LIST PASS), and
+  the timing and power summary gives a least pin slack of +2.205 ns at
+  the fast corner. The ten steps of `make signoff-chip-steps` passed.
+
+Run S1, the same build before these two stage changes, was SIGNOFF FAIL
+at the chip. Its `parasitics` failed on `spare_48_low_2`: extraction
+ordered that net's wire into two trees that share a Metal2 point without
+joining there, although LVS read the net whole. Its `record` failed on
+setup (+0.004 ns, through an `a21oi_2` driving 175 fF and an `o21ai_1`
+driving 113 fF from capture into search control). The cause and the
+trial reroute W2 are in runs/release_2_0.rst, sections 12 and 13.
 
 The first chip of release 2.0, before the converter clock register, was
 built by run P23 (`make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
@@ -93,35 +111,39 @@ P23's idle check gave the same totals):
 | Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
 | Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
 
-### Release 2.0's chips (runs P23 and S1) against release 1.2 (run P22)
+### Release 2.0's chips (runs P23 and S2) against release 1.2 (run P22)
 
-| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S1) |
+| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S2) |
 |---|---|---|---|
-| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF FAIL, 30 passed, parasitics and record failed |
-| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.004 ns, partition +1.504 ns |
-| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.004 ns |
-| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.116 ns, partition +0.140 ns |
+| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.299 ns, partition +1.504 ns |
+| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.299 ns |
+| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.114 ns, partition +0.140 ns |
 | Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns |
 | Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) |
 | Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 |
 | Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 | 28,850 |
-| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,200 um^2 |
+| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,220 um^2 |
 | Core utilization, placed, spare cells included | 52.47% | 52.49% | 52.57% |
 | Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um |
 | Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um |
-| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.89 mW |
-| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.555 and 70.243 mW |
+| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.90 mW |
+| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.557 and 70.248 mW |
 | Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio |
 
-The worst setup path of S1, +0.004 ns in signoff and in flat timing, runs
-from `u_capture/last_ready` to `u_search_control/quotient[21]`. Two weak
-drivers on it take 2.64 ns: an `a21oi_2` in capture drives 175 fF towards
-search control with a 1.19 ns edge, and an `o21ai_1` drives 113 fF with a
-1.69 ns edge. The launch is on the control branch's tap 2_0 and the
-capture on tap 1_2, 0.29 ns earlier. In P23 the worst path was the input
-port `scan_in[1]` into the partition through five hold delay cells
-(+0.372 ns), and between registers +0.609 ns (runs/release_2_0.rst,
-sections 7 and 12).
+S1, the same build before the ECO's setup margin and the whole-nets stage,
+differs from S2 in setup (+0.004 ns), hold (+0.116 ns), cell area
+(547,200 um^2), power (45.89 mW) and idle and search power (1.555 and
+70.243 mW); its chip failed `parasitics` and `record`
+(runs/release_2_0.rst, section 12).
+
+The worst setup path of S2, +0.299 ns in signoff and in flat timing, runs
+from `u_replay/read_pointer[0]` to `u_replay/sample_data[2]` on the search
+gate's branch, through a `buf_1` driving 203 fF with a 1.28 ns edge and
+an `o21ai_1` driving 93 fF with a 1.41 ns edge. In P23 the worst path was
+the input port `scan_in[1]` into the partition through five hold delay
+cells (+0.372 ns), and between registers +0.609 ns (runs/release_2_0.rst,
+sections 7 and 13).
 
 ### Earlier releases
 
@@ -234,9 +256,10 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives release 2.0 as run S1 measured it: the chip built from
-the converter clock's RTL (commit d9945b6) with the sign-off steps of
-935227a, which is not signed off (Status). The figures of release 2.0's
+The table gives release 2.0 as run S2 measured it: the chip built from
+the converter clock's RTL (commit d9945b6, run S1) with the ECO and later
+stages of 6d7c7a8 and the sign-off steps of b8ba9c8, signed off at both
+levels (Status). The figures of release 2.0's
 first chip and of releases 1.1 and 1.2 stand beside it in the Status
 section's tables. Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
@@ -246,33 +269,33 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.004 ns in the functional mode (`u_capture/last_ready` to `u_search_control/quotient[21]`), +9.071 ns in shift and capture at 40 ns; partition +1.504 ns | S1 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.116 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | S1 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | S1 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.205 ns (fast corner), in the timing and power summary of `make summary` | S1 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | S1 |
-| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), S1 |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | S1, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.283 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | S1, own check |
-| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.555 mW, 2.21% of 70.243 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | S1, own check |
-| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.243 mW | S1, own check |
-| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | S1, own check |
-| Spare groups (release 1.1) | every register within 150 um of a group | chip 51 groups, worst register 136.5 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | S1, own check |
-| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | S1, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | S1 |
-| Parasitics of every loaded net | complete | missed: the extraction splits `spare_48_low_2`, a spare group's tie-low net, at a 0.42 um Metal3 jog between two vias; LVS reads it as one net | S1 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.38% (4.59 mV); partition 0.006% | S1 |
-| DC electromigration | technology LEF | all 528,098 supply segments that ir solves within their limits, worst 36.4% of the limit on Metal1 | S1, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | S1 bench |
-| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, T2 to T4 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | S1 |
-| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 20 markers, none over the allowed ratio | S1 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | S1, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | S1 |
-| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | S1 |
-| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | S1, own check |
-| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | S1, own check |
-| Flat timing across both levels | every mode and corner | not judged: the check stops on the partly extracted net `spare_48_low_2`; its six sessions read setup +0.004 ns in the functional mode at the slow corner and hold +0.116 ns at the fast corner | S1, own check |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.299 ns in the functional mode (`u_replay/read_pointer[0]` to `u_replay/sample_data[2]`), +9.072 ns in shift and capture at 40 ns; partition +1.504 ns | S2 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.114 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | S2 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | S2 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.205 ns (fast corner), in the timing and power summary of `make summary` | S2 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | S2 |
+| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), S2 |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | S2, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.283 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | S2, own check |
+| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.557 mW, 2.22% of 70.248 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | S2, own check |
+| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.248 mW | S2, own check |
+| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | S2, own check |
+| Spare groups (release 1.1) | every register within 150 um of a group | chip 51 groups, worst register 136.5 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | S2, own check |
+| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | S2, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | S2 |
+| Parasitics of every loaded net | complete | every one of the 36,483 loaded nets at each corner (signoff's parasitics, 3 of 3); the flow's whole-nets stage routed the one net that extraction read in two parts again | S2 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.38% (4.59 mV); partition 0.006% | S2 |
+| DC electromigration | technology LEF | all 528,104 supply segments that ir solves within their limits, worst 36.4% of the limit on Metal1 | S2, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | S2 bench |
+| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, S2, T2 to T4 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | S2 |
+| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 20 markers, none over the allowed ratio | S2 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | S2, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | S2 |
+| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | S2 |
+| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | S2, own check |
+| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | S2, own check |
+| Flat timing across both levels | every mode and corner | every slack positive in its six sessions: setup +0.299 ns in the functional mode at the slow corner, hold +0.114 ns at the fast corner, shift and capture +9.072 ns and +0.126 ns | S2, own check |
 
 ## What is closed and what is open
 
@@ -293,7 +316,8 @@ the idle and reset cases, the lockstep with release 1.2, the enable proof,
 the idle check with its gate edges and bounds, the all-layer flow with
 the planned clock lines, the converter clock register with its check
 and the test-mode exit of the integration notes, and the chip's build
-from that RTL (run S1), in which the partition is SIGNOFF PASS. Findings of
+from that RTL with the ECO's setup margin and the whole-nets stage (run
+S2), SIGNOFF PASS at both levels with every own check passing. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
 reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
 Metal1 current density is back to 52.3% by supply straps in metal, and
@@ -302,24 +326,28 @@ P22).
 
 Open:
 
-- The chip of release 2.0 with the converter clock register is not
-  signed off (run S1). Signoff's extraction splits the spare tie-low net
-  `spare_48_low_2` at a 0.42 um Metal3 jog between two vias, so
-  `parasitics` and the own flat timing check fail on it, though LVS
-  reads the net whole; rerouting that net alone on the routed database
-  did not converge in a trial (the router's repair stopped on one
-  violation). Its worst setup path has +0.004 ns, through an `a21oi_2`
-  driving 175 fF and an `o21ai_1` driving 113 fF from capture into search
-  control, and `record` fails on it against the baseline's +0.372 ns.
-  The flow needs a remedy for both before the release run, and the record
-  baseline and the hold stage's bad cases of release 2.0 must then be set
-  on the chip that it builds.
+- Run S2 signed off the chip on a copy of S1's build with its ECO and
+  later stages redone, not by one `make signoff` from an empty build
+  folder. A clean build of b8ba9c8 is expected to give S1's route, since
+  the flow inputs up to the route are those of S1's commit and the same
+  tools, threads and seed gave the same databases before (runs P13 and
+  P14, P23 and Q4); that has not been run. The ECO start record
+  committed (runs/release/eco_start_2_0.txt) is still P23's.
+- The whole-nets stage mends the symptom, a net that extraction reads in
+  parts, by routing that net again; the extraction's ordering of a
+  router's wire where four wire ends and a via meet at one point is not
+  changed, and another net of another build may meet it. The stage
+  then routes that net again, and stops the build if three rounds leave
+  it in parts.
+- Signoff's setup on S2's worst path (+0.299 ns) is 0.166 ns below the
+  flow's own reading after its ECO (+0.465 ns); the cause of that
+  difference on this path was not traced.
 - Release 2.0 has no complete release run. Its first chip, before the
   converter clock register, passed signoff at both levels in run P23,
   whose step of the bad cases failed on a fault of its harness (mended in
-  30073df, run J1).
+  30073df, run J1); its chip with the register passed in run S2 (above).
 - The chip misses the estimate of about 30,000 cells: the flow
-  synthesizes 50,334 cells in S1, 28,850 outside the partition and 21,484
+  synthesizes 50,334 cells in S1 and S2, 28,850 outside the partition and 21,484
   in it, 68% over. The flow maps with its area script (ABC's `map` under
   a buf_4 drive and 6 fF load, then `buffer -c`), which gives smaller
   cells and more of them than the default script of the trial synthesis,
@@ -329,8 +357,8 @@ Open:
   runs/trial_synthesis.rst, section 4). On the flow's count no accepted
   slice count comes near the estimate, since the cells outside the
   partition come to 28,850 alone.
-- Sustained search is 70.243 mW in S1 against the 70.6 mW bound of
-  release 2.0, 0.36 mW inside it; the balancing added 91 stages to
+- Sustained search is 70.248 mW in S2 against the 70.6 mW bound of
+  release 2.0, 0.35 mW inside it; the balancing added 91 stages to
   release 1.1's tree, and every one runs through every search
   (runs/release_2_0.rst, section 7).
 - The converter clock: entering test mode in a high phase cuts it, since
@@ -349,7 +377,7 @@ Open:
 - The idle and reset cases of release 2.0 are judged on the netlists
   through the chip's second design description, since signoff's own
   bench and gatesim take only the design description's twelve runs;
-  `make signoff` runs it as a step of its own (S1: bench 11 of 11,
+  `make signoff` runs it as a step of its own (S2: bench 11 of 11,
   gatesim 14 of 14), whose verdict is SIGNOFF PARTIAL by construction.
   The proof of the search and capture gates, which the rule of release 2.0
   does not bind, fails registers that no pin sees (runs/release_2_0.rst,
@@ -365,20 +393,21 @@ Open:
   beside one group compete for its single delay cell.
 - The weak setup path of release 1.0 (an inv_1 in the replay unit driving
   208 fF with a 1.32 ns edge) was not fixed in the flow; three attempts
-  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). S1's
-  worst path has the same kind of weak drivers (above).
+  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). S2's
+  worst path has a `buf_1` driving 203 fF and an `o21ai_1` driving 93 fF
+  (above).
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
   estimate (+0.311 ns) and its extracted result (-0.074 ns) differed; the
   cause of that estimate was not traced.
 - The repair after global routing counts antenna diodes as loads; in run
   A1 it put a buf_1 behind two diodes and added 0.48 ns to a path. The
   flow does not meet this case, and nothing guards against it.
-- Insertion is 3.283 ns in S1 with sign-off's slow-corner parasitics,
+- Insertion is 3.283 ns in S2 with sign-off's slow-corner parasitics,
   0.217 ns inside the 3.5 ns limit; the nine long clock lines are planned
   round the memories and routed within 1% of their plans, where release
   1.1 left the choice of detour to global routing (run W1: three of seven
   router seeds detoured one line).
-- The worst register of the chip lies 136.5 um from a spare group in S1,
+- The worst register of the chip lies 136.5 um from a spare group in S2,
   and of the partition 137.0 um, against 150 um; the partition has no
   group added after detailed placement.
 - The bench's strobe on the sample-phase counter's own zero and one cycle
@@ -419,6 +448,16 @@ its release run:
     git clone REPOSITORY pilot_scanner_s1 && cd pilot_scanner_s1
     git checkout d9945b6
     make abstract-matched_filter seal NUM_CORES=8 OR_SEED=7
+
+    # the same with the ECO and whole-nets stages of run S2, and its checks
+    git clone REPOSITORY pilot_scanner_s2 && cd pilot_scanner_s2
+    git checkout b8ba9c8
+    make signoff NUM_CORES=8 OR_SEED=7
+
+Run S2 built its ECO and later stages on a copy of S1's build, not from
+an empty build folder; a `make signoff` of b8ba9c8 from an empty build
+folder has not been run. Its flow inputs up to the route are those of
+d9945b6, whose build S1 made.
 
 The same tools give the same databases at the same thread count (run P14
 repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
@@ -478,6 +517,13 @@ this build included, hand-off and summary. Run P23 did so at afa3104 in
 each step's time); its step of the bad cases failed (Status). The own
 checks include the converter clock check (`make check-adc-clock`) and its
 bad case, the divider before its register.
+The chip's ECO stage ends with the whole-nets stage (flow/lib/whole_nets.tcl):
+it extracts the routed chip, lists the nets whose resistors leave a
+connection apart (scripts/spef_whole.py) and routes them again, and the
+build stops on a net still in parts. `make signoff-chip-steps` runs the
+steps of `make signoff` after the two builds and the partition's
+sign-off on a build that is there (empty build/signoff_run first); run S2
+used it.
 `make test` adds to the steps below the idle and reset cases on the RTL,
 the enable proof, the lockstep and the converter clock check with its bad
 case; run by hand in a clean clone with an empty HOME beside run Q6, it
@@ -485,7 +531,10 @@ passed its 11 steps of that time in 17 minutes 6 seconds, and by `.ci/run`
 at 885e639, pinned to 14 cores of an otherwise idle machine, in 17 minutes
 4 seconds. With the converter clock check, `.ci/run` at 935227a in a clean
 clone with an empty HOME, pinned to 10 cores beside run S1's sign-off,
-passed its 12 steps in 29 minutes 2 seconds.
+passed its 12 steps in 29 minutes 2 seconds. With the whole-nets reader's
+bad cases as a thirteenth step, `.ci/run` at b8ba9c8, in a clean clone
+with an empty HOME pinned to 5 cores beside run S2's sign-off, passed its
+13 steps in 39 minutes 33 seconds.
 
 At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
 change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
