@@ -129,9 +129,12 @@ foreach {supply kind pads} {
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Two 10 um rings fit the 30 um between core and pads with 4 um to the core.
+# Two 9 um rings 5 um apart fill 27 of the 30 um between core and pads, with
+# 4 um to the core. A ring is wider than 5 um and runs the core's length, so
+# the kit's rule TM2.bR (layout rules, section 5.25) asks 5 um beside it on
+# TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 9.0 -spacings 5.0 \
     -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6 \
