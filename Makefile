@@ -413,7 +413,7 @@ signoff-chip-steps:
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k check-own SIGNOFF_OUT=$(SIGNOFF_DIR)/pilot_scanner_full)
 	@$(call signoff_step,own-bad-cases,$(MAKE) --no-print-directory check-own-bad-cases check-eco-layers-bad-cases \
 	  check-eco-hold-bad-cases check-partition-unchanged-bad-case check-lockstep-bad-case check-idle-gates-bad \
-	  check-adc-clock-bad-case check-spef-whole-bad-case \
+	  check-adc-clock-bad-case check-spef-whole-bad-case check-recommended-bad-case \
 	  $(ECO_BAD_BUILD))
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,summary,$(MAKE) --no-print-directory summary)
@@ -436,6 +436,7 @@ test:
 	   $(call ci_step,reset-xcheck,$(MAKE) --no-print-directory check-reset-xcheck); \
 	   $(call ci_step,adc-clock,$(MAKE) --no-print-directory check-adc-clock check-adc-clock-bad-case); \
 	   $(call ci_step,spef-whole,$(MAKE) --no-print-directory check-spef-whole-bad-case); \
+	   $(call ci_step,recommended,$(MAKE) --no-print-directory check-recommended-bad-case); \
 	   $(call ci_step,enable-proof,$(MAKE) --no-print-directory check-enable-proof); \
 	   $(call ci_step,lockstep,$(MAKE) --no-print-directory check-lockstep CHECK_THREADS=4); \
 	 } > $(CI_OUT)/function.log 2>&1 & \

@@ -52,13 +52,15 @@ fast_libs = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib))) \
             views/dual_adc_fast.lib $(BUILD)/matched_filter/abstract/fast/matched_filter.lib
 
-.PHONY: check-own check-reset-xcheck check-adc-clock check-adc-clock-bad-case check-spef-whole-bad-case check-utilization check-current-density check-idle-power \
+.PHONY: check-own check-reset-xcheck check-adc-clock check-adc-clock-bad-case check-spef-whole-bad-case \
+        check-recommended check-recommended-bad-case check-utilization check-current-density check-idle-power \
         check-insertion-matched_filter check-insertion-pilot_scanner check-own-bad-cases check-scan-shift check-flat-timing \
         check-converter-dropin check-spares-matched_filter check-spares-pilot_scanner check-revision
 
 check-own: check-reset-xcheck check-adc-clock check-utilization check-insertion-matched_filter check-insertion-pilot_scanner \
            check-current-density check-idle-power check-scan-shift check-flat-timing check-converter-dropin \
-           check-spares-matched_filter check-spares-pilot_scanner check-revision check-enable-proof check-lockstep
+           check-spares-matched_filter check-spares-pilot_scanner check-revision check-enable-proof check-lockstep \
+           check-recommended
 
 # ----------------------------------------------------------------------------
 # Spare groups and revision ties
@@ -339,6 +341,26 @@ check-converter-dropin:
 check-antenna-strict:
 	$(PYTHON) scripts/check_antenna_strict.py --gds $(SEALED_GDS) --top pilot_scanner \
 	  --out $(CHECK_OUT)/antenna_strict --threads 1
+
+# ----------------------------------------------------------------------------
+# TopMetal2 space beside a wide line
+# ----------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR on the sealed chip, which sign-off's DRC
+# does not run. Its bad case holds two wide lines 3 um apart, which must fail,
+# and two pairs that meet the rule.
+check-recommended:
+	$(PYTHON) scripts/check_recommended.py --gds $(SEALED_GDS) --top pilot_scanner --out $(CHECK_OUT)/recommended
+
+check-recommended-bad-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(PYTHON) tests/cases/recommended_bad/make_gds.py $(CHECK_OUT)/recommended_bad.gds \
+	  > $(CHECK_OUT)/recommended_gds.log 2>&1 || { echo "FAIL recommended_bad: no GDS"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/check_recommended.py --gds $(CHECK_OUT)/recommended_bad.gds \
+	  --top recommended_bad,recommended_bad)
+	@test "$$(grep -c '^FAIL check_recommended' $(CHECK_OUT)/recommended_bad.log)" = 1 && \
+	  grep -q "^FAIL check_recommended: TM2.bR at (30.00, 11.50), space 3.00 um" $(CHECK_OUT)/recommended_bad.log || \
+	  { echo "FAIL recommended_bad: not failed on the wide pair 3 um apart alone"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Bad cases: each check must fail on its own (expect_fail and expect_pass are
