@@ -120,6 +120,9 @@ decided something follow the table.
    W2     pilot_scanner   (tree)   reroute, 1 net  n/a     n/a    n/a     n/a       0      copy of S1's final database, spare_48_low_2 routed again; 36,483 nets whole
    S2     matched_filter  6d7c7a8  signoff, full   +1.504  0.000  +0.140  0         0      S1's partition, SIGNOFF PASS, 28 passed
    S2     pilot_scanner   6d7c7a8  signoff, full   +0.299  0.000  +0.114  n/a       0      S1's copy from the ECO: 0.40 ns setup margin, whole-nets stage; SIGNOFF PASS, 32 passed
+   Y1     pilot_scanner   2a29b2a  grid only       n/a     n/a    n/a     n/a       n/a    grid's TopMetal2 alone: rings of 4a6dc2a 2 TM2.bR markers, rings of 6c416ee none
+   P24    matched_filter  2a29b2a  make signoff    +1.504  0.000  +0.140  0         0      release 2.0 run; 25 layers as in release 1.2's record; SIGNOFF PASS, 28 passed
+   P24    pilot_scanner   2a29b2a  make signoff    +0.375  0.000  +0.112  n/a       0      9 um rings 5 um apart, TM2.bR 0 markers; SIGNOFF FAIL, 31 passed, electrical failed (1 pin); spares spread failed; 11 of 13 steps
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -309,7 +312,13 @@ tie net again on a copy of S1's final database (4 threads); its DRC
 column is the detailed router's. S2 redid the ECO and every later stage
 of S1's build at 6d7c7a8 (8 threads, seed 7) and ran the sign-off steps
 after the build by ``make signoff-chip-steps`` at b8ba9c8; its figures
-and DRC column are signoff's (runs/release_2_0.rst, section 13).
+and DRC column are signoff's (runs/release_2_0.rst, section 13). Y1
+built the chip's grid alone twice on the database before the grid stage
+of a 4-thread build, with the old and the new rings, and ran the TopMetal2
+check on each. P24 is ``make signoff`` in a clean clone of 2a29b2a at 8
+threads and seed 7, with the 9 um rings 5 um apart; its chip is not
+signed off, and two of its thirteen steps failed (runs/release_2_0.rst,
+section 14).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -333,4 +342,7 @@ clone with an empty HOME pinned to 10 cores beside S1's sign-off, passed
 its 12 steps in 29 minutes 2 seconds. With the reader of the whole-nets
 stage and its bad cases as a thirteenth step, ``.ci/run`` at b8ba9c8, in
 a clean clone with an empty HOME pinned to 5 cores beside S2's sign-off,
-passed its 13 steps in 39 minutes 33 seconds.
+passed its 13 steps in 39 minutes 33 seconds. With the bad case of the TopMetal2
+check as a fourteenth step, ``.ci/run`` at 2a29b2a, in a clean clone with
+an empty HOME pinned to 5 cores beside P24, passed its 14 steps in about
+16 minutes (started 15:11:04, last line of its log 15:26:59).

@@ -10,16 +10,18 @@ byte-wide host link. The matched filter is a hardened partition; the chip
 holds the pad ring, the converter abstract, the eight SRAMs and the rest of
 the logic.
 
-![Chip after routing](runs/pictures/pilot_scanner_s2_routed.png)
+![Chip after routing](runs/pictures/pilot_scanner_p24_routed.png)
 
-The chip of release 2.0 with the converter clock register (run S2), built
-again on every layer with release 1.2's die, pads, macros and regions:
-pads on four sides, the converter in the southwest corner, the
-partial-sum banks and energy stores up the west edge, the sample buffers
-on the south edge with capture and replay in the channel between them,
-and the filter partition against the east edge. The spare groups are too
-small to show at this scale. Release 2.0's first chip (run P23) is
-runs/pictures/pilot_scanner_routed.png.
+The chip as this flow builds it (run P24, commit 2a29b2a): release 2.0
+with the converter clock register and the core rings that the kit's rule
+TM2.bR asks, built again on every layer with release 1.2's die, pads,
+macros and regions: pads on four sides, the converter in the southwest
+corner, the partial-sum banks and energy stores up the west edge, the
+sample buffers on the south edge with capture and replay in the channel
+between them, and the filter partition against the east edge. The spare
+groups are too small to show at this scale. The last chip signed off,
+run S2's, is runs/pictures/pilot_scanner_s2_routed.png, and release
+2.0's first chip (run P23) runs/pictures/pilot_scanner_routed.png.
 
 ## Status
 
@@ -31,9 +33,49 @@ across a chip reset, and reports revision 0x20. At the pins it behaves as
 release 1.2 in every cycle, apart from IDENT's revision and check bytes
 and the converter clock's high phase that a chip reset meets (specification,
 sections 4.1, 4.2 and 12; interface, section 2.2). Its chip, built again
-from the converter clock's RTL, is signed off at both levels (run S2),
-but release 2.0 has no release run of one commit from a clean checkout
-yet.
+from the converter clock's RTL, was signed off at both levels in run
+S2, whose core rings break the kit's recommended rule TM2.bR. The flow
+now draws rings that meet it, and the release run of that flow (P24)
+did not sign the chip off: signoff's `electrical` failed on one pin and
+the own spares check on two cells. Release 2.0 has no complete release
+run.
+
+Run P24 is `make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
+commit 2a29b2a, from an empty build folder (2 hours 39 minutes, 11 of its
+13 steps passed). Every earlier chip had two 10 um core rings 3 um apart
+on TopMetal1 and TopMetal2. On TopMetal2 the gap between them broke
+TM2.bR (layout rules, section 5.25: 5.0 um beside a line wider than
+5.0 um over a run of more than 50.0 um) along the north and south sides,
+which sign-off's DRC does not run. The rings are now 9 um wide and 5 um
+apart, with the same outer edge, and the own check `make
+check-recommended` reads the rule on the sealed chip
+(runs/release_2_0.rst, section 14). In P24:
+
+- TM2.bR: 0 markers on the sealed chip. The same check on the grid
+  alone gives the old rings' two markers, at (1341.36, 2347.76) and
+  (1580.96, 336.04) um, and none for the new ones (run Y1).
+- The partition is SIGNOFF PASS with 28 checks, its 25 layers as in
+  release 1.2's record.
+- The chip is SIGNOFF FAIL with 31 checks passed, DRC (3 of 3), LVS (28
+  of 28), parasitics (3 of 3), slack (66 of 66) and the record (23 of 23)
+  among them. `electrical` failed on one pin: `fanout13121/X`, a `buf_1`
+  beside search control whose net runs about 515 um south to two fanout
+  buffers and four antenna diodes, drives 342.2 fF at the slow corner and
+  307.7 fF at the typical one, against 300 fF. The ECO's own count of
+  load violations rose by one in its last session, and no stage repairs
+  or stops on that.
+- The own spares check failed: legalization took `spare_3_tielo_3` 52.6
+  um and `spare_3_inv_1` 50.8 um from their group's centre, beyond the 50
+  um within which a cell counts as part of its group. Every register is
+  within 136.9 um of a group.
+- Every other step and own check passed, and every bad case ended as it
+  must. Setup is +0.375 ns in the functional mode at the slow corner (the
+  path of S2), hold +0.112 ns at the fast corner, IR drop 0.40%, idle
+  1.552 mW and search 70.291 mW.
+
+The rings change the build from the grid on: P24's chip has 36,511 nets
+after its ECO where S2's had 36,483, and its figures differ from S2's
+(table below).
 
 Run S2 signed off the chip built from the converter clock's RTL. It took
 a copy of run S1's build folders (both levels built from commit d9945b6
@@ -111,25 +153,26 @@ P23's idle check gave the same totals):
 | Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
 | Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
 
-### Release 2.0's chips (runs P23 and S2) against release 1.2 (run P22)
+### Release 2.0's chips (runs P23, S2 and P24) against release 1.2 (run P22)
 
-| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S2) |
-|---|---|---|---|
-| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
-| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.299 ns, partition +1.504 ns |
-| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.299 ns |
-| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.114 ns, partition +0.140 ns |
-| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns |
-| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) |
-| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 |
-| Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 | 28,850 |
-| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,220 um^2 |
-| Core utilization, placed, spare cells included | 52.47% | 52.49% | 52.57% |
-| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um |
-| Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um |
-| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.90 mW |
-| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.557 and 70.248 mW |
-| Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio |
+| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S2) | 2.0 with the rings of TM2.bR (P24) |
+|---|---|---|---|---|
+| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF FAIL, 31 checks passed, `electrical` failed (one pin) |
+| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.299 ns, partition +1.504 ns | chip +0.375 ns, partition +1.504 ns |
+| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.299 ns | +0.375 ns |
+| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.114 ns, partition +0.140 ns | chip +0.112 ns, partition +0.140 ns |
+| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns | 3.265 ns |
+| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) | 0.40% (4.76 mV) |
+| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 | 37.5% of the limit, Metal1 |
+| Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 | 28,850 | 28,850 |
+| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,220 um^2 | 548,040 um^2 |
+| Core utilization, placed, spare cells included | 52.47% | 52.49% | 52.57% | 52.57% |
+| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um | 51, 136.9 um; two cells of group 3 over 50 um from its centre |
+| Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um | 1.8425e6 um |
+| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.90 mW | 45.94 mW |
+| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.557 and 70.248 mW | 1.552 and 70.291 mW |
+| Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio | 22 markers, none over the allowed ratio |
+| TopMetal2 beside a wide line (TM2.bR, own check) | not run | not run | 2 markers, the gaps between the rings (run Y1, the grid alone) | 0 markers on the sealed chip |
 
 S1, the same build before the ECO's setup margin and the whole-nets stage,
 differs from S2 in setup (+0.004 ns), hold (+0.116 ns), cell area
@@ -256,12 +299,14 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives release 2.0 as run S2 measured it: the chip built from
-the converter clock's RTL (commit d9945b6, run S1) with the ECO and later
-stages of 6d7c7a8 and the sign-off steps of b8ba9c8, signed off at both
-levels (Status). The figures of release 2.0's
-first chip and of releases 1.1 and 1.2 stand beside it in the Status
-section's tables. Each figure names the run that made it; runs are listed in
+The table gives release 2.0 as run P24 measured it: the chip that this
+flow builds, with the core rings that the kit's rule TM2.bR asks, made
+by `make signoff` from an empty build folder in a clean clone of commit
+2a29b2a at 8 threads and seed 7. Its chip is not signed off: signoff's
+`electrical` and the own spares check failed, and both misses are rows
+below (Status). The figures of run S2, the last chip signed off, of
+release 2.0's first chip and of releases 1.1 and 1.2 stand beside it in
+the Status section's tables. Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
 abstract or on the kit's typical-only timing of the analog pads are
@@ -269,33 +314,35 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.299 ns in the functional mode (`u_replay/read_pointer[0]` to `u_replay/sample_data[2]`), +9.072 ns in shift and capture at 40 ns; partition +1.504 ns | S2 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.114 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | S2 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | S2 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.205 ns (fast corner), in the timing and power summary of `make summary` | S2 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | S2 |
-| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), S2 |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | S2, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.283 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | S2, own check |
-| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.557 mW, 2.22% of 70.248 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | S2, own check |
-| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.248 mW | S2, own check |
-| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | S2, own check |
-| Spare groups (release 1.1) | every register within 150 um of a group | chip 51 groups, worst register 136.5 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | S2, own check |
-| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | S2, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | S2 |
-| Parasitics of every loaded net | complete | every one of the 36,483 loaded nets at each corner (signoff's parasitics, 3 of 3); the flow's whole-nets stage routed the one net that extraction read in two parts again | S2 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.38% (4.59 mV); partition 0.006% | S2 |
-| DC electromigration | technology LEF | all 528,104 supply segments that ir solves within their limits, worst 36.4% of the limit on Metal1 | S2, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | S2 bench |
-| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, S2, T2 to T4 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | S2 |
-| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 20 markers, none over the allowed ratio | S2 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | S2, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | S2 |
-| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | S2 |
-| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | S2, own check |
-| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | S2, own check |
-| Flat timing across both levels | every mode and corner | every slack positive in its six sessions: setup +0.299 ns in the functional mode at the slow corner, hold +0.114 ns at the fast corner, shift and capture +9.072 ns and +0.126 ns | S2, own check |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.375 ns in the functional mode (`u_replay/read_pointer[0]` to `u_replay/sample_data[2]`), +9.724 ns in shift and capture at 40 ns (`scan_out[3]`); partition +1.504 ns | P24 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.112 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | P24 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P24 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.206 ns (fast corner), in the timing and power summary of `make summary` | P24 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P24 |
+| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), P24 |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | P24, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.265 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | P24, own check |
+| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.552 mW, 2.21% of 70.291 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | P24, own check |
+| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.291 mW | P24, own check |
+| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | P24, own check |
+| Spare groups (release 1.1) | every register within 150 um of a group | missed at the chip: 51 groups and the worst register 136.9 um from one, but legalization took `spare_3_tielo_3` 52.6 um and `spare_3_inv_1` 50.8 um from their group's centre, beyond the 50 um within which a cell counts as part of its group (the check failed); partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P24, own check |
+| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | P24, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P24 |
+| Parasitics of every loaded net | complete | every loaded net at each corner (signoff's parasitics, 3 of 3); the flow's whole-nets stage found `spare_48_low_2` in two parts of 36,511 nets and routed it again | P24 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.40% (4.76 mV); partition 0.006% | P24 |
+| DC electromigration | technology LEF | all 525,479 supply segments that ir solves within their limits, worst 37.5% of the limit on Metal1 | P24, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P24 bench |
+| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, S2, P24, T2 to T4 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P24 |
+| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which sign-off's DRC does not run) | 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um | 0 markers on the sealed chip (173 wide TopMetal2 parts); the core rings are 9 um wide and 5 um apart | P24, own check |
+| Slew, load and fanout of every pin | signoff's electrical limits | missed at one pin: `fanout13121/X`, a `buf_1`, drives 342.2 fF at the slow corner and 307.7 fF at the typical one against 300 fF (signoff's `electrical` failed, 22 of 28 items) | P24 |
+| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 22 markers, none over the allowed ratio | P24 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P24, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P24 |
+| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | P24 |
+| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | P24, own check |
+| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | P24, own check |
+| Flat timing across both levels | every mode and corner | every slack positive in its six sessions: setup +0.375 ns in the functional mode at the slow corner, hold +0.112 ns at the fast corner, shift and capture +9.724 ns and +0.126 ns | P24, own check |
 
 ## What is closed and what is open
 
@@ -317,7 +364,9 @@ the idle check with its gate edges and bounds, the all-layer flow with
 the planned clock lines, the converter clock register with its check
 and the test-mode exit of the integration notes, and the chip's build
 from that RTL with the ECO's setup margin and the whole-nets stage (run
-S2), SIGNOFF PASS at both levels with every own check passing. Findings of
+S2), SIGNOFF PASS at both levels with every own check passing. The core
+rings that TM2.bR asks and the own check of that rule, whose bad case
+fails and which passes on run P24's sealed chip. Findings of
 the review of release 1.1 taken up in release 1.2: the insertion check
 reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
 Metal1 current density is back to 52.3% by supply straps in metal, and
@@ -326,13 +375,21 @@ P22).
 
 Open:
 
-- Run S2 signed off the chip on a copy of S1's build with its ECO and
-  later stages redone, not by one `make signoff` from an empty build
-  folder. A clean build of b8ba9c8 is expected to give S1's route, since
-  the flow inputs up to the route are those of S1's commit and the same
-  tools, threads and seed gave the same databases before (runs P13 and
-  P14, P23 and Q4); that has not been run. The ECO start record
-  committed (runs/release/eco_start_2_0.txt) is still P23's.
+- The chip with the rings of TM2.bR is not signed off (run P24).
+  Signoff's `electrical` fails on `fanout13121/X` (342.2 fF at the slow
+  corner, 307.7 fF at the typical one, against 300 fF). The ECO's load
+  count after its capture session was one above its count after the
+  shift session, and the ECO neither repairs load after its last session
+  nor stops when the count rose; the cause on this net was not traced.
+- The own spares check fails on P24's chip: `spare_3_tielo_3` lies 52.6
+  um and `spare_3_inv_1` 50.8 um from their group's centre, against
+  50 um. Legalization moved them; the cause was not traced.
+- Run S2, the last chip signed off, has the rings that break TM2.bR, and
+  it signed off a copy of S1's build with its ECO and later stages redone,
+  not one `make signoff` from an empty build folder. The ECO start record
+  committed (runs/release/eco_start_2_0.txt) is still P23's; P24 wrote
+  one for its chip, which is not committed since that chip is not signed
+  off.
 - The whole-nets stage mends the symptom, a net that extraction reads in
   parts, by routing that net again; the extraction's ordering of a
   router's wire where four wire ends and a via meet at one point is not
@@ -345,7 +402,9 @@ Open:
 - Release 2.0 has no complete release run. Its first chip, before the
   converter clock register, passed signoff at both levels in run P23,
   whose step of the bad cases failed on a fault of its harness (mended in
-  30073df, run J1); its chip with the register passed in run S2 (above).
+  30073df, run J1); its chip with the register passed in run S2, and its
+  chip with the rings of TM2.bR failed two steps of its release run P24
+  (above).
 - The chip misses the estimate of about 30,000 cells: the flow
   synthesizes 50,334 cells in S1 and S2, 28,850 outside the partition and 21,484
   in it, 68% over. The flow maps with its area script (ABC's `map` under
@@ -454,6 +513,11 @@ its release run:
     git checkout b8ba9c8
     make signoff NUM_CORES=8 OR_SEED=7
 
+    # the chip with the rings of TM2.bR as run P24 built it (two steps fail)
+    git clone REPOSITORY pilot_scanner_p24 && cd pilot_scanner_p24
+    git checkout 2a29b2a
+    make signoff NUM_CORES=8 OR_SEED=7
+
 Run S2 built its ECO and later stages on a copy of S1's build, not from
 an empty build folder; a `make signoff` of b8ba9c8 from an empty build
 folder has not been run. Its flow inputs up to the route are those of
@@ -514,7 +578,9 @@ enable proof, the lockstep with release 1.2 and the idle check's gate
 edges and bounds) and their bad cases, those of the metal-only stages on
 this build included, hand-off and summary. Run P23 did so at afa3104 in
 4 hours 23 minutes at 8 threads (section 9 of runs/release_2_0.rst gives
-each step's time); its step of the bad cases failed (Status). The own
+each step's time); its step of the bad cases failed (Status). Run P24 did so at 2a29b2a in 2 hours 39
+minutes with the rings of TM2.bR; its chip's sign-off and own checks
+failed (Status). The own
 checks include the converter clock check (`make check-adc-clock`) and its
 bad case, the divider before its register.
 The chip's ECO stage ends with the whole-nets stage (flow/lib/whole_nets.tcl):
@@ -534,7 +600,10 @@ clone with an empty HOME, pinned to 10 cores beside run S1's sign-off,
 passed its 12 steps in 29 minutes 2 seconds. With the whole-nets reader's
 bad cases as a thirteenth step, `.ci/run` at b8ba9c8, in a clean clone
 with an empty HOME pinned to 5 cores beside run S2's sign-off, passed its
-13 steps in 39 minutes 33 seconds.
+13 steps in 39 minutes 33 seconds. With the bad case of the TopMetal2
+check (`make check-recommended-bad-case`) as a fourteenth step, `.ci/run`
+at 2a29b2a, in a clean clone with an empty HOME pinned to 5 cores beside
+run P24, passed its 14 steps in about 16 minutes.
 
 At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
 change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
@@ -567,7 +636,9 @@ and matched to it), `make check-eco-layers` (the layer compare of a
 metal-only change with its rebuilt base), `make check-lockstep`,
 `make check-enable-proof`, `make power-breakdown` (the idle window by
 clock stage and unit), `make check-antenna-strict`
-(the stricter antenna reading of the sealed chip), `make eco-picture` (the
+(the stricter antenna reading of the sealed chip), `make check-recommended`
+(the kit's recommended rule TM2.bR on the sealed chip, also among the own
+checks), `make eco-picture` (the
 close-up of the change's wires), `scripts/trial_synthesis.sh OUT 6 8 10`
 (cell counts by unit), and `ODB=... LIBS=... openroad -no_init -exit
 scripts/spare_leakage.tcl` (the spare cells' leakage on a level's database
