@@ -123,6 +123,7 @@ decided something follow the table.
    Y1     pilot_scanner   2a29b2a  grid only       n/a     n/a    n/a     n/a       n/a    grid's TopMetal2 alone: rings of 4a6dc2a 2 TM2.bR markers, rings of 6c416ee none
    P24    matched_filter  2a29b2a  make signoff    +1.504  0.000  +0.140  0         0      release 2.0 run; 25 layers as in release 1.2's record; SIGNOFF PASS, 28 passed
    P24    pilot_scanner   2a29b2a  make signoff    +0.375  0.000  +0.112  n/a       0      9 um rings 5 um apart, TM2.bR 0 markers; SIGNOFF FAIL, 31 passed, electrical failed (1 pin); spares spread failed; 11 of 13 steps
+   E4     pilot_scanner   (tree)   signoff, part   +0.375  0.000  +0.112  n/a       n/a    P24's copy from the ECO with a load session after capture: fanout13121 buf_2; electrical 28 of 28
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -318,7 +319,9 @@ of a 4-thread build, with the old and the new rings, and ran the TopMetal2
 check on each. P24 is ``make signoff`` in a clean clone of 2a29b2a at 8
 threads and seed 7, with the 9 um rings 5 um apart; its chip is not
 signed off, and two of its thirteen steps failed (runs/release_2_0.rst,
-section 14).
+section 14). E4 redid P24's ECO and later stages with a fourth ECO
+session of load repair alone (runs/experiments/e4_load_session.patch)
+and ran signoff's parasitics, electrical and slack on that chip.
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -345,4 +348,6 @@ a clean clone with an empty HOME pinned to 5 cores beside S2's sign-off,
 passed its 13 steps in 39 minutes 33 seconds. With the bad case of the TopMetal2
 check as a fourteenth step, ``.ci/run`` at 2a29b2a, in a clean clone with
 an empty HOME pinned to 5 cores beside P24, passed its 14 steps in about
-16 minutes (started 15:11:04, last line of its log 15:26:59).
+16 minutes (started 15:11:04, last line of its log 15:26:59). At 5dffb42, the
+same in a clean clone with an empty HOME pinned to 5 cores beside run
+E4, it passed its 14 steps in about 16.5 minutes (18:09:35 to 18:26:08).

@@ -381,6 +381,11 @@ Open:
   count after its capture session was one above its count after the
   shift session, and the ECO neither repairs load after its last session
   nor stops when the count rose; the cause on this net was not traced.
+  Trial E4, on a copy of P24's build, added a fourth ECO session of load
+  repair alone after the capture session: it upsized `fanout13121` to a
+  `buf_2`, and signoff's `electrical` then passed 28 of 28 with setup and
+  hold unchanged (runs/release_2_0.rst, section 14). That session is not
+  in the flow, and the chip with it was not signed off whole.
 - The own spares check fails on P24's chip: `spare_3_tielo_3` lies 52.6
   um and `spare_3_inv_1` 50.8 um from their group's centre, against
   50 um. Legalization moved them; the cause was not traced.
