@@ -127,11 +127,15 @@ route-$(1): cts-$(1)
 
 # A block with eco.tcl repairs its routed database once for each new route,
 # and again when the content of its ECO inputs changes, before the finishing
-# stages: with the flow's constraints first, then the hold of each test mode.
-# A test-mode session that stops writes nothing, so the build goes on from the
-# database before it; the stopped modes are listed in eco_failed and make
-# signoff reports them. Every net that extraction then reads in parts is
-# routed again (whole_nets.tcl), and a net left in parts stops the build.
+# stages: with the flow's constraints first, then the hold of each test mode,
+# then slew and load once more with the flow's constraints, since a test
+# mode's hold repair can add load to a net that the first session left within
+# its limit (run P24: a buf_1 then drove 342 fF against 300 fF). A test-mode
+# session that stops writes nothing, so the build goes on from the database
+# before it; the stopped modes are listed in eco_failed and make signoff
+# reports them. A stop of the first or the last session stops the build.
+# Every net that extraction then reads in parts is routed again
+# (whole_nets.tcl), and a net left in parts stops the build.
 eco-$(1): route-$(1)
 	$(if $(wildcard flow/$(1)/eco.tcl),@mkdir -p $(BUILD)/$(1)/stamps; \
 	sh scripts/stage_digest.sh flow/$(1)/config.mk "" $(sort $(inputs_eco)) > $(BUILD)/$(1)/stamps/eco_inputs.new; \
@@ -146,6 +150,7 @@ eco-$(1): route-$(1)
 	      ECO_MODE=$$$$mode || { echo "eco: the $$$$mode session stopped and its hold is repaired only at the tree"; \
 	                             echo $$$$mode >> $(BUILD)/$(1)/stamps/eco_failed; }; \
 	  done; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_load ECO_MODE=load || exit 1; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/whole_nets.tcl RUN_LOG_NAME_STEM=5_5_whole_nets \
 	    WHOLE_NETS_CHECK="$(PYTHON) $(CURDIR)/scripts/spef_whole.py" || exit 1; \
 	  mv $(BUILD)/$(1)/stamps/eco_inputs.new $(BUILD)/$(1)/stamps/eco_inputs; \

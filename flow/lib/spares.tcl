@@ -86,12 +86,14 @@ set ::spare_width [tcl::mathfunc::max {*}$line_width]
 # Standard-cell rows
 # ----------------------------------------------------------------------------
 
-# Free intervals of every row, less the macros with their halos and the
-# placement blockages. Rows of one height are keyed by their bottom edge.
+# Free intervals of every row, less the macros with their halos, the
+# placement blockages and the standard cells that legalization may not move
+# (fixed groups of an earlier pass among them). Rows of one height are keyed
+# by their bottom edge.
 set blocked {}
 foreach inst [$::spare_block getInsts] {
     set master [$inst getMaster]
-    if {!([$master isBlock] || [$master isPad]) || ![$inst isPlaced]} {
+    if {![$inst isPlaced] || !([$master isBlock] || [$master isPad] || [$inst isFixed])} {
         continue
     }
     set box  [$inst getBBox]
@@ -452,7 +454,7 @@ foreach planned $::spare_groups {
             set inst [odb::dbInst_create $::spare_block $master ${prefix}_$function]
             $inst setOrient $orient
             $inst setLocation $x $bottom
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
             dict set cells $function $inst
             lappend new_cells $inst
             incr x [$master getWidth]
@@ -492,19 +494,15 @@ foreach object $kept_objects {
     $object setDoNotTouch 1
 }
 
-# Only the new cells move: every other cell is locked while they are legalized.
+# A group's cells stand where they were planned, on the sites of a spot that
+# no macro, blockage or fixed cell covers, and are fixed there (FIRM is the
+# database's name for DEF's FIXED), so that every later legalization moves
+# the cells around them instead. Left free, the cells of one group were
+# pushed apart a little by each of four legalizations, to 76 um across where
+# the group was planned 27 um wide (run P24). A group added after detailed
+# placement is legalized here: only the cells that it covers move.
 if {$::spare_topup && [llength $new_cells]} {
-    set held {}
-    foreach inst [$::spare_block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
 }
 
 set count 0

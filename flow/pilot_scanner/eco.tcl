@@ -35,10 +35,13 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 # P11, shift mode).
 remove_fillers
 
-# One session a mode: the flow's own constraints repair everything, and each
-# test mode's constraints then repair that mode's hold alone.
+# One session a mode: the flow's own constraints repair everything, each
+# test mode's constraints then repair that mode's hold alone, and a last
+# session, load, repairs slew and load again with the flow's constraints,
+# since a test mode's hold buffers load nets that the first session left
+# within their limits.
 set mode $::env(ECO_MODE)
-if {$mode eq "flow"} {
+if {$mode in {flow load}} {
     constrain_after_tree
 } else {
     set ::clock_tree_built 1
@@ -54,7 +57,7 @@ source $::env(BLOCK_DIR)/wire_rc.tcl
 # removal at the converter boundary registers then reads about 1.4 ns short at
 # the fast corner, while sign-off, one corner at a time, finds it met. Hold
 # repair leaves those pins alone. The test modes have no converter clock.
-if {$mode eq "flow"} {
+if {$mode in {flow load}} {
     set_false_path -hold -from [get_clocks clk] -to [get_pins u_capture/boundary_*/RESET_B]
 }
 
@@ -92,8 +95,8 @@ proc report_electrical {stage} {
 # Nets that the repairs change are estimated from their incremental global
 # routes, and every other net keeps its extracted parasitics. An earlier ECO
 # session writes some rerouted nets without global routes, on which the
-# test-mode repair stopped (RSZ-0074, run P11), so the test-mode sessions
-# estimate from placement.
+# test-mode repair stopped (RSZ-0074, run P11), so every later session
+# estimates from placement.
 if {$mode eq "flow"} {
     estimate_parasitics -global_routing
 } else {
@@ -159,8 +162,8 @@ foreach cell [$block getInsts] {
 # which also leaves the parasitics in the state that the hold repair needs.
 set hold_margin 0.12
 
-# The functional session's repairs route the nets that they make through the
-# global router, which estimates them. The test-mode sessions estimate from
+# The first session's repairs route the nets that they make through the
+# global router, which estimates them. The later sessions estimate from
 # placement, so the router learns of their new nets only if its incremental
 # round is open before they are made: a round opened after the repairs gave
 # the three nets of run P12's new hold buffers no guides, and the detailed
@@ -168,12 +171,12 @@ set hold_margin 0.12
 if {$mode ne "flow"} {
     global_route -start_incremental
 }
-if {$mode eq "flow"} {
+if {$mode in {flow load}} {
     unset_case_analysis [get_ports test_mode]
 }
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_design -slew_margin 30 -cap_margin 30 -verbose
-if {$mode eq "flow"} {
+if {$mode in {flow load}} {
     set_case_analysis 0 [get_ports test_mode]
 }
 report_electrical eco_design_$mode
@@ -195,7 +198,11 @@ set setup_margin 0.40
 if {$mode eq "flow"} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The load session repairs no timing: each test mode's hold is repaired under
+# its own constraints, which this session does not read.
+if {$mode ne "load"} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
 report_slack_summary eco_repair_$mode slow
 report_slack_summary eco_repair_$mode fast
 report_electrical eco_repair_$mode
@@ -216,9 +223,9 @@ if {$changed == 0} {
 # Legalization
 # ----------------------------------------------------------------------------
 
-# The functional session's repairs route their own nets incrementally, so
-# its own incremental round opens only here; a test-mode session opened it
-# before its repairs. Cells that kept their master and place are locked while
+# The first session's repairs route their own nets incrementally, so its own
+# incremental round opens only here; a later session opened it before its
+# repairs. Cells that kept their master and place are locked while
 # the new and resized ones are legalized, so that only their own nets need
 # new wires.
 if {$mode eq "flow"} {
