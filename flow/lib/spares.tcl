@@ -14,6 +14,11 @@ if {![info exists ::spare_topup]} {
     set ::spare_topup 0
 }
 
+# With SPARE_FIXED set to 1 the groups are fixed where they were planned
+# (below). The partition leaves it unset, so that its placement stays the
+# one of its last release.
+set ::spare_fixed [expr {[info exists ::env(SPARE_FIXED)] && $::env(SPARE_FIXED)}]
+
 # A register is farthest from its group at a tile's corner. Groups are planned
 # 140 um from every register, so that legalization and repair keep each one
 # within the 150 um that a metal-only change relies on.
@@ -86,14 +91,14 @@ set ::spare_width [tcl::mathfunc::max {*}$line_width]
 # Standard-cell rows
 # ----------------------------------------------------------------------------
 
-# Free intervals of every row, less the macros with their halos, the
-# placement blockages and the standard cells that legalization may not move
-# (fixed groups of an earlier pass among them). Rows of one height are keyed
-# by their bottom edge.
+# Free intervals of every row, less the macros with their halos and the
+# placement blockages, and with fixed groups also the standard cells that
+# legalization may not move (fixed groups of an earlier pass among them).
+# Rows of one height are keyed by their bottom edge.
 set blocked {}
 foreach inst [$::spare_block getInsts] {
     set master [$inst getMaster]
-    if {![$inst isPlaced] || !([$master isBlock] || [$master isPad] || [$inst isFixed])} {
+    if {![$inst isPlaced] || !([$master isBlock] || [$master isPad] || ($::spare_fixed && [$inst isFixed]))} {
         continue
     }
     set box  [$inst getBBox]
@@ -454,7 +459,7 @@ foreach planned $::spare_groups {
             set inst [odb::dbInst_create $::spare_block $master ${prefix}_$function]
             $inst setOrient $orient
             $inst setLocation $x $bottom
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus [expr {$::spare_fixed ? "FIRM" : "PLACED"}]
             dict set cells $function $inst
             lappend new_cells $inst
             incr x [$master getWidth]
@@ -494,15 +499,30 @@ foreach object $kept_objects {
     $object setDoNotTouch 1
 }
 
-# A group's cells stand where they were planned, on the sites of a spot that
-# no macro, blockage or fixed cell covers, and are fixed there (FIRM is the
-# database's name for DEF's FIXED), so that every later legalization moves
-# the cells around them instead. Left free, the cells of one group were
-# pushed apart a little by each of four legalizations, to 76 um across where
-# the group was planned 27 um wide (run P24). A group added after detailed
-# placement is legalized here: only the cells that it covers move.
-if {$::spare_topup && [llength $new_cells]} {
+# With SPARE_FIXED, a group's cells stand where they were planned, on the
+# sites of a spot that no macro, blockage or fixed cell covers, and are fixed
+# there (FIRM is the database's name for DEF's FIXED), so that every later
+# legalization moves the cells around them instead. Left free at the chip,
+# the cells of one group were pushed apart a little by each of four
+# legalizations, to 76 um across where the group was planned 27 um wide (run
+# P24). A fixed group added after detailed placement is legalized here with
+# every other cell free, so that only the cells that it covers move.
+# Without SPARE_FIXED, only the new cells move: every other cell is locked
+# while they are legalized.
+if {$::spare_topup && [llength $new_cells] && $::spare_fixed} {
     detailed_placement
+} elseif {$::spare_topup && [llength $new_cells]} {
+    set held {}
+    foreach inst [$::spare_block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 set count 0

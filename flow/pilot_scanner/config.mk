@@ -101,6 +101,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.06
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 
+# Spare groups are fixed where they were planned (flow/lib/spares.tcl).
+export SPARE_FIXED       = 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
