@@ -27,16 +27,16 @@ pilot_scanner,bench_search_cycles,36610
 pilot_scanner,bench_search_end_ns,2.09376e+06
 pilot_scanner,bench_search_passes,30
 pilot_scanner,bench_search_start_ns,1.8004e+06
-pilot_scanner,cell_area_um2,547836
+pilot_scanner,cell_area_um2,547956
 pilot_scanner,core_area_um2,3.92563e+06
 pilot_scanner,die_area_um2,7.20214e+06
 pilot_scanner,excepted_endpoints,248
 pilot_scanner,exceptions,12
-pilot_scanner,hold_slack_ns,0.122729
+pilot_scanner,hold_slack_ns,0.096134
 pilot_scanner,max_delays_ns,8
 pilot_scanner,period_ns,8.4771
-pilot_scanner,power_mw,45.7795
-pilot_scanner,setup_slack_ns,0.372161
-pilot_scanner,synth_cells,28926
-pilot_scanner,timed_endpoints,28601
-pilot_scanner,wire_length_um,1.83495e+06
+pilot_scanner,power_mw,45.8759
+pilot_scanner,setup_slack_ns,0.598159
+pilot_scanner,synth_cells,28850
+pilot_scanner,timed_endpoints,28679
+pilot_scanner,wire_length_um,1.84632e+06
