@@ -124,6 +124,15 @@ decided something follow the table.
    P24    matched_filter  2a29b2a  make signoff    +1.504  0.000  +0.140  0         0      release 2.0 run; 25 layers as in release 1.2's record; SIGNOFF PASS, 28 passed
    P24    pilot_scanner   2a29b2a  make signoff    +0.375  0.000  +0.112  n/a       0      9 um rings 5 um apart, TM2.bR 0 markers; SIGNOFF FAIL, 31 passed, electrical failed (1 pin); spares spread failed; 11 of 13 steps
    E4     pilot_scanner   (tree)   signoff, part   +0.375  0.000  +0.112  n/a       n/a    P24's copy from the ECO with a load session after capture: fanout13121 buf_2; electrical 28 of 28
+   D2     pilot_scanner   8d55fa5  global route    +0.065  0.000  -0.013  n/a       n/a    P24's copy from placement, spares FIRM: each spare cell within 16.0 um of its centre
+   P25    matched_filter  8d55fa5  make signoff    +1.504  0.000  +0.140  0         0      spares fixed here too: layers NWell to Metal5 not release 1.2's; SIGNOFF PASS, 28 passed
+   P25    pilot_scanner   8d55fa5  make signoff    +0.499  0.000  +0.118  n/a       0      SIGNOFF PASS, 32 passed; 11 of 13 steps: partition-unchanged and bad cases (reach) failed
+   P26    both            c12f293  ECO, GDS        +0.601  0.000  +0.096  n/a       0      flow's figures after the ECO's first session; partition P24's byte for byte; sign-off not kept
+   H4     pilot_scanner   c12f293  bad cases only  n/a     n/a    n/a     n/a       n/a    P26's chip, hold stage's cases: reach fails as it must (185.3 um); port case not kept
+   P27    matched_filter  c12f293  make signoff    +1.504  0.000  +0.140  0         0      25 layers as in release 1.2's record; SIGNOFF PASS, 28 passed
+   P27    pilot_scanner   c12f293  make signoff    +0.598  0.000  +0.096  n/a       0      SIGNOFF FAIL, 31 passed, record failed (setup against P23's baseline); 12 of 13 steps
+   R7     pilot_scanner   c12f293  record, part    +0.598  0.000  +0.096  n/a       n/a    P27's build, --record of 8 checks, baseline of P27's chip (fcc26ed)
+   S3     pilot_scanner   fcc26ed  signoff, full   +0.598  0.000  +0.096  n/a       0      P27's build, make signoff-chip-steps: SIGNOFF PASS, 32 passed; 10 of 10 steps
    =====  ==============  =======  ==============  ======  =====  ======  ========  =====  =================================
 
 The routed slack of P1 was read in a session of the flow's own extraction,
@@ -321,7 +330,21 @@ threads and seed 7, with the 9 um rings 5 um apart; its chip is not
 signed off, and two of its thirteen steps failed (runs/release_2_0.rst,
 section 14). E4 redid P24's ECO and later stages with a fourth ECO
 session of load repair alone (runs/experiments/e4_load_session.patch)
-and ran signoff's parasitics, electrical and slack on that chip.
+and ran signoff's parasitics, electrical and slack on that chip. D2 took a
+copy of P24's clone and build to 8d55fa5 and built the chip again from
+placement to global routing at 4 threads, with the spare groups fixed. P25
+is ``make signoff`` in a clean clone of 8d55fa5 at 8 threads and seed 7;
+two of its thirteen steps failed (partition-unchanged and the bad cases).
+P26 is the same at c12f293; its build ended, but neither its sign-off
+steps' outcome nor its build folder was kept, and its row gives the
+flow's own figures. H4 ran the hold stage's bad cases of c12f293 on P26's
+final chip (5 threads). P27 is ``make signoff`` in a clean clone of
+c12f293 at 8 threads and seed 7: twelve of its thirteen steps passed, and
+the chip's sign-off failed on ``record`` alone. R7 wrote the chip's record
+baseline from P27's build (8 checks with ``--record``), and S3 ran ``make
+signoff-chip-steps`` at fcc26ed, which holds that baseline, on a copy of
+P27's build; its figures and DRC column are signoff's
+(runs/release_2_0.rst, section 15).
 
 CI's test command is not a flow run and has no row. Run by ``.ci/run`` in
 a clean clone with an empty HOME and pinned to 5 cores, it passed its 8
@@ -350,4 +373,8 @@ check as a fourteenth step, ``.ci/run`` at 2a29b2a, in a clean clone with
 an empty HOME pinned to 5 cores beside P24, passed its 14 steps in about
 16 minutes (started 15:11:04, last line of its log 15:26:59). At 5dffb42, the
 same in a clean clone with an empty HOME pinned to 5 cores beside run
-E4, it passed its 14 steps in about 16.5 minutes (18:09:35 to 18:26:08).
+E4, it passed its 14 steps in about 16.5 minutes (18:09:35 to 18:26:08). At
+8d55fa5, pinned to 5 cores beside P25, it passed its 14 steps in 15
+minutes 38 seconds (19:58:44 to 20:14:22), and at c12f293, pinned to 5
+cores beside P27, in 21 minutes 3 seconds. At fcc26ed, pinned to 5 cores beside S3, it
+passed its 14 steps in 24 minutes 58 seconds (19:14:37 to 19:39:35).

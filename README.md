@@ -10,131 +10,76 @@ byte-wide host link. The matched filter is a hardened partition; the chip
 holds the pad ring, the converter abstract, the eight SRAMs and the rest of
 the logic.
 
-![Chip after routing](runs/pictures/pilot_scanner_p24_routed.png)
+![Chip after routing](runs/pictures/pilot_scanner_p27_routed.png)
 
-The chip as this flow builds it (run P24, commit 2a29b2a): release 2.0
+The chip as this flow builds it (run P27, commit c12f293): release 2.0
 with the converter clock register and the core rings that the kit's rule
-TM2.bR asks, built again on every layer with release 1.2's die, pads,
-macros and regions: pads on four sides, the converter in the southwest
-corner, the partial-sum banks and energy stores up the west edge, the
-sample buffers on the south edge with capture and replay in the channel
-between them, and the filter partition against the east edge. The spare
-groups are too small to show at this scale. The last chip signed off,
-run S2's, is runs/pictures/pilot_scanner_s2_routed.png, and release
-2.0's first chip (run P23) runs/pictures/pilot_scanner_routed.png.
+TM2.bR asks, built on every layer with release 1.2's die, pads, macros
+and regions: pads on four sides, the converter in the southwest corner,
+the partial-sum banks and energy stores up the west edge, the sample
+buffers on the south edge with capture and replay in the channel between
+them, and the filter partition against the east edge. The spare groups
+are too small to show at this scale.
 
 ## Status
 
-**Release 1.2** stays the last release with a complete release run.
+**Release 1.2** is the last release with a complete release run.
 **Release 2.0** (idle power) adds a control gate and a host gate at the
 clock root, whose registered enables take the next-state activity of the
 registers behind them, keeps every phase of the converter clock whole
 across a chip reset, and reports revision 0x20. At the pins it behaves as
 release 1.2 in every cycle, apart from IDENT's revision and check bytes
 and the converter clock's high phase that a chip reset meets (specification,
-sections 4.1, 4.2 and 12; interface, section 2.2). Its chip, built again
-from the converter clock's RTL, was signed off at both levels in run
-S2, whose core rings break the kit's recommended rule TM2.bR. The flow
-now draws rings that meet it, and the release run of that flow (P24)
-did not sign the chip off: signoff's `electrical` failed on one pin and
-the own spares check on two cells. Release 2.0 has no complete release
-run.
+sections 4.1, 4.2 and 12; interface, section 2.2).
 
-Run P24 is `make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
-commit 2a29b2a, from an empty build folder (2 hours 39 minutes, 11 of its
-13 steps passed). Every earlier chip had two 10 um core rings 3 um apart
-on TopMetal1 and TopMetal2. On TopMetal2 the gap between them broke
-TM2.bR (layout rules, section 5.25: 5.0 um beside a line wider than
-5.0 um over a run of more than 50.0 um) along the north and south sides,
-which sign-off's DRC does not run. The rings are now 9 um wide and 5 um
-apart, with the same outer edge, and the own check `make
-check-recommended` reads the rule on the sealed chip
-(runs/release_2_0.rst, section 14). In P24:
+Release 2.0's chip is signed off at both levels, but it has no complete
+release run:
 
-- TM2.bR: 0 markers on the sealed chip. The same check on the grid
-  alone gives the old rings' two markers, at (1341.36, 2347.76) and
-  (1580.96, 336.04) um, and none for the new ones (run Y1).
-- The partition is SIGNOFF PASS with 28 checks, its 25 layers as in
-  release 1.2's record.
-- The chip is SIGNOFF FAIL with 31 checks passed, DRC (3 of 3), LVS (28
-  of 28), parasitics (3 of 3), slack (66 of 66) and the record (23 of 23)
-  among them. `electrical` failed on one pin: `fanout13121/X`, a `buf_1`
-  beside search control whose net runs about 515 um south to two fanout
-  buffers and four antenna diodes, drives 342.2 fF at the slow corner and
-  307.7 fF at the typical one, against 300 fF. The ECO's own count of
-  load violations rose by one in its last session, and no stage repairs
-  or stops on that.
-- The own spares check failed: legalization took `spare_3_tielo_3` 52.6
-  um and `spare_3_inv_1` 50.8 um from their group's centre, beyond the 50
-  um within which a cell counts as part of its group. Every register is
-  within 136.9 um of a group.
-- Every other step and own check passed, and every bad case ended as it
-  must. Setup is +0.375 ns in the functional mode at the slow corner (the
-  path of S2), hold +0.112 ns at the fast corner, IR drop 0.40%, idle
-  1.552 mW and search 70.291 mW.
+- Run P27 is `make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
+  commit c12f293, from an empty build folder (4 hours 2 minutes). 12 of
+  its 13 steps passed. The partition is SIGNOFF PASS with 28 checks, its
+  25 layers as in release 1.2's record. The chip is SIGNOFF FAIL on one
+  check alone: `record` found setup 0.226 ns above the baseline of
+  release 2.0's first chip (+0.598 against +0.372 ns, with 0.17 ns
+  allowed), since the flow had changed the chip's figures after that
+  baseline was written.
+- Run R7 wrote the chip's record baseline from P27's build (commit
+  fcc26ed), and run S3, `make signoff-chip-steps` at fcc26ed on P27's
+  build, passed all 10 of its steps: the chip is SIGNOFF PASS with 32 checks.
+- A `make signoff` of fcc26ed from an empty build folder has not been
+  run. Its flow inputs are those of c12f293; at c12f293, P27 repeated
+  the figures that run P26 printed from global routing through the ECO,
+  and P26's partition was P24's byte for byte.
 
-The rings change the build from the grid on: P24's chip has 36,511 nets
-after its ECO where S2's had 36,483, and its figures differ from S2's
-(table below).
+The chip of P27, as S3 and P27 measured it (runs/release_2_0.rst, section
+15):
 
-Run S2 signed off the chip built from the converter clock's RTL. It took
-a copy of run S1's build folders (both levels built from commit d9945b6
-in a clean clone at 8 threads and seed 7) and redid the ECO stage and
-every later stage at commit 6d7c7a8. Those two stages changed there:
-
-- the ECO repairs every setup path under 0.40 ns by its estimate, where
-  S1's margin of 0.05 ns left a path that signoff read at +0.004 ns;
-- a new stage routes again every net that extraction reads in parts.
-
-The steps of `make signoff` after the build then ran on that build by
-`make signoff-chip-steps` at b8ba9c8 (runs/release_2_0.rst, section 13).
-In S2:
-
-- The partition has release 1.2's database byte for byte and is SIGNOFF
-  PASS with 28 checks.
-- The chip is SIGNOFF PASS with 32 checks, DRC (3 of 3), LVS (28 of 28),
-  parasitics (3 of 3), slack (66 of 66) and the record (23 of 23) among
-  them. Setup is +0.299 ns in the functional mode at the slow corner,
-  from `u_replay/read_pointer[0]` to `u_replay/sample_data[2]`, and hold
-  +0.114 ns at the fast corner.
-- The ECO's setup repair upsized `u_capture/last_ready` to an
-  `sdfrbpq_2` (the start of S1's worst path) and `u_replay/_3195_` to a
-  `nor2_2`, and the capture session's slew repair then upsized
-  `u_capture/buffer_stamp0[2]`. `spare_48_low_2` was still in two parts
-  after the ECO. The new stage routed it again in one round (router
-  violations 0), and all 36,483 nets are then extracted whole.
+- Signoff: DRC 3 of 3, LVS 28 of 28, electrical 28 of 28, parasitics 3
+  of 3 (36,527 loaded nets), slack 66 of 66, levels, faults 6 of 6 and
+  the record 23 of 23. Setup is +0.598 ns in the functional mode at the
+  slow corner, from `u_capture/last_ready` to
+  `u_search_control/quotient[21]`, and hold +0.096 ns at the fast corner.
+  Static IR drop is 0.51% (6.06 mV) on VDD.
+- TM2.bR: 0 markers on the sealed chip (173 wide TopMetal2 parts). The
+  core rings are two 9 um rings 5 um apart.
+- Spares: 51 groups at the chip, each fixed where planned, every spare
+  cell within 16.0 um of its group's centre, and every register within
+  135.6 um of a group; the partition's 15 groups as in release 1.2.
+- The ECO's last session, `load`, repairs slew and load once more under
+  the flow's constraints after the two test-mode hold sessions; on P27's
+  chip it found nothing to change. The whole-nets stage found every net
+  whole.
 - The idle and reset runs passed on the netlists (bench 11 of 11 and
-  gatesim 14 of 14 with `-D cases=_gating`), the strict antenna reading passed (20 markers,
-  none over the allowed ratio), the ECO start record was written and the
-  partition's layers equal release 1.2's record.
-- Every own check passed, flat timing among them (6 sessions, setup
-  +0.299 ns and hold +0.114 ns as in signoff): four-state reset, the
+  gatesim 14 of 14 with `-D cases=_gating`), the strict antenna reading
+  passed with 0 markers, and the ECO start record
+  (runs/release/eco_start_2_0.txt) was written.
+- Every own check passed: flat timing (6 sessions, as signoff), the
   converter clock check (142 cases, every high phase 101.725 ns),
-  utilization 52.57%, insertion 3.283 ns, current density 36.4%, idle
-  1.557 mW and search 70.248 mW with no edge at the five root gates, scan
-  shift of 4 chains, converter drop-in, spares, revision 0x20, the enable
-  proof and the lockstep on 19 runs.
-- Every bad case ended as it must: the hold stage's five set on S1's chip
-  end on S2's with the same slacks, the gates held open fail the idle
-  check (24,001 edges at the control gate, 10,174 at the host gate,
-  24,001 at the capture gate), and the whole-nets reader fails on a net
-  in parts. Hand-off wrote the views and the pad list (PAD LIST PASS), and
-  the timing and power summary gives a least pin slack of +2.205 ns at
-  the fast corner. The ten steps of `make signoff-chip-steps` passed.
-
-Run S1, the same build before these two stage changes, was SIGNOFF FAIL
-at the chip. Its `parasitics` failed on `spare_48_low_2`: extraction
-ordered that net's wire into two trees that share a Metal2 point without
-joining there, although LVS read the net whole. Its `record` failed on
-setup (+0.004 ns, through an `a21oi_2` driving 175 fF and an `o21ai_1`
-driving 113 fF from capture into search control). The cause and the
-trial reroute W2 are in runs/release_2_0.rst, sections 12 and 13.
-
-The first chip of release 2.0, before the converter clock register, was
-built by run P23 (`make signoff NUM_CORES=8 OR_SEED=7` in a clean clone of
-commit afa3104, 4 hours 23 minutes): both levels SIGNOFF PASS and every
-own check passed, but the step of the bad cases failed on a fault of its
-harness, since mended (runs/release_2_0.rst, section 9).
+  utilization 52.57%, insertion 3.253 ns (partition 1.048 ns), current
+  density 64.4% of the limit on Metal1, idle 1.567 mW and search 70.215
+  mW with no edge at the five root gates, scan shift of 4 chains,
+  converter drop-in, spares, revision 0x20, the enable proof, the
+  lockstep on 19 runs and TM2.bR. Every bad case ended as it must.
 
 The idle window of release 1.2 and of release 2.0's first chip, by group (runs I1 and
 I3, typical corner, sign-off parasitics, the workload on the final
@@ -153,40 +98,34 @@ P23's idle check gave the same totals):
 | Idle standard-cell power (target 3.0 mW) | 9.824 mW | 1.526 mW |
 | Sustained search (target 70.6 mW) | 69.214 mW | 70.111 mW |
 
-### Release 2.0's chips (runs P23, S2 and P24) against release 1.2 (run P22)
+### Release 2.0's chips (runs P23, S2 and P27) against release 1.2 (run P22)
 
-| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S2) | 2.0 with the rings of TM2.bR (P24) |
+| Figure | Release 1.2 (P22) | 2.0, first chip (P23) | 2.0 with the converter clock register (S2) | 2.0 with the rings of TM2.bR (P27, S3) |
 |---|---|---|---|---|
-| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF FAIL, 31 checks passed, `electrical` failed (one pin) |
-| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.299 ns, partition +1.504 ns | chip +0.375 ns, partition +1.504 ns |
-| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.299 ns | +0.375 ns |
-| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.114 ns, partition +0.140 ns | chip +0.112 ns, partition +0.140 ns |
-| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns | 3.265 ns |
-| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) | 0.40% (4.76 mV) |
-| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 | 37.5% of the limit, Metal1 |
+| Sign-off of the chip | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks (S3; P27 failed `record` against the baseline of P23's chip) |
+| Setup slack, functional mode, slow corner, signoff | chip +0.393 ns, partition +1.504 ns | chip +0.372 ns, partition +1.504 ns | chip +0.299 ns, partition +1.504 ns | chip +0.598 ns, partition +1.504 ns |
+| Setup slack, same, flat timing of both netlists | +0.393 ns | +0.267 ns | +0.299 ns | +0.598 ns |
+| Hold slack, functional mode, fast corner, signoff | chip +0.085 ns, partition +0.140 ns | chip +0.123 ns, partition +0.140 ns | chip +0.114 ns, partition +0.140 ns | chip +0.096 ns, partition +0.140 ns |
+| Main-clock insertion, slow corner, sign-off's parasitics | 3.444 ns | 3.248 ns | 3.283 ns | 3.253 ns |
+| Static IR drop, VDD (signoff) | 0.39% (4.63 mV) | 0.44% (5.26 mV) | 0.38% (4.59 mV) | 0.51% (6.06 mV) |
+| Worst DC current density | 52.3% of the limit, Metal1 | 54.1% of the limit, Metal1 | 36.4% of the limit, Metal1 | 64.4% of the limit, Metal1 |
 | Cells, synthesized at the chip | 28,546 (the layout's are release 1.1's) | 28,926 | 28,850 | 28,850 |
-| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,220 um^2 | 548,040 um^2 |
+| Cell area at the chip | 538,793 um^2 | 547,836 um^2 | 547,220 um^2 | 547,956 um^2 |
 | Core utilization, placed, spare cells included | 52.47% | 52.49% | 52.57% | 52.57% |
-| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um | 51, 136.9 um; two cells of group 3 over 50 um from its centre |
-| Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um | 1.8425e6 um |
-| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.90 mW | 45.94 mW |
-| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.557 and 70.248 mW | 1.552 and 70.291 mW |
-| Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio | 22 markers, none over the allowed ratio |
+| Spare groups at the chip, worst register | 46, 141.1 um | 49, 136.0 um | 51, 136.5 um | 51, 135.6 um; each cell within 16.0 um of its group's centre |
+| Wire length at the chip | 1.772e6 um | 1.835e6 um | 1.842e6 um | 1.846e6 um |
+| Power in signoff's workload | 44.89 mW | 45.78 mW | 45.90 mW | 45.88 mW |
+| Idle and sustained-search power, own check | 9.824 and 69.214 mW | 1.526 and 70.111 mW | 1.557 and 70.248 mW | 1.567 and 70.215 mW |
+| Strict antenna reading | 0 markers | 0 markers | 20 markers, none over the allowed ratio | 0 markers |
 | TopMetal2 beside a wide line (TM2.bR, own check) | not run | not run | 2 markers, the gaps between the rings (run Y1, the grid alone) | 0 markers on the sealed chip |
 
-S1, the same build before the ECO's setup margin and the whole-nets stage,
-differs from S2 in setup (+0.004 ns), hold (+0.116 ns), cell area
-(547,200 um^2), power (45.89 mW) and idle and search power (1.555 and
-70.243 mW); its chip failed `parasitics` and `record`
-(runs/release_2_0.rst, section 12).
-
-The worst setup path of S2, +0.299 ns in signoff and in flat timing, runs
-from `u_replay/read_pointer[0]` to `u_replay/sample_data[2]` on the search
-gate's branch, through a `buf_1` driving 203 fF with a 1.28 ns edge and
-an `o21ai_1` driving 93 fF with a 1.41 ns edge. In P23 the worst path was
-the input port `scan_in[1]` into the partition through five hold delay
-cells (+0.372 ns), and between registers +0.609 ns (runs/release_2_0.rst,
-sections 7 and 13).
+The worst setup path of P27, +0.598 ns in signoff and in flat timing,
+runs from `u_capture/last_ready` to `u_search_control/quotient[21]` on
+the control gate's branch, through an `a21oi_2` driving 147 fF with a
+0.97 ns edge and an `o21ai_1` driving 116 fF with a 1.73 ns edge. The
+flow read the routed chip's setup at -0.412 ns before its ECO and at
++0.601 ns after the ECO's first session, by its own extraction. The chip's
+record baseline (runs/signoff.csv) is P27's since commit fcc26ed (run R7).
 
 ### Earlier releases
 
@@ -299,14 +238,13 @@ the idle figure above includes.
 
 ## Targets and results
 
-The table gives release 2.0 as run P24 measured it: the chip that this
-flow builds, with the core rings that the kit's rule TM2.bR asks, made
-by `make signoff` from an empty build folder in a clean clone of commit
-2a29b2a at 8 threads and seed 7. Its chip is not signed off: signoff's
-`electrical` and the own spares check failed, and both misses are rows
-below (Status). The figures of run S2, the last chip signed off, of
-release 2.0's first chip and of releases 1.1 and 1.2 stand beside it in
-the Status section's tables. Each figure names the run that made it; runs are listed in
+The table gives release 2.0 as run P27 built it: `make signoff` from an
+empty build folder in a clean clone of commit c12f293 at 8 threads and
+seed 7, with the chip's sign-off figures from run S3 (`make
+signoff-chip-steps` at fcc26ed on P27's build, which holds the record
+baseline written from P27's chip). The figures of the earlier chips of
+release 2.0 and of releases 1.1 and 1.2 stand beside it in the Status
+section's tables. Each figure names the run that made it; runs are listed in
 [runs/runs.rst](runs/runs.rst) with their commits, and the runs that decided
 something have a record in runs/. Figures that rest on the converter's
 abstract or on the kit's typical-only timing of the analog pads are
@@ -314,35 +252,35 @@ estimates and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.375 ns in the functional mode (`u_replay/read_pointer[0]` to `u_replay/sample_data[2]`), +9.724 ns in shift and capture at 40 ns (`scan_out[3]`); partition +1.504 ns | P24 |
-| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.112 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | P24 |
-| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P24 |
-| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.206 ns (fast corner), in the timing and power summary of `make summary` | P24 |
-| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P24 |
-| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (1,076 high phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), P24 |
-| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | P24, own check |
-| Main-clock insertion from the pad | 3.5 ns | 3.265 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | P24, own check |
-| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.552 mW, 2.21% of 70.291 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | P24, own check |
-| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.291 mW | P24, own check |
-| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | P24, own check |
-| Spare groups (release 1.1) | every register within 150 um of a group | missed at the chip: 51 groups and the worst register 136.9 um from one, but legalization took `spare_3_tielo_3` 52.6 um and `spare_3_inv_1` 50.8 um from their group's centre, beyond the 50 um within which a cell counts as part of its group (the check failed); partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P24, own check |
-| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | P24, own check |
-| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P24 |
-| Parasitics of every loaded net | complete | every loaded net at each corner (signoff's parasitics, 3 of 3); the flow's whole-nets stage found `spare_48_low_2` in two parts of 36,511 nets and routed it again | P24 |
-| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.40% (4.76 mV); partition 0.006% | P24 |
-| DC electromigration | technology LEF | all 525,479 supply segments that ir solves within their limits, worst 37.5% of the limit on Metal1 | P24, own check |
-| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P24 bench |
-| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | S1, S2, P24, T2 to T4 |
-| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P24 |
-| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which sign-off's DRC does not run) | 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um | 0 markers on the sealed chip (173 wide TopMetal2 parts); the core rings are 9 um wide and 5 um apart | P24, own check |
-| Slew, load and fanout of every pin | signoff's electrical limits | missed at one pin: `fanout13121/X`, a `buf_1`, drives 342.2 fF at the slow corner and 307.7 fF at the typical one against 300 fF (signoff's `electrical` failed, 22 of 28 items) | P24 |
-| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 22 markers, none over the allowed ratio | P24 |
-| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P24, own check |
-| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P24 |
-| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | P24 |
-| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | P24, own check |
-| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | P24, own check |
-| Flat timing across both levels | every mode and corner | every slack positive in its six sessions: setup +0.375 ns in the functional mode at the slow corner, hold +0.112 ns at the fast corner, shift and capture +9.724 ns and +0.126 ns | P24, own check |
+| Main clock 117.9648 MHz, slow corner, 5% OCV, 0.25 ns setup uncertainty | setup slack >= 0 | chip +0.598 ns in the functional mode (`u_capture/last_ready` to `u_search_control/quotient[21]`), +9.840 ns in shift and capture at 40 ns (`scan_out[3]`); partition +1.504 ns | P27, S3 |
+| Hold, 50 ps uncertainty, fast and slow corners | >= 0 | chip +0.096 ns in the functional mode and +0.126 ns in shift and capture at the fast corner; partition +0.140 ns | P27, S3 |
+| Host clock 50 MHz, asynchronous | crossings proved | signoff's crossings pass (12 items); FIFO pointers within the 8.0 ns limit of max delay | P27, S3 |
+| Host link, inputs valid 12 ns after the edge and held 2 ns, outputs within 12 ns into 10 pF | slack >= 0 at the pins | met at every corner; least slack by port group +2.232 ns (fast corner), in the timing and power summary of `make summary` | P27, S3 |
+| Converter data inside its 6 ns / 1 ns window | slack >= 0 | met in the functional mode, timed against the converter's Liberty view (estimate: converter abstract) | P27, S3 |
+| Converter clock generated, 45 to 55% duty | each phase at least 91.55 ns (45% of 203.45 ns), across a chip reset too | every high phase 101.725 ns and every low phase at least 101.725 ns in 142 cases: `rst_n` at each of the 24 divider phases at 5 offsets, longer resets, capture off, power-up and the test-mode exit of the integration notes (2,151 phases, 0 faults); the divider before the register failed with a high phase of 0.300 ns; bench run `strobe` checks the duty at the converter model | C1 (`make check-adc-clock`), P27 |
+| Scan shift at 25 MHz | timed and flushed | shift mode timed at 40 ns (setup and hold met); 4 chains of 1,599, 1,598, 1,604 and 1,615 flip-flops, with lockup latches where a chain changes branch, flushed by the scan shift simulation, the 132 spare flip-flops outside them | P27, own check |
+| Main-clock insertion from the pad | 3.5 ns | 3.253 ns, slow corner with derates and sign-off's slow-corner parasitics; the partition's share 1.048 ns within its 1.1 ns (specification, section 5.3) | P27, own check |
+| Idle standard-cell power, no search queued, capture off (release 2.0) | 3.0 mW, and 15% of sustained search | 1.567 mW, 2.23% of 70.215 mW, typical corner, sign-off parasitics, netlist simulation of the workload, spare cells included; no edge at the outputs of the control, host, search, capture and PN gates in the idle window | P27, own check |
+| Sustained-search standard-cell power (release 2.0) | 70.6 mW | 70.215 mW | P27, own check |
+| Core utilization at RTL freeze | 52% | 52.57% placed, spare cells included (52.47% in releases 1.1 and 1.2) | P27, own check |
+| Spare groups (release 1.1) | every register within 150 um of a group | chip 51 groups of 20 cells, each fixed where planned, every cell within 16.0 um of its group's centre, worst register 135.6 um; partition 15 groups, 300 cells, worst 137.0 um; inputs tied in the group, outputs open, out of the scan chains | P27, own check |
+| Revision by metal (release 1.1) | 8 tie pairs, bit nets on Metal1 or Metal2 | 8 pairs side by side beside their loads with their supplies joined, every bit's net on Metal1 and Metal2, revision read 0x20 | P27, own check |
+| Routing layers | signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2 | no signal above Metal5, router violations 0, no open net (signoff's routing check) | P27, S3 |
+| Parasitics of every loaded net | complete | every loaded net at each corner (signoff's parasitics, 3 of 3, 36,527 nets); the flow's whole-nets stage found every net whole | P27, S3 |
+| Static IR drop | 3% a core rail, 2% at the chip, 1% in the partition | chip 0.51% (6.06 mV); partition 0.006% | P27, S3 |
+| DC electromigration | technology LEF | all 524,849 supply segments that ir solves within their limits, worst 64.4% of the limit on Metal1 | P27, own check |
+| Pass of 1,024 offsets | 1,300 cycles | 1,214 cycles (bench_pass_cycles) | P27 bench |
+| Cells | about 30,000 | missed: 50,334 synthesized cells by the flow's count, 68% over (28,850 at the chip outside the partition, synth_cells, and 21,484 in the partition); the trial synthesis, whose count chose 8 slices, gives 31,428 cells by the same rule at 23e84c3 (runs/trial_synthesis.rst, section 4) | P27, T2 to T4 |
+| Seal ring and fill | kit's rules | seal ring and fill in the chip GDS; signoff's DRC, density rules included, passes | P27, S3 |
+| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which sign-off's DRC does not run) | 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um | 0 markers on the sealed chip (173 wide TopMetal2 parts); the core rings are 9 um wide and 5 um apart | P27, own check |
+| Slew, load and fanout of every pin | signoff's electrical limits | 0 pins over at every mode and corner (signoff's `electrical`, 28 of 28) | P27, S3 |
+| DRC, LVS, antennas | 0 | DRC 0, LVS clean, antennas 0 by signoff at both levels; the stricter antenna reading of the sealed chip 0 markers | P27, S3 |
+| Converter drop-in | no conflict at the abstract | a stand-in drawn from the abstract merged into the sealed GDS: every analog and supply pad joined to its pin by its own route alone, no chip shape inside the outline, no deck marker within 30 um | P27, own check |
+| Pad list | 64 pads, package rules | every package rule met (pad list from the routed database) | P27 |
+| Testbench, coverage, mutants | pass | every bench run passes on RTL and netlists, IDENT's included, and the seven idle and reset runs on the netlists; coverage and mutants pass at both levels (survivors in runs/bench_mutants.rst, sections 3 and 7) | P27, S3 |
+| Pins as in release 1.2 (release 2.0) | every output pin in every cycle, IDENT's revision and check bytes aside | lockstep of the 2.0 and 1.2 RTL on 19 runs: no difference, apart from the converter clock's one high phase that `rst_n` met, which 2.0 holds to its end (6 samples set aside) and 1.2 ended at once | P27, own check |
+| Gated registers hold (release 2.0) | every register behind the control and host gates | enable proof: each holds while its gate's enable is low | P27, own check |
+| Flat timing across both levels | every mode and corner | every slack positive in its six sessions: setup +0.598 ns in the functional mode at the slow corner, hold +0.096 ns at the fast corner, shift and capture +9.840 ns and +0.126 ns | P27, own check |
 
 ## What is closed and what is open
 
@@ -362,56 +300,45 @@ of release 1.2, the specification and RTL of the control and host gates,
 the idle and reset cases, the lockstep with release 1.2, the enable proof,
 the idle check with its gate edges and bounds, the all-layer flow with
 the planned clock lines, the converter clock register with its check
-and the test-mode exit of the integration notes, and the chip's build
-from that RTL with the ECO's setup margin and the whole-nets stage (run
-S2), SIGNOFF PASS at both levels with every own check passing. The core
-rings that TM2.bR asks and the own check of that rule, whose bad case
-fails and which passes on run P24's sealed chip. Findings of
-the review of release 1.1 taken up in release 1.2: the insertion check
-reads sign-off's slow-corner parasitics (3.444 ns in P21 and P22), the
-Metal1 current density is back to 52.3% by supply straps in metal, and
-the stricter antenna reading runs in `make signoff` (0 markers in P21 and
-P22).
+and the test-mode exit of the integration notes, the ECO's setup margin,
+its last load session and the whole-nets stage, the spare groups fixed
+where planned at the chip, the core rings that TM2.bR asks with the own
+check of that rule, and the chip that run P27 built from c12f293:
+SIGNOFF PASS at both levels (the chip's in run S3, with the record
+baseline of that chip), every own check and every bad case passing, 0
+TM2.bR markers, and its ECO start record (runs/release/eco_start_2_0.txt).
+Findings of the review of release 1.1 taken up in release 1.2: the
+insertion check reads sign-off's slow-corner parasitics (3.444 ns in P21
+and P22), the Metal1 current density is back to 52.3% by supply straps in
+metal, and the stricter antenna reading runs in `make signoff` (0 markers
+in P21 and P22).
 
 Open:
 
-- The chip with the rings of TM2.bR is not signed off (run P24).
-  Signoff's `electrical` fails on `fanout13121/X` (342.2 fF at the slow
-  corner, 307.7 fF at the typical one, against 300 fF). The ECO's load
-  count after its capture session was one above its count after the
-  shift session, and the ECO neither repairs load after its last session
-  nor stops when the count rose; the cause on this net was not traced.
-  Trial E4, on a copy of P24's build, added a fourth ECO session of load
-  repair alone after the capture session: it upsized `fanout13121` to a
-  `buf_2`, and signoff's `electrical` then passed 28 of 28 with setup and
-  hold unchanged (runs/release_2_0.rst, section 14). That session is not
-  in the flow, and the chip with it was not signed off whole.
-- The own spares check fails on P24's chip: `spare_3_tielo_3` lies 52.6
-  um and `spare_3_inv_1` 50.8 um from their group's centre, against
-  50 um. Legalization moved them; the cause was not traced.
-- Run S2, the last chip signed off, has the rings that break TM2.bR, and
-  it signed off a copy of S1's build with its ECO and later stages redone,
-  not one `make signoff` from an empty build folder. The ECO start record
-  committed (runs/release/eco_start_2_0.txt) is still P23's; P24 wrote
-  one for its chip, which is not committed since that chip is not signed
-  off.
-- The whole-nets stage mends the symptom, a net that extraction reads in
-  parts, by routing that net again; the extraction's ordering of a
+- Release 2.0 has no complete release run. P27, the `make signoff` of
+  c12f293 from an empty build folder, failed one step: the chip's
+  `record` against the baseline of release 2.0's first chip. The baseline
+  was renewed from P27's chip (run R7, commit fcc26ed), and S3 passed
+  every step after the build at fcc26ed on P27's build; a `make signoff`
+  of fcc26ed from an empty build folder (about 3 hours 40 minutes) has
+  not been run.
+- The whole-nets stage mends a symptom, a net that extraction reads in
+  parts, by routing that net again. The extraction's ordering of a
   router's wire where four wire ends and a via meet at one point is not
-  changed, and another net of another build may meet it. The stage
-  then routes that net again, and stops the build if three rounds leave
-  it in parts.
-- Signoff's setup on S2's worst path (+0.299 ns) is 0.166 ns below the
-  flow's own reading after its ECO (+0.465 ns); the cause of that
-  difference on this path was not traced.
-- Release 2.0 has no complete release run. Its first chip, before the
-  converter clock register, passed signoff at both levels in run P23,
-  whose step of the bad cases failed on a fault of its harness (mended in
-  30073df, run J1); its chip with the register passed in run S2, and its
-  chip with the rings of TM2.bR failed two steps of its release run P24
-  (above).
+  changed, and another net of another build may meet it. The stage then
+  routes the net again, and stops the build if three rounds leave it in
+  parts. P27 had no such net.
+- The partition's spare groups are not fixed, so that its layers stay
+  those of release 1.2's record. Its groups may spread in legalization as
+  the chip's group 3 did in run P24; the spares check passes on the
+  partition as built (15 groups, worst register 137.0 um).
+- The hold stage's bad cases name endpoints and spare groups of one
+  chip. On run P25's chip the reach case's three misses found free spare
+  delay cells within 150 um, so the stage mended them and the case passed
+  where it must fail. The cases end as they must on P27's chip; a chip
+  whose placement changes needs them set again.
 - The chip misses the estimate of about 30,000 cells: the flow
-  synthesizes 50,334 cells in S1 and S2, 28,850 outside the partition and 21,484
+  synthesizes 50,334 cells, 28,850 outside the partition and 21,484
   in it, 68% over. The flow maps with its area script (ABC's `map` under
   a buf_4 drive and 6 fF load, then `buffer -c`), which gives smaller
   cells and more of them than the default script of the trial synthesis,
@@ -421,8 +348,8 @@ Open:
   runs/trial_synthesis.rst, section 4). On the flow's count no accepted
   slice count comes near the estimate, since the cells outside the
   partition come to 28,850 alone.
-- Sustained search is 70.248 mW in S2 against the 70.6 mW bound of
-  release 2.0, 0.35 mW inside it; the balancing added 91 stages to
+- Sustained search is 70.215 mW in P27 against the 70.6 mW bound of
+  release 2.0, 0.39 mW inside it; the balancing added 91 stages to
   release 1.1's tree, and every one runs through every search
   (runs/release_2_0.rst, section 7).
 - The converter clock: entering test mode in a high phase cuts it, since
@@ -436,12 +363,11 @@ Open:
   registers at the end of the longest line; run X1 took 0.11 ns off it
   and 0.16 ns off the insertion estimate with a repeater at the `clk` pad
   and at each line's head, and gave 0.049 ns of setup at global routing.
-  X1 was not routed and is not in the flow
-  (runs/experiments/x1_clock_heads.patch).
+  X1 was not routed and is not in the flow.
 - The idle and reset cases of release 2.0 are judged on the netlists
   through the chip's second design description, since signoff's own
   bench and gatesim take only the design description's twelve runs;
-  `make signoff` runs it as a step of its own (S2: bench 11 of 11,
+  `make signoff` runs it as a step of its own (P27: bench 11 of 11,
   gatesim 14 of 14), whose verdict is SIGNOFF PARTIAL by construction.
   The proof of the search and capture gates, which the rule of release 2.0
   does not bind, fails registers that no pin sees (runs/release_2_0.rst,
@@ -455,31 +381,33 @@ Open:
   in run H3 on release 1.2 (runs/release_1_2.rst, section 12). Its setup
   bound leaves out the added wire on the endpoint's net, and two misses
   beside one group compete for its single delay cell.
-- The weak setup path of release 1.0 (an inv_1 in the replay unit driving
-  208 fF with a 1.32 ns edge) was not fixed in the flow; three attempts
-  missed (runs W1, A1 and B1; runs/release_1_1.rst, section 5). S2's
-  worst path has a `buf_1` driving 203 fF and an `o21ai_1` driving 93 fF
-  (above).
+- Weak drivers on long nets stay on the worst setup paths: release 1.0's
+  inv_1 in the replay unit driving 208 fF was not fixed in the flow
+  (runs W1, A1 and B1; runs/release_1_1.rst, section 5), and P27's worst
+  path has an `a21oi_2` driving 147 fF and an `o21ai_1` driving 116 fF
+  with a 1.73 ns edge (Status).
 - The all-layer flow's ECO swaps no pins since run C0, where a swap's
   estimate (+0.311 ns) and its extracted result (-0.074 ns) differed; the
   cause of that estimate was not traced.
 - The repair after global routing counts antenna diodes as loads; in run
   A1 it put a buf_1 behind two diodes and added 0.48 ns to a path. The
   flow does not meet this case, and nothing guards against it.
-- Insertion is 3.283 ns in S2 with sign-off's slow-corner parasitics,
-  0.217 ns inside the 3.5 ns limit; the nine long clock lines are planned
-  round the memories and routed within 1% of their plans, where release
-  1.1 left the choice of detour to global routing (run W1: three of seven
-  router seeds detoured one line).
-- The worst register of the chip lies 136.5 um from a spare group in S2,
-  and of the partition 137.0 um, against 150 um; the partition has no
-  group added after detailed placement.
+- Insertion is 3.253 ns in P27 with sign-off's slow-corner parasitics,
+  0.247 ns inside the 3.5 ns limit; the nine long clock lines are planned
+  round the memories, where release 1.1 left the choice of detour to
+  global routing (run W1: three of seven router seeds detoured one line).
+- The worst DC current density of P27 is 64.4% of the limit on Metal1,
+  and IR drop 0.51%, against 37.5% and 0.40% in P24; the worst drop lies
+  at `clock_partition_buffer_0`. The cause of the rise was not traced.
+- The worst register of the chip lies 135.6 um from a spare group in
+  P27, and of the partition 137.0 um, against 150 um; the partition has
+  no group added after detailed placement.
 - The bench's strobe on the sample-phase counter's own zero and one cycle
   either side (run Z1) is not tested with capture off or in a slot's
-  first cycle, or at other capture lengths. The bench's runs took 49 s at
-  the chip and 50 s in the partition under the load of run P23, over the
-  40 s that signoff advises for gate simulation and mutants (a note, not
-  a failure). Mutant survivors that no pin can reveal are listed in
+  first cycle, or at other capture lengths. The bench's runs took 41 s at
+  the chip in P27's sign-off, over the 40 s that signoff advises for gate
+  simulation and mutants (a note, not a failure). Mutant survivors that
+  no pin can reveal are listed in
   [runs/bench_mutants.rst](runs/bench_mutants.rst), the enable held on
   (`core_active` stuck at 1) with the held-gate fault as its test. The
   figures that rest on the converter's abstract stay estimates until its
@@ -503,47 +431,49 @@ its release run:
     git checkout 7448a52
     make signoff NUM_CORES=8 OR_SEED=7
 
-    # release 2.0's first chip as run P23 built it (its step of the bad cases fails)
+    # release 2.0's chip as run P27 built it (its chip's record fails
+    # against the baseline of the first chip)
+    git clone REPOSITORY pilot_scanner_p27 && cd pilot_scanner_p27
+    git checkout c12f293
+    make signoff NUM_CORES=8 OR_SEED=7
+
+    # the same flow with the record baseline of P27's chip
     git clone REPOSITORY pilot_scanner_2_0 && cd pilot_scanner_2_0
-    git checkout afa3104
+    git checkout fcc26ed
     make signoff NUM_CORES=8 OR_SEED=7
 
-    # the chip with the converter clock register as run S1 built it
-    git clone REPOSITORY pilot_scanner_s1 && cd pilot_scanner_s1
-    git checkout d9945b6
-    make abstract-matched_filter seal NUM_CORES=8 OR_SEED=7
+Run S3 ran the steps after the build at fcc26ed on P27's build (`make
+signoff-chip-steps`); the second command above, from an empty build
+folder, has not been run. Earlier chips of release 2.0 are rebuilt from
+their commits in the same way: the first chip (run P23) from afa3104,
+the chip with the converter clock register (run S1) from d9945b6 and
+its ECO and later stages (run S2) from b8ba9c8, and the chip with the
+rings of TM2.bR before the spare and load mends (run P24) from 2a29b2a.
 
-    # the same with the ECO and whole-nets stages of run S2, and its checks
-    git clone REPOSITORY pilot_scanner_s2 && cd pilot_scanner_s2
-    git checkout b8ba9c8
-    make signoff NUM_CORES=8 OR_SEED=7
-
-    # the chip with the rings of TM2.bR as run P24 built it (two steps fail)
-    git clone REPOSITORY pilot_scanner_p24 && cd pilot_scanner_p24
-    git checkout 2a29b2a
-    make signoff NUM_CORES=8 OR_SEED=7
-
-Run S2 built its ECO and later stages on a copy of S1's build, not from
-an empty build folder; a `make signoff` of b8ba9c8 from an empty build
-folder has not been run. Its flow inputs up to the route are those of
-d9945b6, whose build S1 made.
+The patches and scripts of trials that the flow does not hold stay in
+runs/experiments, outside the build and CI, each with the commit that it
+applies to: `e4_load_session.patch` (trial E4, `git apply` at 45a93e8;
+the flow's `load` session of 8d55fa5 on took its place),
+`x1_clock_heads.patch` (trial X1, at 429d374) and `y1_ring_tm2` (run
+Y1's grid scripts, on the database before the grid stage of a build of
+2a29b2a, with the `pdn.tcl` of 4a6dc2a or of 6c416ee).
 
 The same tools give the same databases at the same thread count (run P14
-repeated P13 figure for figure). Release 1.2's `make signoff` rebuilds
-release 1.1 by itself (`make eco-base`: a clone of 6ba9312 in
-build/eco_base/checkout, its own `make abstract-matched_filter` and `make
-seal`, then a compare of every layer of both levels and of the tool lines
-with runs/release/eco_start_1_1.txt), and stops with a plain message on
-any difference. Runs M1, P20, P21 and P22 matched every layer in that way. The
-clone must hold the history back to 6ba9312 (no shallow clone).
-Release 2.0's `make signoff` builds every layer from its own commit, and
-its lockstep takes release 1.2's RTL from commit 7448a52 of the same
-history; run P23 gave the chip's database of run Q4 byte for byte, and
-the partition's of release 1.2. The committed runs/release/eco_start_2_0.txt
-is the record of P23's build at afa3104, before the converter clock
-register; release 2.0's release run writes it anew. A later metal-only
-change starts from 2.0 through `make eco-base`, which rebuilds the
-release that the record names and matches every layer to it.
+repeated P13 figure for figure; P27 repeated the figures that P26 printed
+at c12f293 from global routing through the ECO). Release 1.2's `make
+signoff` rebuilds release 1.1 by itself (`make eco-base`: a clone of
+6ba9312 in build/eco_base/checkout, its own `make abstract-matched_filter`
+and `make seal`, then a compare of every layer of both levels and of the
+tool lines with runs/release/eco_start_1_1.txt), and stops with a plain
+message on any difference. Runs M1, P20, P21 and P22 matched every layer
+in that way. The clone must hold the history back to 6ba9312 (no shallow
+clone). Release 2.0's `make signoff` builds every layer from its own
+commit, holds the partition's layers to release 1.2's record, and its
+lockstep takes release 1.2's RTL from commit 7448a52 of the same history.
+The committed runs/release/eco_start_2_0.txt is the record of run S3 at fcc26ed, whose layer and tool lines equal those that P27 wrote at c12f293.
+A later metal-only change starts from 2.0 through `make eco-base`, which
+rebuilds the release that the record names and matches every layer to
+it.
 
 ## RTL freeze
 
@@ -560,55 +490,38 @@ The test command, which CI runs from a clean checkout:
     make test
 
 It runs `signoff` for lock, design, bench, coverage and mutants on both
-levels, the four-state reset simulation, the partition through placement
-with its check, the partition's views from its placed database (the routed
-views' outline and pins, with ideal clocks; `make signoff` uses the routed
-views), the chip through placement against them,
-signoff's early run on both placed levels, and the floorplan check on both.
-Run by `.ci/run` in a clean clone of commit d8eb21e with an empty HOME,
-on an otherwise idle machine, it passed its 8 steps in 7 minutes 17
-seconds (88da39a: 8 minutes 32 seconds beside a `make signoff` run); at
-commit 2ea16fe, which still routed the partition, the same run took 52
-minutes. At 246690a, with the longer strobe bench run and on 5 cores beside
-run P21, it passed its 8 steps in 16 minutes 9 seconds, and at 3742386 on
-7 cores in 12 minutes 38 seconds. At 7448a52, on 5 cores beside runs P22
-and H3, it passed its 8 steps in 30 minutes 34 seconds.
+levels, the idle and reset cases on the RTL, the four-state reset
+simulation, the enable proof, the lockstep with release 1.2, the
+converter clock check with its bad case, the bad cases of the
+whole-nets reader and of the TopMetal2 check, the partition through
+placement with its check, the partition's views from its placed database
+(the routed views' outline and pins, with ideal clocks; `make signoff`
+uses the routed views), the chip through placement against them,
+signoff's early run on both placed levels, and the floorplan check on
+both. Run by `.ci/run` in a clean clone of c12f293 with an empty HOME,
+pinned to 5 cores beside run P27, it passed its 14 steps in 21 minutes 3
+seconds, and at fcc26ed, pinned to 5 cores beside run S3, in 24 minutes 58
+seconds.
 
 `make signoff` builds release 2.0 on every layer from its RTL: the
 partition from this commit, held layer by layer to release 1.2's record,
 the chip by the all-layer flow with seal and fill, both levels' sign-off,
 the idle and reset cases on the netlists (`-D cases=_gating`), the strict
 antenna reading, the ECO start record of 2.0, the own checks (with the
-enable proof, the lockstep with release 1.2 and the idle check's gate
-edges and bounds) and their bad cases, those of the metal-only stages on
-this build included, hand-off and summary. Run P23 did so at afa3104 in
-4 hours 23 minutes at 8 threads (section 9 of runs/release_2_0.rst gives
-each step's time); its step of the bad cases failed (Status). Run P24 did so at 2a29b2a in 2 hours 39
-minutes with the rings of TM2.bR; its chip's sign-off and own checks
-failed (Status). The own
-checks include the converter clock check (`make check-adc-clock`) and its
-bad case, the divider before its register.
-The chip's ECO stage ends with the whole-nets stage (flow/lib/whole_nets.tcl):
-it extracts the routed chip, lists the nets whose resistors leave a
-connection apart (scripts/spef_whole.py) and routes them again, and the
-build stops on a net still in parts. `make signoff-chip-steps` runs the
-steps of `make signoff` after the two builds and the partition's
-sign-off on a build that is there (empty build/signoff_run first); run S2
-used it.
-`make test` adds to the steps below the idle and reset cases on the RTL,
-the enable proof, the lockstep and the converter clock check with its bad
-case; run by hand in a clean clone with an empty HOME beside run Q6, it
-passed its 11 steps of that time in 17 minutes 6 seconds, and by `.ci/run`
-at 885e639, pinned to 14 cores of an otherwise idle machine, in 17 minutes
-4 seconds. With the converter clock check, `.ci/run` at 935227a in a clean
-clone with an empty HOME, pinned to 10 cores beside run S1's sign-off,
-passed its 12 steps in 29 minutes 2 seconds. With the whole-nets reader's
-bad cases as a thirteenth step, `.ci/run` at b8ba9c8, in a clean clone
-with an empty HOME pinned to 5 cores beside run S2's sign-off, passed its
-13 steps in 39 minutes 33 seconds. With the bad case of the TopMetal2
-check (`make check-recommended-bad-case`) as a fourteenth step, `.ci/run`
-at 2a29b2a, in a clean clone with an empty HOME pinned to 5 cores beside
-run P24, passed its 14 steps in about 16 minutes.
+enable proof, the lockstep with release 1.2, the idle check's gate edges
+and bounds, the converter clock check and TM2.bR) and their bad cases,
+those of the metal-only stages on this build included, hand-off and
+summary. The chip's ECO stage repairs the routed chip under the flow's
+constraints, then the hold of the shift and capture modes, then slew and
+load once more under the flow's constraints (the `load` session), and
+ends with the whole-nets stage (flow/lib/whole_nets.tcl): it extracts the
+routed chip, lists the nets whose resistors leave a connection apart
+(scripts/spef_whole.py) and routes them again, and the build stops on a
+net still in parts. `make signoff-chip-steps` runs the steps of `make
+signoff` after the two builds and the partition's sign-off on a build
+that is there (empty build/signoff_run first); run S3 used it. Run P27
+took 4 hours 2 minutes at 8 threads, pinned to ten cores (runs/release_2_0.rst,
+section 15, gives each step's time).
 
 At release 1.2 (7448a52), `make signoff` made release 1.2 as a metal-only
 change (specification, section 11.4): it rebuilt release 1.1 from its commit and matched it to
