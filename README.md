@@ -320,8 +320,8 @@ Open:
   `record` against the baseline of release 2.0's first chip. The baseline
   was renewed from P27's chip (run R7, commit fcc26ed), and S3 passed
   every step after the build at fcc26ed on P27's build; a `make signoff`
-  of fcc26ed from an empty build folder (about 3 hours 40 minutes) has
-  not been run.
+  of fcc26ed from an empty build folder (about 4 hours) has not been
+  run.
 - The whole-nets stage mends a symptom, a net that extraction reads in
   parts, by routing that net again. The extraction's ordering of a
   router's wire where four wire ends and a via meet at one point is not
@@ -443,12 +443,14 @@ its release run:
     make signoff NUM_CORES=8 OR_SEED=7
 
 Run S3 ran the steps after the build at fcc26ed on P27's build (`make
-signoff-chip-steps`); the second command above, from an empty build
-folder, has not been run. Earlier chips of release 2.0 are rebuilt from
-their commits in the same way: the first chip (run P23) from afa3104,
-the chip with the converter clock register (run S1) from d9945b6 and
-its ECO and later stages (run S2) from b8ba9c8, and the chip with the
-rings of TM2.bR before the spare and load mends (run P24) from 2a29b2a.
+signoff-chip-steps`); the last command above, from an empty build
+folder, has not been run. Earlier chips of release 2.0 come from their
+own commits: the first chip by `make signoff` at afa3104 (run P23), the
+chip with the converter clock register by `make
+abstract-matched_filter seal` at d9945b6 (run S1) with its ECO and later
+stages at b8ba9c8 (run S2, on a copy of S1's build), and the chip with
+the rings of TM2.bR before the spare and load mends by `make signoff` at
+2a29b2a (run P24).
 
 The patches and scripts of trials that the flow does not hold stay in
 runs/experiments, outside the build and CI, each with the commit that it
